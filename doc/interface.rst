@@ -315,7 +315,7 @@ The conditions are:
      - nothing
 
 Apart from these waits and the reset rules below, the timing of ``pix_ready`` is free.
-With a host that never stalls, a block takes the number of core cycles given in the plan (2,418 at eight candidates), and the pixel port is never the limit.
+With a host that never stalls, a block takes the number of core cycles given in the plan (2,416 at eight candidates), and the pixel port is never the limit.
 
 Engine
 ------

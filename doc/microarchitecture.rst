@@ -82,7 +82,7 @@ Word column ``c`` is stored in macro ``c mod 4`` of the bank.
      - half a row of the block in slot ``slot`` = block number mod 8
    * - neighbor store
      - ``u_nl``
-     - ``bx``[6:0]
+     - ``bx[6:0]``
      - [7:0] temporal vx, [15:8] temporal vy, [23:16] disparity vx, [31:24] disparity vy, [63:32] zero
 
 The address of a window macro is split: the row bits come from the bank address register ``u_tbank`` or ``u_dbank``, which drives all four macros of the bank, and the column bits from the macro's own register.

@@ -1,0 +1,83 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it step by step, recomputed its budgets and reported only faults that they could demonstrate, each with its failing case.
+The plan was corrected for every finding below, and a later change to the architecture is reviewed in the same way.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 30 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The kit's fakeram model ORs a write into the stored word, and fakeram7_128x64 ships only a stub. A temporal reload that writes 0x01 over 0x80 leaves 0x81, which spoils every later SAD over reloaded columns, and a word that starts unknown never becomes known.
+     - serious
+     - The project's own model of both macros, in which a write replaces the word, a read returns the old word and the read data is unknown after a cycle without chip enable.
+     - ``+test=workload``, which slides both windows past their full width so that every word is rewritten, checked against the reference model
+   * - CONFIG was not held. Sent right after a block's DWIN, it took effect during that block's temporal seeds, so about 2,380 of the block's cycles used the next picture's lambdas.
+     - serious
+     - The loader holds CONFIG until every block accepted before it has finished.
+     - ``+test=config_hold``, which sends new lambdas directly behind a DWIN and checks that block's costs against the old lambdas
+   * - For any N but 8, the last group of a candidate row runs past the search width. At N = 10 with the temporal center clamped to x = 41, lanes reach x = 64, read wrapped columns that hold the oldest data, and can win with a vector outside [-56, 56].
+     - serious
+     - Lanes past the search width are masked out of the cost and the winner.
+     - ``+test=edge_clamp``, with both centers clamped at the right edge of their windows and an exact match planted where the masked lanes would read, at the chosen N
+   * - With a plain synchronous reset, ``pix_ready`` and ``res_valid`` stay high for one to three edges after ``core_rst_n`` falls, so the host counts a beat as taken that the cleared logic drops.
+     - serious
+     - Reset synchronizers assert at once and release after two edges, and ``pix_ready`` and ``res_valid`` are gated by the synchronized reset at the port.
+     - ``+test=core_reset`` and ``+test=fabric_reset``, which assert each reset in mid-packet with ``pix_valid`` and ``res_ready`` high, check that no beat moves during reset, and make an access in the first cycle after it ends
+   * - The late change adds a 5-bit add and clamp, about six levels or 200 to 280 ps at SS with OCV, to a path that had 150 ps of slack, and the frozen clock tree admits no new stage.
+     - serious
+     - A bank address register beside each bank holds the row address. The change goes on its input, a plain wire in the base revision with at least 400 ps of setup slack. The seed turnaround grows to 9 cycles.
+     - Routed timing of the disparity bank address path at SS in the base run record, and the late change's own sign-off
+   * - With the macro row across the middle of the core, the south band holds about 5,250 of the 6,500 um2 of cells, 59% of its area before growth and 64 to 74% after the clock tree and repair.
+     - serious
+     - The row moves north, and the north band is only as tall as the current-block macros and the loader need, about 25 um.
+     - The first placement's density map and its run record
+   * - The floorplan placed read-data registers in the channels, which the pipeline table did not count, so the turnaround and the block time were one cycle short.
+     - minor
+     - No read-data registers in the channels. Read data is registered at the array after bank select and rotate, about 480 ps into the period.
+     - Placed timing of the macro read path at SS
+   * - The fabric reset's release was given as two cycles, but a two-flop synchronizer followed by a synchronous clear gives data at the fourth edge.
+     - minor
+     - The interface specification gives the assertion and release of each reset in edges of its domain's clock, counted from the reset pin.
+     - ``+test=fabric_reset`` and ``+test=core_reset``, which check those edges exactly
+   * - The outline figures gave 49% utilization instead of 52%, and with 12 um channels the macro row left only 13 um for the center gap and both pass-through stages.
+     - minor
+     - A core of about 195 x 130 um, 9 um channels, and the pass-through stages just north of the row's ends.
+     - The floorplan check script in CI, and the outline fixed at RTL freeze
+   * - The co-located vectors had no carrier from the host.
+     - omission
+     - The BLOCK header carries both co-located vectors.
+     - ``+test=workload``, which uses nonzero co-located vectors
+
+The workload run also measures the throughput figure.
+The testbench's other runs, ``+test=backpressure`` and ``+test=packets``, cover flow control and packet handling in general and answer no single finding.
+
+Hazards in the interface
+------------------------
+
+Writing the interface specification brought out three more cases in which requests meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Hazard
+     - Resolution
+     - Covered by
+   * - In a picture one block wide, the upper seed is the block just processed. Its vectors reach the neighbor store only after the next block has read the store for its seeds.
+     - When the block just processed sits at the same column, the controller uses its vectors directly.
+     - ``+test=picture_edges``
+   * - A CONFIG sent between a BLOCK and its TWIN waits for that block to finish, but the block cannot start without its TWIN, so the pixel port stops.
+     - The packet-order rule allows CONFIG only first or between a DWIN and the next BLOCK. Any other order leaves the outcome undefined.
+     - Not tested, because the outcome is undefined
+   * - A restart after a core reset in a later block row would take its upper seeds from a neighbor store that the reset left undefined.
+     - After a reset, blocks restart at the first block row of a picture, preceded by CONFIG.
+     - ``+test=core_reset``, which restarts at the start of a picture

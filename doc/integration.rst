@@ -1,0 +1,165 @@
+Integration notes
+=================
+
+``triangle_me`` is handed to the chip as a hard block, placed and routed flat in ASAP7.
+It runs on ``core_clk`` at 1.0 GHz, and it carries the frame-memory controller's 288-bit return bus from its west edge to its east edge through two flop stages on ``fab_clk`` at 800 MHz.
+Its core is planned at about 195 x 130 um, and the outline is fixed at RTL freeze.
+The function and the port protocols are defined in the interface specification, and the floorplan and clocking in the plan.
+
+The block has not been routed yet, so none of the views below exists and every figure in this document is an estimate.
+The repository's Makefile builds all views from a clean checkout.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Variants
+     - Status
+   * - GDS
+     - merged layout of the block
+     - one
+     - not yet produced
+   * - LEF
+     - outline, pins and obstructions
+     - one
+     - not yet produced
+   * - Liberty
+     - timing model of the block, with its clock insertion delays
+     - SS, TT and FF
+     - not yet produced
+   * - netlist
+     - routed Verilog netlist with the scan chains stitched
+     - one
+     - not yet produced
+   * - SPEF
+     - extracted parasitics
+     - SS, TT and FF
+     - not yet produced
+   * - SDC
+     - the block's constraints
+     - ``func`` and ``shift``
+     - not yet produced
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Edge
+     - Clock
+     - Budget in
+     - Budget out
+   * - pixel
+     - ``pix_valid``, ``pix_ready``, ``pix_data[127:0]``, ``pix_last``
+     - north
+     - ``core_clk``
+     - 450 ps
+     - 450 ps
+   * - result
+     - ``res_valid``, ``res_ready``, ``res_data[63:0]``, ``res_last``
+     - south
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - fabric in
+     - ``fab_in_data[287:0]``
+     - west
+     - ``fab_clk``
+     - 600 ps
+     -
+   * - fabric out
+     - ``fab_out_data[287:0]``
+     - east
+     - ``fab_clk``
+     -
+     - 600 ps
+   * - core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - north
+     -
+     -
+     -
+   * - fabric clock and reset
+     - ``fab_clk``, ``fab_rst_n``
+     - west
+     -
+     -
+     -
+   * - scan in
+     - ``scan_en``, ``scan_in[8:0]``
+     - north
+     - both
+     - 4.0 ns
+     -
+   * - scan out
+     - ``scan_out[8:0]``
+     - south
+     - both
+     -
+     - 4.0 ns
+
+A budget is the time that the chip's logic outside the block may take, applied as an input or output delay in the ``func`` mode, or in the ``shift`` mode for the scan ports, where it is 40% of the 10 ns shift period.
+Budgets are counted from the mean arrival of the clock at the block's port registers, not from its clock pin.
+The chip's clock tree must therefore treat the block's insertion delay, which the Liberty view carries, as part of its own tree, so that the port registers on both sides of each port are clocked together.
+The fabric bus pins lie level with the block's macro row, and the exact pin positions and layers will be given in the LEF.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1.0 GHz) and ``fab_clk`` (800 MHz) are asynchronous, and no signal crosses between them inside the block.
+The chip need not relate or balance them to each other.
+In the ``shift`` mode both run at 10 ns with ``scan_en`` high.
+Every clock gate in the block is open while ``scan_en`` is high.
+
+There are nine scan chains.
+``scan_in[7:0]`` and ``scan_out[7:0]`` belong to the eight chains on ``core_clk``, and bit 8 to the chain on ``fab_clk``, which holds the 576 pass-through flops.
+The lengths of the core chains come with the netlist and are not yet known.
+
+The chip asserts each reset asynchronously and may release it at any time, because each reset passes through a synchronizer in its own domain.
+While ``core_rst_n`` is low neither handshake port moves a beat, and after a core reset the host restarts with CONFIG at the start of a picture.
+A fabric reset clears the bus stages and leaves the core running, and a core reset leaves the bus running.
+The edges at which each port stops and starts again are given in the interface specification, section Resets.
+
+Fabric bus
+----------
+
+``fab_out_data`` shows ``fab_in_data`` two ``fab_clk`` edges later, uninterpreted.
+The two stages are the count fixed for this block by the neighbors' latency budget, and the chip's timing of the route counts on exactly two.
+Stage one sits near the west pins and stage two near the east pins, and the bus crosses the block between them on M6 within one fabric cycle.
+With 600 ps outside at each end, the block's side of each port has the other 650 ps of the 1.25 ns period, less the clock uncertainty.
+
+Power
+-----
+
+VDD and VSS are brought out as pins on M9, and the chip grid must land on all of them.
+Inside the block, signals use M1 to M7, and M8 and M9 carry only the block's supply mesh, so the chip routes no signal over the block's area.
+
+The block's static drop is checked with ideal supplies at its M9 pins, against the specification's 3% per rail at the typical corner.
+That 3% is the block's own share.
+The chip grid's drop up to the pins adds to it, and the chip's IR-drop budget must hold both together.
+
+.. list-table:: Macro power (the specification's estimates)
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Each
+     - Total
+   * - fakeram_256x64
+     - 8
+     - 6 mW
+     - 48 mW
+   * - fakeram7_128x64
+     - 3
+     - 3 mW
+     - 9 mW
+
+The power of the cells will come from the activity of the testbench's workload run on the routed netlist.
+Neither that figure nor the drop figure has been produced yet.
