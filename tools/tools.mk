@@ -1,0 +1,118 @@
+# tools
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+
+# OpenROAD-flow-scripts runs laypnr in place of openroad
+ifndef OPENROAD_EXE
+OPENROAD_EXE := $(shell command -v $(LAYPNR))
+endif
+export OPENROAD_EXE
+
+# the project's simulator; sign-off runs the same testbench in Verilator
+SIMULATOR ?= $(POPPY) sim
+VERILATOR ?= verilator
+
+CANDIDATES ?= 8
+CANDIDATE_SWEEP ?= 6 7 8 9 10
+SYNTH_THREADS ?= 8
+EQUIV_THREADS ?= 4
+
+comma := ,
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,L R SL,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+
+# content stamps
+# a stage reruns when the checksums of its inputs, its settings or its tool's version change, whatever the file dates
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: synth synth-candidates equiv FORCE
+.DELETE_ON_ERROR:
+FORCE:
+
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/triangle_me.v
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl scripts/count_cells.py
+SYNTH_OUTPUTS := $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),candidates $(CANDIDATES) $(shell $(GATESYN) --version))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	$(GATESYN) tools/synth.tcl $(CANDIDATES) $(SYNTH_DIR) $(SYNTH_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
+	$(PYTHON) scripts/count_cells.py $@ > $(SYNTH_DIR)/reports/count.rpt; status=$$?; cat $(SYNTH_DIR)/reports/count.rpt; exit $$status
+
+# trial synthesis at each candidate count, one folder each
+synth-candidates: $(foreach count,$(CANDIDATE_SWEEP),build/synth_$(count)/triangle_me.v)
+
+.PRECIOUS: build/synth_%/inputs.sha build/synth_%/triangle_me.v
+
+build/synth_%/inputs.sha: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),candidates $* $(shell $(GATESYN) --version))
+
+build/synth_%/triangle_me.v: build/synth_%/inputs.sha
+	rm -rf $(@D)/stages $(@D)/reports
+	$(GATESYN) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	$(PYTHON) scripts/count_cells.py --no-limits $@ > $(@D)/reports/count.rpt
+
+# equivalence of a netlist with the RTL
+# macros are compared at their pins. scan_en is held low and the scan outputs are taken off both sides, because
+# the RTL ties them low and the chains are stitched later. with two clocks the pulse rule is off, so glitches and
+# crossings are left to the crossing check of sign-off. where the reference holds an x (an index past the end of a
+# word, say), the netlist may take any value there.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_DIR := build/equiv
+EQUIV_OUTPUTS := $(EQUIV_DIR)/passed $(EQUIV_DIR)/eqcheck.log $(EQUIV_DIR)/report.json
+
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha: FORCE | $(EQUIV_NETLIST)
+	$(call stamp,$@,$(RTL_FILES) $(EQUIV_NETLIST) $(wildcard $(EQUIV_HINTS)/*) tools/tools.mk,candidates $(CANDIDATES) $(shell $(EQCHECK) --version) $(shell $(GATESYN) --version))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
+	rm -rf $(EQUIV_DIR)/in $@
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top triangle_me $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G CANDIDATES=$(CANDIDATES) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
+	perl -0pe 's{(module\s+triangle_me\s*\()(.*?)(\);)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); $$p =~ s/\s*,\s*scan_out\b|\bscan_out\s*,\s*//; "$$h$$p$$t"}se; s{^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;}{$$1wire$$2 scan_out;}m' \
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
+	golden_x=free; \
+	  if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt; then golden_x=dont_care; fi; \
+	  { echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: triangle_me"; \
+	  echo "verilog_design2_top: triangle_me"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(MACRO_LIBS) $(CELL_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "coarse_cells: true"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "clock: [core_clk, fab_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; } > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; test $$status -eq 0
+	tail -1 $(EQUIV_DIR)/eqcheck.log > $@
