@@ -1,0 +1,75 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_x1 [expr { double([$die xMax]) / $dbu }]
+set die_y1 [expr { double([$die yMax]) / $dbu }]
+
+proc ports_like { pattern } {
+  return [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+}
+
+# the window macro row and its center gap
+set row_y0 $die_y1
+set row_y1 0.0
+set gap_x0 0.0
+set gap_x1 $die_x1
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "fakeram_256x64" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set row_y0 [expr { min($row_y0, double([$box yMin]) / $dbu) }]
+  set row_y1 [expr { max($row_y1, double([$box yMax]) / $dbu) }]
+  if { [string match *u_tw* [$inst getName]] } {
+    set gap_x0 [expr { max($gap_x0, double([$box xMax]) / $dbu) }]
+  } else {
+    set gap_x1 [expr { min($gap_x1, double([$box xMin]) / $dbu) }]
+  }
+}
+set middle [expr { ($gap_x0 + $gap_x1) / 2 }]
+
+# scan pins: the core chains run north to south in eight strips of equal
+# width, the fabric chain from the west stage to the east one
+set core [$block getCoreArea]
+set core_x0 [expr { double([$core xMin]) / $dbu }]
+set core_x1 [expr { double([$core xMax]) / $dbu }]
+set strip [expr { ($core_x1 - $core_x0) / 8 }]
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  set x [expr { $core_x0 + ($chain + 0.5) * $strip }]
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x $die_y1] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x 0] -force_to_die_boundary
+}
+place_pin -pin_name {scan_in[8]} -layer M5 -location [list [expr { $core_x0 + 4 }] $die_y1] \
+  -force_to_die_boundary
+place_pin -pin_name {scan_out[8]} -layer M5 -location [list [expr { $core_x1 - 20 }] 0] \
+  -force_to_die_boundary
+
+# pixel port, core clock and reset: north, over the center gap
+set_io_pin_constraint -pin_names [ports_like pix_*] -group -order
+set_io_pin_constraint -pin_names [concat [ports_like pix_*] core_clk core_rst_n] \
+  -region [format "top:%.2f-%.2f" [expr { $middle - 40 }] [expr { $middle + 40 }]]
+set_io_pin_constraint -pin_names scan_en -region top:*
+
+# result port and scan outputs: south
+set_io_pin_constraint -pin_names [ports_like res_*] -group -order
+set_io_pin_constraint -pin_names [ports_like res_*] \
+  -region [format "bottom:%.2f-%.2f" [expr { $middle - 30 }] [expr { $middle + 30 }]]
+
+# fabric bus level with the macro row, clock and reset just above it
+set_io_pin_constraint -pin_names [ports_like fab_in_data*] -group -order
+set_io_pin_constraint -pin_names [ports_like fab_in_data*] \
+  -region [format "left:%.2f-%.2f" $row_y0 $row_y1]
+set_io_pin_constraint -pin_names [ports_like fab_out_data*] -group -order
+set_io_pin_constraint -pin_names [ports_like fab_out_data*] \
+  -region [format "right:%.2f-%.2f" $row_y0 $row_y1]
+set_io_pin_constraint -pin_names {fab_clk fab_rst_n} \
+  -region [format "left:%.2f-%.2f" $row_y1 [expr { $row_y1 + 10 }]]
+
+# signals stay on M7 and below
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
+
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus LOCKED
+  }
+}
