@@ -1,5 +1,5 @@
 module triangle_me #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 10
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
