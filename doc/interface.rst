@@ -213,7 +213,7 @@ A header with any other type code starts a packet that is discarded up to and in
      - Meaning
    * - [11:4]
      - ``bx``
-     - Block column, 0 to 127
+     - Block column, 0 to 127; bit 11 is ignored and returned as 0
    * - [19:12]
      - ``by``
      - Block row, 0 to 254
@@ -315,7 +315,7 @@ The conditions are:
      - nothing
 
 Apart from these waits and the reset rules below, the timing of ``pix_ready`` is free.
-With a host that never stalls, a block takes the number of core cycles given in the plan (2,416 at eight candidates), and the pixel port is never the limit.
+With a host that never stalls, a block takes the number of core cycles given in the plan (2,418 at eight candidates and 2,178 at ten), and the pixel port is never the limit.
 
 Engine
 ------

@@ -89,7 +89,8 @@ The address of a window macro is split: the row bits come from the bank address 
 A window row ``r`` of a candidate at vector (``vx``, ``vy``) is row 24 + ``vy`` + ``r`` (temporal) or 8 + ``vy`` + ``r`` (disparity).
 The base revision connects the controller's disparity row straight to ``u_dbank``; the late vertical-offset change goes on that wire.
 
-A pixel beat of a window load writes two word columns, ``c`` (even) and ``c`` + 1: pixels 0 to 7 go to ``c`` and pixels 8 to 15 to ``c`` + 1, in two different macros of the bank.
+A pixel beat of a window load writes two adjacent word columns, ``c`` and ``c`` + 1: pixels 0 to 7 go to ``c`` and pixels 8 to 15 to ``c`` + 1, in two different macros of the bank.
+Because the windows start 56 and 120 pixels left of the block, ``c`` is odd in every load.
 A BLOCK row writes ``u_cb0`` and ``u_cb1`` at the same address.
 
 Read pipeline
@@ -225,5 +226,7 @@ Block sequence
 
 ``u_ctrl`` runs, for each block, temporal seeds, temporal search, disparity seeds and disparity search, with reads back to back across phases and blocks.
 It starts a block when the block's TWIN is written and the result queue has room for two beats, and its disparity seeds when the block's DWIN is written.
-It reads the upper neighbor from ``u_nl`` before each seed phase and writes the block's two vectors there once the disparity winner is known; when the block just processed sits at the same column, its vectors are used directly.
+It reads the upper neighbor word from ``u_nl`` once, before the block starts, and writes the block's two vectors there once the disparity winner is known; when the block just processed sits at the same column, its vectors are used directly.
 ``u_loader`` counts accepted BLOCK, TWIN and DWIN packets, ``u_ctrl`` counts blocks that have finished temporal reads, disparity reads and both results, and the hold rules of the interface specification are comparisons of these counts.
+The controller copies a block's header from the slot table when the block starts, so the slot is free once the block's rows have been read.
+A header that may have to wait is typed one cycle after it appears, so that ``pix_ready`` never depends on ``pix_data`` within a cycle; when nothing is in flight a header moves at once.

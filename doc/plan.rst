@@ -41,7 +41,7 @@ Blocks are processed in raster order along a block row.
 Each block runs four phases on the array, namely temporal seeds, temporal search, disparity seeds and disparity search, with reads back to back across phases and blocks.
 The array has ``CANDIDATES`` lanes (N below), which evaluate N horizontally adjacent candidates over one 16-pixel row a cycle, so one group of N candidates takes 16 cycles.
 A seed takes a group of its own in which only lane 0 counts, so the six seeds of a block take 96 cycles.
-Each search also waits 8 cycles without reads for its best seed, because its first read follows the last seed read by 9 cycles (see the array pipeline below).
+Each search also spends 9 cycles without reads: one at the start of its seed phase, where the predictor and the first seed address are formed, and 8 while it waits for its best seed, because its first read follows the last seed read by 9 cycles (see the array pipeline below).
 When N does not divide the search width (32 or 128), the last group of each candidate row has lanes past the width, and these lanes are masked out of the cost and the winner.
 
 A search takes the number of groups per candidate row, times 16 block rows, times the number of candidate rows (16 temporal, 5 disparity).
@@ -57,30 +57,30 @@ A search takes the number of groups per candidate row, times 16 block rows, time
    * - 6
      - 6 x 16 x 16 = 1,536
      - 22 x 16 x 5 = 1,760
-     - 96 + 16
-     - 3,408
+     - 96 + 18
+     - 3,410
    * - 8
      - 4 x 16 x 16 = 1,024
      - 16 x 16 x 5 = 1,280
-     - 96 + 16
-     - 2,416
+     - 96 + 18
+     - 2,418
    * - 10
      - 4 x 16 x 16 = 1,024
      - 13 x 16 x 5 = 1,040
-     - 96 + 16
-     - 2,176
+     - 96 + 18
+     - 2,178
 
 At 1080p the dependent view has 120 x 68 = 8,160 blocks a picture, since 1,080 lines round up to 68 block rows.
 At 30 pictures a second that is 244,800 blocks a second, which leaves 10^9 / 244,800 = 4,085 cycles a block at 1.0 GHz, row starts included.
 Even N = 6 stays 17% inside this budget.
 
-``CANDIDATES`` starts at 8.
-After the first synthesis it is set to the value from 6 to 10 whose cell count comes nearest 50,000.
+``CANDIDATES`` started at 8 and was set after the first synthesis to the value from 6 to 10 whose cell count comes nearest 50,000.
+Every value gave far fewer cells than planned (18,668 at 6 to 22,231 at 10, in the candidate sweep of the run records), so ``CANDIDATES`` is 10 and a block takes 2,178 cycles.
 
 At the start of a block row the host loads each window whole (512 beats) instead of its 16 new columns.
 The pixel port takes one beat a cycle.
 During a block's temporal phase it takes that block's DWIN and the next block's BLOCK packet, at most 513 + 17 = 530 beats, and during the disparity phase it takes the next block's TWIN, at most 513 beats.
-The shortest phase is the temporal phase at N = 8 or 10, which lasts 48 + 8 + 1,024 = 1,080 cycles, so whole-window loads never stall the array.
+The shortest phase is the temporal phase at N = 8 or 10, which lasts 1 + 48 + 8 + 1,024 = 1,081 cycles, so whole-window loads never stall the array.
 
 The testbench measures throughput over one block row of 120 blocks (1,920 pixels) with a host and a result sink that never stall, and prints the cycles per block as the figure ``block_cycles``.
 Because the row includes its first block's window loads, the figure lies a few cycles above the table.
