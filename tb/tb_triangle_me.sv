@@ -1,0 +1,752 @@
+module tb_triangle_me;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tme_model_pkg::*;
+  import tme_scene_pkg::*;
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fab_clk = 1'b0;
+  logic fab_rst_n = 1'b1;
+  logic pix_valid = 1'b0;
+  logic pix_ready;
+  logic [127:0] pix_data = '0;
+  logic pix_last = 1'b0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [63:0] res_data;
+  logic res_last;
+  logic [287:0] fab_in_data = '0;
+  logic [287:0] fab_out_data;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  triangle_me dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .fab_clk      (fab_clk),
+    .fab_rst_n    (fab_rst_n),
+    .pix_valid    (pix_valid),
+    .pix_ready    (pix_ready),
+    .pix_data     (pix_data),
+    .pix_last     (pix_last),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_data     (res_data),
+    .res_last     (res_last),
+    .fab_in_data  (fab_in_data),
+    .fab_out_data (fab_out_data),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real core_period = 1.0;
+  real fabric_period = 1.25;
+  longint cycle_limit = 600000;
+  longint watchdog_cycles = 40000;
+
+  tme_model model;
+  tme_scene scene;
+  tme_scene timing_random;
+  tme_scene fabric_random;
+
+  longint core_cycle = 0;
+  longint progress_cycle = 0;
+  bit checks_on = 1'b0;
+
+  // pixel port driver
+  tme_beat_t pixel_queue[$];
+  tme_beat_t pixel_current = '{data: '0, last: 1'b0, header: 1'b0, mark: 1'b0};
+  bit pixel_have = 1'b0;
+  int pixel_gap = 0;
+  int gap_percent = 0;
+  int gap_longest = 1;
+  int long_gap_percent = 0;
+  int long_gap_longest = 1;
+  bit replace_request = 1'b0;
+  tme_beat_t replace_beat = '{data: '0, last: 1'b0, header: 1'b0, mark: 1'b0};
+  longint beats_accepted = 0;
+  longint last_accept_cycle = 0;
+  tme_beat_t last_accepted = '{data: '0, last: 1'b0, header: 1'b0, mark: 1'b0};
+  longint mark_cycle = 0;
+
+  // result port monitor
+  int stall_percent = 0;
+  int stall_longest = 1;
+  int stall_left = 0;
+  bit hold_results = 1'b0;
+  longint results_taken = 0;
+  longint last_result_cycle = 0;
+  bit result_stalled = 1'b0;
+  logic [63:0] stalled_data = '0;
+  logic stalled_last = 1'b0;
+
+  // core outputs as seen at the coming rising edge
+  logic pix_ready_sampled = 1'b0;
+  logic res_valid_sampled = 1'b0;
+  logic [63:0] res_data_sampled = '0;
+  logic res_last_sampled = 1'b0;
+  bit core_quiet = 1'b0;
+
+  // fabric bus checker
+  longint fabric_edge = 0;
+  longint fabric_fall_edge = 0;
+  longint fabric_rise_edge = 0;
+  longint fabric_check_from = 0;
+  bit fabric_in_reset = 1'b0;
+  bit fabric_checks_on = 1'b0;
+  logic [287:0] fabric_in_previous = '0;
+  logic [287:0] fabric_in_before = '0;
+
+  // motion of the current picture
+  int motion_x = 0;
+  int motion_y = 0;
+
+  function void fail(string message);
+    $display("BENCH FAIL %s: %s (%0.3f ns, core cycle %0d)", test_name, message, $realtime, core_cycle);
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  function string describe(logic [63:0] beat, logic last);
+    return $sformatf("search %0d block (%0d, %0d) vector (%0d, %0d) cost %0d last %0b other bits %0h",
+                     beat[56], beat[47:40], beat[55:48], $signed(beat[7:0]), $signed(beat[15:8]),
+                     beat[32:16], last, {beat[63:57], beat[39:33]});
+  endfunction
+
+  // settings, clocks and the selected run
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    model = new();
+    scene = new(seed);
+    timing_random = new(seed + 32'h1000);
+    fabric_random = new(seed + 32'h2000);
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(0.37);
+        forever #(fabric_period / 2.0) fab_clk = ~fab_clk;
+      end
+    join_none
+    check_model_basics();
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "config_hold": run_config_hold();
+      "edge_clamp": run_edge_clamp();
+      "picture_edges": run_picture_edges();
+      "packets": run_packets();
+      "ties": run_ties();
+      "random": run_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  // sample the core outputs where they are settled
+  always @(negedge core_clk) begin
+    pix_ready_sampled = pix_ready;
+    res_valid_sampled = res_valid;
+    res_data_sampled = res_data;
+    res_last_sampled = res_last;
+    if (checks_on) begin
+      if ($isunknown(pix_ready_sampled) || $isunknown(res_valid_sampled)) fail("pix_ready or res_valid unknown");
+      if (core_quiet && (pix_ready_sampled !== 1'b0 || res_valid_sampled !== 1'b0)) begin
+        fail("pix_ready or res_valid high during core reset");
+      end
+      if (res_valid_sampled === 1'b1) begin
+        if ($isunknown({res_data_sampled, res_last_sampled})) fail("result beat unknown");
+        if (model.expected.size() == 0) fail({"result beat with no block searched: ", describe(res_data_sampled, res_last_sampled)});
+      end
+      if (result_stalled && (res_valid_sampled !== 1'b1 || res_data_sampled !== stalled_data || res_last_sampled !== stalled_last)) begin
+        fail("result beat changed while res_ready was low");
+      end
+    end
+  end
+
+  // transfers and drivers of the core ports
+  always @(posedge core_clk) begin
+    tme_result_t expected_beat;
+    bit ready_next;
+    core_cycle++;
+
+    // pixel beat
+    if (checks_on && pix_valid === 1'b1 && pix_ready_sampled === 1'b1) begin
+      model.put_beat(pixel_current.data, pixel_current.last);
+      if (model.errors.size() > 0) fail({"bench stimulus breaks the packet rules: ", model.errors[0]});
+      beats_accepted++;
+      last_accept_cycle = core_cycle;
+      last_accepted = pixel_current;
+      if (pixel_current.mark) mark_cycle = core_cycle;
+      pixel_have = 1'b0;
+      pixel_gap = draw_gap();
+      progress_cycle = core_cycle;
+    end
+
+    // result beat
+    result_stalled = 1'b0;
+    if (checks_on && res_valid_sampled === 1'b1) begin
+      if (res_ready === 1'b1) begin
+        expected_beat = model.expected.pop_front();
+        if (res_data_sampled !== expected_beat.data || res_last_sampled !== expected_beat.last) begin
+          $display("expected %s", describe(expected_beat.data, expected_beat.last));
+          $display("got      %s", describe(res_data_sampled, res_last_sampled));
+          fail($sformatf("result beat %0d differs from the model", results_taken));
+        end
+        results_taken++;
+        last_result_cycle = core_cycle;
+        progress_cycle = core_cycle;
+      end else begin
+        result_stalled = 1'b1;
+        stalled_data = res_data_sampled;
+        stalled_last = res_last_sampled;
+        progress_cycle = core_cycle;
+      end
+    end
+
+    // next pixel beat
+    if (replace_request) begin
+      pixel_current = replace_beat;
+      pixel_have = 1'b1;
+      replace_request = 1'b0;
+    end else if (!pixel_have) begin
+      if (pixel_gap > 0) begin
+        pixel_gap--;
+      end else if (pixel_queue.size() > 0) begin
+        pixel_current = pixel_queue.pop_front();
+        pixel_have = 1'b1;
+      end
+    end
+    pix_valid <= pixel_have;
+    if (pixel_have) begin
+      pix_data <= pixel_current.data;
+      pix_last <= pixel_current.last;
+    end else begin
+      pix_data <= timing_random.random_bits();
+      pix_last <= timing_random.chance(50);
+    end
+
+    // next res_ready
+    if (hold_results) begin
+      ready_next = 1'b0;
+    end else if (stall_left > 0) begin
+      stall_left--;
+      ready_next = 1'b0;
+    end else if (stall_percent > 0 && timing_random.chance(stall_percent)) begin
+      stall_left = timing_random.range(0, stall_longest - 1);
+      ready_next = 1'b0;
+    end else begin
+      ready_next = 1'b1;
+    end
+    res_ready <= ready_next;
+
+    // watchdog
+    if (checks_on && core_cycle - progress_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: no beat moved for %0d cycles", watchdog_cycles));
+    end
+    if (core_cycle > cycle_limit) fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+  end
+
+  function int draw_gap();
+    if (long_gap_percent > 0 && timing_random.chance(long_gap_percent)) return timing_random.range(1, long_gap_longest);
+    if (gap_percent > 0 && timing_random.chance(gap_percent)) return timing_random.range(1, gap_longest);
+    return 0;
+  endfunction
+
+  // fabric bus, random words in and each word out two edges later
+  always @(posedge fab_clk) begin
+    logic [287:0] word;
+    fabric_edge++;
+    word[127:0] = fabric_random.random_bits();
+    word[255:128] = fabric_random.random_bits();
+    word[287:256] = fabric_random.next();
+    fab_in_data <= word;
+  end
+
+  always @(negedge fab_clk) begin
+    logic [287:0] expected_out;
+    if (fabric_checks_on && fabric_edge >= fabric_check_from) begin
+      if (fabric_edge > fabric_fall_edge && (fabric_in_reset || fabric_edge <= fabric_rise_edge + 3)) begin
+        expected_out = '0;
+      end else begin
+        expected_out = fabric_in_before;
+      end
+      if (fab_out_data !== expected_out) begin
+        fail($sformatf("fab_out_data after fabric edge %0d (reset fell after edge %0d, rose after edge %0d) is %0h, expected %0h",
+                       fabric_edge, fabric_fall_edge, fabric_rise_edge, fab_out_data, expected_out));
+      end
+    end
+    fabric_in_before = fabric_in_previous;
+    fabric_in_previous = fab_in_data;
+  end
+
+  // resets
+  task automatic core_reset(int hold_edges, tme_beat_t config_beat, bit offer_during_reset);
+    longint rise_cycle;
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    if (checks_on) begin
+      $display("core reset falls at cycle %0d: pix_valid %0b, res_valid %0b, res_ready %0b, %0d blocks done",
+               core_cycle, pix_valid, res_valid, res_ready, model.blocks_done);
+    end
+    core_rst_n = 1'b0;
+    checks_on = 1'b1;
+    core_quiet = 1'b1;
+    pixel_queue.delete();
+    pixel_gap = 0;
+    result_stalled = 1'b0;
+    model.reset();
+    progress_cycle = core_cycle;
+    if (offer_during_reset) begin
+      replace_beat = config_beat;
+      replace_request = 1'b1;
+    end
+    #(core_period * 0.1);
+    if (pix_ready !== 1'b0 || res_valid !== 1'b0) fail("pix_ready or res_valid high just after core_rst_n fell");
+    repeat (hold_edges) @(posedge core_clk);
+    #(core_period * 0.25);
+    core_rst_n = 1'b1;
+    rise_cycle = core_cycle;
+
+    // R1, then offer the configuration for R2 onwards
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (!offer_during_reset) begin
+      replace_beat = config_beat;
+      replace_request = 1'b1;
+    end
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    core_quiet = 1'b0;
+    if (pix_ready !== 1'b1) fail("pix_ready is not high right after R2");
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    if (last_accept_cycle != rise_cycle + 3 || last_accepted.data !== config_beat.data) begin
+      fail("the CONFIG offered after a core reset is not taken at R3");
+    end
+    progress_cycle = core_cycle;
+  endtask
+
+  task automatic fabric_reset(int hold_edges);
+    @(posedge fab_clk);
+    #(0.3);
+    fab_rst_n = 1'b0;
+    fabric_fall_edge = fabric_edge;
+    fabric_in_reset = 1'b1;
+    if (!fabric_checks_on) begin
+      fabric_checks_on = 1'b1;
+      fabric_check_from = fabric_edge + 1;
+    end
+    repeat (hold_edges) @(posedge fab_clk);
+    #(0.3);
+    fab_rst_n = 1'b1;
+    fabric_rise_edge = fabric_edge;
+    fabric_in_reset = 1'b0;
+  endtask
+
+  task automatic startup(int lambda_t, int lambda_d, int width, int height);
+    tme_beat_t beats[$];
+    scene.config_packet(lambda_t, lambda_d, width, height, beats);
+    fork
+      core_reset(6, beats[0], 1'b0);
+      fabric_reset(5);
+    join
+  endtask
+
+  // stimulus
+  function void send_config(int lambda_t, int lambda_d, int width, int height);
+    scene.config_packet(lambda_t, lambda_d, width, height, pixel_queue);
+  endfunction
+
+  function void send_block(int bx, int by, bit full, tme_block_t block, int colocated_t_vx, int colocated_t_vy,
+                           int colocated_d_vx, int colocated_d_vy, bit mark);
+    int first;
+    first = pixel_queue.size();
+    scene.block_packet(bx, by, colocated_t_vx, colocated_t_vy, colocated_d_vx, colocated_d_vy, block, pixel_queue);
+    pixel_queue[first].mark = mark;
+    scene.window_packet(0, bx, by, full, pixel_queue);
+    scene.window_packet(1, bx, by, full, pixel_queue);
+  endfunction
+
+  // a block moved from the previous picture or the base view, with co-located vectors near the truth
+  function void send_natural_block(int bx, int by, bit full, bit mark);
+    tme_block_t block;
+    int kind;
+    int colocated_t_vx;
+    int colocated_t_vy;
+    int colocated_d_vx;
+    int colocated_d_vy;
+    if (scene.chance(5)) begin
+      motion_x = scene.range(-30, 30);
+      motion_y = scene.range(-7, 7);
+    end else begin
+      motion_x = clamp(motion_x + scene.range(-2, 2), -30, 30);
+      motion_y = clamp(motion_y + scene.range(-1, 1), -7, 7);
+    end
+    kind = scene.range(0, 99);
+    if (kind < 75) begin
+      scene.copy_block(0, bx, by, motion_x, motion_y, 3, block);
+    end else if (kind < 85) begin
+      colocated_d_vx = scene.range(-100, 100);
+      colocated_d_vy = scene.range(-6, 6);
+      scene.copy_block(1, bx, by, colocated_d_vx, colocated_d_vy, 2, block);
+    end else if (kind < 95) begin
+      scene.random_block(block);
+    end else begin
+      scene.constant_block(100, block);
+    end
+    if (scene.chance(70)) begin
+      colocated_t_vx = motion_x + scene.range(-3, 3);
+      colocated_t_vy = motion_y + scene.range(-2, 2);
+      colocated_d_vx = motion_x + BASE_SHIFT_X + scene.range(-9, 9);
+      colocated_d_vy = motion_y + BASE_SHIFT_Y + scene.range(-2, 2);
+    end else begin
+      colocated_t_vx = scene.range(-128, 127);
+      colocated_t_vy = scene.range(-128, 127);
+      colocated_d_vx = scene.range(-128, 127);
+      colocated_d_vy = scene.range(-128, 127);
+    end
+    send_block(bx, by, full, block, colocated_t_vx, colocated_t_vy, colocated_d_vx, colocated_d_vy, mark);
+  endfunction
+
+  // draws go through variables, because simulators order the calls in one argument list differently
+  int drawn[4] = '{0, 0, 0, 0};
+
+  function void draw_vectors(int low_x, int high_x, int low_y, int high_y);
+    drawn[0] = scene.range(low_x, high_x);
+    drawn[1] = scene.range(low_y, high_y);
+    drawn[2] = scene.range(low_x, high_x);
+    drawn[3] = scene.range(low_y, high_y);
+  endfunction
+
+  function void send_picture(int width, int height);
+    for (int by = 0; by < height; by++) begin
+      for (int bx = 0; bx < width; bx++) begin
+        send_natural_block(bx, by, bx == 0, 1'b0);
+      end
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_done();
+    while (pixel_queue.size() > 0 || pixel_have || model.expected.size() > 0) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+  endtask
+
+  task automatic finish_run();
+    wait_done();
+    $display("%s: %0d blocks, %0d result beats, %0d pixel beats, %0d core cycles",
+             test_name, model.blocks_done, results_taken, beats_accepted, core_cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // model self-check
+  function void check_model_basics();
+    if (code_length(0) != 1 || code_length(1) != 3 || code_length(-1) != 3) fail("model: code length of 0 or 1");
+    if (code_length(2) != 5 || code_length(-2) != 5 || code_length(3) != 5 || code_length(-3) != 5) fail("model: code length of 2 or 3");
+    if (code_length(4) != 7 || code_length(-4) != 7 || code_length(-240) != 17 || code_length(240) != 17) fail("model: code length of 4 or 240");
+    if (median_of_three(5, -3, 9) != 5 || median_of_three(-7, -7, 2) != -7 || median_of_three(8, 1, 3) != 3) fail("model: median");
+    if (clamp(-130, -120, 120) != -120 || clamp(57, -56, 57) != 57 || clamp(58, -56, 57) != 57) fail("model: clamp");
+    if (tme_scene::window_column(0, 3, 16 * 3 + 72) != 16 * 3 - 56) fail("scene: temporal ring column");
+    if (tme_scene::window_column(1, 0, 136) != -120) fail("scene: disparity ring column");
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    longint block_cycles;
+    cycle_limit = 2000000;
+    startup(4, 6, 120, 2);
+    scene.new_picture(TEXTURE_NATURAL);
+    for (int by = 0; by < 2; by++) begin
+      for (int bx = 0; bx < 120; bx++) begin
+        send_natural_block(bx, by, bx == 0, by == 1 && bx == 0);
+      end
+    end
+    wait_done();
+
+    // second row, from its first pixel beat to its last result beat
+    block_cycles = (last_result_cycle - mark_cycle + 60) / 120;
+    $display("FIGURE block_cycles %0d", block_cycles);
+    if (block_cycles > 4085) fail("block time above the budget of 4085 cycles");
+  endtask
+
+  task automatic run_backpressure();
+    longint accepted_mid_stall;
+    startup(5, 7, 4, 3);
+    scene.new_picture(TEXTURE_NATURAL);
+    gap_percent = 30;
+    gap_longest = 6;
+    long_gap_percent = 1;
+    long_gap_longest = 200;
+    stall_percent = 20;
+    stall_longest = 40;
+    send_picture(4, 3);
+
+    // a long stall must stop the pixel port and lose nothing
+    while (results_taken < 2) @(posedge core_clk);
+    hold_results = 1'b1;
+    wait_cycles(14000);
+    accepted_mid_stall = beats_accepted;
+    wait_cycles(10000);
+    if (beats_accepted != accepted_mid_stall) fail("pixel port still moving after a long result stall");
+    if (pixel_queue.size() == 0) fail("bench: pixel stream too short for the stall check");
+    hold_results = 1'b0;
+
+    // a shorter one later
+    wait_cycles(6000);
+    hold_results = 1'b1;
+    wait_cycles(3000);
+    hold_results = 1'b0;
+  endtask
+
+  task automatic run_core_reset();
+    tme_beat_t beats[$];
+    longint accepted_before;
+    startup(3, 5, 4, 2);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_picture(4, 2);
+
+    // mid-search and mid-packet
+    while (results_taken < 2) @(posedge core_clk);
+    wait_cycles(700);
+    while (!(pixel_have && !pixel_current.header)) @(posedge core_clk);
+    scene.config_packet(9, 1, 3, 2, beats);
+    core_reset(3, beats[0], 1'b0);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_picture(3, 2);
+    wait_done();
+
+    // a result waiting when the reset falls, the CONFIG offered throughout the reset
+    send_config(14, 0, 3, 2);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_picture(3, 2);
+    hold_results = 1'b1;
+    while (res_valid_sampled !== 1'b1) @(posedge core_clk);
+    wait_cycles(300);
+    @(negedge core_clk);
+    hold_results = 1'b0;
+    beats.delete();
+    scene.config_packet(0, 7, 2, 2, beats);
+    core_reset(2, beats[0], 1'b1);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_picture(2, 2);
+    wait_done();
+
+    // during a full load at a picture start
+    accepted_before = beats_accepted;
+    send_config(0, 12, 2, 2);
+    send_natural_block(0, 0, 1'b1, 1'b0);
+    while (beats_accepted < accepted_before + 1 + 17 + 1 + 200) @(posedge core_clk);
+    beats.delete();
+    scene.config_packet(6, 6, 2, 1, beats);
+    core_reset(1, beats[0], 1'b0);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_picture(2, 1);
+  endtask
+
+  task automatic run_fabric_reset();
+    startup(2, 2, 3, 1);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_picture(3, 1);
+    repeat (450) @(posedge fab_clk);
+    fabric_reset(1);
+    repeat (700) @(posedge fab_clk);
+    fabric_reset(3);
+    repeat (1001) @(posedge fab_clk);
+    fabric_reset(12);
+    repeat (4) @(posedge fab_clk);
+    fabric_reset(2);
+    if (model.expected.size() == 0 && pixel_queue.size() == 0) fail("bench: core traffic ended before the fabric resets");
+  endtask
+
+  task automatic run_config_hold();
+    startup(2, 3, 6, 1);
+    scene.new_picture(TEXTURE_NATURAL);
+    for (int bx = 0; bx < 3; bx++) send_natural_block(bx, 0, bx == 0, 1'b0);
+    send_config(40, 50, 4, 1);
+    for (int bx = 3; bx < 6; bx++) send_natural_block(bx, 0, 1'b0, 1'b0);
+    send_config(0, 255, 2, 1);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_natural_block(0, 0, 1'b1, 1'b0);
+    send_natural_block(1, 0, 1'b0, 1'b0);
+  endtask
+
+  // best seed planted beyond an edge, exact match where masked lanes would read
+  task automatic run_edge_clamp();
+    tme_block_t block;
+    int columns[4] = '{0, 2, 5, 7};
+    int seed_t[4][2] = '{'{45, 2}, '{-100, -3}, '{10, -90}, '{-5, 60}};
+    int best_t[4][2] = '{'{45, 2}, '{-56, -3}, '{10, -24}, '{-5, 24}};
+    int center_t[4][2] = '{'{41, 2}, '{-40, -3}, '{10, -16}, '{-5, 17}};
+    int match_t[4][2] = '{'{57, 7}, '{-24, -9}, '{13, -8}, '{-7, 8}};
+    int seed_d[4][2] = '{'{-128, -1}, '{70, 1}, '{-30, 100}, '{30, -20}};
+    int best_d[4][2] = '{'{-120, -1}, '{70, 1}, '{-30, 8}, '{30, -8}};
+    int center_d[4][2] = '{'{-56, -1}, '{57, 1}, '{-30, 6}, '{30, -6}};
+    int match_d[4][2] = '{'{8, 0}, '{121, 2}, '{-50, 3}, '{50, -3}};
+    tme_search_trace_t trace;
+    startup(1, 2, 8, 1);
+    scene.new_picture(TEXTURE_NOISE);
+    for (int index = 0; index < 4; index++) begin
+      scene.random_block(block);
+      scene.plant_block(0, columns[index], 0, best_t[index][0], best_t[index][1], 2, block);
+      scene.plant_block(0, columns[index], 0, match_t[index][0], match_t[index][1], 0, block);
+      scene.plant_block(1, columns[index], 0, best_d[index][0], best_d[index][1], 2, block);
+      scene.plant_block(1, columns[index], 0, match_d[index][0], match_d[index][1], 0, block);
+      send_block(columns[index], 0, 1'b1, block, seed_t[index][0], seed_t[index][1], seed_d[index][0],
+                 seed_d[index][1], 1'b0);
+    end
+    wait_done();
+
+    // the cases must be built as intended
+    for (int index = 0; index < 4; index++) begin
+      for (int search = 0; search < 2; search++) begin
+        trace = model.traces[index].search[search];
+        if (trace.best_seed != 2) fail($sformatf("bench: edge case %0d search %0d has another best seed", index, search));
+        if (search == 0 && (trace.center_vx != center_t[index][0] || trace.center_vy != center_t[index][1])) begin
+          fail($sformatf("bench: edge case %0d has temporal center (%0d, %0d)", index, trace.center_vx, trace.center_vy));
+        end
+        if (search == 1 && (trace.center_vx != center_d[index][0] || trace.center_vy != center_d[index][1])) begin
+          fail($sformatf("bench: edge case %0d has disparity center (%0d, %0d)", index, trace.center_vx, trace.center_vy));
+        end
+        if (trace.winner_vx < trace.center_vx - area_before_x(search) || trace.winner_vx > trace.center_vx + area_after_x(search) ||
+            trace.winner_vy < trace.center_vy - area_before_y(search) || trace.winner_vy > trace.center_vy + area_after_y(search)) begin
+          if (trace.winner_vx != trace.seed_vx[trace.best_seed] || trace.winner_vy != trace.seed_vy[trace.best_seed]) begin
+            fail($sformatf("model: edge case %0d search %0d winner outside the area", index, search));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic run_picture_edges();
+    startup(3, 4, 3, 3);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_picture(3, 3);
+
+    // one block wide, the upper seed is the block just processed
+    send_config(5, 2, 1, 3);
+    scene.new_picture(TEXTURE_NATURAL);
+    for (int by = 0; by < 3; by++) send_natural_block(0, by, 1'b1, 1'b0);
+  endtask
+
+  task automatic run_packets();
+    startup(2, 2, 6, 2);
+    gap_percent = 10;
+    gap_longest = 3;
+    scene.new_picture(TEXTURE_NATURAL);
+    scene.unknown_packet(0, 1, pixel_queue);
+    send_config(4, 3, 6, 2);
+    scene.unknown_packet(7, 3, pixel_queue);
+    for (int by = 0; by < 2; by++) begin
+      for (int bx = 0; bx < 6; bx++) begin
+        send_natural_block(bx, by, bx == 0 || (by == 0 && bx == 2) || (by == 1 && bx == 3), 1'b0);
+        if (bx == 1) scene.unknown_packet(15, 40, pixel_queue);
+        if (bx == 3) scene.unknown_packet(5, 1, pixel_queue);
+      end
+    end
+    scene.unknown_packet(0, 2, pixel_queue);
+
+    // blocks out of column order, the left seed is the block processed before
+    send_config(7, 1, 4, 1);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_natural_block(0, 0, 1'b1, 1'b0);
+    send_natural_block(2, 0, 1'b1, 1'b0);
+    scene.unknown_packet(9, 1, pixel_queue);
+    send_natural_block(3, 0, 1'b0, 1'b0);
+    send_natural_block(1, 0, 1'b1, 1'b0);
+
+    // last block column
+    send_config(2, 9, 128, 1);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_natural_block(126, 0, 1'b1, 1'b0);
+    send_natural_block(127, 0, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_ties();
+    tme_block_t block;
+    startup(0, 2, 4, 1);
+
+    // periodic picture with many exact matches in one group
+    scene.new_picture(TEXTURE_PERIODIC);
+    for (int bx = 0; bx < 4; bx++) begin
+      draw_vectors(-20, 20, -5, 5);
+      scene.copy_block(0, bx, 0, drawn[0], drawn[1], 0, block);
+      draw_vectors(-10, 10, -4, 4);
+      send_block(bx, 0, bx == 0, block, drawn[0], drawn[1], drawn[2] + 30, drawn[3], 1'b0);
+    end
+
+    // flat picture where every SAD is zero and the rate decides
+    send_config(3, 2, 3, 1);
+    scene.new_picture(TEXTURE_FLAT);
+    for (int bx = 0; bx < 3; bx++) begin
+      scene.constant_block(scene.flat_value, block);
+      draw_vectors(-60, 60, -30, 30);
+      send_block(bx, 0, bx == 0, block, drawn[0], drawn[1], 2 * drawn[2], drawn[3] / 3, 1'b0);
+    end
+
+    // largest costs
+    send_config(255, 255, 2, 1);
+    scene.new_picture(TEXTURE_FLAT);
+    scene.flat_value = 0;
+    for (int bx = 0; bx < 2; bx++) begin
+      scene.constant_block(255, block);
+      draw_vectors(-128, 127, -128, 127);
+      send_block(bx, 0, bx == 0, block, drawn[0], drawn[1], drawn[2], drawn[3], 1'b0);
+    end
+  endtask
+
+  task automatic run_random();
+    int width;
+    int height;
+    draw_vectors(1, 5, 1, 3);
+    width = drawn[0];
+    height = drawn[1];
+    draw_vectors(0, 255, 0, 255);
+    startup(drawn[0], drawn[1], width, height);
+    gap_percent = scene.range(0, 40);
+    gap_longest = scene.range(1, 20);
+    long_gap_percent = scene.range(0, 2);
+    long_gap_longest = 500;
+    stall_percent = scene.range(0, 30);
+    stall_longest = scene.range(1, 300);
+    for (int picture = 0; picture < 2; picture++) begin
+      if (picture > 0) begin
+        draw_vectors(1, 5, 1, 3);
+        width = drawn[0];
+        height = drawn[1];
+        draw_vectors(0, 255, 0, 255);
+        send_config(drawn[0], drawn[1], width, height);
+      end
+      scene.new_picture(scene.chance(70) ? TEXTURE_NATURAL : scene.range(0, 3));
+      for (int by = 0; by < height; by++) begin
+        for (int bx = 0; bx < width; bx++) begin
+          if (scene.chance(10)) begin
+            draw_vectors(5, 15, 1, 6);
+            scene.unknown_packet(drawn[2] % 2 == 1 ? 0 : drawn[0], drawn[1], pixel_queue);
+          end
+          if (scene.chance(15)) begin
+            draw_vectors(0, 255, 0, 255);
+            send_config(drawn[0], drawn[1], width, height);
+          end
+          send_natural_block(bx, by, bx == 0 || scene.chance(10), 1'b0);
+        end
+      end
+    end
+  endtask
+
+endmodule
