@@ -281,12 +281,14 @@ Beat ``k`` (from 0) of their payload holds 16 pixels of window row ``r`` startin
 A full load replaces the whole window.
 A load of new columns adds the 16 columns just right of the previous block's window and drops the 16 leftmost.
 The host sends a full load for the first block of every block row, for the first block after a reset, and whenever the previous block was not the left neighbor in the same block row.
+A full load is also allowed for any other block.
 
 Packet order
 ~~~~~~~~~~~~
 
 The host sends, for each block, BLOCK, TWIN and DWIN in this order.
 CONFIG may come first, or between a DWIN and the next BLOCK.
+A packet of unknown type may stand wherever a CONFIG may.
 Any other order leaves the outcome undefined and can stop the pixel port.
 The first BLOCK after a reset needs a CONFIG before it, and blocks after a reset restart at the first block row of a picture (``by`` = 0), because a reset leaves the neighbor store undefined.
 
@@ -383,6 +385,7 @@ Result port
 -----------
 
 Each block gives two beats, in block order: first the temporal result, then the disparity result.
+The temporal beat can leave before the block's DWIN has been accepted.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +425,7 @@ A stalled result port therefore stops the pixel port after a few blocks, and not
 Fabric bus
 ----------
 
-``fab_out_data`` at a rising edge of ``fab_clk`` shows ``fab_in_data`` as sampled two rising edges earlier.
+``fab_in_data`` sampled at a rising edge of ``fab_clk`` appears on ``fab_out_data`` right after the next rising edge, so a register behind the port samples it two edges after this block did.
 The bus is not interpreted, and nothing crosses between the fabric and core clock domains.
 
 Resets
@@ -482,7 +485,7 @@ Shared resources
      - writes wait; a block's rows are read after all of them are written
    * - neighbor store
      - the upper-seed read of a block, the result write of the block above it
-     - the upper seed is always the result of the block directly above, also for a one-block-wide picture, where that block is the one just processed
+     - the upper seed is always the result of the last block processed at column ``bx``, also for a one-block-wide picture, where that block is the one just processed
    * - result queue
      - results of consecutive blocks
      - block order, temporal beat first
