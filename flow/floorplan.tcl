@@ -34,7 +34,7 @@ set window_width 16.72
 set window_height 42.0
 set block_width 16.72
 set block_height 21.6
-set channel 9.0
+set channel 8.0
 set north_band 25.0
 
 set row_y [snap_down [expr { $core_y1 - $north_band - $window_height }] 2.16]

@@ -39,7 +39,7 @@ $(FLOW_WORK)/place.inputs: $(PLACE_INPUTS) FORCE
 FORCE:
 
 floorplan: $(FLOW_WORK)/2_floorplan.odb
-place: $(FLOW_WORK)/3_place.odb
+place: $(FLOW_WORK)/3_place.odb $(FLOW_WORK)/3_place.v
 
 $(FLOW_WORK)/2_floorplan.odb: $(FLOW_WORK)/floorplan.inputs
 	rm -rf $(FLOW_RESULTS) $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
@@ -64,3 +64,9 @@ $(FLOW_WORK)/3_place.odb: $(FLOW_WORK)/2_floorplan.odb $(FLOW_WORK)/place.inputs
 	cp $(FLOW_RESULTS)/3_place.odb.def $(FLOW_WORK)/3_place.def
 	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_WORK)/3_place.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
+
+# placed netlist with the stitched chains, for the equivalence check
+$(FLOW_WORK)/3_place.v: $(FLOW_WORK)/3_place.odb
+	rm -f $(FLOW_RESULTS)/3_place.odb.v
+	$(ORFS) 3_place.odb.v
+	cp $(FLOW_RESULTS)/3_place.odb.v $@

@@ -1,9 +1,3 @@
-# The core is sized from the netlist: cell area with every DFFHQN flop
-# counted as its SDFH scan twin, plus the macros, over a utilization of
-# 52%, at 1.5 times as wide as tall. Where the window macro row is longer
-# than that width, the row sets the width and the height keeps the 52%,
-# but never drops below the north band, the row and the neighbor line
-# macro. Height is whole rows and width whole sites.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -21,6 +15,7 @@ proc master_area { master } {
   return [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
 }
 
+# every DFFHQN flop counts as its SDFH scan twin
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,20 +34,20 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + [master_area $master] }]
 }
 
+# core from the scan netlist's area at the starting utilization
 set utilization 0.52
 set aspect 1.5
 set row 0.27
 set site 0.054
 set margin 1.08
 
-# eight window macros, four 9 um channels and a 20 um center gap
-set row_length [expr { 8 * 16.72 + 4 * 9.0 + 20.0 }]
-set least_height [expr { 25.0 + 42.0 + 21.6 + 2.16 }]
+# the window macro row with 8 um channels and a center gap of at least 10 um
+set row_length [expr { 8 * 16.72 + 4 * 8.0 + 10.0 }]
 
 set core_area [expr { ($cell_area + $macro_area) / $utilization }]
 set width [expr { max(sqrt($core_area * $aspect), $row_length) }]
 set width [expr { ceil($width / $site) * $site }]
-set height [expr { round(max($core_area / $width, $least_height) / $row) * $row }]
+set height [expr { round($core_area / $width / $row) * $row }]
 
 set die_width [expr { $width + 2 * $margin }]
 set die_height [expr { $height + 2 * $margin }]

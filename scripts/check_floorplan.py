@@ -9,8 +9,11 @@ import sys
 
 UTILIZATION = 52.0
 ASPECT = 1.5
-ROW_LENGTH = 8 * 16.72 + 4 * 9.0 + 20.0
-CHANNEL = 9.0
+CHANNEL = 8.0
+GAP = 10.0
+NORTH_BAND = 25.0
+MACRO_GRID = 2.16
+ROW_LENGTH = 8 * 16.72 + 4 * CHANNEL + GAP
 HALO = 1.08
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 TOP_LAYER = "M7"
@@ -157,12 +160,11 @@ def main():
     if any(c["x"] is not None for c in cells.values()):
         print(f"note {summary} after placement and repair")
     else:
-        report.check(abs(utilization - UTILIZATION) <= 1.0, f"{summary} from the netlist, target {UTILIZATION}%")
+        report.check(abs(utilization - UTILIZATION) <= 0.5, f"{summary} from the netlist, target {UTILIZATION}%")
     aspect = core_width / core_height
-    row_bound = core_width <= ROW_LENGTH + 0.1
-    report.check(aspect >= ASPECT - 0.05 and (aspect <= ASPECT + 0.05 or row_bound),
-                 f"core {core_width:.2f} x {core_height:.2f} um, width to height {aspect:.2f}"
-                 + (" (width set by the macro row)" if row_bound else ""))
+    report.check(abs(aspect / ASPECT - 1.0) <= 0.05,
+                 f"core {core_width:.2f} x {core_height:.2f} um, width to height {aspect:.3f}, target {ASPECT}")
+    report.check(core_width >= ROW_LENGTH - 0.1, f"core width {core_width:.2f} um, macro row {ROW_LENGTH:.2f} um")
 
     # macros
     report.check(len(macros) == 11, f"{len(macros)} macros, 11 expected")
@@ -188,7 +190,7 @@ def main():
             space = boxes[right][0] - boxes[left][2]
             facing = ORIENTATION[left] == "FN" and ORIENTATION[right] == "N"
             if left == "u_tw3":
-                report.check(space >= 18.0, f"center gap {space:.2f} um")
+                report.check(space >= GAP - 1e-3, f"center gap {space:.2f} um")
             elif facing:
                 report.check(abs(space - CHANNEL) < 0.1, f"channel {left} to {right} {space:.2f} um")
             else:
@@ -199,7 +201,7 @@ def main():
                      "current-block macros north of the row")
         report.check(boxes["u_nl"][3] <= row_bottom + 1e-3, "neighbor line macro south of the row")
         north_band = core_y1 - row_top
-        report.check(north_band <= 27.0, f"north band {north_band:.2f} um")
+        report.check(north_band < NORTH_BAND + MACRO_GRID, f"north band {north_band:.2f} um")
 
         # keep-outs: no logic within the row halo of a macro
         intruders = []
