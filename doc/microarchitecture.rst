@@ -19,7 +19,7 @@ The pass-through runs on ``fab_clk`` with its own synchronizer.
      - Function
    * - (top)
      - ``triangle_me``
-     - ports, reset gating of ``pix_ready`` and ``res_valid``, macro wiring; parameter ``CANDIDATES`` (6 to 10, default 8)
+     - ports, reset gating of ``pix_ready`` and ``res_valid``, macro wiring; parameter ``CANDIDATES`` (6 to 10, default 10)
    * - ``u_core_rst``
      - ``tme_reset_sync``
      - core reset synchronizer, asynchronous assertion, release after two edges

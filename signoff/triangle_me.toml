@@ -34,3 +34,29 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "chip resets, asserted asynchronously and released through a two-stage synchronizer in their own domain"
+
+# ports outside the specification's budgets: the scan ports in func and the functional ports in shift are timed
+# against the same figures that the constraints give them, so every port has a delay in every mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["fab_in_*", "fab_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]

@@ -1,0 +1,51 @@
+# triangle-me: RTL to placed design, with checks
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/triangle_me.toml
+PLACED_DEF := build/flow/3_place.def
+CHAIN_LIST := build/flow/results/asap7/triangle_me/base/scan_chains.tsv
+
+.PHONY: ci bench function check-floorplan early equiv-placed signoff clean picture
+
+# testbench on the RTL, its coverage and mutants, as sign-off runs them
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+# placed design against the floorplan and scan targets
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py build/flow/2_floorplan.def --outline build/flow/outline.mk
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --outline build/flow/outline.mk --chains $(CHAIN_LIST)
+	! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad/wrong_side_and_orientation.def --outline build/flow/outline.mk > build/flow/check_bad.log 2>&1
+	! $(PYTHON) scripts/count_cells.py tests/cases/count_cells_slvt.v > build/synth/check_bad.log 2>&1
+
+# constraints and taps of the placed design, in every mode and corner
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# the placed netlist against the RTL
+equiv-placed: place
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/flow/3_place.v
+
+ci:
+	scripts/ci.sh
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/*
+
+# layout picture for the README, drawn from the placed DEF
+picture: doc/images/placed.png
+
+doc/images/placed.png: $(PLACED_DEF) scripts/layout_picture.tcl
+	DEF=$(PLACED_DEF) PNG=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > build/flow/picture.log 2>&1

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+step function make --no-print-directory function
+step synth make --no-print-directory synth
+step place make --no-print-directory place
+step equiv make --no-print-directory equiv-placed
+step check-floorplan make --no-print-directory check-floorplan
+step early make --no-print-directory early
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
