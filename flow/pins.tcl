@@ -55,13 +55,30 @@ set_io_pin_constraint -pin_names [ports_like res_*] -group -order
 set_io_pin_constraint -pin_names [ports_like res_*] \
   -region [format "bottom:%.2f-%.2f" [expr { $middle - 30 }] [expr { $middle + 30 }]]
 
-# fabric bus level with the macro row, clock and reset just above it
-set_io_pin_constraint -pin_names [ports_like fab_in_data*] -group -order
-set_io_pin_constraint -pin_names [ports_like fab_in_data*] \
-  -region [format "left:%.2f-%.2f" $row_y0 $row_y1]
-set_io_pin_constraint -pin_names [ports_like fab_out_data*] -group -order
-set_io_pin_constraint -pin_names [ports_like fab_out_data*] \
-  -region [format "right:%.2f-%.2f" $row_y0 $row_y1]
+# fabric bus on M6 every second track, centered on the macro row, because
+# the window macros block M1 to M4 from one core edge to the other
+set m6 [[ord::get_db_tech] findLayer M6]
+set row_tracks {}
+foreach y [[$block findTrackGrid $m6] getGridY] {
+  if { $y >= $row_y0 * $dbu && $y <= $row_y1 * $dbu } {
+    lappend row_tracks [expr { double($y) / $dbu }]
+  }
+}
+set fabric_in [ports_like fab_in_data*]
+set fabric_out [ports_like fab_out_data*]
+set bus_tracks [expr { 2 * [llength $fabric_in] - 1 }]
+if { $bus_tracks > [llength $row_tracks] } {
+  utl::error FLW 803 "[llength $fabric_in] fabric pins need $bus_tracks M6 tracks, the macro row has [llength $row_tracks]"
+}
+set first [expr { ([llength $row_tracks] - $bus_tracks) / 2 }]
+foreach in_pin $fabric_in out_pin $fabric_out {
+  set y [lindex $row_tracks $first]
+  place_pin -pin_name $in_pin -layer M6 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name $out_pin -layer M6 -location [list $die_x1 $y] -force_to_die_boundary
+  incr first 2
+}
+
+# fabric clock and reset just above the row
 set_io_pin_constraint -pin_names {fab_clk fab_rst_n} \
   -region [format "left:%.2f-%.2f" $row_y1 [expr { $row_y1 + 10 }]]
 

@@ -254,6 +254,8 @@ def main():
         fabric = [p for n, p in design["pins"].items() if n.startswith(("fab_in_", "fab_out_"))]
         report.check(all(row_bottom - 1e-3 <= p["y"] <= row_top + 1e-3 for p in fabric if p["y"] is not None),
                      "fabric bus pins level with the macro row")
+        report.check(fabric and all(p["layer"] == "M6" for p in fabric),
+                     "fabric bus pins on M6, above the edge macros' blocked layers")
 
     # routing layers of the flow
     report.check(settings.get("MAX_ROUTING_LAYER") == TOP_LAYER,
