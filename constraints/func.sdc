@@ -63,12 +63,14 @@ set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # scan ports
 # scan_en is low in this mode, so the scan inputs feed only scan pins and the scan outputs carry no function.
-# they are timed like any port from the mean clock arrival, with no budget of their own in this mode.
-set_input_delay {*}$core_outside -max 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$fabric_outside -max 0 [get_ports {scan_in[8]}]
+# they share the north and south edges with the pixel and result ports and take those ports' budgets.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 450 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 400 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$fabric_outside -max 450 [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$fabric_outside -max 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric_outside -max 400 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[8]}]

@@ -35,13 +35,13 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "chip resets, asserted asynchronously and released through a two-stage synchronizer in their own domain"
 
-# ports outside the specification's budgets: the scan ports in func and the functional ports in shift are timed
-# against the same figures that the constraints give them, so every port has a delay in every mode
+# ports outside the specification's budgets, so that every port has a delay in every mode: the scan ports in func take
+# the budgets of the pixel and result ports on their edges, and the functional ports keep their func budgets in shift
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = "pix_*"
