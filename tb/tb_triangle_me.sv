@@ -589,6 +589,7 @@ module tb_triangle_me;
   // best seed planted beyond an edge, exact match where masked lanes would read
   task automatic run_edge_clamp();
     tme_block_t block;
+    int lambda[2] = '{1, 2};
     int columns[4] = '{0, 2, 5, 7};
     int seed_t[4][2] = '{'{45, 2}, '{-100, -3}, '{10, -90}, '{-5, 60}};
     int best_t[4][2] = '{'{45, 2}, '{-56, -3}, '{10, -24}, '{-5, 24}};
@@ -598,8 +599,24 @@ module tb_triangle_me;
     int best_d[4][2] = '{'{-120, -1}, '{70, 1}, '{-30, 8}, '{30, -8}};
     int center_d[4][2] = '{'{-56, -1}, '{57, 1}, '{-30, 6}, '{30, -6}};
     int match_d[4][2] = '{'{8, 0}, '{121, 2}, '{-50, 3}, '{50, -3}};
+
+    // exact match on the last candidate, which ties with an earlier one in the first block
+    int last_columns[3] = '{0, 3, 6};
+    int last_seed_t[3][2] = '{'{41, -24}, '{-52, -8}, '{-45, -6}};
+    int last_center_t[3][2] = '{'{41, -16}, '{-40, -8}, '{-40, -6}};
+    int last_winner_t[3][2] = '{'{25, -24}, '{-25, -1}, '{-25, 1}};
+    int last_seed_d[3][2] = '{'{-20, -5}, '{-128, -100}, '{90, -1}};
+    int last_center_d[3][2] = '{'{-20, -5}, '{-56, -6}, '{57, -1}};
+    int last_winner_d[3][2] = '{'{-40, -3}, '{7, -4}, '{120, 1}};
+    int seed_vector[2];
+    int center_vector[2];
+    int winner_vector[2];
+    int last_vx;
+    int last_vy;
+    int winner_rate;
+    int last_rate;
     tme_search_trace_t trace;
-    startup(1, 2, 8, 1);
+    startup(lambda[0], lambda[1], 8, 1);
     scene.new_picture(TEXTURE_NOISE);
     for (int index = 0; index < 4; index++) begin
       scene.random_block(block);
@@ -609,6 +626,29 @@ module tb_triangle_me;
       scene.plant_block(1, columns[index], 0, match_d[index][0], match_d[index][1], 0, block);
       send_block(columns[index], 0, 1'b1, block, seed_t[index][0], seed_t[index][1], seed_d[index][0],
                  seed_d[index][1], 1'b0);
+    end
+
+    // winners on the last candidate of the area
+    // the tie block is at column 0 of row 0, so its predictor is the zero vector and both of its exact matches
+    // cost 22 in the temporal search and 36 in the disparity search
+    scene.new_picture(TEXTURE_NOISE);
+    for (int index = 0; index < 3; index++) begin
+      scene.random_block(block);
+      for (int search = 0; search < 2; search++) begin
+        for (int axis = 0; axis < 2; axis++) begin
+          seed_vector[axis] = (search == 0) ? last_seed_t[index][axis] : last_seed_d[index][axis];
+          center_vector[axis] = (search == 0) ? last_center_t[index][axis] : last_center_d[index][axis];
+          winner_vector[axis] = (search == 0) ? last_winner_t[index][axis] : last_winner_d[index][axis];
+        end
+        last_vx = center_vector[0] + area_after_x(search);
+        last_vy = center_vector[1] + area_after_y(search);
+        scene.plant_block(search, last_columns[index], 0, clamp(seed_vector[0], -vector_limit_x(search), vector_limit_x(search)),
+                          clamp(seed_vector[1], -vector_limit_y(search), vector_limit_y(search)), 2, block);
+        scene.plant_block(search, last_columns[index], 0, winner_vector[0], winner_vector[1], 0, block);
+        scene.plant_block(search, last_columns[index], 0, last_vx, last_vy, 0, block);
+      end
+      send_block(last_columns[index], 0, 1'b1, block, last_seed_t[index][0], last_seed_t[index][1],
+                 last_seed_d[index][0], last_seed_d[index][1], 1'b0);
     end
     wait_done();
 
@@ -628,6 +668,39 @@ module tb_triangle_me;
           if (trace.winner_vx != trace.seed_vx[trace.best_seed] || trace.winner_vy != trace.seed_vy[trace.best_seed]) begin
             fail($sformatf("model: edge case %0d search %0d winner outside the area", index, search));
           end
+        end
+      end
+    end
+
+    // the exact matches must win, and the tie must be exact
+    for (int index = 0; index < 3; index++) begin
+      for (int search = 0; search < 2; search++) begin
+        trace = model.traces[4 + index].search[search];
+        for (int axis = 0; axis < 2; axis++) begin
+          center_vector[axis] = (search == 0) ? last_center_t[index][axis] : last_center_d[index][axis];
+          winner_vector[axis] = (search == 0) ? last_winner_t[index][axis] : last_winner_d[index][axis];
+        end
+        if (trace.best_seed != 2) fail($sformatf("bench: last candidate case %0d search %0d has another best seed", index, search));
+        if (trace.center_vx != center_vector[0] || trace.center_vy != center_vector[1]) begin
+          fail($sformatf("bench: last candidate case %0d search %0d has center (%0d, %0d)", index, search,
+                         trace.center_vx, trace.center_vy));
+        end
+        if (trace.winner_vx != winner_vector[0] || trace.winner_vy != winner_vector[1]) begin
+          fail($sformatf("bench: last candidate case %0d search %0d has winner (%0d, %0d)", index, search,
+                         trace.winner_vx, trace.winner_vy));
+        end
+        winner_rate = code_length(trace.winner_vx - trace.predictor_vx) + code_length(trace.winner_vy - trace.predictor_vy);
+        if (trace.winner_cost != lambda[search] * winner_rate) begin
+          fail($sformatf("bench: last candidate case %0d search %0d winner is not an exact match", index, search));
+        end
+        last_vx = trace.center_vx + area_after_x(search);
+        last_vy = trace.center_vy + area_after_y(search);
+        if ((trace.winner_vx == last_vx && trace.winner_vy == last_vy) == (index == 0)) begin
+          fail($sformatf("bench: last candidate case %0d search %0d has its winner in the wrong place", index, search));
+        end
+        last_rate = code_length(last_vx - trace.predictor_vx) + code_length(last_vy - trace.predictor_vy);
+        if (last_rate != winner_rate) begin
+          fail($sformatf("bench: last candidate case %0d search %0d does not tie at the last candidate", index, search));
         end
       end
     end
