@@ -27,7 +27,7 @@ Findings
    * - For any N but 8, the last group of a candidate row runs past the search width. At N = 10 with the temporal center clamped to x = 41, lanes reach x = 64, read wrapped columns that hold the oldest data, and can win with a vector outside [-56, 56].
      - serious
      - Lanes past the search width are masked out of the cost and the winner.
-     - ``+test=edge_clamp``, with both centers clamped at the right edge of their windows and an exact match planted where the masked lanes would read, at the chosen N
+     - ``+test=edge_clamp``, with both centers clamped at the right edge of their windows and an exact match planted where the masked lanes would read, at the chosen N, and winners planted at the last candidate of each search
    * - With a plain synchronous reset, ``pix_ready`` and ``res_valid`` stay high for one to three edges after ``core_rst_n`` falls, so the host counts a beat as taken that the cleared logic drops.
      - serious
      - Reset synchronizers assert at once and release after two edges, and ``pix_ready`` and ``res_valid`` are gated by the synchronized reset at the port.
@@ -81,3 +81,51 @@ Writing the interface specification brought out three more cases in which reques
    * - A restart after a core reset in a later block row would take its upper seeds from a neighbor store that the reset left undefined.
      - After a reset, blocks restart at the first block row of a picture, preceded by CONFIG.
      - ``+test=core_reset``, which restarts at the start of a picture
+
+Changes after the first review
+------------------------------
+
+The changes made after the first review were reviewed in the same way.
+They are the lane count of 10, the read-free cycle at the start of each seed phase, the single neighbor-store read per block, and the outline at the area measured after synthesis.
+Five faults were found and fixed, and the last three rows record changes that were worked through and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 30 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - At the area measured in the first placement at 8 candidates, the plan's macro row of 8 x 16.72 + 4 x 9 + 20 = 190 um cannot fit a 52% core at 1.5 : 1, which is 174.6 um wide.
+     - serious
+     - ``CANDIDATES`` is 10, the channels are 8 um, and the center gap takes the rest of the width, at least 10 um. The core is 176.148 x 117.450 um at 52.0%.
+     - The floorplan check script in CI, and the placement at 10 candidates
+   * - The plan still stated the outline of 195 x 130 um with 9 um channels and a 20 um gap, which would have been fixed at RTL freeze with the wrong figures.
+     - serious
+     - The plan's floorplan is rewritten from the measured area and the revised outline rule.
+     - The outline items of the floorplan check script
+   * - With the row reaching both core edges, nothing is left at its ends for the fabric pins. M4 pins beside the edge macros could leave the edge only through the 1.08 um die margin.
+     - serious
+     - Every fabric bus pin is on M6, and the two pass-through stages sit in the west and east corners of the north band.
+     - The pin sides in the floorplan check, and the trial global route
+   * - The late-change area was sized at a mean cell area of 0.13 um2, 40 um2 for 300 cells. At the measured mean of 0.184 um2, 300 cells need 55 um2.
+     - serious
+     - A reserve of 12.96 x 5.4 um (70 um2) east of ``u_dbank``.
+     - The reserve item of the floorplan check, which requires at least 60 um2 with no cells in it
+   * - The top module's ``CANDIDATES`` default of 8 disagreed with the plan's 10, so a build without the parameter had 8 lanes and 2,418 cycles a block.
+     - minor
+     - The default is 10.
+     - ``+test=workload``, whose ``block_cycles`` is 2,196
+   * - At 10 lanes the last group of a temporal candidate row has 2 lanes within the width and masks 8, and that of a disparity row has 8 and masks 2. A group spans 16 + 9 = 25 pixels from any of 8 offsets in its word, at most 32 pixels or the four words that a bank reads in one cycle, and a block takes 2,178 cycles.
+     - none
+     - None, the change holds.
+     - ``+test=edge_clamp`` and ``+test=workload``
+   * - Each search spends one cycle without reads at the start of its seed phase, where the predictor and the first seed address are formed, and 8 while it waits for its best seed. The turnaround is 9 cycles, and a block takes 96 + 18 + 1,024 + 1,040 = 2,178 cycles.
+     - none
+     - None, the change holds.
+     - ``+test=workload``
+   * - The neighbor store is read once per block, before the block starts. In a picture one block wide, the upper neighbor is the block just processed, whose vectors reach the store only after that read. The controller uses them directly when the block just processed sits at the same column.
+     - none
+     - None, the change holds.
+     - ``+test=picture_edges``

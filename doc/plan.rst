@@ -6,8 +6,8 @@ For every 16x16 block of the dependent view it runs two searches on one shared S
 The block is built flat in ASAP7 at 1.0 GHz as one sign-off level, ``triangle_me``, with about 50,000 cells and 11 SRAM macros.
 What is seen at the ports is specified in the interface specification, and the module structure, memory maps and read pipeline are given in the microarchitecture document.
 
-No figure in this plan has been measured yet.
-Areas, power and path delays are estimates, and every figure for a path through a macro rests on the kit's SRAM models, which are abstract and characterized at the typical corner only.
+A measured figure names the run that gave it, which is the trial synthesis over the candidate count, the placement at 10 candidates or the workload run of the testbench.
+Every other area, power and path delay is an estimate, and every figure for a path through a macro rests on the kit's SRAM models, which are abstract and characterized at the typical corner only.
 
 Function
 --------
@@ -75,7 +75,7 @@ At 30 pictures a second that is 244,800 blocks a second, which leaves 10^9 / 244
 Even N = 6 stays 17% inside this budget.
 
 ``CANDIDATES`` started at 8 and was set after the first synthesis to the value from 6 to 10 whose cell count comes nearest 50,000.
-Every value gave far fewer cells than planned (18,668 at 6 to 22,231 at 10, in the candidate sweep of the run records), so ``CANDIDATES`` is 10 and a block takes 2,178 cycles.
+Every value gave far fewer cells than planned (18,668 at 6 to 22,231 at 10, measured in the trial synthesis over the candidate count), so ``CANDIDATES`` is 10, which is also the default of the top module, and a block takes 2,178 cycles.
 
 At the start of a block row the host loads each window whole (512 beats) instead of its 16 new columns.
 The pixel port takes one beat a cycle.
@@ -83,7 +83,7 @@ During a block's temporal phase it takes that block's DWIN and the next block's 
 The shortest phase is the temporal phase at N = 8 or 10, which lasts 1 + 48 + 8 + 1,024 = 1,081 cycles, so whole-window loads never stall the array.
 
 The testbench measures throughput over one block row of 120 blocks (1,920 pixels) with a host and a result sink that never stall, and prints the cycles per block as the figure ``block_cycles``.
-Because the row includes its first block's window loads, the figure lies a few cycles above the table.
+Because the row includes its first block's window loads, the figure lies a few cycles above the table, and the workload run measures 2,196 at N = 10.
 
 Units
 -----
@@ -236,10 +236,32 @@ The budgets themselves are listed in the integration notes.
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze from the specification's starting utilization of 52%, counted as the area of the synthesized, scan-replaced netlist and its macros over the core area, and from an aspect ratio of 1.5 : 1.
-The first estimate is 6,500 um2 of cells and 6,700 um2 of macros.
+The core is sized from the specification's starting utilization of 52%, counted as the area of the synthesized netlist with every flop replaced by its scan flop, plus the macros' area, over the core area.
+The outline follows from that area by a fixed rule:
 
-.. list-table:: Macro area
+#. The core area is the scan-replaced cell area plus the macro area, divided by 0.52.
+#. The width is the larger of the square root of 1.5 times the core area and the length of the macro row with its minimum center gap, rounded up to the 0.054 um site.
+#. The height is the core area over the width, rounded to whole rows of 0.27 um.
+#. The die adds a margin of 1.08 um on every side of the core.
+
+The outline is fixed at RTL freeze, which has not been declared yet.
+The figures below come from the current netlist at 10 candidates and are recomputed from the netlist at freeze.
+
+.. list-table:: Synthesized netlist of the placement at 10 candidates
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells, without macros
+     - 21,952
+   * - flops
+     - 6,136
+   * - cell area, scan-replaced
+     - 4,049 um2
+   * - mean cell area
+     - 0.184 um2
+
+.. list-table:: Macro area, from the kit's LEF
    :header-rows: 1
 
    * - Macro
@@ -258,24 +280,48 @@ The first estimate is 6,500 um2 of cells and 6,700 um2 of macros.
      - 3
      - 1,084
 
-The core area is (6,500 + 6,700) / 0.52 = 25,400 um2, and at 1.5 : 1 its height is the square root of 25,400 / 1.5, or 130 um.
-The core is therefore planned at 195 x 130 um, which gives 52.1% with the first estimate.
-At most 32% of the cells may be SLVT.
+The core area is (4,049 + 6,701) / 0.52 = 20,673 um2.
+At 1.5 : 1 its width is the square root of 1.5 x 20,673, or 176.10 um, which is more than the row's minimum of 165.76 + 10 = 175.76 um and rounds up to 176.148 um on the site grid.
+The height is 20,673 / 176.148 = 117.36 um, which is 435 rows or 117.450 um.
+The area sets the width only while the scan-replaced cell area stays above about 4,000 um2, and below that the row sets it and the aspect rises above 1.5 : 1.
+
+.. list-table:: Outline, measured in the placement at 10 candidates
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core
+     - 176.148 x 117.450 um (1.50 : 1)
+   * - die
+     - 178.308 x 119.610 um
+   * - center gap
+     - 10.39 um
+   * - north band, macro row, south band
+     - 26.85, 42.0 and 48.6 um
+   * - utilization at floorplan
+     - 52.0%
+   * - utilization after placement and design repair
+     - 54.3%
+
+At most 32% of the cells may be SLVT, and the trial synthesis at 10 candidates gave 11.8%.
 
 The eight window macros stand in one row across the core, with the temporal bank in the west half and the disparity bank in the east half.
-Within a bank, macros 0 and 1 face each other with their pins across a 9 um channel (``u_tw0`` mirrored with its pins east, ``u_tw1`` unmirrored with its pins west), macros 2 and 3 do the same, and macros 1 and 2 abut back to back.
-The row is 8 x 16.72 + 4 x 9 = 170 um long.
-Of the remaining 25 um of core width, about 20 um form a gap between the banks, which carries the north-south wiring, and about 2.5 um remain at each end of the row.
+Within a bank, macros 0 and 1 face each other with their pins across an 8 um channel (``u_tw0`` mirrored with its pins east, ``u_tw1`` unmirrored with its pins west), macros 2 and 3 do the same, and macros 1 and 2 abut back to back.
+Without its center gap the row is 8 x 16.72 + 4 x 8 = 165.76 um long.
+The gap between the banks takes the rest of the core width and must be at least 10 um, so the row reaches both core edges.
+At a core width of 176.148 um the gap is 10.39 um.
+It carries the north-south wiring, the current-block rows included, and offers about 288 tracks on M3, 216 on M5 and 162 on M7 before the supply straps.
 
 Each channel holds the column-address, write-data and enable registers of its two macros, about 140 scan flops or 50 um2, and room for about five hold buffers for each macro input, another 55 um2.
-That uses about 28% of the channel's 9 x 42 um before the repeaters of the read buses.
-About 260 wires pass each channel vertically (a 128-bit write beat and addresses from the north, two 64-bit read buses to the south), and 9 um gives about 250 tracks on M3, 187 on M5 and 140 on M7.
+That is an estimated 105 um2, or 31% of the channel's 8 x 42 = 336 um2, before the repeaters of the read buses.
+About 260 wires pass each channel vertically (a 128-bit write beat and addresses from the north, two 64-bit read buses to the south), and 8 um gives about 222 tracks on M3, 166 on M5 and 125 on M7.
 
 The row sits high in the core.
-The north band needs only the height of the current-block macros (21.6 um) and the loader, about 25 um.
-The row takes 42 um, so the south band is 130 - 25 - 42 = 63 um tall, about 12,300 um2, or 11,900 um2 beside the neighbor-line macro.
-It takes the array, controller, cost unit and result port, about 5,250 of the 6,500 um2 of cells, which fills 44% of it before the clock tree and repair.
-The remaining cells (the loader, the pass-through stages and the channel registers) share the north band and the channels.
+Its lower edge is placed 25 um plus the row's height below the core's top edge and rounded down to the 2.16 um grid on which rows and M4 tracks meet, which makes the north band 26.85 um tall.
+That holds the current-block macros (21.6 um) and the loader.
+The south band is 117.45 - 26.85 - 42 = 48.6 um tall, about 8,560 um2, or 8,200 um2 beside the neighbor-line macro.
+It takes the array, controller, cost unit and result port, an estimated 3,200 of the 4,049 um2 of cells, which fills about 39% of it before the clock tree and repair.
+In the placement at 10 candidates the cells in the south band came to about 3,000 um2 after design repair, or 37%.
 
 .. list-table:: Placement
    :header-rows: 1
@@ -283,21 +329,25 @@ The remaining cells (the loader, the pass-through stages and the channel registe
    * - Region
      - Contents
    * - north band
-     - loader and ``u_cb0``, ``u_cb1`` under the pixel pins, pass-through stage one at the west end, stage two at the east end
+     - loader, ``u_cb0`` and ``u_cb1`` on either side of the center gap with their pins toward it, ``u_tbank`` and ``u_dbank`` just north of the middle of their banks, the late-change reserve east of ``u_dbank``, pass-through stage one in the west corner and stage two in the east corner
    * - macro row
      - ``u_tw0`` to ``u_tw3``, ``u_dw0`` to ``u_dw3``, channel registers
    * - south band
-     - array centered below the gap between the banks, ``u_tbank`` and ``u_dbank`` just south of their banks, controller, cost unit, ``u_nl`` and result port above the result pins
+     - array centered below the center gap, controller, cost unit, result port above the result pins, ``u_nl`` in the south-east corner
 
+The thin strips above and below the current-block macros are kept free of logic.
 The read buses leave the channels southward on the vertical layers and converge on the array.
-The current-block rows reach the array through the center gap.
 
 The pixel port, the core clock and reset, ``scan_en`` and ``scan_in`` are on the north edge, and the result port and ``scan_out`` on the south edge.
-The fabric bus enters on the west edge and leaves on the east edge, with its pins level with the macro row.
-The west edge carries 290 pins (the bus, ``fab_clk`` and ``fab_rst_n``) within the row's 42 um, one every 0.145 um.
-With the pins alternating between M4 and M6, each layer has a pin every 0.29 um, six M4 tracks or four and a half M6 tracks apart.
-Each stage sits a few microns from its pins, and the bus runs from stage one to stage two on M6 over the macro row, about 190 um, within one fabric cycle.
-Its 288 wires take 288 x 0.064 = 18.4 um of M6 tracks, 44% of the row's height.
+The fabric bus enters on the west edge and leaves on the east edge, with its pins level with the macro row, and ``fab_clk`` and ``fab_rst_n`` are on the west edge just above the row.
+Since the row reaches both core edges, M4 beside the fabric pins is blocked by the edge macros, and an M4 pin could leave the edge only through the 1.08 um die margin.
+Every fabric bus pin is therefore on M6, which passes over the macros.
+The 288 pins of each side sit on every second M6 track, 0.128 um apart and centered on the row, and span 574 x 0.064 = 36.7 um of its 42 um.
+Their wires take 288 x 0.064 = 18.4 um of M6 tracks, 44% of the row's height.
+
+Each pass-through stage is fenced in a band 10.8 um tall just above the row.
+Its 288 scan flops of 0.36 um2 at half density need 19.4 um of that band, and each fence is 20 um wide, in the west corner of the north band for stage one and the east corner for stage two.
+The bus runs from stage one to stage two on M6 across the block, at most about 178 um without repeaters, which takes about 35 ps of the 1.25 ns fabric cycle (an estimate).
 
 Power grid
 ----------
@@ -320,7 +370,7 @@ Signals route on M1 to M7, and M8 and M9 carry power only.
 
 The specification limits the static drop to 3% per rail at the typical corner, which is 21 mV of the 0.70 V supply on each of VDD and VSS.
 The check takes 6 mW for each 256x64 macro and 3 mW for each 128x64 macro, and the cells' power from the activity of the workload run.
-The macro row is the densest load, 8 x 6 = 48 mW or about 69 mA in its 170 x 42 um (about 7,100 um2).
+The macro row is the densest load, 8 x 6 = 48 mW or about 69 mA in its 176 x 42 um (about 7,400 um2).
 The three 128x64 macros add 9 mW.
 Strap widths and pitches are set in the power grid script and are revised after the first drop check.
 
@@ -334,6 +384,9 @@ Vertical-misalignment compensation is left out of the base revision and added la
 It adds a signed row offset from -3 to +3, taken from the reserved ``voffset`` field of CONFIG, to the disparity row address, and clamps the result to rows 0 to 31.
 The outcome of the field's unused code (-4) is defined with the change.
 The new logic goes on the input of the disparity bank address register ``u_dbank``, whose input in the base revision is a plain wire from the controller.
+Its cells go into a reserve of 12.96 x 5.4 um = 70 um2 just east of ``u_dbank``.
+At the mean cell area of 0.184 um2, measured in the placement at 10 candidates, 300 cells need about 55 um2.
+The reserve is a fence with no members, which keeps repair buffers out of it, and the change removes it.
 The three new flops that hold the offset are loaded together with the other CONFIG registers, so CONFIG's hold rule covers the offset as well.
 
 .. list-table::
@@ -344,7 +397,7 @@ The three new flops that hold the offset are loaded together with the other CONF
    * - setup slack at SS on the path into ``u_dbank``
      - at least 400 ps, against about six levels or 200 to 280 ps of add and clamp
    * - free placement area next to ``u_dbank``
-     - room for 300 cells, about 40 um2 at the mean cell area of 0.13 um2
+     - a reserve of 70 um2 east of it, against about 55 um2 for 300 cells
    * - cells added by the change
      - at most 150
    * - existing cells moved
