@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/, \
 	config.mk outline.tcl scan_replace.tcl floorplan.tcl pins.tcl pdn.tcl)
-PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl checks.tcl)
+PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl checks.tcl report_timing.tcl)
 
 # a stage reruns when the content of its inputs changes, not their dates
 define content_stamp
@@ -59,6 +59,8 @@ $(FLOW_WORK)/3_place.odb: $(FLOW_WORK)/2_floorplan.odb $(FLOW_WORK)/place.inputs
 	$(ORFS) place
 	$(foreach sdc,$(FLOW_SDCS),$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/checks.tcl TME_CHECK_SDC=$(sdc) \
 		RUN_LOG_NAME_STEM=3_7_checks_$(basename $(notdir $(sdc))) &&) true
+	$(foreach sdc,$(FLOW_SDCS),$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_timing.tcl TME_REPORT_SDC=$(sdc) \
+		RUN_LOG_NAME_STEM=3_8_timing_$(basename $(notdir $(sdc))) &&) true
 	rm -f $(FLOW_RESULTS)/3_place.odb.def
 	$(ORFS) 3_place.odb.def
 	cp $(FLOW_RESULTS)/3_place.odb.def $(FLOW_WORK)/3_place.def
