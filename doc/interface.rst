@@ -419,6 +419,7 @@ The temporal beat can leave before the block's DWIN has been accepted.
      - Zero
 
 ``res_last`` is high with the disparity beat of the block at ``bx`` = ``width`` - 1 and ``by`` = ``height`` - 1, using the configuration under which that block was searched, and low otherwise.
+``res_last`` is low whenever ``res_valid`` is low, also right after a reset.
 While the result port is stalled, the block keeps every result: the result queue holds the beats of two blocks, and no block starts its search unless the queue has room for its two beats.
 A stalled result port therefore stops the pixel port after a few blocks, and nothing is lost.
 

@@ -125,13 +125,23 @@ module tme_cost #(
     end
   end
 
+  // lane select without an index past the last lane
+  logic [15:0] lane_sad_next;
+
+  always_comb begin
+    lane_sad_next = 16'd0;
+    for (int lane = 0; lane < CANDIDATES; lane++) begin
+      if (serial_lane == 4'(lane)) lane_sad_next = sad[16*lane +: 16];
+    end
+  end
+
   always_ff @(posedge clk) begin
     lane_bank     <= sad_bank;
     lane_last     <= serial_final & sad_last_group;
     lane_vx       <= sad_x0 + 8'(serial_lane);
     lane_vy       <= sad_y;
     lane_prefix_x <= lane_prefix_x_next;
-    lane_sad      <= sad[16*serial_lane +: 16];
+    lane_sad      <= lane_sad_next;
   end
 
   // lane rate

@@ -329,8 +329,8 @@ module tme_ctrl #(
   assign block_offset = {block_bx[3:0], 4'd0};
   assign last_lanes = rd_bank ? 4'(DISPARITY_LAST_LANES) : 4'(TEMPORAL_LAST_LANES);
   assign seed_index = (state == PREPARE) ? 2'd0 : (group[0] ? 2'd2 : 2'd1);
-  assign seed_x = seed_vx[seed_index];
-  assign seed_y = seed_vy[seed_index];
+  assign seed_x = (seed_index == 2'd2) ? seed_vx[2] : (seed_index == 2'd1) ? seed_vx[1] : seed_vx[0];
+  assign seed_y = (seed_index == 2'd2) ? seed_vy[2] : (seed_index == 2'd1) ? seed_vy[1] : seed_vy[0];
 
   always_comb begin
     state_next = state;

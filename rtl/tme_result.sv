@@ -21,7 +21,7 @@ module tme_result (
 
   assign valid = occupied[0];
   assign data = entry[0][63:0];
-  assign last = entry[0][64];
+  assign last = entry[0][64] & occupied[0];
   assign pop = occupied[0] & ready;
 
   // occupancy after the pop, then the push goes to the first free entry
