@@ -116,3 +116,94 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; test $$status -eq 0
 	tail -1 $(EQUIV_DIR)/eqcheck.log > $@
+
+# own checks
+# scan shift through every chain and a four-state reset, on a netlist in the simulator with the kit's cell models.
+# the kit models only its R cells, so the L and SL cells are renamed copies of them, written into the build folder.
+# each check also runs on a bad copy of the netlist, which it must reject.
+# the final netlist once there is one
+CHECK_NETLIST ?= $(firstword $(wildcard build/flow/6_final.v) build/flow/3_place.v)
+CHECK_CHAINS ?= build/flow/results/asap7/triangle_me/base/scan_chains.tsv
+CHECK_DIR := build/own_checks
+CHECK_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_CELL_FILES = $(wildcard $(CHECK_CELL_DIR)/asap7sc7p5t_*.v) $(CHECK_CELL_DIR)/empty.v
+CHECK_MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeram7_128x64.sv
+CHECK_MODELS := $(CHECK_DIR)/cells/asap7_cells.v $(CHECK_MACRO_MODELS)
+CHECK_SIM = $(POPPY) sim -nospecify --threads 4 --build-threads 4
+SCAN_CUT_CHAIN ?= 3
+RESET_DROPPED ?= u_result.occupied[0]$$_SDFF_PP0_
+
+.PHONY: own-checks scan-check reset-check
+
+own-checks: scan-check reset-check
+
+$(CHECK_DIR)/cells/inputs.sha: FORCE
+	$(call stamp,$@,$(CHECK_CELL_FILES),thresholds R L SL)
+
+$(CHECK_DIR)/cells/asap7_cells.v: $(CHECK_DIR)/cells/inputs.sha
+	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CHECK_CELL_FILES); done > $@
+
+# scan shift, then the same chains with one link of chain SCAN_CUT_CHAIN tied low
+scan-check: $(CHECK_DIR)/scan/passed
+	@cat $<
+
+$(CHECK_DIR)/scan/inputs.sha: FORCE
+	$(call stamp,$@,$(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_CELL_FILES) $(CHECK_MACRO_MODELS) \
+	  tests/scan/tb_scan_shift.sv tests/scan/scan_expect.py tools/tools.mk,cut $(SCAN_CUT_CHAIN) $(shell $(POPPY) --version))
+
+$(CHECK_DIR)/scan/passed: $(CHECK_DIR)/scan/inputs.sha $(CHECK_DIR)/cells/asap7_cells.v
+	rm -f $@ $(@D)/verdict
+	@test -f $(CHECK_NETLIST) -a -f $(CHECK_CHAINS) || { echo "FAIL scan-check: $(CHECK_NETLIST) or $(CHECK_CHAINS) missing"; false; }
+	$(PYTHON) tests/scan/scan_expect.py $(CHECK_CHAINS) $(CHECK_NETLIST) $(@D)/scan_chains.svh \
+	  --cut $(SCAN_CUT_CHAIN) --cut-netlist $(@D)/cut.v > $(@D)/expect.log 2>&1 \
+	  || { cat $(@D)/expect.log; echo "FAIL scan-check: no expected chains"; false; }
+	@start=$$(date +%s); \
+	  $(CHECK_SIM) -I $(@D) $(CHECK_MODELS) $(CHECK_NETLIST) tests/scan/tb_scan_shift.sv --top tb_scan_shift > $(@D)/shift.log 2>&1; \
+	  good=$$?; \
+	  $(CHECK_SIM) -I $(@D) $(CHECK_MODELS) $(@D)/cut.v tests/scan/tb_scan_shift.sv --top tb_scan_shift > $(@D)/cut.log 2>&1; \
+	  bad=$$?; \
+	  grep -E '^(PASS|FAIL)' $(@D)/shift.log; \
+	  if [ $$good -eq 0 ] && grep -q '^PASS scan shift' $(@D)/shift.log; then \
+	    echo "PASS scan-check: $(CHECK_NETLIST), $$(( $$(date +%s) - start )) s for both runs"; \
+	  else \
+	    echo "FAIL scan-check: $(CHECK_NETLIST), see $(@D)/shift.log"; \
+	  fi >> $(@D)/verdict; \
+	  if [ $$bad -ne 0 ] && grep -q '^FAIL chain $(SCAN_CUT_CHAIN) ' $(@D)/cut.log; then \
+	    echo "PASS scan-check rejects $(@D)/cut.v: $$(grep '^cut:' $(@D)/expect.log)"; \
+	  else \
+	    echo "FAIL scan-check accepts $(@D)/cut.v, see $(@D)/cut.log"; \
+	  fi >> $(@D)/verdict; \
+	  ! grep -q '^FAIL' $(@D)/verdict || { cat $(@D)/verdict; false; }
+	@mv $(@D)/verdict $@
+
+# four-state reset, then a copy in which RESET_DROPPED keeps its power-up value
+reset-check: $(CHECK_DIR)/reset/passed
+	@cat $<
+
+$(CHECK_DIR)/reset/inputs.sha: FORCE
+	$(call stamp,$@,$(CHECK_NETLIST) $(CHECK_CELL_FILES) $(CHECK_MACRO_MODELS) \
+	  tests/reset/tb_reset_x.sv tests/reset/unreset_flop.py tools/tools.mk,dropped $(RESET_DROPPED) $(shell $(POPPY) --version))
+
+$(CHECK_DIR)/reset/passed: $(CHECK_DIR)/reset/inputs.sha $(CHECK_DIR)/cells/asap7_cells.v
+	rm -f $@ $(@D)/verdict
+	@test -f $(CHECK_NETLIST) || { echo "FAIL reset-check: $(CHECK_NETLIST) missing"; false; }
+	$(PYTHON) tests/reset/unreset_flop.py $(CHECK_NETLIST) '$(RESET_DROPPED)' $(@D)/unreset.v > $(@D)/unreset.log 2>&1 \
+	  || { cat $(@D)/unreset.log; echo "FAIL reset-check: no bad copy"; false; }
+	@start=$$(date +%s); \
+	  $(CHECK_SIM) $(CHECK_MODELS) $(CHECK_NETLIST) tests/reset/tb_reset_x.sv --top tb_reset_x > $(@D)/reset.log 2>&1; \
+	  good=$$?; \
+	  $(CHECK_SIM) $(CHECK_MODELS) $(@D)/unreset.v tests/reset/tb_reset_x.sv --top tb_reset_x > $(@D)/unreset_sim.log 2>&1; \
+	  bad=$$?; \
+	  grep -E '^(PASS|FAIL)' $(@D)/reset.log; \
+	  if [ $$good -eq 0 ] && grep -q '^PASS reset four-state' $(@D)/reset.log; then \
+	    echo "PASS reset-check: $(CHECK_NETLIST), $$(( $$(date +%s) - start )) s for both runs"; \
+	  else \
+	    echo "FAIL reset-check: $(CHECK_NETLIST), see $(@D)/reset.log"; \
+	  fi >> $(@D)/verdict; \
+	  if [ $$bad -ne 0 ] && grep -q '^FAIL reset: res_valid unknown' $(@D)/unreset_sim.log; then \
+	    echo "PASS reset-check rejects $(@D)/unreset.v: $$(cat $(@D)/unreset.log)"; \
+	  else \
+	    echo "FAIL reset-check accepts $(@D)/unreset.v, see $(@D)/unreset_sim.log"; \
+	  fi >> $(@D)/verdict; \
+	  ! grep -q '^FAIL' $(@D)/verdict || { cat $(@D)/verdict; false; }
+	@mv $(@D)/verdict $@
