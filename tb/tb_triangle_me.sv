@@ -169,6 +169,7 @@ module tb_triangle_me;
         if ($isunknown({res_data_sampled, res_last_sampled})) fail("result beat unknown");
         if (model.expected.size() == 0) fail({"result beat with no block searched: ", describe(res_data_sampled, res_last_sampled)});
       end
+      if (!core_quiet && res_valid_sampled === 1'b0 && res_last_sampled !== 1'b0) fail("res_last not low while res_valid is low");
       if (result_stalled && (res_valid_sampled !== 1'b1 || res_data_sampled !== stalled_data || res_last_sampled !== stalled_last)) begin
         fail("result beat changed while res_ready was low");
       end
