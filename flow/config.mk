@@ -43,3 +43,26 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TME_FLOW)/scan_stitch.tcl
 export TME_SCAN_CHAINS_CORE  = 8
 export TME_SCAN_CHAINS_FAB   = 1
+
+# corners from the clock tree on, passed by flow.mk: setup at SS, hold at SS
+# and FF. the macros have a typical view only, which serves every corner
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# clock tree, with its skew bounded, or the tree builder spends skew on timing
+export CTS_ARGS               = -max_skew 30
+export PRE_CTS_TCL            = $(TME_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL           = $(TME_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL  = $(TME_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TME_FLOW)/route_overflow.tcl
+
+# final: the drop is analysed at the typical corner by ir_drop.tcl, and
+# fakeram has no GDS
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export GDS_ALLOW_EMPTY   = fakeram.*

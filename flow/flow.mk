@@ -1,4 +1,4 @@
-# layout through global placement, run from build/flow
+# layout from the netlist to GDS, run from build/flow
 
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
@@ -21,6 +21,19 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/, \
 	config.mk outline.tcl scan_replace.tcl floorplan.tcl pins.tcl pdn.tcl)
 PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl checks.tcl report_timing.tcl)
+CTS_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, cts_prepare.tcl cts_repair.tcl report_timing.tcl)
+ROUTE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, route_layers.tcl route_overflow.tcl report_timing.tcl)
+FINAL_INPUTS = $(FLOW_SDCS) $(FLOW_ROOT)/flow/ir_drop.tcl $(FLOW_ROOT)/scripts/clock_report.tcl
+
+# two corners from the clock tree on; the constraints are read again after the
+# tree, from the committed file
+ORFS_CORNERS = $(ORFS) CORNERS="slow fast" TME_SDC=$(FLOW_SDC)
+
+# timing of every mode after a stage
+define stage_timing
+	$(foreach sdc,$(FLOW_SDCS),$(ORFS_CORNERS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_timing.tcl TME_REPORT_SDC=$(sdc) \
+		TME_REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=$(2)_timing_$(basename $(notdir $(sdc))) &&) true
+endef
 
 # a stage reruns when the content of its inputs changes, not their dates
 define content_stamp
@@ -35,11 +48,23 @@ $(FLOW_WORK)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 $(FLOW_WORK)/place.inputs: $(PLACE_INPUTS) FORCE
 	$(content_stamp)
 
-.PHONY: floorplan place FORCE
+$(FLOW_WORK)/cts.inputs: $(CTS_INPUTS) FORCE
+	$(content_stamp)
+
+$(FLOW_WORK)/route.inputs: $(ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(FLOW_WORK)/final.inputs: $(FINAL_INPUTS) FORCE
+	$(content_stamp)
+
+.PHONY: floorplan place cts route final FORCE
 FORCE:
 
 floorplan: $(FLOW_WORK)/2_floorplan.odb
 place: $(FLOW_WORK)/3_place.odb $(FLOW_WORK)/3_place.v
+cts: $(FLOW_WORK)/4_cts.odb
+route: $(FLOW_WORK)/5_route.odb
+final: $(FLOW_WORK)/6_final.odb
 
 $(FLOW_WORK)/2_floorplan.odb: $(FLOW_WORK)/floorplan.inputs
 	rm -rf $(FLOW_RESULTS) $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
@@ -72,3 +97,32 @@ $(FLOW_WORK)/3_place.v: $(FLOW_WORK)/3_place.odb
 	rm -f $(FLOW_RESULTS)/3_place.odb.v
 	$(ORFS) 3_place.odb.v
 	cp $(FLOW_RESULTS)/3_place.odb.v $@
+
+$(FLOW_WORK)/4_cts.odb: $(FLOW_WORK)/3_place.odb $(FLOW_WORK)/cts.inputs
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_WORK)/4_cts.*
+	$(ORFS_CORNERS) cts
+	$(call stage_timing,cts,4_2)
+	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_WORK)/4_cts.sdc
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+# global route first, timed on its own, then detailed route and fill cells
+$(FLOW_WORK)/5_route.odb: $(FLOW_WORK)/4_cts.odb $(FLOW_WORK)/route.inputs
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/route.guide $(FLOW_WORK)/5_route.*
+	$(ORFS_CORNERS) grt
+	$(call stage_timing,grt,5_1)
+	$(ORFS_CORNERS) route
+	$(call stage_timing,route,5_4)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_WORK)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+# final report, GDS and the hand-off files; sign-off reads the DEF
+$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_route.odb $(FLOW_WORK)/final.inputs
+	rm -f $(FLOW_RESULTS)/6_* $(FLOW_WORK)/6_final.*
+	$(ORFS_CORNERS) finish
+	$(call stage_timing,final,6_2)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl CORNERS="slow typical fast" TME_SDC=$(FLOW_SDC) \
+		RUN_LOG_NAME_STEM=6_3_clock_report
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ir_drop.tcl CORNERS=typical TME_SDC=$(FLOW_SDC) \
+		RUN_LOG_NAME_STEM=6_4_ir_drop
+	$(foreach type,def gds v sdc,cp $(FLOW_RESULTS)/6_final.$(type) $(FLOW_WORK)/6_final.$(type) &&) true
+	cp $(FLOW_RESULTS)/6_final.odb $@

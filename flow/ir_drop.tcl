@@ -1,0 +1,29 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(TME_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# the platform gives M8 and M9 no resistance, which stops the analysis; the
+# values are those of the kit's extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# macros at the power that the specification assumes
+foreach inst [[ord::get_db_block] getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 { set_pdnsim_inst_power -inst [$inst getName] -power 6e-3 }
+    fakeram7_128x64 { set_pdnsim_inst_power -inst [$inst getName] -power 3e-3 }
+  }
+}
+
+# fed over the M9 pins at the typical supply, 0.70 V
+report_power
+set_pdnsim_net_voltage -net VDD -voltage 0.70
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type STRAPS -error_file $::env(REPORTS_DIR)/ir_$net.rpt \
+    -voltage_file $::env(REPORTS_DIR)/ir_$net.csv
+}
