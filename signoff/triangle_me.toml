@@ -2,10 +2,14 @@ include = "signoff/triangle_me.limits.toml"
 design = "design.json"
 patience = 3
 
-[files]
+[vars]
 synth = "build/synth/triangle_me.v"
-def = "build/flow/results/asap7/triangle_me/base/6_final.def"
-gds = "build/flow/results/asap7/triangle_me/base/6_final.gds"
+layout = "build/flow"
+
+[files]
+synth = "$synth"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,6 +38,12 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "chip resets, asserted asynchronously and released through a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "the same synchronizers in shift mode, which has no reset bypass; their flops are on no scan chain"
 
 # ports outside the specification's budgets, so that every port has a delay in every mode: the scan ports in func take
 # the budgets of the pixel and result ports on their edges, and the functional ports keep their func budgets in shift
