@@ -18,9 +18,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-# floorplan: the outline comes from the netlist's area, see outline.tcl
-TME_OUTLINE ?= $(TME_ROOT)/build/flow/outline.mk
--include $(TME_OUTLINE)
+# floorplan: the outline frozen with the RTL, see outline.tcl
+export DIE_AREA  = 0 0 178.524 119.610
+export CORE_AREA = 1.080 1.080 177.444 118.530
 
 export POST_FLOORPLAN_TCL   = $(TME_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(TME_FLOW)/floorplan.tcl

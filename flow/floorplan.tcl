@@ -55,18 +55,26 @@ foreach {west east} {u_tw0 u_tw1 u_tw2 u_tw3 u_dw0 u_dw1 u_dw2 u_dw3} {
   }
 }
 
-# current blocks at the north edge, facing the center gap
+# current blocks at the north edge, just inside the bank address registers
+# and facing the middle. the pixel pins and the loader sit between them, so
+# the pixel wires reach the logic without crossing a macro
+set bank_y0 [expr { $row_top + 1.08 }]
+set bank_y1 [expr { $bank_y0 + 5.4 }]
+set tbank_x [expr { $core_x0 + 2 * $window_width + $channel }]
+set dbank_x [expr { $gap_x1 + 2 * $window_width + $channel }]
 set block_y [snap_down [expr { $core_y1 - $block_height }] 2.16]
-place [macros_like fakeram7_128x64 *u_cb0*] [expr { $gap_x0 - $block_width }] $block_y MY
-place [macros_like fakeram7_128x64 *u_cb1*] $gap_x1 $block_y R0
+set block_x0 [expr { $tbank_x + 4.32 + 1.08 }]
+set block_x1 [expr { $dbank_x - 4.32 - 1.08 - $block_width }]
+place [macros_like fakeram7_128x64 *u_cb0*] $block_x0 $block_y MY
+place [macros_like fakeram7_128x64 *u_cb1*] $block_x1 $block_y R0
 
 # neighbor line in the south-east corner, facing the logic
 set line_y [expr { ceil(($core_y0 - 1e-6) / 2.16) * 2.16 }]
 place [macros_like fakeram7_128x64 *u_nl*] [expr { $core_x1 - $block_width }] $line_y R0
 
 # the strips above and below the current-block macros are too thin for logic
-create_blockage -soft -region [list [expr { $gap_x0 - $block_width }] $row_top $gap_x0 $core_y1]
-create_blockage -soft -region [list $gap_x1 $row_top [expr { $gap_x1 + $block_width }] $core_y1]
+create_blockage -soft -region [list $block_x0 $row_top [expr { $block_x0 + $block_width }] $core_y1]
+create_blockage -soft -region [list $block_x1 $row_top [expr { $block_x1 + $block_width }] $core_y1]
 
 # fabric stages north of the row ends
 proc register_group { name insts x0 y0 x1 y1 } {
@@ -106,8 +114,6 @@ set stage_y1 [expr { $stage_y0 + $stage_height }]
 register_group fabric_in $stage_in $core_x0 $stage_y0 [expr { $core_x0 + $stage_width }] $stage_y1
 register_group fabric_out $stage_out [expr { $core_x1 - $stage_width }] $stage_y0 $core_x1 $stage_y1
 
-# bank address registers above the middle of their banks, where the row
-# address pins are
 proc bank_cells { pattern } {
   set insts {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -118,10 +124,7 @@ proc bank_cells { pattern } {
   return $insts
 }
 
-set bank_y0 [expr { $row_top + 1.08 }]
-set bank_y1 [expr { $bank_y0 + 5.4 }]
-set tbank_x [expr { $core_x0 + 2 * $window_width + $channel }]
-set dbank_x [expr { $gap_x1 + 2 * $window_width + $channel }]
+# bank address registers above the middle of their banks
 register_group temporal_bank [bank_cells *u_tbank*] [expr { $tbank_x - 4.32 }] $bank_y0 \
   [expr { $tbank_x + 4.32 }] $bank_y1
 register_group disparity_bank [bank_cells *u_dbank*] [expr { $dbank_x - 4.32 }] $bank_y0 \

@@ -18,6 +18,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
+# synthesis names its netlist by a relative path, so the absolute one is tied
+# to it, or the flow would start from a stale netlist
+ifdef SYNTH_NETLIST
+$(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
+endif
+
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/, \
 	config.mk outline.tcl scan_replace.tcl floorplan.tcl pins.tcl pdn.tcl)
 PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl checks.tcl report_timing.tcl)

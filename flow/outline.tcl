@@ -34,30 +34,25 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + [master_area $master] }]
 }
 
-# core from the scan netlist's area at the starting utilization
+# the outline was frozen with the RTL from this rule: the scan netlist's
+# 4,079.9 um2 of cells and 6,701.4 um2 of macros over 52% give 20,733 um2,
+# 1.5 times as wide as tall is 176.364 um on the 0.054 um site grid, 435 rows
+# of 0.27 um are 117.450 um, and the die adds 1.08 um on every side. config.mk
+# holds the result, and a netlist that no longer fills it to about 52% is
+# reported here
 set utilization 0.52
-set aspect 1.5
-set row 0.27
-set site 0.054
-set margin 1.08
-
-# the window macro row with 8 um channels and a center gap of at least 10 um
-set row_length [expr { 8 * 16.72 + 4 * 8.0 + 10.0 }]
-
-set core_area [expr { ($cell_area + $macro_area) / $utilization }]
-set width [expr { max(sqrt($core_area * $aspect), $row_length) }]
-set width [expr { ceil($width / $site) * $site }]
-set height [expr { round($core_area / $width / $row) * $row }]
-
-set die_width [expr { $width + 2 * $margin }]
-set die_height [expr { $height + 2 * $margin }]
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) }]
+set measured [expr { ($cell_area + $macro_area) / $core_area }]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $width $height \
-  [expr { 100.0 * ($cell_area + $macro_area) / ($width * $height) }]]
+  $cell_area $macro_area [expr { $core_x1 - $core_x0 }] [expr { $core_y1 - $core_y0 }] [expr { 100.0 * $measured }]]
+if { abs($measured - $utilization) > 0.01 } {
+  utl::warn FLW 800 [format "the netlist fills the frozen core to %.1f%%, not %.0f%%" \
+    [expr { 100.0 * $measured }] [expr { 100.0 * $utilization }]]
+}
 
 set out [open $::env(TME_OUTLINE) w]
-puts $out [format "export DIE_AREA  = 0 0 %.3f %.3f" $die_width $die_height]
-puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin \
-  [expr { $margin + $width }] [expr { $margin + $height }]]
+puts $out "export DIE_AREA  = $::env(DIE_AREA)"
+puts $out "export CORE_AREA = $::env(CORE_AREA)"
 puts $out [format "export TME_CELL_AREA = %.1f" $cell_area]
 close $out

@@ -28,6 +28,24 @@ foreach inst [$block getInsts] {
 }
 set middle [expr { ($gap_x0 + $gap_x1) / 2 }]
 
+# the free stretch of the north band between the current-block macros
+set port_x0 0.0
+set port_x1 $die_x1
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "fakeram7_128x64" } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { double([$box yMax]) / $dbu < $row_y1 } {
+    continue
+  }
+  if { double([$box xMax]) / $dbu < $middle } {
+    set port_x0 [expr { max($port_x0, double([$box xMax]) / $dbu) }]
+  } else {
+    set port_x1 [expr { min($port_x1, double([$box xMin]) / $dbu) }]
+  }
+}
+
 # scan pins: the core chains run north to south in eight strips of equal
 # width, the fabric chain from the west stage to the east one
 set core [$block getCoreArea]
@@ -44,10 +62,10 @@ place_pin -pin_name {scan_in[8]} -layer M5 -location [list [expr { $core_x0 + 4 
 place_pin -pin_name {scan_out[8]} -layer M5 -location [list [expr { $core_x1 - 20 }] 0] \
   -force_to_die_boundary
 
-# pixel port, core clock and reset: north, over the center gap
+# pixel port, core clock and reset: north, between the current-block macros
 set_io_pin_constraint -pin_names [ports_like pix_*] -group -order
 set_io_pin_constraint -pin_names [concat [ports_like pix_*] core_clk core_rst_n] \
-  -region [format "top:%.2f-%.2f" [expr { $middle - 40 }] [expr { $middle + 40 }]]
+  -region [format "top:%.2f-%.2f" [expr { $port_x0 + 2 }] [expr { $port_x1 - 2 }]]
 set_io_pin_constraint -pin_names scan_en -region top:*
 
 # result port and scan outputs: south

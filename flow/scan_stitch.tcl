@@ -86,6 +86,20 @@ proc stitch { index insts } {
   [$buffer findITerm Y] connect $out_net
 }
 
+proc gated { inst } {
+  foreach term [[[$inst findITerm CLK] getNet] getITerms] {
+    if { [$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc distance { inst x y } {
+  lassign [center $inst] inst_x inst_y
+  return [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
+}
+
 # chains by clock: a clock's scan flops are cut into strips of equal count
 # from west to east, and each strip is matched to its scan pins by position
 set chains {}
@@ -106,12 +120,44 @@ foreach {clock count} [list core_clk $::env(TME_SCAN_CHAINS_CORE) fab_clk $::env
   }
   set ports [lmap item [lsort -integer -index 0 $ports] { lindex $item 1 }]
 
+  # each chain ends on the flop nearest its scan output that the synchronous
+  # reset clears, or the scan output is unknown after reset. synthesis names
+  # such a flop $_SDFF_ or $_SDFFE_, where reset wins over the enable; it
+  # must not sit behind a clock gate, which may be shut during reset
+  set cleared {}
+  foreach inst $flops {
+    if { [regexp {\$_SDFFE?_} [$inst getName]] && ![gated $inst] } {
+      lappend cleared $inst
+    }
+  }
+  set ends {}
+  foreach chain $ports {
+    set out_x [pin_x "scan_out\[$chain\]"]
+    set best ""
+    foreach inst $cleared {
+      if { $inst ni $ends && ($best == "" || [distance $inst $out_x 0] < [distance $best $out_x 0]) } {
+        set best $inst
+      }
+    }
+    if { $best == "" } {
+      utl::error FLW 822 "no register cleared by reset is left to end scan chain $chain"
+    }
+    lappend ends $best
+  }
+  set rest {}
+  foreach inst $flops {
+    if { $inst ni $ends } {
+      lappend rest $inst
+    }
+  }
+  set flops $rest
+
   set total [llength $flops]
   for { set strip 0 } { $strip < $count } { incr strip } {
     set first [expr { $strip * $total / $count }]
     set last [expr { ($strip + 1) * $total / $count - 1 }]
     set chain [lindex $ports $strip]
-    set order [serpentine [lrange $flops $first $last]]
+    set order [concat [serpentine [lrange $flops $first $last]] [lindex $ends $strip]]
     stitch $chain $order
     lappend chains $chain $clock $order
   }
