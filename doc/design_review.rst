@@ -88,6 +88,7 @@ Changes after the first review
 The changes made after the first review were reviewed in the same way.
 They are the lane count of 10, the read-free cycle at the start of each seed phase, the single neighbor-store read per block, and the outline at the area measured after synthesis.
 Five faults were found and fixed, and the last three rows record changes that were worked through and hold.
+The sixth row records a fault that the first routed run showed.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +100,7 @@ Five faults were found and fixed, and the last three rows record changes that we
      - Covered by
    * - At the area measured in the first placement at 8 candidates, the plan's macro row of 8 x 16.72 + 4 x 9 + 20 = 190 um cannot fit a 52% core at 1.5 : 1, which is 174.6 um wide.
      - serious
-     - ``CANDIDATES`` is 10, the channels are 8 um, and the center gap takes the rest of the width, at least 10 um. The core is 176.148 x 117.450 um at 52.0%.
+     - ``CANDIDATES`` is 10, the channels are 8 um, and the center gap takes the rest of the width, at least 10 um. The core frozen with the RTL is 176.364 x 117.450 um at 52.05%.
      - The floorplan check script in CI, and the placement at 10 candidates
    * - The plan still stated the outline of 195 x 130 um with 9 um channels and a 20 um gap, which would have been fixed at RTL freeze with the wrong figures.
      - serious
@@ -117,6 +118,10 @@ Five faults were found and fixed, and the last three rows record changes that we
      - minor
      - The default is 10.
      - ``+test=workload``, whose ``block_cycles`` is 2,196
+   * - The pixel pins over both current-block macros forced the pixel wires across them on M6, and global route overflowed on 14 gcell edges.
+     - serious
+     - The macros stand apart, beside the bank address registers and facing the middle, and the pixel pins, core clock and reset sit on the north edge between them.
+     - The global-route overflow figure in the run records, still 10 single-track edges and open
    * - At 10 lanes the last group of a temporal candidate row has 2 lanes within the width and masks 8, and that of a disparity row has 8 and masks 2. A group spans 16 + 9 = 25 pixels from any of 8 offsets in its word, at most 32 pixels or the four words that a bank reads in one cycle, and a block takes 2,178 cycles.
      - none
      - None, the change holds.

@@ -3,10 +3,10 @@ Integration notes
 
 ``triangle_me`` is handed to the chip as a hard block, placed and routed flat in ASAP7.
 It runs on ``core_clk`` at 1.0 GHz, and it carries the frame-memory controller's 288-bit return bus from its west edge to its east edge through two flop stages on ``fab_clk`` at 800 MHz.
-Its core is planned at about 195 x 130 um, and the outline is fixed at RTL freeze.
+Its die is 178.524 x 119.610 um around a core of 176.364 x 117.450 um, and this outline was frozen with the RTL.
 The function and the port protocols are defined in the interface specification, and the floorplan and clocking in the plan.
 
-The block has not been routed yet, so none of the views below exists and every figure in this document is an estimate.
+The measured figures in this document, the pin positions included, come from the routed run on the frozen RTL.
 The repository's Makefile builds all views from a clean checkout.
 
 Views
@@ -22,7 +22,7 @@ Views
    * - GDS
      - merged layout of the block
      - one
-     - not yet produced
+     - produced in the routed run on the frozen RTL
    * - LEF
      - outline, pins and obstructions
      - one
@@ -34,7 +34,7 @@ Views
    * - netlist
      - routed Verilog netlist with the scan chains stitched
      - one
-     - not yet produced
+     - produced in the routed run on the frozen RTL
    * - SPEF
      - extracted parasitics
      - SS, TT and FF
@@ -108,7 +108,67 @@ Ports
 A budget is the time that the chip's logic outside the block may take, applied as an input or output delay in the ``func`` mode, or in the ``shift`` mode for the scan ports, where it is 40% of the 10 ns shift period.
 Budgets are counted from the mean arrival of the clock at the block's port registers, not from its clock pin.
 The chip's clock tree must therefore treat the block's insertion delay, which the Liberty view carries, as part of its own tree, so that the port registers on both sides of each port are clocked together.
-The fabric bus pins lie level with the block's macro row, and the exact pin positions and layers will be given in the LEF.
+The LEF will carry the pin positions below, which are given in die coordinates from its lower left corner.
+
+.. list-table:: Pin positions
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``pix_*``, 131 pins
+     - north
+     - M5
+     - x = 99.37 to 111.85, 0.096 apart
+   * - ``core_clk``
+     - north
+     - M5
+     - x = 89.87
+   * - ``core_rst_n``
+     - north
+     - M7
+     - x = 102.67
+   * - ``scan_en``
+     - north
+     - M7
+     - x = 91.92
+   * - ``scan_in[7:0]``
+     - north
+     - M5
+     - x = 12.11 to 166.43, one in the middle of each eighth of the core width
+   * - ``scan_in[8]``
+     - north
+     - M5
+     - x = 5.10
+   * - ``res_*``, 67 pins
+     - south
+     - M5
+     - x = 112.91 to 119.24
+   * - ``scan_out[7:0]``
+     - south
+     - M5
+     - below ``scan_in[7:0]``, x = 12.11 to 166.43
+   * - ``scan_out[8]``
+     - south
+     - M5
+     - x = 157.45
+   * - ``fab_in_data[287:0]``
+     - west
+     - M6
+     - y = 52.30 to 89.04, 0.128 apart
+   * - ``fab_out_data[287:0]``
+     - east
+     - M6
+     - y = 52.30 to 89.04, 0.128 apart
+   * - ``fab_rst_n``, ``fab_clk``
+     - west
+     - M6
+     - y = 95.76 and 96.78
+
+The pixel port and the core clock and reset enter between the two current-block macros, which span x = 47.92 to 64.64 um and 113.88 to 130.60 um at the north edge.
+Their wires reach the loader below them without crossing a macro.
+The fabric bus pins lie level with the macro row (y = 49.68 to 91.68 um), centered on it, and each ``fab_out_data`` bit leaves at the height at which its ``fab_in_data`` bit enters.
 
 Clocks and resets
 -----------------
@@ -120,7 +180,8 @@ Every clock gate in the block is open while ``scan_en`` is high.
 
 There are nine scan chains.
 ``scan_in[7:0]`` and ``scan_out[7:0]`` belong to the eight chains on ``core_clk``, and bit 8 to the chain on ``fab_clk``, which holds the 576 pass-through flops.
-The lengths of the core chains come with the netlist and are not yet known.
+The core chains hold 694 or 695 flops each.
+Each chain ends on a flop that the synchronous reset of its domain clears, so every scan output is known after a reset in the ``func`` mode.
 
 The chip asserts each reset asynchronously and may release it at any time, because each reset passes through a synchronizer in its own domain.
 While ``core_rst_n`` is low neither handshake port moves a beat, and after a core reset the host restarts with CONFIG at the start of a picture.
@@ -138,10 +199,10 @@ With 600 ps outside at each end, the block's side of each port has the other 650
 Power
 -----
 
-VDD and VSS are brought out as pins on M9, and the chip grid must land on all of them.
+VDD and VSS are brought out as pins on the block's M9 straps, which are 1.6 um wide with a pair every 10.8 um, and the chip grid must land on all of them.
 Inside the block, signals use M1 to M7, and M8 and M9 carry only the block's supply mesh, so the chip routes no signal over the block's area.
 
-The block's static drop is checked with ideal supplies at its M9 pins, against the specification's 3% per rail at the typical corner.
+The block's static drop is checked with ideal supplies at its M9 pins, against the specification's 3% per rail at the typical corner, which is 21 mV of 0.70 V.
 That 3% is the block's own share.
 The chip grid's drop up to the pins adds to it, and the chip's IR-drop budget must hold both together.
 
@@ -161,5 +222,18 @@ The chip grid's drop up to the pins adds to it, and the chip's IR-drop budget mu
      - 3 mW
      - 9 mW
 
-The power of the cells will come from the activity of the testbench's workload run on the routed netlist.
-Neither that figure nor the drop figure has been produced yet.
+With the flow's default activity at TT, the cells draw about 69 mW and the block about 126 mW with the macros (an estimate).
+Sign-off's power and drop take the activity of the testbench's workload run on the routed netlist and are kept in the run records.
+
+.. list-table:: Static drop at TT with the flow's default activity (an estimate)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.70 V
+   * - VDD
+     - 11.0 mV
+     - 1.57%
+   * - VSS
+     - 11.3 mV
+     - 1.61%

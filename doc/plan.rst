@@ -6,7 +6,7 @@ For every 16x16 block of the dependent view it runs two searches on one shared S
 The block is built flat in ASAP7 at 1.0 GHz as one sign-off level, ``triangle_me``, with about 50,000 cells and 11 SRAM macros.
 What is seen at the ports is specified in the interface specification, and the module structure, memory maps and read pipeline are given in the microarchitecture document.
 
-A measured figure names the run that gave it, which is the trial synthesis over the candidate count, the placement at 10 candidates or the workload run of the testbench.
+A measured figure names the run that gave it, which is the trial synthesis over the candidate count, the placement at 10 candidates, the first routed run, the routed run on the frozen RTL or the workload run of the testbench.
 Every other area, power and path delay is an estimate, and every figure for a path through a macro rests on the kit's SRAM models, which are abstract and characterized at the typical corner only.
 
 Function
@@ -206,6 +206,33 @@ Clocks, resets and modes
 The clocks are asynchronous, and no signal crosses between them.
 Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with OCV.
 
+Each clock has one tree, built with its skew bounded to 30 ps and its wires estimated on M5, the layer of the tree's upper levels.
+The 11 SRAM clock pins are leaves of the ``core_clk`` register tree.
+In the first routed run, three ways of taking them off the tree and connecting them afterwards each made the register skew worse, at 27, 52 and 89 ps.
+
+.. list-table:: Clock arrival (ps), measured in the routed run on the frozen RTL
+   :header-rows: 1
+
+   * - Clock pins
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, 5,558 registers
+     - 280 to 305, skew 24.8
+     - 198 to 216, skew 17.4
+     - 150 to 167, skew 17.3
+   * - ``core_clk``, 11 macros
+     - 291 to 304, skew 13.0
+     - 207 to 216, skew 9.0
+     - 158 to 168, skew 10.0
+   * - ``fab_clk``, 578 registers
+     - 227 to 234, skew 6.9
+     - 163 to 170, skew 7.5
+     - 127 to 134, skew 7.3
+
+The macros' clock arrives within the registers' spread at every corner.
+The largest clock-pin slew at TT is 26.9 ps.
+
 Each reset pin is asserted asynchronously by the chip and passes through a synchronizer in its own domain, which asserts at once and releases after two edges.
 The path from each reset pin to its synchronizer is held to 1.0 ns.
 The logic uses the synchronized reset synchronously, because the ASAP7 scan flops have no asynchronous reset.
@@ -227,8 +254,9 @@ The edges at which each port stops and starts again are given in the interface s
      - both at 10 ns
      - high
 
-There are nine scan chains, eight on ``core_clk`` and one on ``fab_clk``.
-The fabric chain holds the 576 pass-through flops, and the eight core chains are balanced in length.
+There are nine scan chains, stitched by location after the first global placement.
+The eight on ``core_clk`` hold 694 or 695 flops each, and the one on ``fab_clk`` holds the 576 pass-through flops.
+Every chain ends on a flop that the synchronous reset clears and that no clock gate drives, so the scan outputs are known after a reset in the ``func`` mode.
 The clock gates are ASAP7 integrated clock gates behind a wrapper, with their test enable on ``scan_en``, so every gate is open during shift.
 Port delays are counted from the mean arrival of the clock at the port's registers, so that the port budgets do not depend on the block's own insertion delay.
 The budgets themselves are listed in the integration notes.
@@ -244,22 +272,23 @@ The outline follows from that area by a fixed rule:
 #. The height is the core area over the width, rounded to whole rows of 0.27 um.
 #. The die adds a margin of 1.08 um on every side of the core.
 
-The outline is fixed at RTL freeze, which has not been declared yet.
-The figures below come from the current netlist at 10 candidates and are recomputed from the netlist at freeze.
+RTL freeze is declared, and the outline is frozen in the flow settings.
+It was derived from the synthesized netlist of the frozen RTL, whose figures below were measured in the routed run on the frozen RTL.
+The floorplan step reports any later netlist that no longer fills the frozen core to about 52%.
 
-.. list-table:: Synthesized netlist of the placement at 10 candidates
+.. list-table:: Synthesized netlist of the frozen RTL
    :header-rows: 1
 
    * - Item
      - Value
    * - cells, without macros
-     - 21,952
+     - 22,311
    * - flops
      - 6,136
    * - cell area, scan-replaced
-     - 4,049 um2
+     - 4,079.9 um2
    * - mean cell area
-     - 0.184 um2
+     - 0.183 um2
 
 .. list-table:: Macro area, from the kit's LEF
    :header-rows: 1
@@ -280,37 +309,41 @@ The figures below come from the current netlist at 10 candidates and are recompu
      - 3
      - 1,084
 
-The core area is (4,049 + 6,701) / 0.52 = 20,673 um2.
-At 1.5 : 1 its width is the square root of 1.5 x 20,673, or 176.10 um, which is more than the row's minimum of 165.76 + 10 = 175.76 um and rounds up to 176.148 um on the site grid.
-The height is 20,673 / 176.148 = 117.36 um, which is 435 rows or 117.450 um.
+The core area is (4,079.9 + 6,701.4) / 0.52 = 20,733 um2.
+At 1.5 : 1 its width is the square root of 1.5 x 20,733, or 176.35 um, which is more than the row's minimum of 165.76 + 10 = 175.76 um and rounds up to 176.364 um on the site grid.
+The height is 20,733 / 176.364 = 117.56 um, which rounds to 435 rows or 117.450 um.
+The core is then 176.364 x 117.450 = 20,714 um2, which the netlist fills to 52.05%, and the die is 178.524 x 119.610 um, or 21,353 um2.
 The area sets the width only while the scan-replaced cell area stays above about 4,000 um2, and below that the row sets it and the aspect rises above 1.5 : 1.
 
-.. list-table:: Outline, measured in the placement at 10 candidates
+.. list-table:: Frozen outline, with utilization measured in the routed run on the frozen RTL
    :header-rows: 1
 
    * - Item
      - Value
    * - core
-     - 176.148 x 117.450 um (1.50 : 1)
+     - 176.364 x 117.450 um (1.50 : 1)
    * - die
-     - 178.308 x 119.610 um
+     - 178.524 x 119.610 um
    * - center gap
-     - 10.39 um
+     - 10.60 um
    * - north band, macro row, south band
      - 26.85, 42.0 and 48.6 um
    * - utilization at floorplan
      - 52.0%
    * - utilization after placement and design repair
-     - 54.3%
+     - 54.4%
+   * - utilization of the final layout
+     - 58%
 
-At most 32% of the cells may be SLVT, and the trial synthesis at 10 candidates gave 11.8%.
+At most 32% of the cells may be SLVT.
+The trial synthesis at 10 candidates gave 11.8%, and the final netlist of the routed run on the frozen RTL has 6.5%.
 
 The eight window macros stand in one row across the core, with the temporal bank in the west half and the disparity bank in the east half.
 Within a bank, macros 0 and 1 face each other with their pins across an 8 um channel (``u_tw0`` mirrored with its pins east, ``u_tw1`` unmirrored with its pins west), macros 2 and 3 do the same, and macros 1 and 2 abut back to back.
 Without its center gap the row is 8 x 16.72 + 4 x 8 = 165.76 um long.
 The gap between the banks takes the rest of the core width and must be at least 10 um, so the row reaches both core edges.
-At a core width of 176.148 um the gap is 10.39 um.
-It carries the north-south wiring, the current-block rows included, and offers about 288 tracks on M3, 216 on M5 and 162 on M7 before the supply straps.
+At a core width of 176.364 um the gap is 10.60 um.
+It carries the north-south wiring, the current-block rows included, and offers about 294 tracks on M3, 220 on M5 and 165 on M7 before the supply straps.
 
 Each channel holds the column-address, write-data and enable registers of its two macros, about 140 scan flops or 50 um2, and room for about five hold buffers for each macro input, another 55 um2.
 That is an estimated 105 um2, or 31% of the channel's 8 x 42 = 336 um2, before the repeaters of the read buses.
@@ -319,9 +352,14 @@ About 260 wires pass each channel vertically (a 128-bit write beat and addresses
 The row sits high in the core.
 Its lower edge is placed 25 um plus the row's height below the core's top edge and rounded down to the 2.16 um grid on which rows and M4 tracks meet, which makes the north band 26.85 um tall.
 That holds the current-block macros (21.6 um) and the loader.
-The south band is 117.45 - 26.85 - 42 = 48.6 um tall, about 8,560 um2, or 8,200 um2 beside the neighbor-line macro.
-It takes the array, controller, cost unit and result port, an estimated 3,200 of the 4,049 um2 of cells, which fills about 39% of it before the clock tree and repair.
+The south band is 117.45 - 26.85 - 42 = 48.6 um tall, about 8,570 um2, or 8,210 um2 beside the neighbor-line macro.
+It takes the array, controller, cost unit and result port, an estimated 3,200 of the 4,080 um2 of cells, which fills about 39% of it before the clock tree and repair.
 In the placement at 10 candidates the cells in the south band came to about 3,000 um2 after design repair, or 37%.
+
+The current-block macros stand at the top of the north band, each beside its bank address register on the side toward the middle, with its pins facing the middle.
+In die coordinates ``u_cb0`` spans x = 47.92 to 64.64 um, mirrored with its pins east, and ``u_cb1`` spans x = 113.88 to 130.60 um with its pins west.
+The 49.24 um between them hold the loader, and the pixel port, core clock and reset enter the north edge there, over no macro.
+In the first routed run both macros stood beside the center gap under the pixel pins, so the pixel wires crossed them on M6 and global route overflowed on 14 gcell edges.
 
 .. list-table:: Placement
    :header-rows: 1
@@ -329,7 +367,7 @@ In the placement at 10 candidates the cells in the south band came to about 3,00
    * - Region
      - Contents
    * - north band
-     - loader, ``u_cb0`` and ``u_cb1`` on either side of the center gap with their pins toward it, ``u_tbank`` and ``u_dbank`` just north of the middle of their banks, the late-change reserve east of ``u_dbank``, pass-through stage one in the west corner and stage two in the east corner
+     - loader in the middle, ``u_cb0`` and ``u_cb1`` just inside the bank address registers with their pins toward the middle, ``u_tbank`` and ``u_dbank`` just north of the middle of their banks, the late-change reserve east of ``u_dbank``, pass-through stage one in the west corner and stage two in the east corner
    * - macro row
      - ``u_tw0`` to ``u_tw3``, ``u_dw0`` to ``u_dw3``, channel registers
    * - south band
@@ -339,6 +377,7 @@ The thin strips above and below the current-block macros are kept free of logic.
 The read buses leave the channels southward on the vertical layers and converge on the array.
 
 The pixel port, the core clock and reset, ``scan_en`` and ``scan_in`` are on the north edge, and the result port and ``scan_out`` on the south edge.
+The pins of the pixel port and of the core clock and reset lie between the current-block macros, and the integration notes list their positions.
 The fabric bus enters on the west edge and leaves on the east edge, with its pins level with the macro row, and ``fab_clk`` and ``fab_rst_n`` are on the west edge just above the row.
 Since the row reaches both core edges, M4 beside the fabric pins is blocked by the edge macros, and an M4 pin could leave the edge only through the 1.08 um die margin.
 Every fabric bus pin is therefore on M6, which passes over the macros.
@@ -348,6 +387,29 @@ Their wires take 288 x 0.064 = 18.4 um of M6 tracks, 44% of the row's height.
 Each pass-through stage is fenced in a band 10.8 um tall just above the row.
 Its 288 scan flops of 0.36 um2 at half density need 19.4 um of that band, and each fence is 20 um wide, in the west corner of the north band for stage one and the east corner for stage two.
 The bus runs from stage one to stage two on M6 across the block, at most about 178 um without repeaters, which takes about 35 ps of the 1.25 ns fabric cycle (an estimate).
+
+.. list-table:: Final layout, measured in the routed run on the frozen RTL
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells, without macros, fill and taps
+     - 36,133
+   * - buffers
+     - 9,878, of them 6,285 hold buffers and 585 in the clock trees
+   * - SLVT cells
+     - 6.5%
+   * - worst setup slack, ``func``, SS
+     - +16.1 ps
+   * - worst hold slack, SS and FF
+     - +25.7 and +12.1 ps
+   * - global route overflow
+     - 10 gcell edges, one track each
+   * - detailed route violations
+     - 0
+
+Eight of the overflowing edges lie in the north band between the macro row and the current-block macros, most of them beside the center gap, and two lie in the array.
+The overflow is still open.
 
 Power grid
 ----------
@@ -362,17 +424,41 @@ Signals route on M1 to M7, and M8 and M9 carry power only.
    * - M1, M2
      - rails along the standard cell rows
    * - M5
-     - vertical straps over the whole core, crossing every macro to reach its M4 supply pins
+     - straps 0.504 um wide, a pair every 5.4 um over the whole core, crossing every macro to reach its M4 supply pins
    * - M6, M7
-     - only the vias between M5 and M8, because the fabric bus and the read buses need these layers
-   * - M8, M9
-     - mesh, with the block's supply pins on M9
+     - only the via stacks between M5 and M8, two cut rows tall
+   * - M8
+     - straps 1.6 um wide, a pair every 5.4 um
+   * - M9
+     - straps 1.6 um wide, a pair every 10.8 um, with the block's supply pins
+
+M6 and M7 carry the fabric bus and the read buses, so the stacks from M5 to M8 are kept two cut rows tall.
+In the first routed run, stacks as tall as the M8 strap (14 rows) blocked about 30% of the M6 tracks.
+The stacks carry most of the drop under the array, so the M8 straps are twice as dense as those on M9.
 
 The specification limits the static drop to 3% per rail at the typical corner, which is 21 mV of the 0.70 V supply on each of VDD and VSS.
 The check takes 6 mW for each 256x64 macro and 3 mW for each 128x64 macro, and the cells' power from the activity of the workload run.
 The macro row is the densest load, 8 x 6 = 48 mW or about 69 mA in its 176 x 42 um (about 7,400 um2).
 The three 128x64 macros add 9 mW.
-Strap widths and pitches are set in the power grid script and are revised after the first drop check.
+
+.. list-table:: Static drop at TT, measured in the routed run on the frozen RTL with the flow's default activity (an estimate)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.70 V
+     - Limit
+   * - VDD
+     - 11.0 mV
+     - 1.57%
+     - 21 mV (3%)
+   * - VSS
+     - 11.3 mV
+     - 1.61%
+     - 21 mV (3%)
+
+With M8 straps every 10.8 um and stacks of three rows, the first routed run reached 21.0 mV on VDD, at the limit.
+Sign-off's figure takes the activity of the workload run and is kept in the run records.
 
 The block is fed over its M9 pins, where the chip grid lands on them, and its drop is checked from those pins.
 The chip grid's own drop to the pins adds to the block's, so the chip's IR-drop budget must include both, as the integration notes state.

@@ -44,5 +44,35 @@ Runs
      - not run
      - 4,545
      - place-2
+   * - first routed run
+     - 10 candidates
+     - GDS
+     - +19.4
+     - 0
+     - +11.0 ps (FF)
+     - 14 edges at global route
+     - 0
+     - 5,158
+     - route-1
+   * - first whole sign-off
+     - first routed run
+     - sign-off, FAIL
+     - +23.4
+     - 0
+     - +11.4 ps
+     - not judged
+     - 0 (routing), none beyond stock rules (drc)
+     - 5,158
+     - signoff-1
+   * - routed run on the frozen RTL
+     - frozen RTL
+     - GDS
+     - +16.1
+     - 0
+     - +12.1 ps (FF)
+     - 10 single-track edges at global route
+     - 0
+     - 5,450
+     - route-2
 
 Slack is at SS with OCV and uncertainty, ideal clocks and estimated parasitics.
