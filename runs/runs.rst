@@ -72,7 +72,18 @@ Runs
      - +12.1 ps (FF)
      - 10 single-track edges at global route
      - 0
-     - 5,450
+     - 5,219
      - route-2
+   * - second whole sign-off
+     - routed run on the frozen RTL
+     - sign-off, PASS
+     - +22.2
+     - 0
+     - +12.9 ps (FF)
+     - not judged
+     - 0 (routing), none beyond stock rules (drc)
+     - 5,219
+     - signoff-2
 
-Slack is at SS with OCV and uncertainty, ideal clocks and estimated parasitics.
+Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
+The figures of the last whole sign-off are kept in ``signoff.csv`` for the sign-off's record check.
