@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/triangle_me.toml
 PLACED_DEF := build/flow/3_place.def
 CHAIN_LIST := build/flow/results/asap7/triangle_me/base/scan_chains.tsv
 
-.PHONY: ci bench function check-floorplan early equiv-placed signoff clean picture
+.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report clean picture
 
 # testbench on the RTL, its coverage and mutants, as sign-off runs them
 bench:
@@ -38,8 +38,14 @@ equiv-placed: place
 ci:
 	scripts/ci.sh
 
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# the whole sign-off of the final layout, then the project's own checks of what it does not measure
+signoff: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report || status=1; \
+	  exit $$status
+
+clock-report: final
+	grep -E '^(clock|slew) ' build/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
 
 clean:
 	rm -rf build/*

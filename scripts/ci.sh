@@ -23,6 +23,7 @@ step place make --no-print-directory place
 step equiv make --no-print-directory equiv-placed
 step check-floorplan make --no-print-directory check-floorplan
 step early make --no-print-directory early
+step own-checks make --no-print-directory own-checks
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

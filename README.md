@@ -10,33 +10,37 @@ The picture is drawn from the placed DEF by `make picture` (`scripts/layout_pict
 
 ## Status
 
-The design is placed, not routed, and **not signed off**.
-RTL, reference model, testbench, constraints by mode, synthesis, scan, floorplan, pins, power grid and global placement are in place, and the RTL is not frozen yet.
-Clock trees, routing, GDS and a whole sign-off run are the next work.
+The routed design **passes sign-off**: the whole `signoff run signoff/triangle_me.toml` on the routed run on the frozen RTL ended SIGNOFF PASS, with 28 checks passed (`runs/signoff-2.rst`).
+The RTL is frozen and the outline is fixed at a 176.364 x 117.450 um core (die 178.524 x 119.610 um).
+The project's own checks pass on the same database, and one item of the flow stays open (below).
+The vertical-offset ECO is not done yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup at SS, func | 1.0 GHz, 30 ps uncertainty, 5% OCV | +36.8 ps worst, 0 total, placed with ideal clocks | placement at 10 candidates |
-| `fab_clk` setup at SS, func | 800 MHz, 25 ps uncertainty | +361.2 ps | placement at 10 candidates |
-| shift mode setup at SS | 100 MHz on both clocks | +5,768 ps (`core_clk`), +5,736 ps (`fab_clk`) | placement at 10 candidates |
-| hold at SS and FF | 10 ps uncertainty | not run (no clock tree) | |
+| `core_clk` setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +22.2 ps worst, 0 total | sign-off |
+| `fab_clk` setup at SS | 800 MHz, 25 ps uncertainty | +343.8 ps | flow timing of `runs/route-2.rst` |
+| hold at SS and FF | 10 ps uncertainty | +27.5 ps at SS, +12.9 ps at FF | sign-off |
+| shift mode at 100 MHz | setup and hold | +819.8 ps setup, +12.9 ps hold | sign-off |
+| port budgets | pixel 450 ps, result 400 ps, fabric 600 ps, scan 4 ns | met; port-register skew 9.3 ps (`core_clk`), 3.6 ps (`fab_clk`) | sign-off |
 | throughput | at most 4,085 cycles a block | 2,196 (`FIGURE block_cycles`) | testbench `+test=workload` |
-| cells | about 50,000 | 21,952 synthesized, 28,876 placed (taps aside) | candidate sweep, placement at 10 candidates |
-| starting utilization | 52% | 52.0% at the floorplan, 54.4% placed | placement at 10 candidates |
-| outline | about 1.5 : 1 | core 176.148 x 117.450 um (1.50 : 1) | placement at 10 candidates |
-| SLVT share | at most 32% | 7.3% of placed cells | placement at 10 candidates |
-| scan | nine chains, eight on `core_clk` | 8 x 694 to 695 flops, 1 x 576 on `fab_clk` | placement at 10 candidates |
-| signal layers | M1 to M7, M8 and M9 for power | flow setting, pins on M4 to M7; not routed | |
-| static IR drop | at most 3% per rail | not run | |
-| equivalence | placed netlist equal to the RTL | proved, `scan_en` held low | `make equiv-placed` |
+| cells | about 50,000 | 22,311 synthesized, 36,133 placed (72% of the plan) | sign-off, `scripts/count_cells.py` |
+| starting utilization | 52% | 52.05% at the frozen outline, 58.0% final | `runs/route-2.rst`, sign-off |
+| outline | about 1.5 : 1 | 1.50 : 1 | `runs/route-2.rst` |
+| SLVT share | at most 32% | 6.5% of cells | `scripts/count_cells.py` |
+| signal layers | M1 to M7, M8 and M9 for power | no net above M7 | sign-off |
+| static IR drop | at most 3% per rail | 0.70% VDD, 0.75% VSS on the workload | sign-off |
+| clock tree | | skew 24.1 ps, latency 289 ps at SS, slew 27.6 ps at TT | sign-off, `scripts/clock_report.tcl` |
+| scan | nine chains, eight on `core_clk` | 8 x 694 to 695, 1 x 576; shift through every chain passes | `make scan-check` |
+| reset | no control output unknown after reset | passes | `make reset-check` |
+| power | | 102.3 mW on the workload at TT | sign-off |
 
-The figures come from commit `28ee5f4` and are recorded in `runs/runs.rst`, with a record of each run that decided something.
-Every placed slack rests on ideal clocks, estimated parasitics and the kit's typical-only SRAM timing, so it is an estimate.
+The figures come from commit `b0d3c96` and are recorded in `runs/runs.rst`, with a record of each run that decided something and the sign-off figures in `runs/signoff.csv`.
+Paths through the SRAMs rest on the kit's typical-only timing views with a 10% derate, so they are estimates.
 
 Open items:
-- A trial global route leaves 742 tracks of overflow, mostly on M6, which the grid's M5 to M8 via stacks cause in large part (`runs/place-2.rst`).
-- The synthesized design has 22,000 cells, well below the planned 50,000 at every lane count; `CANDIDATES` is 10, the nearest.
-- Hold, clock trees, routing, drop, DRC, LVS and the sign-off timing are not run.
+- Global route ends with overflow on 10 single-track edges before detailed routing, which then ends clean (`signoff/pending`, `runs/route-2.rst`).
+- The synthesized design has about 22,000 cells, well below the planned 50,000 at every lane count; `CANDIDATES` is 10, the nearest.
+- The vertical-offset ECO, its sign-off configuration and the hand-off views (LEF, Liberty) are not built yet.
 
 ## Documents
 
@@ -49,7 +53,7 @@ Open items:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls.
-It runs, in order: the testbench, its coverage and mutants (`signoff run signoff/triangle_me.toml --only lock,design,bench,coverage,mutants`), synthesis, the layout flow through global placement with its checks in both modes, the equivalence check of the placed netlist against the RTL, the floorplan and scan checks (with their bad inputs, which must fail), and `signoff run --early` on the placed DEF.
+It runs, in order: the testbench, its coverage and mutants (`signoff run signoff/triangle_me.toml --only lock,design,bench,coverage,mutants`), synthesis, the layout flow through global placement with its checks in both modes, the equivalence check of the placed netlist against the RTL, the floorplan and scan checks (with their bad inputs, which must fail), `signoff run --early` on the placed DEF, and the scan-shift and four-state reset checks on the placed netlist.
 It ends with a line `N passed, N failed`.
 
 | Target | Does |
@@ -61,6 +65,9 @@ It ends with a line `N passed, N failed`.
 | `make equiv-placed` | the placed netlist against the RTL |
 | `make check-floorplan` | the floorplan and scan targets |
 | `make early` | the early sign-off on the placed DEF |
+| `make final` | clock trees, routing, fill and GDS in `build/flow` |
+| `make signoff` | the whole sign-off of the final layout, then the project's own checks |
+| `make own-checks` | scan shift through every chain and the four-state reset check |
 | `make picture` | the layout picture above |
 
 A stage reruns when the content of its inputs changes.
