@@ -1,7 +1,7 @@
 Whole sign-off of the routed run on the frozen RTL
 ==================================================
 
-The second whole ``signoff run`` read the database, GDS and netlists of the routed run on the frozen RTL, at commit b0d3c96.
+The second whole ``signoff run`` read the database, GDS and netlists of the routed run on the frozen RTL, at commit d984037.
 It took 19.6 minutes at twelve cores and ended SIGNOFF PASS, and it wrote its figures to ``runs/signoff.csv`` (``--record``).
 
 .. code-block:: text

@@ -34,7 +34,7 @@ The vertical-offset ECO is not done yet.
 | reset | no control output unknown after reset | passes | `make reset-check` |
 | power | | 102.3 mW on the workload at TT | sign-off |
 
-The figures come from commit `b0d3c96` and are recorded in `runs/runs.rst`, with a record of each run that decided something and the sign-off figures in `runs/signoff.csv`.
+The figures come from the layout built at commit `d984037`, signed off as recorded at commit `7edc5a7`, and are recorded in `runs/runs.rst`, with a record of each run that decided something and the sign-off figures in `runs/signoff.csv`.
 Paths through the SRAMs rest on the kit's typical-only timing views with a 10% derate, so they are estimates.
 
 Open items:
