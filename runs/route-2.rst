@@ -98,3 +98,6 @@ Open
 ----
 
 Global route still ends with overflow on 10 single-track edges before detailed routing, whose own result is clean.
+A third attempt, outside the committed flow, moved the current-block macros up to the core's north edge to widen the strip under them from 3.4 to 5.2 um.
+It made global route worse, 26 edges with a new column of 16 vertical edges at x = 104 um over ``u_dw0`` and the loader, and cost 15 ps of setup at global route, so it was not adopted.
+That column, where an M5 strap and its via stacks meet the loader's wires, is the next place to look.
