@@ -2,7 +2,7 @@ Placement at 10 candidates
 ==========================
 
 This run took the 10-candidate netlist through the revised floorplan, scan-flop replacement, stitching, global placement and design repair, with the fabric pins on M6.
-It is the trial placement that the issue of the trial netlist asks for, and its figures stand in the README.
+It is the trial placement of the full-size design at the chosen lane count.
 
 Outline and utilization
 -----------------------
