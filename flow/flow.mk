@@ -132,3 +132,35 @@ $(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_route.odb $(FLOW_WORK)/final.inputs
 		RUN_LOG_NAME_STEM=6_4_ir_drop
 	$(foreach type,def gds v sdc,cp $(FLOW_RESULTS)/6_final.$(type) $(FLOW_WORK)/6_final.$(type) &&) true
 	cp $(FLOW_RESULTS)/6_final.odb $@
+
+# hand-off views from the final database, written in build/views
+VIEWS_DIR := $(FLOW_ROOT)/build/views
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+VIEWS_INPUTS = $(addprefix $(FLOW_WORK)/6_final.,odb gds v) $(FLOW_SDCS) /opt/signoff/sdc.tcl \
+	$(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/views_lef.tcl
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/triangle_me, .gds .lef .v _func.sdc _shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),_$(lastword $(subst :, ,$(corner))).lib _$(lastword $(subst :, ,$(corner))).spef))
+
+ORFS_VIEWS = $(MAKE) --no-print-directory -C $(VIEWS_DIR) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(VIEWS_DIR) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" TME_FINAL_DB=$(FLOW_WORK)/6_final.odb TME_VIEWS_DIR=$(VIEWS_DIR)
+
+.PHONY: views
+
+views: $(VIEWS_FILES)
+
+$(FLOW_WORK)/6_final.gds $(FLOW_WORK)/6_final.v: $(FLOW_WORK)/6_final.odb ;
+
+$(VIEWS_DIR)/views.inputs: $(VIEWS_INPUTS) FORCE
+	$(content_stamp)
+
+# one session a corner, because with several corners loaded every model gets the slow clock-to-output
+$(VIEWS_FILES) &: $(VIEWS_DIR)/views.inputs
+	rm -rf $(VIEWS_DIR)/triangle_me* $(VIEWS_DIR)/logs $(VIEWS_DIR)/objects
+	cp $(FLOW_WORK)/6_final.gds $(VIEWS_DIR)/triangle_me.gds
+	cp $(FLOW_WORK)/6_final.v $(VIEWS_DIR)/triangle_me.v
+	$(foreach sdc,$(FLOW_SDCS),cp $(sdc) $(VIEWS_DIR)/triangle_me_$(notdir $(sdc)) &&) true
+	$(ORFS_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef
+	$(foreach corner,$(VIEW_CORNERS),$(ORFS_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl \
+		CORNERS=$(firstword $(subst :, ,$(corner))) TME_VIEW_NAME=$(lastword $(subst :, ,$(corner))) \
+		TME_VIEW_SDC=$(FLOW_SDC) RUN_LOG_NAME_STEM=views_$(lastword $(subst :, ,$(corner))) &&) true
