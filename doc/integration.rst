@@ -22,15 +22,15 @@ Views
    * - GDS
      - merged layout of the block
      - one
-     - produced in the routed run on the frozen RTL
+     - produced in the routed run on the frozen RTL; the kit has no layout for the SRAM macros, which stay empty cells
    * - LEF
      - outline, pins and obstructions
      - one
-     - not yet produced
+     - produced by ``make views``, 178.524 x 119.610 um, 797 signal pins and the supplies on M9
    * - Liberty
      - timing model of the block, with its clock insertion delays
      - SS, TT and FF
-     - not yet produced
+     - produced by ``make views``, each corner written with only that corner loaded and without the ports' driving cell
    * - netlist
      - routed Verilog netlist with the scan chains stitched
      - one
@@ -38,11 +38,11 @@ Views
    * - SPEF
      - extracted parasitics
      - SS, TT and FF
-     - not yet produced
+     - produced by ``make views``; the kit has one set of extraction rules, so the three files carry the same wires
    * - SDC
      - the block's constraints
      - ``func`` and ``shift``
-     - not yet produced
+     - produced by ``make views``; both source the sign-off helper that sets port delays from the mean clock arrival, which integration must provide or replace
 
 Ports
 -----

@@ -40,7 +40,8 @@ Paths through the SRAMs rest on the kit's typical-only timing views with a 10% d
 Open items:
 - Global route ends with overflow on 10 single-track edges before detailed routing, which then ends clean (`signoff/pending`, `runs/route-2.rst`).
 - The synthesized design has about 22,000 cells, well below the planned 50,000 at every lane count; `CANDIDATES` is 10, the nearest.
-- The vertical-offset ECO, its sign-off configuration and the hand-off views (LEF, Liberty) are not built yet.
+- The vertical-offset ECO and its sign-off configuration are not built yet.
+- The GDS holds the SRAM macros as empty cells, since the kit has no layout for them, and the hand-off SDCs need the sign-off helper that sets port delays from the mean clock arrival.
 
 ## Documents
 
@@ -66,6 +67,7 @@ It ends with a line `N passed, N failed`.
 | `make check-floorplan` | the floorplan and scan targets |
 | `make early` | the early sign-off on the placed DEF |
 | `make final` | clock trees, routing, fill and GDS in `build/flow` |
+| `make views` | the hand-off views of the final layout in `build/views`: GDS, LEF, netlist, both modes' SDC, and Liberty and SPEF at SS, TT and FF |
 | `make signoff` | the whole sign-off of the final layout, then the project's own checks |
 | `make own-checks` | scan shift through every chain and the four-state reset check |
 | `make picture` | the layout picture above |
