@@ -1,7 +1,8 @@
-lassign $argv candidates out threads
+lassign $argv candidates out threads rtl
 if {$candidates eq ""} { set candidates 8 }
 if {$out eq ""} { set out build/synth }
 if {$threads eq ""} { set threads 8 }
+if {$rtl eq ""} { set rtl rtl }
 file mkdir $out/reports
 set_thread_count $threads
 
@@ -25,7 +26,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DH* DL*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # design
-read_rtl -top triangle_me -parameter CANDIDATES=$candidates [lsort [glob rtl/*.sv]]
+read_rtl -top triangle_me -parameter CANDIDATES=$candidates [lsort [glob $rtl/*.sv]]
 set_reset_inputs {core_rst_n fab_rst_n}
 
 # registers stay as written, for the register-by-register checks after layout
