@@ -62,6 +62,7 @@
       "+test=picture_edges",
       "+test=packets",
       "+test=ties",
+      "+test=reset_mid_cycle",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

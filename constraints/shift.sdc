@@ -50,8 +50,10 @@ set_output_delay {*}$fabric_outside -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[8]}]
 
 # resets
-# both resets assert asynchronously and are released by a two-stage synchronizer in their own domain.
-# only the delay into the synchronizers is bounded, and hold does not apply to an asynchronous assertion.
+# each reset pin changes at any time and is sampled by a two-stage synchronizer on its own clock. the zero input
+# delay only ties the pin to that clock, the delay into the first stage is bounded, and hold does not apply.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 

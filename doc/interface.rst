@@ -106,6 +106,7 @@ Ports
 Both handshake ports follow the usual valid/ready rule: a beat moves on a rising edge of ``core_clk`` at which valid and ready are both high.
 The sender holds a beat stable while valid is high and ready is low.
 ``pix_ready`` can fall without a transfer, for example when a reset starts.
+Every output changes only right after a rising edge of its own clock, also when a reset starts.
 In the RTL the scan outputs are tied low and ``scan_in`` is unused; the chains are stitched in the layout.
 
 Geometry
@@ -290,7 +291,9 @@ The host sends, for each block, BLOCK, TWIN and DWIN in this order.
 CONFIG may come first, or between a DWIN and the next BLOCK.
 A packet of unknown type may stand wherever a CONFIG may.
 Any other order leaves the outcome undefined and can stop the pixel port.
-The first BLOCK after a reset needs a CONFIG before it, and blocks after a reset restart at the first block row of a picture (``by`` = 0), because a reset leaves the neighbor store undefined.
+For example, a CONFIG between a BLOCK and its DWIN stops the port until a core reset, because the CONFIG waits for that block to finish and the block waits for its window packets behind the CONFIG.
+The first BLOCK after a reset needs a CONFIG before it.
+Blocks after a reset restart at the first block of a block row (``bx`` = 0), in any block row of the picture.
 
 Flow control
 ~~~~~~~~~~~~
@@ -331,7 +334,8 @@ Seeds
 Each search has three seeds, taken in this order:
 
 1. left: the vector of the same search found for the block processed just before this one, if ``bx`` > 0; a zero vector if ``bx`` = 0 or no block was processed since reset.
-2. upper: the vector of the same search found for the last block processed at column ``bx``, if ``by`` > 0; a zero vector if ``by`` = 0.
+2. upper: the vector of the same search found for the last block processed at column ``bx``, if ``by`` > 0 and a block of another block row has been processed since the reset; a zero vector otherwise.
+   After a reset the first block row processed therefore has zero upper seeds, as the first row of a picture has, because the reset leaves the neighbor store undefined.
 3. co-located: the vector from the BLOCK header.
 
 Each seed is clamped, component by component, to the search's vector range.
@@ -433,7 +437,9 @@ Resets
 ------
 
 Each reset acts on its own domain only.
-Edges are rising edges of the domain's clock, counted from the change of the reset pin: A1 is the first edge after the pin falls, and R1, R2, R3 and R4 are the first four edges after it rises.
+A reset pin is sampled by a two-stage synchronizer on its domain's clock, so the reset takes effect, and every output changes, only right after a rising edge of that clock.
+The pin must stay low for at least two periods of its clock and can rise at any time after that.
+Edges are rising edges of the domain's clock, counted from the change of the reset pin: A1, A2 and A3 are the first three edges after the pin falls, and R1, R2, R3 and R4 are the first four edges after it rises.
 A pin change closer to an edge than the synchronizer's setup time can count at the next edge instead.
 
 .. list-table:: Core reset (``core_rst_n``)
@@ -441,9 +447,11 @@ A pin change closer to an edge than the synchronizer's setup time can count at t
 
    * - When
      - What is seen
-   * - from the fall of the pin
-     - ``pix_ready`` and ``res_valid`` are low; no beat moves on either port
-   * - A1
+   * - A1, A2
+     - both ports work as before the fall; a beat can still move at A1 and at A2
+   * - right after A2
+     - ``pix_ready`` and ``res_valid`` are low, and ``res_last`` is low; no beat moves on either port until R3
+   * - A3, and every edge up to R2
      - every core register takes its reset value: the result queue is emptied, held blocks and partial packets are dropped, the configuration returns to its reset values, and the window, current-block and neighbor stores become undefined
    * - R2
      - the reset ends inside the block; ``pix_ready`` is high right after R2
@@ -457,8 +465,10 @@ A pin change closer to an edge than the synchronizer's setup time can count at t
 
    * - When
      - What is seen
-   * - A1
-     - both bus stages are cleared; ``fab_out_data`` is zero from A1 until R4
+   * - A1, A2
+     - the bus passes data as before the fall
+   * - A3, and every edge up to R2
+     - both bus stages are cleared; ``fab_out_data`` is zero from A3 until R4
    * - R3
      - the first stage samples ``fab_in_data`` again
    * - R4
@@ -486,7 +496,7 @@ Shared resources
      - writes wait; a block's rows are read after all of them are written
    * - neighbor store
      - the upper-seed read of a block, the result write of the block above it
-     - the upper seed is always the result of the last block processed at column ``bx``, also for a one-block-wide picture, where that block is the one just processed
+     - the upper seed is always the result of the last block processed at column ``bx``, also for a one-block-wide picture, where that block is the one just processed; in the first block row after a reset the store is not read
    * - result queue
      - results of consecutive blocks
      - block order, temporal beat first

@@ -3,10 +3,57 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# flops fed by a net through buffers and inverters only
+proc flops_behind {net} {
+  set flops {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isSequential] } {
+        lappend flops [$inst getName]
+      } elseif { [regexp {^(BUF|INV|HB)} [$master getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# reset synchronizers stay plain flops on no chain, because a chain through them would shift
+# scan data into the reset and could end on a synchronizer's first stage
+set synchronizers {}
+foreach port {core_rst_n fab_rst_n} {
+  foreach first [flops_behind [[$block findBTerm $port] getNet]] {
+    lappend synchronizers $first
+    foreach iterm [[$block findInst $first] getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend synchronizers {*}[flops_behind [$iterm getNet]]
+      }
+    }
+  }
+}
+if { [llength $synchronizers] != 4 } {
+  utl::error FLW 812 "scan: expected two flops behind each reset pin, found [llength $synchronizers]: $synchronizers"
+}
+
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [lsearch -exact $synchronizers [$inst getName]] >= 0 } {
+    lappend kept [$inst getName]
+    continue
+  }
   if { ![regexp {^DFFHQN(x[0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> drive suffix] } {
     if { [$master isSequential] && [$master getType] == "CORE" && ![string match ICG* [$master getName]] } {
       lappend kept [$inst getName]

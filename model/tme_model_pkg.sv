@@ -131,6 +131,8 @@ package tme_model_pkg;
 
     bit have_previous[2];
     bit have_previous_block;
+    bit other_row_processed;
+    bit stale_upper_seeds;
     int previous_bx;
     int previous_by;
     int previous_vx[2];
@@ -142,6 +144,8 @@ package tme_model_pkg;
     bit in_packet;
     bit full_load;
     int next_known;
+    bit config_since_reset;
+    bit restart_pending;
 
     int block_bx;
     int block_by;
@@ -159,11 +163,14 @@ package tme_model_pkg;
     int blocks_done;
 
     function new();
+      stale_upper_seeds = 0;
       reset();
       blocks_done = 0;
     endfunction
 
     // core reset
+    // with stale_upper_seeds set, the model stands for a design that keeps reading the neighbor store after a
+    // reset, which gives a bench the results that such a design would return
     function void reset();
       lambda_t = 0;
       lambda_d = 0;
@@ -171,10 +178,13 @@ package tme_model_pkg;
       height = 0;
       temporal_loaded = 0;
       disparity_loaded = 0;
-      foreach (neighbor_valid[search, column]) neighbor_valid[search][column] = 0;
+      if (!stale_upper_seeds) begin
+        foreach (neighbor_valid[search, column]) neighbor_valid[search][column] = 0;
+      end
       have_previous[0] = 0;
       have_previous[1] = 0;
       have_previous_block = 0;
+      other_row_processed = 0;
       previous_bx = 0;
       previous_by = 0;
       in_packet = 0;
@@ -183,6 +193,8 @@ package tme_model_pkg;
       packet_beats = 0;
       full_load = 0;
       next_known = TYPE_BLOCK;
+      config_since_reset = 0;
+      restart_pending = 1;
       expected.delete();
     endfunction
 
@@ -205,6 +217,7 @@ package tme_model_pkg;
         TYPE_CONFIG: begin
           if (next_known != TYPE_BLOCK) complain("CONFIG inside a block's packets");
           if (last !== 1'b1) complain("CONFIG without pix_last");
+          config_since_reset = 1;
           lambda_t = int'(data[11:4]);
           lambda_d = int'(data[19:12]);
           width = int'(data[27:20]);
@@ -223,6 +236,9 @@ package tme_model_pkg;
           block_lambda[1] = lambda_d;
           block_width = width;
           block_height = height;
+          if (!config_since_reset) complain("BLOCK after a reset without a CONFIG");
+          if (restart_pending && block_bx != 0) complain("blocks after a reset restart at bx other than 0");
+          restart_pending = 0;
           packet_beats = 17;
           in_packet = 1;
         end
@@ -311,6 +327,7 @@ package tme_model_pkg;
           if (full_load) disparity_loaded = 1;
           next_known = TYPE_BLOCK;
           finish_search(1);
+          if (have_previous_block && previous_by != block_by) other_row_processed = 1;
           have_previous_block = 1;
           previous_bx = block_bx;
           previous_by = block_by;
@@ -319,6 +336,12 @@ package tme_model_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // the neighbor store is undefined after a reset until a block of another row than the current one is processed
+    function bit upper_seed_on();
+      if (stale_upper_seeds || other_row_processed) return 1;
+      return have_previous_block && previous_by != block_by;
     endfunction
 
     function int block_sad(int search, int vx, int vy);
@@ -364,7 +387,7 @@ package tme_model_pkg;
       end
       trace.seed_vx[1] = 0;
       trace.seed_vy[1] = 0;
-      if (block_by > 0) begin
+      if (block_by > 0 && upper_seed_on()) begin
         if (!neighbor_valid[search][block_bx]) complain("upper seed read from a column with no block since reset");
         trace.seed_vx[1] = neighbor_vx[search][block_bx];
         trace.seed_vy[1] = neighbor_vy[search][block_bx];

@@ -123,6 +123,7 @@ module tme_ctrl #(
   fetch_t            fetch;
   logic [4:0]        start_count;
   logic              started;
+  logic              upper_stored;
   logic [2:0]        credits;
   logic [4:0]        group;
   logic [3:0]        line;
@@ -177,13 +178,17 @@ module tme_ctrl #(
   logic start_ok;
   logic dwin_ok;
   logic start_left_on;
+  logic start_row_change;
   logic start_upper_on;
   logic start_upper_direct;
 
   assign start_ok = (fetch == READY) & (twin_count != start_count) & (credits >= 3'd2);
   assign dwin_ok = (dwin_count == start_count);
   assign start_left_on = started & (next_bx != 7'd0);
-  assign start_upper_on = (next_by != 8'd0);
+  assign start_row_change = started & (next_by != block_by);
+
+  // the neighbor store is undefined after a reset, so the first block row processed takes no upper seeds
+  assign start_upper_on = (next_by != 8'd0) & (upper_stored | start_row_change);
   assign start_upper_direct = started & (block_bx == next_bx);
 
   // phase ends
@@ -532,6 +537,7 @@ module tme_ctrl #(
     if (!rst_n) begin
       start_count    <= 5'd0;
       started        <= 1'b0;
+      upper_stored   <= 1'b0;
       slot_done      <= 5'd0;
       temporal_done  <= 5'd0;
       disparity_done <= 5'd0;
@@ -541,6 +547,9 @@ module tme_ctrl #(
       if (start) begin
         start_count <= start_count + 5'd1;
         started     <= 1'b1;
+        if (start_row_change) begin
+          upper_stored <= 1'b1;
+        end
       end
       if (slot_end) begin
         slot_done <= slot_done + 5'd1;

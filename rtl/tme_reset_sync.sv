@@ -6,15 +6,10 @@ module tme_reset_sync (
 
   logic meta_n;
 
-  // asserts at once, releases on the second edge
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      meta_n <= 1'b0;
-      rst_n  <= 1'b0;
-    end else begin
-      meta_n <= 1'b1;
-      rst_n  <= meta_n;
-    end
+  // the pin is sampled in both directions, so that the reset and every port that it gates change only on an edge
+  always_ff @(posedge clk) begin
+    meta_n <= arst_n;
+    rst_n  <= meta_n;
   end
 
 endmodule

@@ -120,10 +120,12 @@ module triangle_me #(
   logic                result_last;
   logic                result_pop;
   logic                result_valid;
+  logic                result_head_last;
 
   // no beat moves while the synchronized reset is low
   assign pix_ready = loader_ready & rst_n;
   assign res_valid = result_valid & rst_n;
+  assign res_last = result_head_last & rst_n;
 
   // the chains are stitched in the layout
   assign scan_out = 9'd0;
@@ -306,7 +308,7 @@ module triangle_me #(
     .valid     (result_valid),
     .ready     (res_ready),
     .data      (res_data),
-    .last      (res_last),
+    .last      (result_head_last),
     .pop       (result_pop)
   );
 

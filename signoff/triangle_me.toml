@@ -37,7 +37,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "chip resets, asserted asynchronously and released through a two-stage synchronizer in their own domain"
+reason = "chip resets, sampled in both directions by a two-stage synchronizer in their own domain"
 
 [[crossing]]
 scheme = "reset"

@@ -53,6 +53,7 @@ module tb_triangle_me;
   longint watchdog_cycles = 40000;
 
   tme_model model;
+  tme_model stale_model;
   tme_scene scene;
   tme_scene timing_random;
   tme_scene fabric_random;
@@ -94,6 +95,17 @@ module tb_triangle_me;
   logic [63:0] res_data_sampled = '0;
   logic res_last_sampled = 1'b0;
   bit core_quiet = 1'b0;
+
+  // beats moved at A1 and A2 of the last core reset
+  longint reset_pixel_moved[2] = '{0, 0};
+  longint reset_result_moved[2] = '{0, 0};
+  longint result_limit = -1;
+
+  // output timing
+  realtime core_edge_time = 0.0;
+  realtime fabric_edge_time = 0.0;
+  bit core_monitor_on = 1'b0;
+  bit fabric_monitor_on = 1'b0;
 
   // fabric bus checker
   longint fabric_edge = 0;
@@ -138,17 +150,27 @@ module tb_triangle_me;
       end
     join_none
     check_model_basics();
+    check_model_order();
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        wait_done();
+        run_restart_row();
+      end
       "fabric_reset": run_fabric_reset();
       "config_hold": run_config_hold();
       "edge_clamp": run_edge_clamp();
       "picture_edges": run_picture_edges();
-      "packets": run_packets();
+      "packets": begin
+        run_packets();
+        wait_done();
+        run_config_order();
+      end
       "ties": run_ties();
       "random": run_random();
+      "reset_mid_cycle": run_reset_mid_cycle();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -162,14 +184,14 @@ module tb_triangle_me;
     res_last_sampled = res_last;
     if (checks_on) begin
       if ($isunknown(pix_ready_sampled) || $isunknown(res_valid_sampled)) fail("pix_ready or res_valid unknown");
-      if (core_quiet && (pix_ready_sampled !== 1'b0 || res_valid_sampled !== 1'b0)) begin
-        fail("pix_ready or res_valid high during core reset");
+      if (core_quiet && (pix_ready_sampled !== 1'b0 || res_valid_sampled !== 1'b0 || res_last_sampled !== 1'b0)) begin
+        fail("pix_ready, res_valid or res_last high between A2 and R2 of a core reset");
       end
       if (res_valid_sampled === 1'b1) begin
         if ($isunknown({res_data_sampled, res_last_sampled})) fail("result beat unknown");
         if (model.expected.size() == 0) fail({"result beat with no block searched: ", describe(res_data_sampled, res_last_sampled)});
       end
-      if (!core_quiet && res_valid_sampled === 1'b0 && res_last_sampled !== 1'b0) fail("res_last not low while res_valid is low");
+      if (res_valid_sampled === 1'b0 && res_last_sampled !== 1'b0) fail("res_last not low while res_valid is low");
       if (result_stalled && (res_valid_sampled !== 1'b1 || res_data_sampled !== stalled_data || res_last_sampled !== stalled_last)) begin
         fail("result beat changed while res_ready was low");
       end
@@ -186,6 +208,7 @@ module tb_triangle_me;
     if (checks_on && pix_valid === 1'b1 && pix_ready_sampled === 1'b1) begin
       model.put_beat(pixel_current.data, pixel_current.last);
       if (model.errors.size() > 0) fail({"bench stimulus breaks the packet rules: ", model.errors[0]});
+      if (stale_model != null) stale_model.put_beat(pixel_current.data, pixel_current.last);
       beats_accepted++;
       last_accept_cycle = core_cycle;
       last_accepted = pixel_current;
@@ -239,7 +262,7 @@ module tb_triangle_me;
     end
 
     // next res_ready
-    if (hold_results) begin
+    if (hold_results || (result_limit >= 0 && results_taken >= result_limit)) begin
       ready_next = 1'b0;
     end else if (stall_left > 0) begin
       stall_left--;
@@ -275,10 +298,12 @@ module tb_triangle_me;
     fab_in_data <= word;
   end
 
+  // a fabric reset clears fab_out_data from A3 until R4
   always @(negedge fab_clk) begin
     logic [287:0] expected_out;
     if (fabric_checks_on && fabric_edge >= fabric_check_from) begin
-      if (fabric_edge > fabric_fall_edge && (fabric_in_reset || fabric_edge <= fabric_rise_edge + 3)) begin
+      fabric_monitor_on = 1'b1;
+      if (fabric_edge >= fabric_fall_edge + 3 && (fabric_in_reset || fabric_edge <= fabric_rise_edge + 3)) begin
         expected_out = '0;
       end else begin
         expected_out = fabric_in_before;
@@ -292,31 +317,79 @@ module tb_triangle_me;
     fabric_in_previous = fab_in_data;
   end
 
+  // outputs change only in the time step of a rising edge of their own clock
+  always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge fab_clk) fabric_edge_time = $realtime;
+
+  function void check_output_time(string name, bit armed, realtime edge_time, string clock_name);
+    if (armed && $realtime != edge_time) begin
+      fail($sformatf("%s changed %0.3f ns after the last rising edge of %s", name, $realtime - edge_time, clock_name));
+    end
+  endfunction
+
+  always @(pix_ready) check_output_time("pix_ready", core_monitor_on, core_edge_time, "core_clk");
+  always @(res_valid) check_output_time("res_valid", core_monitor_on, core_edge_time, "core_clk");
+  always @(res_data) check_output_time("res_data", core_monitor_on, core_edge_time, "core_clk");
+  always @(res_last) check_output_time("res_last", core_monitor_on, core_edge_time, "core_clk");
+  always @(fab_out_data) check_output_time("fab_out_data", fabric_monitor_on, fabric_edge_time, "fab_clk");
+
   // resets
-  task automatic core_reset(int hold_edges, tme_beat_t config_beat, bit offer_during_reset);
+  // the pin falls at fall_phase of a core period after an edge and rises low_edges periods later
+  task automatic core_reset(int low_edges, tme_beat_t config_beat, bit offer_during_reset, real fall_phase = 0.25);
     longint rise_cycle;
+    longint pixel_count;
+    longint result_count;
+    if (low_edges < 2) fail("bench: core reset pulse shorter than two periods");
+    if (fall_phase < 0.1 || fall_phase > 0.9) fail("bench: core reset phase too close to an edge");
     @(posedge core_clk);
-    #(core_period * 0.25);
+    #(core_period * fall_phase);
     if (checks_on) begin
-      $display("core reset falls at cycle %0d: pix_valid %0b, res_valid %0b, res_ready %0b, %0d blocks done",
-               core_cycle, pix_valid, res_valid, res_ready, model.blocks_done);
+      $display("core reset falls at cycle %0d + %0.2f: pix_valid %0b, pix_ready %0b, res_valid %0b, res_ready %0b, %0d blocks done",
+               core_cycle, fall_phase, pix_valid, pix_ready, res_valid, res_ready, model.blocks_done);
     end
     core_rst_n = 1'b0;
+    progress_cycle = core_cycle;
+
+    // A1 and A2, both ports still work
+    pixel_count = beats_accepted;
+    result_count = results_taken;
+    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+      @(posedge core_clk);
+      #(core_period * 0.05);
+      reset_pixel_moved[edge_index] = beats_accepted - pixel_count;
+      reset_result_moved[edge_index] = results_taken - result_count;
+      pixel_count = beats_accepted;
+      result_count = results_taken;
+    end
+    if (checks_on) begin
+      $display("core reset A1: %0d pixel and %0d result beats moved, A2: %0d and %0d", reset_pixel_moved[0],
+               reset_result_moved[0], reset_pixel_moved[1], reset_result_moved[1]);
+    end
+
+    // right after A2 both ports are closed, and nothing moves until R3
+    if (pix_ready !== 1'b0 || res_valid !== 1'b0 || res_last !== 1'b0) begin
+      fail($sformatf("right after A2 of a core reset pix_ready %0b, res_valid %0b, res_last %0b, expected all low",
+                     pix_ready, res_valid, res_last));
+    end
     checks_on = 1'b1;
+    core_monitor_on = 1'b1;
     core_quiet = 1'b1;
     pixel_queue.delete();
     pixel_gap = 0;
     result_stalled = 1'b0;
     model.reset();
+    if (stale_model != null) stale_model.reset();
     progress_cycle = core_cycle;
     if (offer_during_reset) begin
       replace_beat = config_beat;
       replace_request = 1'b1;
     end
-    #(core_period * 0.1);
-    if (pix_ready !== 1'b0 || res_valid !== 1'b0) fail("pix_ready or res_valid high just after core_rst_n fell");
-    repeat (hold_edges) @(posedge core_clk);
-    #(core_period * 0.25);
+    if (low_edges > 2) begin
+      repeat (low_edges - 2) @(posedge core_clk);
+      #(core_period * fall_phase);
+    end else begin
+      #(core_period * (fall_phase - 0.05));
+    end
     core_rst_n = 1'b1;
     rise_cycle = core_cycle;
 
@@ -328,29 +401,32 @@ module tb_triangle_me;
       replace_request = 1'b1;
     end
     @(posedge core_clk);
-    #(core_period * 0.25);
+    #(core_period * 0.05);
     core_quiet = 1'b0;
     if (pix_ready !== 1'b1) fail("pix_ready is not high right after R2");
     @(posedge core_clk);
-    #(core_period * 0.25);
+    #(core_period * 0.05);
     if (last_accept_cycle != rise_cycle + 3 || last_accepted.data !== config_beat.data) begin
       fail("the CONFIG offered after a core reset is not taken at R3");
     end
+    if (beats_accepted != pixel_count + 1 || results_taken != result_count) fail("a beat moved between A2 and R3");
     progress_cycle = core_cycle;
   endtask
 
-  task automatic fabric_reset(int hold_edges);
+  // the pin falls at fall_phase of a fabric period after an edge and rises low_edges periods later
+  task automatic fabric_reset(int low_edges, real fall_phase = 0.24);
+    if (low_edges < 2) fail("bench: fabric reset pulse shorter than two periods");
     @(posedge fab_clk);
-    #(0.3);
+    #(fabric_period * fall_phase);
     fab_rst_n = 1'b0;
     fabric_fall_edge = fabric_edge;
     fabric_in_reset = 1'b1;
     if (!fabric_checks_on) begin
       fabric_checks_on = 1'b1;
-      fabric_check_from = fabric_edge + 1;
+      fabric_check_from = fabric_edge + 3;
     end
-    repeat (hold_edges) @(posedge fab_clk);
-    #(0.3);
+    repeat (low_edges) @(posedge fab_clk);
+    #(fabric_period * fall_phase);
     fab_rst_n = 1'b1;
     fabric_rise_edge = fabric_edge;
     fabric_in_reset = 1'b0;
@@ -467,6 +543,84 @@ module tb_triangle_me;
     if (tme_scene::window_column(1, 0, 136) != -120) fail("scene: disparity ring column");
   endfunction
 
+  function void feed_model(tme_model checked, ref tme_beat_t beats[$]);
+    foreach (beats[index]) checked.put_beat(beats[index].data, beats[index].last);
+    beats.delete();
+  endfunction
+
+  // packet order, restart and upper seeds, on scratch instances
+  function void check_model_order();
+    tme_model checked;
+    tme_scene stream;
+    tme_block_t block;
+    tme_beat_t beats[$];
+    tme_search_trace_t upper;
+    tme_search_trace_t lower;
+    stream = new(32'h3000);
+    stream.random_block(block);
+
+    // a CONFIG between a BLOCK and its window loads
+    checked = new();
+    stream.config_packet(1, 2, 4, 6, beats);
+    stream.block_packet(0, 0, 0, 0, 0, 0, block, beats);
+    stream.config_packet(3, 4, 4, 6, beats);
+    stream.window_packet(0, 0, 0, 1'b1, beats);
+    stream.window_packet(1, 0, 0, 1'b1, beats);
+    feed_model(checked, beats);
+    if (checked.errors.size() != 1 || checked.errors[0] != "CONFIG inside a block's packets") begin
+      fail("model: a CONFIG between a BLOCK and its DWIN is not flagged");
+    end
+
+    // the same CONFIG behind the DWIN
+    checked = new();
+    stream.config_packet(1, 2, 4, 6, beats);
+    stream.block_packet(0, 0, 0, 0, 0, 0, block, beats);
+    stream.window_packet(0, 0, 0, 1'b1, beats);
+    stream.window_packet(1, 0, 0, 1'b1, beats);
+    stream.config_packet(3, 4, 4, 6, beats);
+    feed_model(checked, beats);
+    if (checked.errors.size() != 0) fail({"model: a CONFIG after a DWIN is flagged: ", checked.errors[0]});
+
+    // restart in block row 3, whose upper seeds are zero, then row 4 with the seeds of row 3
+    checked = new();
+    stream.config_packet(1, 2, 2, 6, beats);
+    for (int bx = 0; bx < 2; bx++) begin
+      stream.random_block(block);
+      stream.block_packet(bx, 3, 5, -3, 40, 2, block, beats);
+      stream.window_packet(0, bx, 3, bx == 0, beats);
+      stream.window_packet(1, bx, 3, bx == 0, beats);
+    end
+    stream.block_packet(0, 4, -7, 4, 20, -1, block, beats);
+    stream.window_packet(0, 0, 4, 1'b1, beats);
+    stream.window_packet(1, 0, 4, 1'b1, beats);
+    feed_model(checked, beats);
+    if (checked.errors.size() != 0) fail({"model: restart in block row 3 flagged: ", checked.errors[0]});
+    for (int search = 0; search < 2; search++) begin
+      for (int index = 0; index < 2; index++) begin
+        if (checked.traces[index].search[search].seed_vx[1] != 0 || checked.traces[index].search[search].seed_vy[1] != 0) begin
+          fail("model: upper seed not zero in the first block row after a reset");
+        end
+      end
+      upper = checked.traces[0].search[search];
+      lower = checked.traces[2].search[search];
+      if (upper.winner_vx == 0 && upper.winner_vy == 0) fail("bench: zero winner above the upper seed check");
+      if (lower.seed_vx[1] != upper.winner_vx || lower.seed_vy[1] != upper.winner_vy) begin
+        fail("model: upper seed of the second block row after a reset");
+      end
+    end
+
+    // restart at bx = 1
+    checked.reset();
+    stream.config_packet(1, 2, 4, 6, beats);
+    stream.block_packet(1, 2, 0, 0, 0, 0, block, beats);
+    stream.window_packet(0, 1, 2, 1'b1, beats);
+    stream.window_packet(1, 1, 2, 1'b1, beats);
+    feed_model(checked, beats);
+    if (checked.errors.size() != 1 || checked.errors[0] != "blocks after a reset restart at bx other than 0") begin
+      fail("model: a restart at bx = 1 is not flagged");
+    end
+  endfunction
+
   // runs
   task automatic run_workload();
     longint block_cycles;
@@ -555,7 +709,7 @@ module tb_triangle_me;
     while (beats_accepted < accepted_before + 1 + 17 + 1 + 200) @(posedge core_clk);
     beats.delete();
     scene.config_packet(6, 6, 2, 1, beats);
-    core_reset(1, beats[0], 1'b0);
+    core_reset(2, beats[0], 1'b0);
     scene.new_picture(TEXTURE_NATURAL);
     send_picture(2, 1);
   endtask
@@ -565,7 +719,7 @@ module tb_triangle_me;
     scene.new_picture(TEXTURE_NATURAL);
     send_picture(3, 1);
     repeat (450) @(posedge fab_clk);
-    fabric_reset(1);
+    fabric_reset(2);
     repeat (700) @(posedge fab_clk);
     fabric_reset(3);
     repeat (1001) @(posedge fab_clk);
@@ -821,6 +975,150 @@ module tb_triangle_me;
         end
       end
     end
+  endtask
+
+  // each reset falls and rises mid-cycle, with pixel beats offered and results taken at A1 and A2
+  task automatic run_reset_mid_cycle();
+    tme_beat_t beats[$];
+    startup(3, 5, 2, 1);
+    scene.new_picture(TEXTURE_NATURAL);
+    hold_results = 1'b1;
+    send_picture(2, 1);
+    scene.unknown_packet(0, 4000, pixel_queue);
+
+    // four result beats waiting and a discarded packet streaming, then res_ready rises at the edge before the fall
+    while (model.blocks_done < 2) @(posedge core_clk);
+    wait_cycles(2500);
+    @(negedge core_clk);
+    if (!(pixel_have && !pixel_current.header && pix_ready === 1'b1 && res_valid === 1'b1)) begin
+      fail("bench: no pixel beat offered or no result waiting before the mid-cycle reset");
+    end
+    hold_results = 1'b0;
+    scene.config_packet(4, 2, 2, 1, beats);
+    core_reset(2, beats[0], 1'b0, 0.6);
+    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+      if (reset_pixel_moved[edge_index] != 1 || reset_result_moved[edge_index] != 1) begin
+        fail($sformatf("at A%0d of a core reset %0d pixel and %0d result beats moved, expected one each", edge_index + 1,
+                       reset_pixel_moved[edge_index], reset_result_moved[edge_index]));
+      end
+    end
+
+    // the last result of a picture stalled at the head when the reset falls
+    scene.new_picture(TEXTURE_NATURAL);
+    send_picture(2, 1);
+    result_limit = results_taken + 3;
+    while (!(res_valid_sampled === 1'b1 && res_last_sampled === 1'b1)) @(posedge core_clk);
+    wait_cycles(20);
+    beats.delete();
+    scene.config_packet(6, 1, 3, 1, beats);
+    core_reset(3, beats[0], 1'b1, 0.75);
+    result_limit = -1;
+
+    // fabric reset half a nanosecond before an edge, while the core runs
+    scene.new_picture(TEXTURE_NATURAL);
+    send_picture(3, 1);
+    repeat (300) @(posedge fab_clk);
+    fabric_reset(2, 0.6);
+    repeat (6) @(posedge fab_clk);
+    fabric_reset(3, 0.6);
+  endtask
+
+  // a core reset in the middle of block row 2, which is sent again from bx = 0 and gets zero upper seeds
+  task automatic run_restart_row();
+    tme_beat_t beats[$];
+    tme_search_trace_t fresh;
+    tme_search_trace_t stale;
+    int first_restarted;
+    int differing;
+    int upper_used;
+    bit differs;
+    stale_model = new();
+    stale_model.stale_upper_seeds = 1'b1;
+    model.traces.delete();
+    startup(12, 9, 8, 5);
+    scene.new_picture(TEXTURE_NATURAL);
+    for (int by = 0; by < 3; by++) begin
+      for (int bx = 0; bx < 8; bx++) send_natural_block(bx, by, bx == 0, 1'b0);
+    end
+
+    // block 5 of row 2 in its disparity search
+    while (results_taken < 2 * (8 + 8 + 5) + 1) @(posedge core_clk);
+    wait_cycles(300);
+    if (results_taken != 2 * (8 + 8 + 5) + 1) fail("bench: block (5, 2) is not in its disparity search at the reset");
+    scene.config_packet(12, 9, 8, 5, beats);
+    core_reset(4, beats[0], 1'b0);
+    first_restarted = model.traces.size();
+    for (int by = 2; by < 5; by++) begin
+      for (int bx = 0; bx < 8; bx++) send_natural_block(bx, by, bx == 0, 1'b0);
+    end
+    wait_done();
+
+    // the restarted row must tell zero upper seeds from the ones left in the neighbor store
+    if (model.traces.size() != first_restarted + 24 || stale_model.traces.size() != first_restarted + 24) begin
+      fail("bench: restarted rows incomplete");
+    end
+    differing = 0;
+    upper_used = 0;
+    for (int bx = 0; bx < 8; bx++) begin
+      differs = 1'b0;
+      for (int search = 0; search < 2; search++) begin
+        fresh = model.traces[first_restarted + bx].search[search];
+        stale = stale_model.traces[first_restarted + bx].search[search];
+        if (fresh.seed_vx[1] != 0 || fresh.seed_vy[1] != 0) fail("model: upper seed not zero in the restarted row");
+        if (fresh.winner_vx != stale.winner_vx || fresh.winner_vy != stale.winner_vy || fresh.winner_cost != stale.winner_cost) begin
+          differs = 1'b1;
+        end
+        fresh = model.traces[first_restarted + 8 + bx].search[search];
+        if (fresh.seed_vx[1] != 0 || fresh.seed_vy[1] != 0) upper_used++;
+      end
+      if (differs) differing++;
+    end
+    $display("restart_row: %0d of 8 restarted blocks differ with the neighbor store's vectors, %0d upper seeds of row 3 not zero",
+             differing, upper_used);
+    if (differing == 0) fail("bench: no restarted block depends on its upper seed");
+    if (upper_used == 0) fail("bench: row 3 after the restart has only zero upper seeds");
+  endtask
+
+  // a CONFIG between a BLOCK and its window loads stops the pixel port until a core reset
+  task automatic run_config_order();
+    tme_block_t block;
+    tme_beat_t beats[$];
+    longint accepted_before;
+    longint results_before;
+    startup(2, 3, 4, 1);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_natural_block(0, 0, 1'b1, 1'b0);
+    send_natural_block(1, 0, 1'b0, 1'b0);
+    scene.copy_block(0, 2, 0, 3, -2, 2, block);
+    scene.block_packet(2, 0, 3, -2, 40, -1, block, pixel_queue);
+    send_config(9, 9, 4, 1);
+    scene.window_packet(0, 2, 0, 1'b0, pixel_queue);
+    scene.window_packet(1, 2, 0, 1'b0, pixel_queue);
+
+    // nothing moves on either port with the CONFIG at the head
+    while (!(pixel_have && pixel_current.header && pixel_current.data[3:0] == 4'd1 && model.expected.size() == 0)) begin
+      @(posedge core_clk);
+    end
+    accepted_before = beats_accepted;
+    results_before = results_taken;
+    wait_cycles(6000);
+    if (beats_accepted != accepted_before || results_taken != results_before || pix_valid !== 1'b1 ||
+        pixel_current.data[3:0] != 4'd1) begin
+      fail("a port moved with a CONFIG between a BLOCK and its DWIN at the head of the pixel port");
+    end
+
+    // the model flags the CONFIG that the host offers
+    model.put_beat(pixel_current.data, pixel_current.last);
+    if (model.errors.size() != 1 || model.errors[0] != "CONFIG inside a block's packets") begin
+      fail("model: the CONFIG between a BLOCK and its DWIN is not flagged");
+    end
+    model.errors.delete();
+
+    // a core reset frees the port
+    scene.config_packet(5, 1, 3, 1, beats);
+    core_reset(3, beats[0], 1'b0);
+    scene.new_picture(TEXTURE_NATURAL);
+    send_picture(3, 1);
   endtask
 
 endmodule

@@ -71,12 +71,15 @@ module tb_reset_x;
 
   // edges since release: R1 is the first rising edge with the pin high
   int core_released = 0;
+  int core_in_reset = 0;
   int fab_released = 0;
   int fab_in_reset = 0;
 
   always @(posedge core_clk) begin
     if (core_rst_n) begin
       core_released <= core_released + 1;
+    end else begin
+      core_in_reset <= core_in_reset + 1;
     end
   end
 
@@ -93,7 +96,7 @@ module tb_reset_x;
 
   string check_name [CHECKS] = '{"pix_ready unknown", "res_valid unknown", "res_last unknown",
                                  "fab_out_data unknown", "scan_out unknown", "pix_ready not as specified",
-                                 "res_valid not low", "fab_out_data not zero from A1 to R4",
+                                 "res_valid not low", "fab_out_data not zero from A3 to R4",
                                  "fab_out_data not the word sampled at R3"};
   int failures [CHECKS] = '{default: 0};
   int samples [CHECKS] = '{default: 0};
@@ -113,14 +116,17 @@ module tb_reset_x;
     return core_released >= 4 && fab_released >= 4;
   endfunction
 
-  // sampled on falling edges, halfway between the edges that change the outputs
+  // sampled on falling edges, halfway between the edges that change the outputs. the ports are low from
+  // the second edge in reset, since the synchronizer samples the pin, and are not judged before it
   always @(negedge core_clk) begin
-    if (!core_rst_n || core_released < 2) begin
+    if (core_in_reset >= 2 && core_released < 2) begin
       note(PIX_READY_VALUE, pix_ready !== 1'b0);
-    end else begin
+    end else if (core_released >= 2) begin
       note(PIX_READY_VALUE, pix_ready !== 1'b1);
     end
-    note(RES_VALID_VALUE, res_valid !== 1'b0);
+    if (core_in_reset >= 2) begin
+      note(RES_VALID_VALUE, res_valid !== 1'b0);
+    end
     if (settled()) begin
       note(PIX_READY, $isunknown(pix_ready));
       note(RES_VALID, $isunknown(res_valid));
@@ -130,7 +136,7 @@ module tb_reset_x;
   end
 
   always @(negedge fab_clk) begin
-    if (fab_in_reset >= 1 && fab_released < 4) begin
+    if (fab_in_reset >= 3 && fab_released < 4) begin
       note(FAB_CLEARED, fab_out_data !== '0);
     end
     if (fab_released >= 4) begin
