@@ -30,7 +30,7 @@ Findings
      - ``+test=edge_clamp``, with both centers clamped at the right edge of their windows and an exact match planted where the masked lanes would read, at the chosen N, and winners planted at the last candidate of each search
    * - With a plain synchronous reset, ``pix_ready`` and ``res_valid`` stay high for one to three edges after ``core_rst_n`` falls, so the host counts a beat as taken that the cleared logic drops.
      - serious
-     - Reset synchronizers assert at once and release after two edges, and ``pix_ready`` and ``res_valid`` are gated by the synchronized reset at the port.
+     - ``pix_ready`` and ``res_valid`` are gated at the port by the synchronized reset that also clears the logic, so the ports stop on the edge on which the logic enters reset. The synchronizer first asserted at once; the second review below changed it to sample both edges.
      - ``+test=core_reset`` and ``+test=fabric_reset``, which assert each reset in mid-packet with ``pix_valid`` and ``res_ready`` high, check that no beat moves during reset, and make an access in the first cycle after it ends
    * - The late change adds a 5-bit add and clamp, about six levels or 200 to 280 ps at SS with OCV, to a path that had 150 ps of slack, and the frozen clock tree admits no new stage.
      - serious
@@ -77,10 +77,10 @@ Writing the interface specification brought out three more cases in which reques
      - ``+test=picture_edges``
    * - A CONFIG sent between a BLOCK and its TWIN waits for that block to finish, but the block cannot start without its TWIN, so the pixel port stops.
      - The packet-order rule allows CONFIG only first or between a DWIN and the next BLOCK. Any other order leaves the outcome undefined.
-     - Not tested, because the outcome is undefined
+     - The reference model's packet-order check, and ``+test=config_order`` (second review below)
    * - A restart after a core reset in a later block row would take its upper seeds from a neighbor store that the reset left undefined.
-     - After a reset, blocks restart at the first block row of a picture, preceded by CONFIG.
-     - ``+test=core_reset``, which restarts at the start of a picture
+     - At first, blocks had to restart at the first block row of a picture. The second review below replaced this rule.
+     - ``+test=core_reset`` and ``+test=restart_row``
 
 Changes after the first review
 ------------------------------
@@ -134,3 +134,30 @@ The sixth row records a fault that the first routed run showed.
      - none
      - None, the change holds.
      - ``+test=picture_edges``
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements, with no simulation, gave three more cases.
+Each was then tested on the design as it stood, with the result in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 30 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A core reset falls at block 5 of block row 2, and the host restarts that row from its first block, as the plan allows. No packet reloads the neighbor store, so the restarted row takes its upper seeds from words written before the reset, or from unknown words after power-up. Seeds, predictor and center then depend on when the reset fell. The specification had instead required a restart at the first block row, which narrowed the plan.
+     - serious
+     - A flag cleared by reset makes every upper seed zero until a block of another block row has started. The host may restart at the first block of any block row, and the interface specification and the reference model give the upper seeds of the first row after a reset.
+     - ``+test=restart_row``, which failed on the earlier design and passes now
+   * - The reset synchronizer asserted at once, and its output gated ``pix_ready`` and ``res_valid`` directly. A reset pin falling 500 ps before an edge dropped ``res_valid`` about 350 ps before that edge, while the receiver, which is not in reset, still had logic behind the port. Timing sign-off stopped at the synchronizer, and the simulation without delays showed nothing unless a check looked between edges.
+     - serious
+     - The synchronizer samples the pin in both directions, and the logic and both port gates take the same clocked reset. The ports stop right after the second edge after the pin falls, every output changes only after a clock edge, and a reset pulse lasts at least two periods.
+     - ``+test=reset_mid_cycle`` and a testbench check, in every run, that no output changes between edges of its clock; both failed on the earlier design and pass now
+   * - A CONFIG between a block's BLOCK and DWIN packets waits for the block, and the block waits for its window packets behind the CONFIG, so the pixel port stops until a core reset.
+     - minor
+     - None in the design. The interface specification already allowed CONFIG only before a BLOCK, after the previous block's DWIN, and now states this outcome. The reference model flags the order.
+     - ``+test=config_order``, which sends that order, expects the model's complaint and the stopped port, and recovers with a core reset; and a check at time zero that the model flags the order

@@ -183,8 +183,9 @@ There are nine scan chains.
 The core chains hold 694 or 695 flops each.
 Each chain ends on a flop that the synchronous reset of its domain clears, so every scan output is known after a reset in the ``func`` mode.
 
-The chip asserts each reset asynchronously and may release it at any time, because each reset passes through a synchronizer in its own domain.
-While ``core_rst_n`` is low neither handshake port moves a beat, and after a core reset the host restarts with CONFIG at the start of a picture.
+The chip can assert and release each reset at any time, because each reset pin is sampled by a synchronizer in its own domain.
+A reset pulse must last at least two periods of its domain's clock.
+Both handshake ports stop two edges after ``core_rst_n`` falls, and after a core reset the host restarts with CONFIG and the first block of any block row.
 A fabric reset clears the bus stages and leaves the core running, and a core reset leaves the bus running.
 The edges at which each port stops and starts again are given in the interface specification, section Resets.
 

@@ -22,7 +22,7 @@ The pass-through runs on ``fab_clk`` with its own synchronizer.
      - ports, reset gating of ``pix_ready`` and ``res_valid``, macro wiring; parameter ``CANDIDATES`` (6 to 10, default 10)
    * - ``u_core_rst``
      - ``tme_reset_sync``
-     - core reset synchronizer, asynchronous assertion, release after two edges
+     - core reset synchronizer, two stages, assertion and release on ``core_clk`` edges
    * - ``u_loader``
      - ``tme_loader``
      - packet parsing, configuration registers, current-block slot table, write requests for every macro
@@ -227,6 +227,7 @@ Block sequence
 ``u_ctrl`` runs, for each block, temporal seeds, temporal search, disparity seeds and disparity search, with reads back to back across phases and blocks.
 It starts a block when the block's TWIN is written and the result queue has room for two beats, and its disparity seeds when the block's DWIN is written.
 It reads the upper neighbor word from ``u_nl`` once, before the block starts, and writes the block's two vectors there once the disparity winner is known; when the block just processed sits at the same column, its vectors are used directly.
+A flag cleared by reset records that a block of another block row has started since the reset, and the upper seed is zero until it is set, so the first block row after a reset never uses the store's old contents.
 ``u_loader`` counts accepted BLOCK, TWIN and DWIN packets, ``u_ctrl`` counts blocks that have finished temporal reads, disparity reads and both results, and the hold rules of the interface specification are comparisons of these counts.
 The controller copies a block's header from the slot table when the block starts, so the slot is free once the block's rows have been read.
 A header that may have to wait is typed one cycle after it appears, so that ``pix_ready`` never depends on ``pix_data`` within a cycle; when nothing is in flight a header moves at once.

@@ -233,10 +233,14 @@ In the first routed run, three ways of taking them off the tree and connecting t
 The macros' clock arrives within the registers' spread at every corner.
 The largest clock-pin slew at TT is 26.9 ps.
 
-Each reset pin is asserted asynchronously by the chip and passes through a synchronizer in its own domain, which asserts at once and releases after two edges.
+Each reset pin can change at any time and is sampled by a two-stage synchronizer on its own clock, in both directions.
+The reset therefore takes effect two edges after the pin falls and ends two edges after it rises, and the pin must stay low for at least two periods.
 The path from each reset pin to its synchronizer is held to 1.0 ns.
 The logic uses the synchronized reset synchronously, because the ASAP7 scan flops have no asynchronous reset.
-``pix_ready`` and ``res_valid`` are gated by the synchronized reset at the port, so no beat moves from the moment the core reset pin falls.
+``pix_ready`` and ``res_valid`` are gated by the same synchronized reset at the port.
+Both ports therefore stop on the edge on which the logic enters reset, and every output changes only right after a clock edge.
+An asynchronous assertion would let these gates fall between edges, where a receiver that is not in reset can sample a half-changed handshake.
+The synchronizer flops are on no scan chain.
 A core reset returns every core register to idle and leaves the macro contents undefined, and a fabric reset clears both pass-through stages.
 Neither reset touches the other domain.
 The edges at which each port stops and starts again are given in the interface specification, section Resets.
