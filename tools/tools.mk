@@ -117,6 +117,23 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	  status=$$?; tail -5 eqcheck.log; test $$status -eq 0
 	tail -1 $(EQUIV_DIR)/eqcheck.log > $@
 
+# synthesis of the late change's patched copy, for its equivalence and sign-off
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/triangle_me.v
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha: build/eco/src/applied FORCE
+	$(call stamp,$@,build/eco/src/rtl/*.sv constraints/func.sdc tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl,candidates $(CANDIDATES) $(shell $(GATESYN) --version))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
+	rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports
+	$(GATESYN) tools/synth.tcl $(CANDIDATES) $(ECO_SYNTH_DIR) $(SYNTH_THREADS) build/eco/src/rtl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; false; }
+	$(PYTHON) scripts/count_cells.py $@ > $(ECO_SYNTH_DIR)/reports/count.rpt; status=$$?; cat $(ECO_SYNTH_DIR)/reports/count.rpt; exit $$status
+
 # own checks
 # scan shift through every chain and a four-state reset, on a netlist in the simulator with the kit's cell models.
 # the kit models only its R cells, so the L and SL cells are renamed copies of them, written into the build folder.
@@ -124,7 +141,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 # the final netlist once there is one
 CHECK_NETLIST ?= $(firstword $(wildcard build/flow/6_final.v) build/flow/3_place.v)
 CHECK_CHAINS ?= build/flow/results/asap7/triangle_me/base/scan_chains.tsv
-CHECK_DIR := build/own_checks
+CHECK_DIR ?= build/own_checks
 CHECK_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_CELL_FILES = $(wildcard $(CHECK_CELL_DIR)/asap7sc7p5t_*.v) $(CHECK_CELL_DIR)/empty.v
 CHECK_MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeram7_128x64.sv
