@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/triangle_me.toml
 PLACED_DEF := build/flow/3_place.def
 CHAIN_LIST := build/flow/results/asap7/triangle_me/base/scan_chains.tsv
 
-.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report clean picture
+.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report clean picture eco-src eco-signoff
 
 # testbench on the RTL, its coverage and mutants, as sign-off runs them
 bench:
@@ -39,9 +39,34 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off of the final layout, then the project's own checks of what it does not measure
-signoff: final
+signoff: final eco eco-synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  exit $$status
+
+# late change: the sources with eco/voffset.patch applied, signed off on the ECO database with the same checks
+ECO_SRC := build/eco/src
+ECO_SIGNOFF_CONFIG := signoff/triangle_me_eco.toml
+ECO_SOURCES = $(RTL_FILES) $(wildcard sim/*.sv model/*.sv tb/*.sv) design.json eco/voffset.patch
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call stamp,$@,$(ECO_SOURCES),)
+
+# design.json of the copy names its own files
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/sim $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/design.json
+	cp -r rtl sim model tb design.json $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/voffset.patch
+	sed -E 's#"(rtl|sim|model|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > build/eco/design.json
+	touch $@
+
+eco-signoff: eco eco-synth
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/eco/flow/6_final.v \
+	    CHECK_CHAINS=build/eco/flow/scan_chains.tsv CHECK_DIR=build/own_checks_eco || status=1; \
 	  exit $$status
 
 clock-report: final

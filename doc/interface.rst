@@ -201,7 +201,7 @@ A header with any other type code starts a packet that is discarded up to and in
      - Picture height in blocks, 1 to 255
    * - [38:36]
      - ``voffset``
-     - Vertical offset of the disparity search, reserved; ignored by this revision
+     - Vertical offset of the disparity search, two's complement; ignored by the base revision (see Vertical offset)
    * - others
      -
      - Ignored
@@ -364,6 +364,20 @@ The winner is the vector of lowest cost among the three seeds and all search can
 A seed that lies outside the search area can win.
 Vectors outside the search area are never evaluated, whatever the number of parallel candidates in the array.
 
+Vertical offset
+~~~~~~~~~~~~~~~
+
+The base revision ignores ``voffset``.
+The ECO revision, which adds the late change for vertical misalignment, moves every row that the disparity search reads from its window, seed evaluations included, by ``voffset`` rows and clamps it to the stored rows.
+A read of disparity window row ``w`` (0 to 31) returns row clamp(``w`` + ``voffset``, 0, 31), so the SAD of a disparity vector (``vx``, ``vy``) is the sum over rows ``r`` and columns ``i`` of
+
+    \|cur(i, r) - ref(16bx + vx + i, 16by - 8 + clamp(8 + vy + r + voffset, 0, 31))\|
+
+Vectors, ranges, seeds, the predictor, the center and the costs are otherwise unchanged, and a reported vector does not include the offset.
+The host sends values from -3 to 3.
+The value -4 (binary 100) is outside the specified range of three rows and is applied as -4.
+The temporal search and the window loads are not affected.
+
 Configuration
 ~~~~~~~~~~~~~
 
@@ -382,8 +396,12 @@ Configuration
      - 0
      - CONFIG
      - ``res_last``
+   * - ``voffset`` (ECO revision)
+     - 0
+     - CONFIG
+     - disparity window rows of blocks accepted after the CONFIG
 
-Because CONFIG waits for every earlier block to finish, each block is searched with the lambdas of the last CONFIG accepted before its BLOCK header.
+Because CONFIG waits for every earlier block to finish, each block is searched with the lambdas, and in the ECO revision the offset, of the last CONFIG accepted before its BLOCK header.
 
 Result port
 -----------

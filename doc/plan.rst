@@ -472,11 +472,11 @@ Late change provisions
 
 Vertical-misalignment compensation is left out of the base revision and added later as one functional ECO on the routed database.
 It adds a signed row offset from -3 to +3, taken from the reserved ``voffset`` field of CONFIG, to the disparity row address, and clamps the result to rows 0 to 31.
-The outcome of the field's unused code (-4) is defined with the change.
+The field's unused code (-4) is applied as -4, which the interface specification states with the rest of the change.
 The new logic goes on the input of the disparity bank address register ``u_dbank``, whose input in the base revision is a plain wire from the controller.
 Its cells go into a reserve of 12.96 x 5.4 um = 70 um2 just east of ``u_dbank``.
 At the mean cell area of 0.184 um2, measured in the placement at 10 candidates, 300 cells need about 55 um2.
-The reserve is a fence with no members, which keeps repair buffers out of it, and the change removes it.
+The reserve is a fence with no members, which keeps repair buffers out of it, and the change makes its logic cells the fence's members.
 The three new flops that hold the offset are loaded together with the other CONFIG registers, so CONFIG's hold rule covers the offset as well.
 
 .. list-table::
@@ -499,3 +499,15 @@ The three new flops that hold the offset are loaded together with the other CONF
 
 The base revision's RTL and scripts stay unchanged so that its database can be rebuilt, and the change is a script on that database with its RTL change as a patch.
 It has its own sign-off configuration with the same limits, and the equivalence checker proves the changed database equal to the changed RTL.
+
+The change as built
+~~~~~~~~~~~~~~~~~~~
+
+The RTL change adds the offset register to the loader's configuration registers and a module ``tme_row_offset`` between the controller's disparity read row and ``u_dbank``.
+The ECO script (``flow/eco_voffset.tcl``) makes the same change on the routed base database.
+It finds each connection by query: the configuration registers' gated clock leaf, scan enable and reset from the ``lambda_t`` register, the ``pix_data`` bits from their input buffers, and the one input pin of ``u_dbank``'s input logic that each bit of the controller's window row reaches.
+The three offset registers are scan flops on the configuration clock leaf, placed beside the ``lambda_t`` register and linked into its scan chain just ahead of it.
+The add and clamp is a ripple adder of the sign-extended offset with a clamp on the carry out, 24 cells in the reserve.
+Every base cell is locked while the new cells are legalized, the wires of the touched nets are removed, and the router takes up only those nets.
+Figures are in the ECO run record.
+

@@ -133,34 +133,75 @@ $(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_route.odb $(FLOW_WORK)/final.inputs
 	$(foreach type,def gds v sdc,cp $(FLOW_RESULTS)/6_final.$(type) $(FLOW_WORK)/6_final.$(type) &&) true
 	cp $(FLOW_RESULTS)/6_final.odb $@
 
-# hand-off views from the final database, written in build/views
-VIEWS_DIR := $(FLOW_ROOT)/build/views
+# hand-off views of a final database: views_rules FOLDER,VIEWS_FOLDER,TARGET writes them with one session a
+# corner, because with several corners loaded every model gets the slow clock-to-output
 VIEW_CORNERS := slow:SS typical:TT fast:FF
-VIEWS_INPUTS = $(addprefix $(FLOW_WORK)/6_final.,odb gds v) $(FLOW_SDCS) /opt/signoff/sdc.tcl \
-	$(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/views_lef.tcl
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/triangle_me, .gds .lef .v _func.sdc _shift.sdc \
+view_files = $(addprefix $(1)/triangle_me, .gds .lef .v _func.sdc _shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),_$(lastword $(subst :, ,$(corner))).lib _$(lastword $(subst :, ,$(corner))).spef))
 
-ORFS_VIEWS = $(MAKE) --no-print-directory -C $(VIEWS_DIR) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(VIEWS_DIR) NUM_CORES=$(FLOW_THREADS) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)" TME_FINAL_DB=$(FLOW_WORK)/6_final.odb TME_VIEWS_DIR=$(VIEWS_DIR)
+define views_rules
+.PHONY: $(3)
 
-.PHONY: views
+$(3): $(call view_files,$(2))
 
-views: $(VIEWS_FILES)
+$(2)/views.inputs: $(addprefix $(1)/6_final.,odb gds v) $(FLOW_SDCS) /opt/signoff/sdc.tcl \
+	$(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/views_lef.tcl FORCE
+	$$(content_stamp)
+
+$(call view_files,$(2)) &: $(2)/views.inputs
+	rm -rf $(2)/triangle_me* $(2)/logs $(2)/objects
+	cp $(1)/6_final.gds $(2)/triangle_me.gds
+	cp $(1)/6_final.v $(2)/triangle_me.v
+	$(foreach sdc,$(FLOW_SDCS),cp $(sdc) $(2)/triangle_me_$(notdir $(sdc)) &&) true
+	$$(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+		WORK_HOME=$(2) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" TME_FINAL_DB=$(1)/6_final.odb \
+		TME_VIEWS_DIR=$(2) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef
+	$(foreach corner,$(VIEW_CORNERS),$$(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(2) NUM_CORES=$(FLOW_THREADS) \
+		DONT_USE_CELLS="$(FLOW_DONT_USE)" TME_FINAL_DB=$(1)/6_final.odb TME_VIEWS_DIR=$(2) run \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl CORNERS=$(firstword $(subst :, ,$(corner))) \
+		TME_VIEW_NAME=$(lastword $(subst :, ,$(corner))) TME_VIEW_SDC=$(FLOW_SDC) \
+		RUN_LOG_NAME_STEM=views_$(lastword $(subst :, ,$(corner))) &&) true
+endef
 
 $(FLOW_WORK)/6_final.gds $(FLOW_WORK)/6_final.v: $(FLOW_WORK)/6_final.odb ;
 
-$(VIEWS_DIR)/views.inputs: $(VIEWS_INPUTS) FORCE
+$(eval $(call views_rules,$(FLOW_WORK),$(FLOW_ROOT)/build/views,views))
+
+# late change: the vertical offset of the disparity search, as an ECO on the routed base database
+ECO_WORK    := $(FLOW_ROOT)/build/eco/flow
+ECO_RESULTS  = $(ECO_WORK)/results/asap7/triangle_me/base
+ECO_INPUTS   = $(FLOW_WORK)/6_final.odb $(FLOW_RESULTS)/scan_chains.tsv $(FLOW_SDCS) \
+	$(addprefix $(FLOW_ROOT)/flow/, eco_voffset.tcl route_layers.tcl report_timing.tcl)
+
+ORFS_ECO = $(MAKE) --no-print-directory -C $(ECO_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(ECO_WORK) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+	TME_OUTLINE=$(FLOW_WORK)/outline.mk NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" CORNERS="slow fast" TME_SDC=$(FLOW_SDC) \
+	-o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+
+.PHONY: eco
+
+eco: $(ECO_WORK)/6_final.odb
+
+$(ECO_WORK)/eco.inputs: $(ECO_INPUTS) FORCE
 	$(content_stamp)
 
-# one session a corner, because with several corners loaded every model gets the slow clock-to-output
-$(VIEWS_FILES) &: $(VIEWS_DIR)/views.inputs
-	rm -rf $(VIEWS_DIR)/triangle_me* $(VIEWS_DIR)/logs $(VIEWS_DIR)/objects
-	cp $(FLOW_WORK)/6_final.gds $(VIEWS_DIR)/triangle_me.gds
-	cp $(FLOW_WORK)/6_final.v $(VIEWS_DIR)/triangle_me.v
-	$(foreach sdc,$(FLOW_SDCS),cp $(sdc) $(VIEWS_DIR)/triangle_me_$(notdir $(sdc)) &&) true
-	$(ORFS_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef
-	$(foreach corner,$(VIEW_CORNERS),$(ORFS_VIEWS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl \
-		CORNERS=$(firstword $(subst :, ,$(corner))) TME_VIEW_NAME=$(lastword $(subst :, ,$(corner))) \
-		TME_VIEW_SDC=$(FLOW_SDC) RUN_LOG_NAME_STEM=views_$(lastword $(subst :, ,$(corner))) &&) true
+# the change, then the stock final report and GDS merge on its database
+$(ECO_WORK)/6_final.odb: $(ECO_WORK)/eco.inputs
+	rm -rf $(ECO_RESULTS) $(ECO_WORK)/logs $(ECO_WORK)/reports $(ECO_WORK)/objects $(ECO_WORK)/6_final.*
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_voffset.tcl TME_BASE_DB=$(FLOW_WORK)/6_final.odb \
+		TME_BASE_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+	$(foreach sdc,$(FLOW_SDCS),$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_timing.tcl TME_REPORT_SDC=$(sdc) \
+		TME_REPORT_STAGE=final RUN_LOG_NAME_STEM=6_2_timing_$(basename $(notdir $(sdc))) &&) true
+	$(foreach type,def gds v sdc,cp $(ECO_RESULTS)/6_final.$(type) $(ECO_WORK)/6_final.$(type) &&) true
+	cp $(ECO_RESULTS)/scan_chains.tsv $(ECO_WORK)/scan_chains.tsv
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+$(ECO_WORK)/6_final.gds $(ECO_WORK)/6_final.v $(ECO_WORK)/scan_chains.tsv: $(ECO_WORK)/6_final.odb ;
+
+$(eval $(call views_rules,$(ECO_WORK),$(FLOW_ROOT)/build/eco/views,eco-views))
