@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/triangle_me.toml
 PLACED_DEF := build/flow/3_place.def
 CHAIN_LIST := build/flow/results/asap7/triangle_me/base/scan_chains.tsv
 
-.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report clean picture eco-src eco-signoff
+.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report clean picture eco-src eco-bench eco-signoff
 
 # testbench on the RTL, its coverage and mutants, as sign-off runs them
 bench:
@@ -62,6 +62,10 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/voffset.patch
 	sed -E 's#"(rtl|sim|model|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > build/eco/design.json
 	touch $@
+
+# the patched copy's testbench on its RTL, as sign-off runs it
+eco-bench: eco-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
 
 eco-signoff: eco eco-synth
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 12; status=$$?; \

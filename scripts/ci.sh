@@ -24,6 +24,7 @@ step equiv make --no-print-directory equiv-placed
 step check-floorplan make --no-print-directory check-floorplan
 step early make --no-print-directory early
 step own-checks make --no-print-directory own-checks
+step eco-bench make --no-print-directory eco-bench
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
