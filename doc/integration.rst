@@ -6,8 +6,15 @@ It runs on ``core_clk`` at 1.0 GHz, and it carries the frame-memory controller's
 Its die is 178.524 x 119.610 um around a core of 176.364 x 117.450 um, and this outline was frozen with the RTL.
 The function and the port protocols are defined in the interface specification, and the floorplan and clocking in the plan.
 
-The measured figures in this document, the pin positions included, come from the routed run on the frozen RTL.
+The measured figures in this document, the pin positions included, come from the routed run on the frozen RTL, before the second review.
+The base revision was rebuilt after that review with the same outline and pins, and its sign-off figures, which differ by a few picoseconds and tenths of a percent, are in the run records.
 The repository's Makefile builds all views from a clean checkout.
+
+Two revisions are handed over.
+The base revision ignores CONFIG's ``voffset`` field.
+The ECO revision adds the vertical offset of the disparity search as one functional ECO on the base's routed database.
+It has the same outline, pins, macros and clock tree, and its views differ from the base's only in the netlist, the GDS and the timing of the new paths; its LEF is identical.
+``make views`` writes the base revision's views to ``build/views``, and ``make eco-views`` the ECO revision's to ``build/eco/views``.
 
 Views
 -----
@@ -22,7 +29,7 @@ Views
    * - GDS
      - merged layout of the block
      - one
-     - produced in the routed run on the frozen RTL; the kit has no layout for the SRAM macros, which stay empty cells
+     - produced in the base revision's routed run and by the ECO; the kit has no layout for the SRAM macros, which stay empty cells
    * - LEF
      - outline, pins and obstructions
      - one
@@ -34,7 +41,7 @@ Views
    * - netlist
      - routed Verilog netlist with the scan chains stitched
      - one
-     - produced in the routed run on the frozen RTL
+     - produced in the base revision's routed run and by the ECO
    * - SPEF
      - extracted parasitics
      - SS, TT and FF

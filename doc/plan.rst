@@ -507,7 +507,8 @@ The RTL change adds the offset register to the loader's configuration registers 
 The ECO script (``flow/eco_voffset.tcl``) makes the same change on the routed base database.
 It finds each connection by query: the configuration registers' gated clock leaf, scan enable and reset from the ``lambda_t`` register, the ``pix_data`` bits from their input buffers, and the one input pin of ``u_dbank``'s input logic that each bit of the controller's window row reaches.
 The three offset registers are scan flops on the configuration clock leaf, placed beside the ``lambda_t`` register and linked into its scan chain just ahead of it.
-The add and clamp is a ripple adder of the sign-extended offset with a clamp on the carry out, 24 cells in the reserve.
+The add and clamp is a ripple adder of the sign-extended offset with a clamp on the carry out, 22 cells in the reserve.
+A strong inverter beside each offset register drives the offset across the macro row.
 Every base cell is locked while the new cells are legalized, the wires of the touched nets are removed, and the router takes up only those nets.
 Figures are in the ECO run record.
 

@@ -84,6 +84,36 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 5,219
      - signoff-2
+   * - routed run after the second review
+     - reset and restart changes
+     - GDS
+     - +18.1 (flow)
+     - 0
+     - +11.9 ps (FF, flow)
+     - 17 tracks on 16 edges at global route
+     - 0
+     - 5,177
+     - review-2
+   * - third whole sign-off
+     - routed run after the second review
+     - sign-off, PASS
+     - +26.4
+     - 0
+     - +10.1 ps (FF)
+     - not judged
+     - 0 (routing), none beyond stock rules (drc)
+     - 5,177
+     - signoff-3
+   * - late change (ECO)
+     - the base of signoff-3 and the offset patch
+     - sign-off, PASS
+     - +25.4
+     - 0
+     - +10.1 ps (FF)
+     - incremental, no new overflow
+     - 0
+     - 5,182
+     - eco-1
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off are kept in ``signoff.csv`` for the sign-off's record check.
