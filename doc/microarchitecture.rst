@@ -231,3 +231,10 @@ A flag cleared by reset records that a block of another block row has started si
 ``u_loader`` counts accepted BLOCK, TWIN and DWIN packets, ``u_ctrl`` counts blocks that have finished temporal reads, disparity reads and both results, and the hold rules of the interface specification are comparisons of these counts.
 The controller copies a block's header from the slot table when the block starts, so the slot is free once the block's rows have been read.
 A header that may have to wait is typed one cycle after it appears, so that ``pix_ready`` never depends on ``pix_data`` within a cycle; when nothing is in flight a header moves at once.
+
+ECO revision
+------------
+
+The ECO revision adds ``voffset`` to the loader's configuration registers, written by CONFIG with the lambdas, and the module ``tme_row_offset`` (instance ``u_row_offset``) on the controller's disparity read row ahead of ``u_dbank``.
+``tme_row_offset`` adds the sign-extended offset to the 5-bit row and clamps the sum to rows 0 to 31.
+Window writes take ``u_dbank``'s other input and are not offset.

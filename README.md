@@ -13,7 +13,8 @@ The picture is drawn from the placed DEF by `make picture` (`scripts/layout_pict
 Both revisions **pass sign-off**.
 The base revision, rebuilt after a second review of the plan changed the reset synchronizers and the upper seeds after a reset, ended SIGNOFF PASS with 28 checks passed (`runs/signoff-3.rst`).
 The ECO revision, which adds the vertical offset of the disparity search as one functional ECO on the base's routed database, ended SIGNOFF PASS with 29 checks passed, its [frozen] items and goals included, and its netlist is proved equal to the resynthesized changed RTL (`runs/eco-1.rst`).
-The project's own checks pass on both databases, and one item of the flow stays open (below).
+The project's scan-shift and four-state reset checks pass on both databases, and the floorplan and scan-target check on the base, whose empty reserve the ECO then fills.
+One item of the flow stays open (below).
 The outline is fixed at a 176.364 x 117.450 um core (die 178.524 x 119.610 um).
 
 | Target | Specification | Base revision | ECO revision | Run |
