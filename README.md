@@ -14,6 +14,7 @@ Both revisions **pass sign-off**.
 The base revision, rebuilt after a second review of the plan changed the reset synchronizers and the upper seeds after a reset, ended SIGNOFF PASS with 28 checks passed (`runs/signoff-3.rst`).
 The ECO revision, which adds the vertical offset of the disparity search as one functional ECO on the base's routed database, ended SIGNOFF PASS with 29 checks passed, its [frozen] items and goals included, and its netlist is proved equal to the resynthesized changed RTL (`runs/eco-1.rst`).
 The project's scan-shift and four-state reset checks pass on both databases, and the floorplan and scan-target check on the base, whose empty reserve the ECO then fills.
+`make signoff` at commit `0a53c86` repeated both whole runs against the recorded figures (SIGNOFF PASS, 29 and 30 checks with `record`) and the own checks, in 35.7 minutes.
 One item of the flow stays open (below).
 The outline is fixed at a 176.364 x 117.450 um core (die 178.524 x 119.610 um).
 
