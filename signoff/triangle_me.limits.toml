@@ -1,7 +1,7 @@
 # triangle_me: the specification's targets
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000
+cells = 45000                       # ceiling: twice the corrected estimate of 22,500 at 10 candidates
 
 [limits]
 ir_drop_pct = 3.0
@@ -77,3 +77,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 4085
+
+# outline fixed at RTL freeze by the 52% starting utilization at 1.5 : 1: die 178.524 x 119.610 um
+[[goal]]
+figure = "die_area_um2"
+min = 21350
+max = 21357
