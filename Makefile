@@ -9,9 +9,9 @@ include flow/flow.mk
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/triangle_me.toml
 PLACED_DEF := build/flow/3_place.def
-CHAIN_LIST := build/flow/results/asap7/triangle_me/base/scan_chains.tsv
+CHAIN_LIST := build/flow/3_place_chains.tsv
 
-.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report clean picture eco-src eco-bench eco-signoff
+.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report clean picture eco-src eco-bench eco-signoff
 
 # testbench on the RTL, its coverage and mutants, as sign-off runs them
 bench:
@@ -41,7 +41,7 @@ ci:
 # the whole sign-off of the final layout, then the project's own checks of what it does not measure
 signoff: final eco eco-synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report || status=1; \
+	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  exit $$status
 
@@ -75,6 +75,10 @@ eco-signoff: eco eco-synth
 
 clock-report: final
 	grep -E '^(clock|slew) ' build/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
+
+# hold buffers by the pins they serve, the channel mouths and the macros' clock arrival
+hold-report: final
+	grep -E '^(hold_buffers|channel_mouths|macro|worst) ' build/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
 
 clean:
 	rm -rf build/*

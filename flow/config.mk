@@ -55,7 +55,10 @@ export CTS_ARGS               = -max_skew 30
 export PRE_CTS_TCL            = $(TME_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(TME_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 15
+# hold margin from the measured drift: the worst fast-corner hold slack fell
+# from 15.0 ps after the tree to 13.8 at global route and 10.1 at sign-off,
+# so 5 ps covers the drift, where 15 bought about 1,500 more buffers
+export HOLD_SLACK_MARGIN      = 5
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL  = $(TME_FLOW)/route_layers.tcl

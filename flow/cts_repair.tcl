@@ -20,6 +20,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan order by clock leaf, now that the leaves exist
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # constraints again with the tree in place, so that port delays count from
 # the registers' mean clock arrival
 set ::clock_tree_built 1

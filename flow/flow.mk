@@ -27,9 +27,11 @@ endif
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/, \
 	config.mk outline.tcl scan_replace.tcl floorplan.tcl pins.tcl pdn.tcl)
 PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl checks.tcl report_timing.tcl)
-CTS_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, cts_prepare.tcl cts_repair.tcl report_timing.tcl)
+CTS_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, cts_prepare.tcl cts_repair.tcl scan_reorder.tcl \
+	report_timing.tcl)
 ROUTE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, route_layers.tcl route_overflow.tcl report_timing.tcl)
-FINAL_INPUTS = $(FLOW_SDCS) $(FLOW_ROOT)/flow/ir_drop.tcl $(FLOW_ROOT)/scripts/clock_report.tcl
+FINAL_INPUTS = $(FLOW_SDCS) $(FLOW_ROOT)/flow/ir_drop.tcl $(FLOW_ROOT)/scripts/clock_report.tcl \
+	$(FLOW_ROOT)/scripts/hold_report.tcl
 
 # two corners from the clock tree on; the constraints are read again after the
 # tree, from the committed file
@@ -96,6 +98,7 @@ $(FLOW_WORK)/3_place.odb: $(FLOW_WORK)/2_floorplan.odb $(FLOW_WORK)/place.inputs
 	$(ORFS) 3_place.odb.def
 	cp $(FLOW_RESULTS)/3_place.odb.def $(FLOW_WORK)/3_place.def
 	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_WORK)/3_place.sdc
+	cp $(FLOW_RESULTS)/scan_chains.tsv $(FLOW_WORK)/3_place_chains.tsv
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
 # placed netlist with the stitched chains, for the equivalence check
@@ -106,6 +109,7 @@ $(FLOW_WORK)/3_place.v: $(FLOW_WORK)/3_place.odb
 
 $(FLOW_WORK)/4_cts.odb: $(FLOW_WORK)/3_place.odb $(FLOW_WORK)/cts.inputs
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_WORK)/4_cts.*
+	cp $(FLOW_WORK)/3_place_chains.tsv $(FLOW_RESULTS)/scan_chains.tsv
 	$(ORFS_CORNERS) cts
 	$(call stage_timing,cts,4_2)
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_WORK)/4_cts.sdc
@@ -128,6 +132,7 @@ $(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_route.odb $(FLOW_WORK)/final.inputs
 	$(call stage_timing,final,6_2)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl CORNERS="slow typical fast" TME_SDC=$(FLOW_SDC) \
 		RUN_LOG_NAME_STEM=6_3_clock_report
+	$(ORFS_CORNERS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/hold_report.tcl RUN_LOG_NAME_STEM=6_5_hold_report
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ir_drop.tcl CORNERS=typical TME_SDC=$(FLOW_SDC) \
 		RUN_LOG_NAME_STEM=6_4_ir_drop
 	$(foreach type,def gds v sdc,cp $(FLOW_RESULTS)/6_final.$(type) $(FLOW_WORK)/6_final.$(type) &&) true
