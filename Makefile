@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/triangle_me.toml
 PLACED_DEF := build/flow/3_place.def
 CHAIN_LIST := build/flow/3_place_chains.tsv
 
-.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report clean picture eco-src eco-bench eco-signoff
+.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report handoff-check clean picture eco-src eco-bench eco-signoff
 
 # testbench on the RTL, its coverage and mutants, as sign-off runs them
 bench:
@@ -43,6 +43,7 @@ signoff: final eco eco-synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  $(MAKE) --no-print-directory views eco-views handoff-check || status=1; \
 	  exit $$status
 
 # late change: the sources with eco/voffset.patch applied, signed off on the ECO database with the same checks
@@ -79,6 +80,58 @@ clock-report: final
 # hold buffers by the pins they serve, the channel mouths and the macros' clock arrival
 hold-report: final
 	grep -E '^(hold_buffers|channel_mouths|macro|worst) ' build/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+
+# hand-off SDCs against the constraints that they come from, each read in a fresh session on the views' netlist and
+# SPEF. a worst slack that moves by more than 1 ps fails. the ECO revision is checked where its views exist.
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_REVISIONS := base:build/views $(if $(wildcard build/eco/views/triangle_me.v),eco:build/eco/views)
+
+# compare_run FOLDER,CORNER,VIEWS,NAME,SETTINGS
+compare_run = $(MAKE) --no-print-directory -C $(1) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(1) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(STA) CORNERS=$(2) TME_VIEWS_DIR=$(CURDIR)/$(3) \
+	TME_VIEW_NAME=$(4) $(5) run RUN_SCRIPT=$(CURDIR)/scripts/compare_sdc.tcl > /dev/null
+
+# handoff_check REVISION,VIEWS,CORNER,NAME,MODE
+define handoff_check
+.PHONY: handoff-check-$(1)-$(5)-$(4)
+
+handoff-check: handoff-check-$(1)-$(5)-$(4)
+
+handoff-check-$(1)-$(5)-$(4): $(if $(filter base,$(1)),views)
+	@mkdir -p $(HANDOFF_CHECK)/$(1)
+	@rm -f $(HANDOFF_CHECK)/$(1)/$(5)_$(4).*
+	@$$(call compare_run,$(HANDOFF_CHECK)/$(1),$(3),$(2),$(4),TME_COMPARE_SDC=$(CURDIR)/constraints/$(5).sdc \
+	  TME_COMPARE_REPORT=$(CURDIR)/$(HANDOFF_CHECK)/$(1)/$(5)_$(4).constraints RUN_LOG_NAME_STEM=$(5)_$(4)_constraints) \
+	  || { cat $(HANDOFF_CHECK)/$(1)/$(5)_$(4).constraints; echo "FAIL $(1) $(5) $(4), see $(HANDOFF_CHECK)/$(1)/logs"; false; }
+	@$$(call compare_run,$(HANDOFF_CHECK)/$(1),$(3),$(2),$(4),TME_COMPARE_SDC=$(CURDIR)/$(2)/triangle_me_$(5)_$(4).sdc \
+	  TME_COMPARE_AGAINST=$(CURDIR)/$(HANDOFF_CHECK)/$(1)/$(5)_$(4).constraints \
+	  TME_COMPARE_REPORT=$(CURDIR)/$(HANDOFF_CHECK)/$(1)/$(5)_$(4).handoff RUN_LOG_NAME_STEM=$(5)_$(4)_handoff); \
+	  status=$$$$?; echo "$(1) $(5) $(4)"; cat $(HANDOFF_CHECK)/$(1)/$(5)_$(4).handoff; exit $$$$status
+endef
+
+before_colon = $(firstword $(subst :, ,$(1)))
+after_colon = $(lastword $(subst :, ,$(1)))
+handoff_pairs = $(call handoff_check,$(call before_colon,$(1)),$(call after_colon,$(1)),$(call before_colon,$(2)),$(call after_colon,$(2)),$(3))
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+	$(eval $(call handoff_pairs,$(revision),$(corner),$(mode))))))
+
+# a copy of the functional SS hand-off SDC, with the port of its worst input path 100 ps late, must fail
+.PHONY: handoff-check-wrong
+
+handoff-check: handoff-check-wrong
+
+handoff-check-wrong: handoff-check-base-func-SS
+	@tclsh scripts/shift_input_delay.tcl $(HANDOFF_CHECK)/base/func_SS.constraints build/views/triangle_me_func_SS.sdc 100 \
+	  $(HANDOFF_CHECK)/base/wrong_func_SS.sdc
+	@$(call compare_run,$(HANDOFF_CHECK)/base,slow,build/views,SS,TME_COMPARE_SDC=$(CURDIR)/$(HANDOFF_CHECK)/base/wrong_func_SS.sdc \
+	  TME_COMPARE_AGAINST=$(CURDIR)/$(HANDOFF_CHECK)/base/func_SS.constraints \
+	  TME_COMPARE_REPORT=$(CURDIR)/$(HANDOFF_CHECK)/base/wrong_func_SS.handoff RUN_LOG_NAME_STEM=wrong_func_SS_handoff); \
+	  status=$$?; cat $(HANDOFF_CHECK)/base/wrong_func_SS.handoff; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL setup_inputs ' $(HANDOFF_CHECK)/base/wrong_func_SS.handoff; then \
+	    echo "PASS handoff-check rejects $(HANDOFF_CHECK)/base/wrong_func_SS.sdc"; \
+	  else \
+	    echo "FAIL handoff-check accepts $(HANDOFF_CHECK)/base/wrong_func_SS.sdc"; false; \
+	  fi
 
 clean:
 	rm -rf build/*

@@ -141,32 +141,39 @@ $(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_route.odb $(FLOW_WORK)/final.inputs
 # hand-off views of a final database: views_rules FOLDER,VIEWS_FOLDER,TARGET writes them with one session a
 # corner, because with several corners loaded every model gets the slow clock-to-output
 VIEW_CORNERS := slow:SS typical:TT fast:FF
-view_files = $(addprefix $(1)/triangle_me, .gds .lef .v _func.sdc _shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),_$(lastword $(subst :, ,$(corner))).lib _$(lastword $(subst :, ,$(corner))).spef))
+VIEW_MODES := $(basename $(notdir $(FLOW_SDCS)))
+STA ?= sta
+view_name = $(lastword $(subst :, ,$(1)))
+view_files = $(addprefix $(1)/triangle_me, .gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(call view_name,$(corner)).lib \
+	_$(call view_name,$(corner)).spef $(foreach mode,$(VIEW_MODES),_$(mode)_$(call view_name,$(corner)).sdc)))
 
+# view_run FOLDER,VIEWS_FOLDER,SCRIPT,SETTINGS
+view_run = $$(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(2) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" TME_FINAL_DB=$(1)/6_final.odb \
+	TME_VIEWS_DIR=$(2) $(4) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(3)
+
+# the stand-alone SDCs are written in OpenSTA, as sign-off times, from the netlist and each corner's SPEF,
+# because the layout tool takes a reference pin's early arrival into a -max output delay, where OpenSTA takes the late one
 define views_rules
 .PHONY: $(3)
 
 $(3): $(call view_files,$(2))
 
 $(2)/views.inputs: $(addprefix $(1)/6_final.,odb gds v) $(FLOW_SDCS) /opt/signoff/sdc.tcl \
-	$(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/views_lef.tcl FORCE
+	$(addprefix $(FLOW_ROOT)/flow/,views.tcl views_lef.tcl handoff_sdc.tcl) FORCE
 	$$(content_stamp)
 
 $(call view_files,$(2)) &: $(2)/views.inputs
 	rm -rf $(2)/triangle_me* $(2)/logs $(2)/objects
 	cp $(1)/6_final.gds $(2)/triangle_me.gds
 	cp $(1)/6_final.v $(2)/triangle_me.v
-	$(foreach sdc,$(FLOW_SDCS),cp $(sdc) $(2)/triangle_me_$(notdir $(sdc)) &&) true
-	$$(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-		WORK_HOME=$(2) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" TME_FINAL_DB=$(1)/6_final.odb \
-		TME_VIEWS_DIR=$(2) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef
-	$(foreach corner,$(VIEW_CORNERS),$$(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile \
-		DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(2) NUM_CORES=$(FLOW_THREADS) \
-		DONT_USE_CELLS="$(FLOW_DONT_USE)" TME_FINAL_DB=$(1)/6_final.odb TME_VIEWS_DIR=$(2) run \
-		RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl CORNERS=$(firstword $(subst :, ,$(corner))) \
-		TME_VIEW_NAME=$(lastword $(subst :, ,$(corner))) TME_VIEW_SDC=$(FLOW_SDC) \
-		RUN_LOG_NAME_STEM=views_$(lastword $(subst :, ,$(corner))) &&) true
+	$(call view_run,$(1),$(2),views_lef.tcl,RUN_LOG_NAME_STEM=views_lef)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(1),$(2),views.tcl,CORNERS=$(firstword $(subst :, ,$(corner))) \
+		TME_VIEW_NAME=$(call view_name,$(corner)) TME_VIEW_SDC=$(FLOW_SDC) \
+		RUN_LOG_NAME_STEM=views_$(call view_name,$(corner))) &&) true
+	$(foreach corner,$(VIEW_CORNERS),$(foreach sdc,$(FLOW_SDCS),$(call view_run,$(1),$(2),handoff_sdc.tcl, \
+		OPENROAD_EXE=$(STA) CORNERS=$(firstword $(subst :, ,$(corner))) TME_VIEW_NAME=$(call view_name,$(corner)) \
+		TME_HANDOFF_SDC=$(sdc) RUN_LOG_NAME_STEM=handoff_$(basename $(notdir $(sdc)))_$(call view_name,$(corner))) &&)) true
 endef
 
 $(FLOW_WORK)/6_final.gds $(FLOW_WORK)/6_final.v: $(FLOW_WORK)/6_final.odb ;
