@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/triangle_me.toml
 PLACED_DEF := build/flow/3_place.def
 CHAIN_LIST := build/flow/3_place_chains.tsv
 
-.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report handoff-check clean picture eco-src eco-bench eco-signoff
+.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report handoff-check clean picture congestion-picture eco-src eco-bench eco-signoff
 
 # testbench on the RTL, its coverage and mutants, as sign-off runs them
 bench:
@@ -136,8 +136,17 @@ handoff-check-wrong: handoff-check-base-func-SS
 clean:
 	rm -rf build/*
 
-# layout picture for the README, drawn from the placed DEF
-picture: doc/images/placed.png
+# routed layout for the README and its congestion map for the run record. openroad can't read the router's
+# databases, so both are drawn from the DEF that the final stage writes beside 6_final.odb.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -no_settings -no_init -exit -threads 4 scripts/layout_picture.tcl
 
-doc/images/placed.png: $(PLACED_DEF) scripts/layout_picture.tcl
-	DEF=$(PLACED_DEF) PNG=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > build/flow/picture.log 2>&1
+picture: doc/images/layout.png
+
+congestion-picture: runs/images/congestion.png
+
+doc/images/layout.png: $(FLOW_WORK)/6_final.odb scripts/layout_picture.tcl
+	DEF=$(FLOW_WORK)/6_final.def PNG=$@ WIDTH=800 $(PICTURE) > build/flow/picture.log 2>&1
+
+runs/images/congestion.png: $(FLOW_WORK)/6_final.odb scripts/layout_picture.tcl flow/route_layers.tcl
+	mkdir -p $(@D)
+	DEF=$(FLOW_WORK)/6_final.def PNG=$@ WIDTH=900 CONGESTION=1 $(PICTURE) > build/flow/congestion_picture.log 2>&1
