@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/triangle_me.toml
 PLACED_DEF := build/flow/3_place.def
 CHAIN_LIST := build/flow/3_place_chains.tsv
 
-.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report handoff-check clean picture congestion-picture eco-src eco-bench eco-signoff
+.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report unit-cells handoff-check clean picture congestion-picture eco-src eco-bench eco-signoff
 
 # testbench on the RTL, its coverage and mutants, as sign-off runs them
 bench:
@@ -26,6 +26,7 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --outline build/flow/outline.mk --chains $(CHAIN_LIST)
 	! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad/wrong_side_and_orientation.def --outline build/flow/outline.mk > build/flow/check_bad.log 2>&1
 	! $(PYTHON) scripts/count_cells.py tests/cases/count_cells_slvt.v > build/synth/check_bad.log 2>&1
+	! $(PYTHON) scripts/unit_cells.py tests/cases/unit_cells_expression.v > build/synth/unit_cells_bad.log 2>&1
 
 # constraints and taps of the placed design, in every mode and corner
 early: place
@@ -80,6 +81,10 @@ clock-report: final
 # hold buffers by the pins they serve, the channel mouths and the macros' clock arrival
 hold-report: final
 	grep -E '^(hold_buffers|channel_mouths|macro|worst) ' build/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+
+# cells of the synthesized netlist by unit
+unit-cells: synth
+	$(PYTHON) scripts/unit_cells.py $(SYNTH_NETLIST)
 
 # hand-off SDCs against the constraints that they come from, each read in a fresh session on the views' netlist and
 # SPEF. a worst slack that moves by more than 1 ps fails. the ECO revision is checked where its views exist.
