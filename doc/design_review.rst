@@ -161,3 +161,34 @@ Each was then tested on the design as it stood, with the result in the last colu
      - minor
      - None in the design. The interface specification already allowed CONFIG only before a BLOCK, after the previous block's DWIN, and now states this outcome. The reference model flags the order.
      - ``+test=config_order``, which sends that order, expects the model's complaint and the stopped port, and recovers with a core reset; and a check at time zero that the model flags the order
+
+Routed design
+-------------
+
+The routed base was read against the requirements once it had passed sign-off, looking at what a chip team would ask before taking the block.
+Each case below was measured on the layout, and the last column names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 30 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Hold repair put 6,126 buffers into the base, about a sixth of its cells, and 978 of them into the ten channel mouths of the window row. 3,568 sat on scan links: the chains were stitched by position before the clock tree existed, so 3,703 of the 5,835 links joined flops on different leaves, and such a link pays hold for the skew and the 5% derates of the clock path that its flops do not share. A margin of 15 ps on top of the uncertainty buffered many links inside one leaf too.
+     - moderate
+     - The chains are ordered by clock leaf and tree branch once the tree is built, and the flow's hold margin is 5 ps, from the measured drift of the worst hold slack between the tree and sign-off. The base now has 2,648 hold buffers, 86 of them on scan links and 464 in the channel mouths.
+     - ``runs/route-3.rst``, the hold report and the scan-shift check in ``make signoff``
+   * - Global route ended with 14 edges over capacity, all on the columns of the M5 straps. The via stacks from the rails closed every M3 and M4 track under a 0.504 um strap, a whole gcell column, and stacks of two cut rows from M5 to M8 closed M6, the only horizontal layer over the current-block macros.
+     - minor
+     - M5 straps of 0.216 um every 2.7 um and stacks of one cut row from M5 to M8. Global route ends without overflow, and the static drop on the workload rose from 0.75% to 0.95%.
+     - ``runs/route-3.rst`` and the flow's overflow count after global route
+   * - The hand-off SDCs sourced the sign-off command's helper for the port delays, so integration could not read them. The layout tool also resolves a delay against a reference pin differently from the sign-off timer: an output's maximum delay takes the register's early clock arrival instead of the late one, 51 ps less at SS on ``core_clk``, so constraints resolved there would not time the block as sign-off does.
+     - serious
+     - Stand-alone SDCs for each mode and corner, with every port delay as a number, are written by the sign-off timer in ``make views``. A fresh session with each one gives the same worst setup and hold as the mode's constraints, port paths included, within 1 ps.
+     - ``make handoff-check``, which also fails a copy with one port 100 ps late, in ``make signoff``
+   * - The README's picture showed the placed design, with the supply mesh over the cells.
+     - minor
+     - The picture is drawn from the final routed database by ``scripts/layout_picture.tcl``, with the macros named and the mesh left out.
+     - ``make picture``

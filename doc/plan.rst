@@ -6,7 +6,7 @@ For every 16x16 block of the dependent view it runs two searches on one shared S
 The block is built flat in ASAP7 at 1.0 GHz as one sign-off level, ``triangle_me``, with about 50,000 cells and 11 SRAM macros.
 What is seen at the ports is specified in the interface specification, and the module structure, memory maps and read pipeline are given in the microarchitecture document.
 
-A measured figure names the run that gave it, which is the trial synthesis over the candidate count, the placement at 10 candidates, the first routed run, the routed run on the frozen RTL or the workload run of the testbench.
+A measured figure names the run that gave it, which is the trial synthesis over the candidate count, the placement at 10 candidates, the first routed run, the routed run on the frozen RTL, the closure run of the base and its sign-off, or the workload run of the testbench.
 Every other area, power and path delay is an estimate, and every figure for a path through a macro rests on the kit's SRAM models, which are abstract and characterized at the typical corner only.
 
 Function
@@ -76,6 +76,83 @@ Even N = 6 stays 17% inside this budget.
 
 ``CANDIDATES`` started at 8 and was set after the first synthesis to the value from 6 to 10 whose cell count comes nearest 50,000.
 Every value gave far fewer cells than planned (18,668 at 6 to 22,231 at 10, measured in the trial synthesis over the candidate count), so ``CANDIDATES`` is 10, which is also the default of the top module, and a block takes 2,178 cycles.
+
+Size
+----
+
+The specification estimates about 50,000 cells.
+Synthesis gives 18,668, 19,364, 20,529, 21,329 and 22,231 cells at 6 to 10 candidates, measured in the trial synthesis over the candidate count.
+Each lane adds about 890 cells, and the rest of the design comes to about 13,300, so 50,000 cells would take about 40 lanes.
+The planned size is therefore corrected to about 22,500 synthesized cells at 10 candidates, and the sign-off limits hold a ceiling of 45,000.
+The block is neither padded nor cut to meet the earlier estimate.
+
+.. list-table:: Cells of the synthesized netlist at 10 candidates by unit, from ``make unit-cells``
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Clock gates
+     - Other cells
+     - Cells
+   * - SAD array
+     - 3,415
+     - 18
+     - 9,975
+     - 13,408
+   * - search controller
+     - 426
+     - 2
+     - 1,578
+     - 2,006
+   * - window memories, 8 macro wrappers and 2 banks
+     - 559
+     - 8
+     - 1,293
+     - 1,860
+   * - cost unit
+     - 252
+     - 0
+     - 980
+     - 1,232
+   * - pass-through bus
+     - 578
+     - 0
+     - 586
+     - 1,164
+   * - result port
+     - 264
+     - 4
+     - 475
+     - 743
+   * - window loader
+     - 454
+     - 9
+     - 182
+     - 645
+   * - block memories, 3 macro wrappers
+     - 187
+     - 3
+     - 252
+     - 442
+   * - output inverters (the scan flops have only QN)
+     - 0
+     - 0
+     - 365
+     - 365
+   * - shared by two units, and the core reset synchronizer
+     - 2
+     - 0
+     - 78
+     - 80
+   * - total
+     - 6,137
+     - 44
+     - 15,764
+     - 21,945
+
+A cell other than a flop, clock gate or macro counts with the unit whose registers or macro pins its output reaches first.
+Layout adds hold buffers, clock trees and repair, and the final base holds 32,512 cells, 65% of the specification's 50,000.
+The sign-off's size check holds the synthesized logic cells, 21,935 without ties, to the ceiling.
 
 At the start of a block row the host loads each window whole (512 beats) instead of its 16 new columns.
 The pixel port takes one beat a cycle.
@@ -210,28 +287,28 @@ Each clock has one tree, built with its skew bounded to 30 ps and its wires esti
 The 11 SRAM clock pins are leaves of the ``core_clk`` register tree.
 In the first routed run, three ways of taking them off the tree and connecting them afterwards each made the register skew worse, at 27, 52 and 89 ps.
 
-.. list-table:: Clock arrival (ps), measured in the routed run on the frozen RTL
+.. list-table:: Clock arrival (ps), measured in the closure run of the base
    :header-rows: 1
 
    * - Clock pins
      - SS
      - TT
      - FF
-   * - ``core_clk``, 5,558 registers
-     - 280 to 305, skew 24.8
-     - 198 to 216, skew 17.4
-     - 150 to 167, skew 17.3
+   * - ``core_clk``, 5,559 registers
+     - 293 to 313, skew 19.9
+     - 206 to 225, skew 18.5
+     - 156 to 174, skew 17.7
    * - ``core_clk``, 11 macros
-     - 291 to 304, skew 13.0
-     - 207 to 216, skew 9.0
-     - 158 to 168, skew 10.0
+     - 300 to 311, skew 11.3
+     - 212 to 222, skew 9.5
+     - 163 to 171, skew 8.5
    * - ``fab_clk``, 578 registers
-     - 227 to 234, skew 6.9
-     - 163 to 170, skew 7.5
-     - 127 to 134, skew 7.3
+     - 208 to 212, skew 3.6
+     - 152 to 156, skew 3.6
+     - 120 to 124, skew 4.4
 
 The macros' clock arrives within the registers' spread at every corner.
-The largest clock-pin slew at TT is 26.9 ps.
+The largest clock-pin slew at TT is 28.1 ps.
 
 Each reset pin can change at any time and is sampled by a two-stage synchronizer on its own clock, in both directions.
 The reset therefore takes effect two edges after the pin falls and ends two edges after it rises, and the pin must stay low for at least two periods.
@@ -337,10 +414,10 @@ The area sets the width only while the scan-replaced cell area stays above about
    * - utilization after placement and design repair
      - 54.4%
    * - utilization of the final layout
-     - 58%
+     - 58% in the routed run on the frozen RTL, 56.6% in the closure run
 
 At most 32% of the cells may be SLVT.
-The trial synthesis at 10 candidates gave 11.8%, and the final netlist of the routed run on the frozen RTL has 6.5%.
+The trial synthesis at 10 candidates gave 11.8%, and the final netlist of the closure run has 6.8%.
 
 The eight window macros stand in one row across the core, with the temporal bank in the west half and the disparity bank in the east half.
 Within a bank, macros 0 and 1 face each other with their pins across an 8 um channel (``u_tw0`` mirrored with its pins east, ``u_tw1`` unmirrored with its pins west), macros 2 and 3 do the same, and macros 1 and 2 abut back to back.
@@ -392,28 +469,28 @@ Each pass-through stage is fenced in a band 10.8 um tall just above the row.
 Its 288 scan flops of 0.36 um2 at half density need 19.4 um of that band, and each fence is 20 um wide, in the west corner of the north band for stage one and the east corner for stage two.
 The bus runs from stage one to stage two on M6 across the block, at most about 178 um without repeaters, which takes about 35 ps of the 1.25 ns fabric cycle (an estimate).
 
-.. list-table:: Final layout, measured in the routed run on the frozen RTL
+.. list-table:: Final layout of the base, measured in the closure run and its sign-off
    :header-rows: 1
 
    * - Item
      - Value
    * - cells, without macros, fill and taps
-     - 36,133
+     - 32,512
    * - buffers
-     - 9,878, of them 6,285 hold buffers and 585 in the clock trees
+     - 6,373, of them 2,648 hold buffers and 618 in the clock trees
    * - SLVT cells
-     - 6.5%
+     - 6.8%
    * - worst setup slack, ``func``, SS
-     - +16.1 ps
+     - +32.3 ps
    * - worst hold slack, SS and FF
-     - +25.7 and +12.1 ps
+     - +25.7 and +5.7 ps
    * - global route overflow
-     - 10 gcell edges, one track each
+     - none
    * - detailed route violations
      - 0
 
-Eight of the overflowing edges lie in the north band between the macro row and the current-block macros, most of them beside the center gap, and two lie in the array.
-The overflow is still open.
+Hold buffers sit mostly on port paths and at the macros' inputs, whose hold time is 50 ps at every corner.
+The scan chains are stitched by location before the clock tree and ordered again by clock leaf once it is built, which keeps hold buffers off the scan links.
 
 Power grid
 ----------
@@ -428,16 +505,17 @@ Signals route on M1 to M7, and M8 and M9 carry power only.
    * - M1, M2
      - rails along the standard cell rows
    * - M5
-     - straps 0.504 um wide, a pair every 5.4 um over the whole core, crossing every macro to reach its M4 supply pins
+     - straps 0.216 um wide, a pair every 2.7 um over the whole core, crossing every macro to reach its M4 supply pins
    * - M6, M7
-     - only the via stacks between M5 and M8, two cut rows tall
+     - only the via stacks between M5 and M8, one cut row tall
    * - M8
      - straps 1.6 um wide, a pair every 5.4 um
    * - M9
      - straps 1.6 um wide, a pair every 10.8 um, with the block's supply pins
 
-M6 and M7 carry the fabric bus and the read buses, so the stacks from M5 to M8 are kept two cut rows tall.
-In the first routed run, stacks as tall as the M8 strap (14 rows) blocked about 30% of the M6 tracks.
+M6 and M7 carry the fabric bus and the read buses, so the stacks from M5 to M8 are one cut row tall.
+In the first routed run, stacks as tall as the M8 strap (14 rows) blocked about 30% of the M6 tracks, and stacks of two rows still overflowed M6 over the current-block macros, where it is the only horizontal layer.
+The via stacks from the rails to M5 close the M3 and M4 tracks under each strap, so the straps are narrow and close together, and no stack fills a whole gcell column.
 The stacks carry most of the drop under the array, so the M8 straps are twice as dense as those on M9.
 
 The specification limits the static drop to 3% per rail at the typical corner, which is 21 mV of the 0.70 V supply on each of VDD and VSS.
@@ -445,24 +523,24 @@ The check takes 6 mW for each 256x64 macro and 3 mW for each 128x64 macro, and t
 The macro row is the densest load, 8 x 6 = 48 mW or about 69 mA in its 176 x 42 um (about 7,400 um2).
 The three 128x64 macros add 9 mW.
 
-.. list-table:: Static drop at TT, measured in the routed run on the frozen RTL with the flow's default activity (an estimate)
+.. list-table:: Static drop at TT of the base, measured in the closure run's sign-off
    :header-rows: 1
 
-   * - Rail
-     - Worst drop
+   * - Activity
+     - Worst drop, worst rail
      - Share of 0.70 V
      - Limit
-   * - VDD
-     - 11.0 mV
-     - 1.57%
+   * - workload run (sign-off)
+     - 6.7 mV
+     - 0.95%
      - 21 mV (3%)
-   * - VSS
-     - 11.3 mV
-     - 1.61%
+   * - the flow's default activity (an estimate)
+     - 20.9 mV
+     - 2.98%
      - 21 mV (3%)
 
-With M8 straps every 10.8 um and stacks of three rows, the first routed run reached 21.0 mV on VDD, at the limit.
-Sign-off's figure takes the activity of the workload run and is kept in the run records.
+The flow's own figure takes a default toggle rate on every net, far above the workload's, and serves only to compare grids.
+With M8 straps every 10.8 um and stacks of three rows, the first routed run reached 21.0 mV on VDD with that activity.
 
 The block is fed over its M9 pins, where the chip grid lands on them, and its drop is checked from those pins.
 The chip grid's own drop to the pins adds to the block's, so the chip's IR-drop budget must include both, as the integration notes state.

@@ -114,6 +114,56 @@ Runs
      - 0
      - 5,182
      - eco-1
+   * - previous flow rebuilt
+     - the base of signoff-3
+     - GDS
+     - +18.1 (flow)
+     - 0
+     - +11.9 ps (FF, flow)
+     - 14 edges after repair
+     - 0
+     - 5,273 (flow)
+     - route-3
+   * - hold and grid variants, eleven runs
+     - the same netlist
+     - tree or global route, two to GDS
+     - +3.3 to +27.2 (flow)
+     - 0
+     - +6.3 to +15.0 ps (FF, flow)
+     - 0 to 13 edges
+     - not run
+     - not recorded
+     - route-3
+   * - closure run of the base
+     - the same netlist
+     - GDS
+     - +25.8 (flow)
+     - 0
+     - +6.3 ps (FF, flow)
+     - none
+     - 0
+     - 5,018 (flow)
+     - route-3
+   * - fourth whole sign-off
+     - closure run of the base
+     - sign-off, PASS
+     - +32.3
+     - 0
+     - +5.7 ps (FF)
+     - not judged
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,922
+     - signoff-4
+   * - late change on the closure base
+     - closure run of the base and the offset patch
+     - sign-off, PASS
+     - +32.3
+     - 0
+     - +5.7 ps (FF)
+     - incremental, no new overflow
+     - 0
+     - 4,927
+     - signoff-4
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off are kept in ``signoff.csv`` for the sign-off's record check.
