@@ -6,9 +6,8 @@ It runs on ``core_clk`` at 1.0 GHz, and it carries the frame-memory controller's
 Its die is 178.524 x 119.610 um around a core of 176.364 x 117.450 um, and this outline was frozen with the RTL.
 The function and the port protocols are defined in the interface specification, and the floorplan and clocking in the plan.
 
-The measured figures in this document, the pin positions included, come from the routed run on the frozen RTL, before the second review.
-The base revision was rebuilt after that review with the same outline and pins, and its sign-off figures, which differ by a few picoseconds and tenths of a percent, are in the run records.
-The repository's Makefile builds all views from a clean checkout.
+The measured figures in this document come from the release build, which ``make signoff`` made from a clean checkout of release 1.0 (``runs/release-1.rst``).
+Figures for paths through the SRAM macros, the macros' power and the static drop rest on the kit's SRAM views, which are abstract and characterized at the typical corner only, and on the specification's macro power, so they are estimates.
 
 Two revisions are handed over.
 The base revision ignores CONFIG's ``voffset`` field.
@@ -23,33 +22,31 @@ Views
    :header-rows: 1
 
    * - View
+     - File
      - Content
-     - Variants
-     - Status
    * - GDS
-     - merged layout of the block
-     - one
-     - produced in the base revision's routed run and by the ECO; the kit has no layout for the SRAM macros, which stay empty cells
+     - ``triangle_me.gds``
+     - merged layout of the block; the SRAM macros are empty cells, see below
    * - LEF
-     - outline, pins and obstructions
-     - one
-     - produced by ``make views``, 178.524 x 119.610 um, 797 signal pins and the supplies on M9
+     - ``triangle_me.lef``
+     - outline, 797 signal pins, the supply pins on M9 and obstructions
    * - Liberty
-     - timing model of the block, with its clock insertion delays
-     - SS, TT and FF
-     - produced by ``make views``, each corner written with only that corner loaded and without the ports' driving cell
+     - ``triangle_me_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model with the clock insertion delays, each corner written with only that corner loaded and without the ports' driving cell
    * - netlist
+     - ``triangle_me.v``
      - routed Verilog netlist with the scan chains stitched
-     - one
-     - produced in the base revision's routed run and by the ECO
    * - SPEF
-     - extracted parasitics
-     - SS, TT and FF
-     - produced by ``make views``; the kit has one set of extraction rules, so the three files carry the same wires
+     - ``triangle_me_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted parasitics; the kit has one set of extraction rules, so the three files carry the same wires
    * - SDC
-     - the block's constraints
-     - ``func`` and ``shift``
-     - produced by ``make views``; both source the sign-off helper that sets port delays from the mean clock arrival, which integration must provide or replace
+     - ``triangle_me_func_SS.sdc`` and so on, six files
+     - stand-alone constraints of each mode at each corner, see below
+
+Each SDC holds the clocks, uncertainty, derates, case analysis, driving cells, loads, the maximum transition, the reset exceptions and every port delay as a number.
+The port delays differ by corner because they count from the mean clock arrival at the port registers, which the file resolves for its corner.
+``make handoff-check`` reads each file with the netlist and SPEF of its corner into a fresh timing session and requires the same worst setup and hold, port paths included, as the session with the mode's constraints from ``constraints/``, within 1 ps.
+It also requires a copy with one input 100 ps late to fail.
 
 Ports
 -----
@@ -115,7 +112,32 @@ Ports
 A budget is the time that the chip's logic outside the block may take, applied as an input or output delay in the ``func`` mode, or in the ``shift`` mode for the scan ports, where it is 40% of the 10 ns shift period.
 Budgets are counted from the mean arrival of the clock at the block's port registers, not from its clock pin.
 The chip's clock tree must therefore treat the block's insertion delay, which the Liberty view carries, as part of its own tree, so that the port registers on both sides of each port are clocked together.
-The LEF will carry the pin positions below, which are given in die coordinates from its lower left corner.
+
+.. list-table:: Port timing inside the block with the budgets applied, worst slack (ps) in the ``func`` mode, from the hand-off views in ``make handoff-check``
+   :header-rows: 1
+
+   * - Paths
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - from inputs
+     - +27.4
+     - +31.9
+     - +259.2
+     - +6.0
+   * - to outputs
+     - +83.5
+     - +117.0
+     - +277.2
+     - +50.9
+
+Every port path meets its budget at every corner.
+The worst input paths end on clock-gate enables (``res_ready`` and ``pix_valid``) at setup and on the first pass-through stage at hold, and the worst output path leaves for ``pix_ready``.
+Sign-off extracts its own parasitics, so its figures differ from these by a few picoseconds.
+The port registers of each clock lie within 7.1 ps of its mean arrival, well inside sign-off's bound.
+
+Pin positions are given in die coordinates from the LEF's lower left corner.
 
 .. list-table:: Pin positions
    :header-rows: 1
@@ -124,38 +146,38 @@ The LEF will carry the pin positions below, which are given in die coordinates f
      - Edge
      - Layer
      - Position (um)
-   * - ``pix_*``, 131 pins
+   * - ``pix_data[127:0]``, ``pix_last``, ``pix_ready``, ``pix_valid``
      - north
      - M5
-     - x = 99.37 to 111.85, 0.096 apart
+     - x = 99.372 to 111.852, 0.096 apart, in that order
    * - ``core_clk``
      - north
-     - M5
-     - x = 89.87
+     - M7
+     - x = 92.816
    * - ``core_rst_n``
      - north
      - M7
-     - x = 102.67
+     - x = 103.824
    * - ``scan_en``
      - north
-     - M7
-     - x = 91.92
+     - M5
+     - x = 93.036
    * - ``scan_in[7:0]``
      - north
      - M5
-     - x = 12.11 to 166.43, one in the middle of each eighth of the core width
+     - x = 12.11, 34.14, 56.17, 78.25, 100.28, 122.32, 144.40 and 166.43, one in the middle of each eighth of the core width
    * - ``scan_in[8]``
      - north
      - M5
      - x = 5.10
-   * - ``res_*``, 67 pins
+   * - ``res_data[63:0]``, ``res_last``, ``res_ready``, ``res_valid``
      - south
      - M5
-     - x = 112.91 to 119.24
+     - x = 112.908 to 119.244, 0.096 apart, in that order
    * - ``scan_out[7:0]``
      - south
      - M5
-     - below ``scan_in[7:0]``, x = 12.11 to 166.43
+     - below ``scan_in[7:0]``
    * - ``scan_out[8]``
      - south
      - M5
@@ -163,15 +185,19 @@ The LEF will carry the pin positions below, which are given in die coordinates f
    * - ``fab_in_data[287:0]``
      - west
      - M6
-     - y = 52.30 to 89.04, 0.128 apart
+     - y = 52.304 to 89.040, 0.128 apart
    * - ``fab_out_data[287:0]``
      - east
      - M6
-     - y = 52.30 to 89.04, 0.128 apart
-   * - ``fab_rst_n``, ``fab_clk``
+     - y = 52.304 to 89.040, 0.128 apart
+   * - ``fab_clk``
      - west
      - M6
-     - y = 95.76 and 96.78
+     - y = 96.784
+   * - ``fab_rst_n``
+     - west
+     - M4
+     - y = 101.676
 
 The pixel port and the core clock and reset enter between the two current-block macros, which span x = 47.92 to 64.64 um and 113.88 to 130.60 um at the north edge.
 Their wires reach the loader below them without crossing a macro.
@@ -185,14 +211,38 @@ The chip need not relate or balance them to each other.
 In the ``shift`` mode both run at 10 ns with ``scan_en`` high.
 Every clock gate in the block is open while ``scan_en`` is high.
 
+.. list-table:: Insertion delay, the mean clock arrival at the registers (ps), from sign-off
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Skew at SS
+   * - ``core_clk``
+     - 299.9
+     - 213.2
+     - 164.0
+     - 17.5
+   * - ``fab_clk``
+     - 214.6
+     - 157.9
+     - 125.2
+     -
+
+The 11 macros' clock pins arrive within the registers' spread at every corner.
+The largest clock-pin slew at TT is 27.4 ps.
+
 There are nine scan chains.
 ``scan_in[7:0]`` and ``scan_out[7:0]`` belong to the eight chains on ``core_clk``, and bit 8 to the chain on ``fab_clk``, which holds the 576 pass-through flops.
-The core chains hold 694 or 695 flops each.
+The core chains hold 694 or 695 flops each in the base revision, and chain 5 holds 697 in the ECO revision.
+The chains are ordered by clock leaf inside the block, and the netlist gives their order.
 Each chain ends on a flop that the synchronous reset of its domain clears, so every scan output is known after a reset in the ``func`` mode.
 
-The chip can assert and release each reset at any time, because each reset pin is sampled by a synchronizer in its own domain.
+The chip can assert and release each reset at any time, because each reset pin is sampled by a two-stage synchronizer in its own domain, on both edges of the pin.
 A reset pulse must last at least two periods of its domain's clock.
-Both handshake ports stop two edges after ``core_rst_n`` falls, and after a core reset the host restarts with CONFIG and the first block of any block row.
+Both handshake ports stop right after the second clock edge after ``core_rst_n`` falls, and every output changes only right after a clock edge.
+After a core reset the host restarts with CONFIG and the first block of any block row.
 A fabric reset clears the bus stages and leaves the core running, and a core reset leaves the bus running.
 The edges at which each port stops and starts again are given in the interface specification, section Resets.
 
@@ -202,17 +252,19 @@ Fabric bus
 ``fab_out_data`` shows ``fab_in_data`` two ``fab_clk`` edges later, uninterpreted.
 The two stages are the count fixed for this block by the neighbors' latency budget, and the chip's timing of the route counts on exactly two.
 Stage one sits near the west pins and stage two near the east pins, and the bus crosses the block between them on M6 within one fabric cycle.
+The worst ``fab_clk`` path has 356 ps of setup slack at SS.
 With 600 ps outside at each end, the block's side of each port has the other 650 ps of the 1.25 ns period, less the clock uncertainty.
 
 Power
 -----
 
-VDD and VSS are brought out as pins on the block's M9 straps, which are 1.6 um wide with a pair every 10.8 um, and the chip grid must land on all of them.
+VDD and VSS are brought out as pins on the block's M9 straps, 1.6 um wide with a pair every 10.8 um, 17 for VDD and 18 for VSS, and the chip grid must land on all of them.
 Inside the block, signals use M1 to M7, and M8 and M9 carry only the block's supply mesh, so the chip routes no signal over the block's area.
 
-The block's static drop is checked with ideal supplies at its M9 pins, against the specification's 3% per rail at the typical corner, which is 21 mV of 0.70 V.
-That 3% is the block's own share.
-The chip grid's drop up to the pins adds to it, and the chip's IR-drop budget must hold both together.
+The block's static drop is checked from ideal supplies at its M9 pins, with the cells' power from the activity of the testbench's workload run and the macros at the specification's power.
+The specification allows 3% per rail at the typical corner, 21 mV of 0.70 V, and in a hierarchy the levels' drops add.
+The block takes 0.95% (6.7 mV) on its worst rail, so 2.05% (14.3 mV) is left for the chip grid up to the block's pins.
+These figures are estimates, since the macros' power is the specification's assumption.
 
 .. list-table:: Macro power (the specification's estimates)
    :header-rows: 1
@@ -230,18 +282,13 @@ The chip grid's drop up to the pins adds to it, and the chip's IR-drop budget mu
      - 3 mW
      - 9 mW
 
-With the flow's default activity at TT, the cells draw about 69 mW and the block about 126 mW with the macros (an estimate).
-Sign-off's power and drop take the activity of the testbench's workload run on the routed netlist and are kept in the run records.
+On the workload at TT the block draws 102.1 mW, of which 88.3 mW is the macros' by their Liberty models and 13.8 mW the cells', an estimate for the same reason.
 
-.. list-table:: Static drop at TT with the flow's default activity (an estimate)
-   :header-rows: 1
+SRAM macros in the GDS
+----------------------
 
-   * - Rail
-     - Worst drop
-     - Share of 0.70 V
-   * - VDD
-     - 11.0 mV
-     - 1.57%
-   * - VSS
-     - 11.3 mV
-     - 1.61%
+The kit has abstract views of its SRAM macros and no layout for them.
+The block's GDS holds each of the 11 macros as an empty cell of its name, placed and oriented as in the DEF, with the block's own wires ending on the macro's LEF pins.
+The chip's DRC therefore sees nothing inside the macros' outlines, and runs that check density or spacing across a macro's edge judge only the block's side.
+The chip's LVS must treat the two macro cells as black boxes with the LEF's pins, as the block's own check did, until a layout of the memories replaces them.
+Whoever supplies the memories' layout must keep their pins and obstructions within the LEF's, since the block's routing relies on them.
