@@ -87,9 +87,9 @@ unit-cells: synth
 	$(PYTHON) scripts/unit_cells.py $(SYNTH_NETLIST)
 
 # hand-off SDCs against the constraints that they come from, each read in a fresh session on the views' netlist and
-# SPEF. a worst slack that moves by more than 1 ps fails. the ECO revision is checked where its views exist.
+# SPEF. a worst slack that moves by more than 1 ps fails. both revisions are checked.
 HANDOFF_CHECK := build/handoff_check
-HANDOFF_REVISIONS := base:build/views $(if $(wildcard build/eco/views/triangle_me.v),eco:build/eco/views)
+HANDOFF_REVISIONS := base:build/views eco:build/eco/views
 
 # compare_run FOLDER,CORNER,VIEWS,NAME,SETTINGS
 compare_run = $(MAKE) --no-print-directory -C $(1) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -102,7 +102,7 @@ define handoff_check
 
 handoff-check: handoff-check-$(1)-$(5)-$(4)
 
-handoff-check-$(1)-$(5)-$(4): $(if $(filter base,$(1)),views)
+handoff-check-$(1)-$(5)-$(4): $(if $(filter base,$(1)),views,eco-views)
 	@mkdir -p $(HANDOFF_CHECK)/$(1)
 	@rm -f $(HANDOFF_CHECK)/$(1)/$(5)_$(4).*
 	@$$(call compare_run,$(HANDOFF_CHECK)/$(1),$(3),$(2),$(4),TME_COMPARE_SDC=$(CURDIR)/constraints/$(5).sdc \
