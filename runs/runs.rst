@@ -164,6 +164,16 @@ Runs
      - 0
      - 4,927
      - signoff-4
+   * - release run 1.0
+     - clean checkout of commit 63960ca
+     - sign-off, PASS, both revisions
+     - +32.3
+     - 0
+     - +5.7 ps (FF)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,922
+     - release-1
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off are kept in ``signoff.csv`` for the sign-off's record check.

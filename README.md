@@ -11,6 +11,10 @@ The window macros (tw, dw) form the row across the middle, the current-block mac
 
 ## Status
 
+**Release 1.0** is commit `63960ca` (tag `release-1.0`).
+Its release run, `make signoff` from a clean checkout with an empty `build/`, rebuilt both revisions from the RTL to GDS, applied the late change and ended SIGNOFF PASS for both (29 and 30 checks, `record` included) with every own check and the hand-off check passing, in 47.7 minutes (`runs/release-1.rst`).
+Its figures equal those below, which come from the fourth whole sign-off, and its final netlists are byte for byte the ones signed off there.
+
 Both revisions **pass sign-off**, and nothing is open in `signoff/pending`.
 The base revision ended SIGNOFF PASS with 28 checks passed, and the ECO revision, which adds the vertical offset of the disparity search as one functional ECO on the base's routed database, ended SIGNOFF PASS with 29 checks passed, its [frozen] items and goals included (`runs/signoff-4.rst`).
 The ECO netlist is proved equal to the resynthesized changed RTL.
@@ -43,7 +47,7 @@ Both sign-off runs used the configuration of commit `7847c4b`, at twelve cores.
 | ECO size | at most 150 cells added, 300 moved | | 31 added, 0 moved | sign-off goals |
 | ECO freeze | macros and clock tree frozen, new flops on existing leaves and chains | | placement, clock tree, pins and outline unchanged; the 3 flops on the configuration clock leaf and in chain 5 | sign-off `frozen`, `make scan-check` |
 
-The figures come from the sign-off runs of `runs/signoff-4.rst`, on the layout built at commit `301c2cc`, and are kept in `runs/signoff.csv`; `runs/runs.rst` holds the table of all runs.
+The figures come from the sign-off runs of `runs/signoff-4.rst`, on the layout built at commit `301c2cc`, and are kept in `runs/signoff.csv`; the release run at commit `63960ca` gave the same (`runs/release-1.rst`), and `runs/runs.rst` holds the table of all runs.
 Paths through the SRAMs, the macros' power and the static drop rest on the kit's typical-only SRAM views and the specification's macro power, so they are estimates.
 
 Open items:
