@@ -25,6 +25,9 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py build/flow/2_floorplan.def --outline build/flow/outline.mk
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --outline build/flow/outline.mk --chains $(CHAIN_LIST)
 	! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad/wrong_side_and_orientation.def --outline build/flow/outline.mk > build/flow/check_bad.log 2>&1
+	sed '/ spare_/d' $(PLACED_DEF) > build/flow/check_bad_spares.def
+	! $(PYTHON) scripts/check_floorplan.py build/flow/check_bad_spares.def --outline build/flow/outline.mk > build/flow/check_bad_spares.log 2>&1
+	grep -q '^FAIL .*spare clusters' build/flow/check_bad_spares.log
 	! $(PYTHON) scripts/count_cells.py tests/cases/count_cells_slvt.v > build/synth/check_bad.log 2>&1
 	! $(PYTHON) scripts/unit_cells.py tests/cases/unit_cells_expression.v > build/synth/unit_cells_bad.log 2>&1
 

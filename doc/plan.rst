@@ -545,6 +545,96 @@ With M8 straps every 10.8 um and stacks of three rows, the first routed run reac
 The block is fed over its M9 pins, where the chip grid lands on them, and its drop is checked from those pins.
 The chip grid's own drop to the pins adds to the block's, so the chip's IR-drop budget must include both, as the integration notes state.
 
+Spare cells
+-----------
+
+The base revision carries a pool of spare cells, so that a late functional fix can be made in the metal and via layers alone once the base layers are committed.
+The pool is generic: its mix and grid follow from the fixes that this block is likely to need, not from any one change.
+
+Most late fixes in a design like this one land in control logic: a missed qualifier on a valid or a ready, a wrong count or compare in the controller or the loader, or a status bit that has to travel with a result.
+Such a fix needs a few gates of either polarity, a 2:1 mux to select between an old and a new value, one register for each pipeline stage that the new bit crosses, a constant, and now and then a strong buffer for a long net or a small clock-leaf load.
+A status bit that rides with the result crosses the cost unit's candidate, best and winner registers, three stages, while the result queue already holds every bit of the beat, unused ones too.
+The kit has no mux cell, so the mux is an AO22 or an AOI22 whose select comes in both polarities, which the logic usually has at hand.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Inputs tied to
+   * - SDFHx1 (RVT)
+     - 2
+     - low (data, clock, scan input and scan enable)
+   * - NAND2x1, NOR2x1, INVx2 (LVT)
+     - 2 each
+     - low (NAND2, INV), high (NOR2)
+   * - AO22x1, AOI22x1 (LVT)
+     - 1 each
+     - low (AO22), high (AOI22)
+   * - XOR2x1 (LVT)
+     - 1
+     - high
+   * - BUFx6f (LVT)
+     - 1
+     - low
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the cluster's constants, also free for a fix
+
+A cluster is 14 cells and 1.9 um2, laid out in rows 2.7 um wide.
+The gates are LVT because a spare usually stands some distance from the logic it joins and has a wire to pay for.
+The registers are the design's own scan flop in RVT, so that a used one can join a scan chain and behaves for hold like the tree's other sinks.
+
+Reach and grid
+~~~~~~~~~~~~~~
+
+A spare gate cut into a path costs the wire to the cluster and back, two gate delays and a slower slew into the next stage.
+Two-gate trials on the placed base (a NAND2 and an INV of the nearest cluster cut into a control net, with placement-estimated wires at SS) cost 28 ps at 1.4 um from the cluster, 66 ps at 29 um, 127 ps at 40 um and 143 ps at 52 um, or about 28 ps plus 1.4 to 2.6 ps per um.
+
+The base grid has a pitch of 27 um, ten rows, over the whole core.
+Where the registers of the controller, the cost unit, the result queue, the loader, the two bank address registers and the disparity window wrappers gather, the grid is twice as dense: every 13.5 um tile that holds at least ten of their registers gets a cluster of its own.
+That is where a change most often lands.
+The SAD array, the larger part of the cells, is regular datapath whose changes are wide and would outrun any pool, so it gets only the base grid.
+A cluster goes to its grid point, or to the nearest clear place within its tile when a macro with the flow's 1.08 um halo, a placement blockage or a fence covers the point, so channels between macros get clusters as well.
+
+The registers behind the pixel port's ``pix_valid`` and the result port's ``res_ready`` have the least setup to spare, 40 to 52 ps at SS, because the port budgets take 400 to 450 ps of the cycle.
+A spare gate 10 um away would not fit there, so each of the two sets gets one more cluster at its centre.
+
+.. list-table:: Reach, placed base at 10 candidates
+   :header-rows: 1
+
+   * - Registers
+     - Bound
+     - Farthest from a cluster
+     - Cost of a two-gate fix there
+   * - control units and read paths
+     - 18 um
+     - 15 um
+     - about 50 to 70 ps
+   * - all other registers
+     - 36 um
+     - 29 um
+     - about 70 to 105 ps
+
+The floorplan check holds every placed base to these bounds.
+A fix on a path with less slack than its cost needs a cluster nearer than the grid's, or a change to the base.
+
+Placement, ties and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spare_cells.tcl`` places the pool after global placement, before the placed design is repaired and legalized, by querying the macros, blockages, fences, the units' registers and the two ports' fanout.
+Each gate and tie cell and each tie net is marked don't-touch, so that repair neither resizes nor removes it.
+The spare registers are left free, because the tree builder stops on a don't-touch sink.
+
+The spare registers' clock pins are tied low like their other inputs, so they do not load the tree before they are used.
+A trial with the spare registers on ``core_clk`` from the start stretched the tree to the clusters in the empty south-west of the core: insertion delay at SS rose from 301 to 343 ps and skew from 20 to 24 ps, for registers that no fix may ever use.
+The placement checks accept an unclocked register pin only on a spare register whose clock is on its cluster's tie-low net.
+
+An unused spare register is on no scan chain, since it has no clock to shift with.
+A fix connects a used spare register's clock pin to the leaf net that clocks its neighbour in the logic, and links it into that neighbour's chain just ahead of it, with the neighbour's scan enable, so the block stays full scan.
+Both are wiring changes, and the fix's sign-off names the register as a changed sink of the tree.
+Functionally the pool is invisible: the equivalence and RTL checks compare registers and outputs, the spares drive nothing, and synthesis never sees them.
+
 Late change provisions
 ----------------------
 

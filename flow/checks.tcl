@@ -39,18 +39,35 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # endpoints and clocks
+set block [ord::get_db_block]
 check_setup -verbose -unconstrained_endpoints -no_clock > $::env(REPORTS_DIR)/3_check_setup_$mode.rpt
 set setup [open $::env(REPORTS_DIR)/3_check_setup_$mode.rpt]
 set lines [split [read $setup] "\n"]
 close $setup
+# the spare registers' clocks are tied off until a change uses them, so their clock pins are the only
+# unclocked ones allowed
+set spare_clocks 0
+set what ""
 foreach line $lines {
   if { [regexp {^Warning: There (are|is) ([0-9]+) (.*)\.$} $line -> verb count what] } {
-    fail "$mode: $count $what"
+    if { $what != "unclocked register/latch pins" } {
+      fail "$mode: $count $what"
+    }
+  } elseif { $what == "unclocked register/latch pins" && [regexp {^\s+(\S+)/CLK$} $line -> name] } {
+    set inst [$block findInst $name]
+    set net [expr { $inst == "NULL" ? "NULL" : [[$inst findITerm CLK] getNet] }]
+    if { [regexp {^spare_[0-9]+_[0-9]+_flop[0-9]+$} $name] && $net != "NULL" && [string match {spare_*_low} [$net getName]] } {
+      incr spare_clocks
+    } else {
+      fail "$mode: unclocked register pin $name/CLK"
+    }
+  } elseif { $what == "unclocked register/latch pins" && [string match {  *} $line] } {
+    fail "$mode: unclocked register pin [string trim $line]"
   }
 }
+puts $report "spare registers with their clock tied off: $spare_clocks"
 
 # macros: placed, fixed, inside the core, apart
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {

@@ -44,6 +44,9 @@ export POST_GLOBAL_PLACE_TCL = $(TME_FLOW)/scan_stitch.tcl
 export TME_SCAN_CHAINS_CORE  = 8
 export TME_SCAN_CHAINS_FAB   = 1
 
+# spare cells for metal-only changes, placed once the logic has its place
+export PRE_RESIZE_TCL = $(TME_FLOW)/spare_cells.tcl
+
 # corners from the clock tree on, passed by flow.mk: setup at SS, hold at SS
 # and FF. the macros have a typical view only, which serves every corner
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -26,7 +26,7 @@ endif
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/, \
 	config.mk outline.tcl scan_replace.tcl floorplan.tcl pins.tcl pdn.tcl)
-PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl checks.tcl report_timing.tcl)
+PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl spare_cells.tcl checks.tcl report_timing.tcl)
 CTS_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, cts_prepare.tcl cts_repair.tcl scan_reorder.tcl \
 	report_timing.tcl)
 ROUTE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, route_layers.tcl route_overflow.tcl report_timing.tcl)

@@ -18,6 +18,10 @@ HALO = 1.08
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 TOP_LAYER = "M7"
 
+SPARE_UNITS = ("u_ctrl", "u_cost", "u_result", "u_loader", "u_tbank", "u_dbank", "u_dw0", "u_dw1", "u_dw2", "u_dw3")
+SPARE_REACH_DENSE = 18.0
+SPARE_REACH = 36.0
+
 WINDOW_ORDER = ["u_tw0", "u_tw1", "u_tw2", "u_tw3", "u_dw0", "u_dw1", "u_dw2", "u_dw3"]
 ORIENTATION = {
     "u_tw0": "FN", "u_tw1": "N", "u_tw2": "FN", "u_tw3": "N",
@@ -257,6 +261,25 @@ def main():
         report.check(fabric and all(p["layer"] == "M6" for p in fabric),
                      "fabric bus pins on M6, above the edge macros' blocked layers")
 
+    # spare cells: reach from every register to the nearest cluster
+    spares = [(c["x"], c["y"]) for n, c in components.items()
+              if re.match(r"spare_\d+_\d+_tie_low$", n) and c["x"] is not None]
+    registers = [(n, c) for n, c in components.items()
+                 if c["master"].startswith(("SDFH", "DFFH")) and c["x"] is not None and not n.startswith("spare_")]
+    if registers:
+        reach = {True: (0.0, ""), False: (0.0, "")}
+        for name, component in registers:
+            distance = min((abs(component["x"] - x) + abs(component["y"] - y) for x, y in spares), default=float("inf"))
+            dense = name.split(".")[0] in SPARE_UNITS
+            if distance > reach[dense][0]:
+                reach[dense] = (distance, name)
+        report.check(reach[True][0] <= SPARE_REACH_DENSE,
+                     f"{len(spares)} spare clusters; control and read-path registers within {reach[True][0]:.1f} um of one "
+                     f"({reach[True][1]}), bound {SPARE_REACH_DENSE} um")
+        report.check(reach[False][0] <= SPARE_REACH,
+                     f"other registers within {reach[False][0]:.1f} um of a spare cluster ({reach[False][1]}), "
+                     f"bound {SPARE_REACH} um")
+
     # routing layers of the flow
     report.check(settings.get("MAX_ROUTING_LAYER") == TOP_LAYER,
                  f"signal routing up to {settings.get('MAX_ROUTING_LAYER')}, {TOP_LAYER} expected")
@@ -274,8 +297,11 @@ def main():
         report.check(core_lengths and max(core_lengths) - min(core_lengths) <= 1,
                      f"core chains of {min(core_lengths, default=0)} to {max(core_lengths, default=0)} flops")
         on_chain = {i for v in chains.values() for i in v}
-        scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+        # spare registers join a chain when a change uses them
+        scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and not n.startswith("spare_")}
         report.check(scan_flops <= on_chain, f"{len(scan_flops - on_chain)} scan flops on no chain")
+        spare_flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and n.startswith("spare_")}
+        report.check(not spare_flops & on_chain, f"{len(spare_flops)} spare registers, {len(spare_flops & on_chain)} on a chain")
         synchronizers = [i for i in on_chain if re.search(r"_rst\.", i)]
         report.check(not synchronizers, f"{len(synchronizers)} reset synchronizer flops on a chain")
         report.check(all(not re.search(r"_rst\.", v[-1]) for v in chains.values()), "no chain ends on a synchronizer stage")
