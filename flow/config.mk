@@ -67,8 +67,9 @@ export HOLD_SLACK_MARGIN      = 5
 export PRE_GLOBAL_ROUTE_TCL  = $(TME_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TME_FLOW)/route_overflow.tcl
 
-# final: the drop is analysed at the typical corner by ir_drop.tcl, and
-# fakeram has no GDS
+# final: the drop is analysed at the typical corner by ir_drop.tcl, power
+# and drop take functional activity, and fakeram has no GDS
+export PRE_FINAL_REPORT_TCL = $(TME_FLOW)/power_activity.tcl
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 export GDS_ALLOW_EMPTY   = fakeram.*

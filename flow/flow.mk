@@ -30,7 +30,7 @@ PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl spar
 CTS_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, cts_prepare.tcl cts_repair.tcl scan_reorder.tcl \
 	report_timing.tcl)
 ROUTE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, route_layers.tcl route_overflow.tcl report_timing.tcl)
-FINAL_INPUTS = $(FLOW_SDCS) $(FLOW_ROOT)/flow/ir_drop.tcl $(FLOW_ROOT)/scripts/clock_report.tcl \
+FINAL_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, ir_drop.tcl power_activity.tcl) $(FLOW_ROOT)/scripts/clock_report.tcl \
 	$(FLOW_ROOT)/scripts/hold_report.tcl
 
 # two corners from the clock tree on; the constraints are read again after the

@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(TME_SDC)
+source [file join [file dirname [info script]] power_activity.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
