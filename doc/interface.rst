@@ -361,7 +361,7 @@ The best seed is the one of lowest cost, and on equal costs the earlier one in t
 Its vector, clamped component by component to the center range, is the center (``cx``, ``cy``).
 The candidates of the search area are then evaluated in raster order: ``y`` ascending, and ``x`` ascending within a row.
 The winner is the vector of lowest cost among the three seeds and all search candidates, and on equal costs the one evaluated first (seeds before candidates).
-A seed that lies outside the search area can win.
+The best seed always lies inside its own search area, so the search candidate at its vector has the same cost and the seed keeps the win.
 Vectors outside the search area are never evaluated, whatever the number of parallel candidates in the array.
 
 Vertical offset
