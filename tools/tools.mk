@@ -134,6 +134,23 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; false; }
 	$(PYTHON) scripts/count_cells.py $@ > $(ECO_SYNTH_DIR)/reports/count.rpt; status=$$?; cat $(ECO_SYNTH_DIR)/reports/count.rpt; exit $$status
 
+# synthesis of the metal-only change's patched copy
+METAL_SYNTH_DIR := build/metal/synth
+METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/triangle_me.v
+
+.PHONY: metal-synth
+
+metal-synth: $(METAL_SYNTH_NETLIST)
+
+$(METAL_SYNTH_DIR)/inputs.sha: build/metal/src/applied FORCE
+	$(call stamp,$@,build/metal/src/rtl/*.sv constraints/func.sdc tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl,candidates $(CANDIDATES) $(shell $(GATESYN) --version))
+
+$(METAL_SYNTH_NETLIST): $(METAL_SYNTH_DIR)/inputs.sha
+	rm -rf $(METAL_SYNTH_DIR)/stages $(METAL_SYNTH_DIR)/reports
+	$(GATESYN) tools/synth.tcl $(CANDIDATES) $(METAL_SYNTH_DIR) $(SYNTH_THREADS) build/metal/src/rtl > $(METAL_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(METAL_SYNTH_DIR)/synth.log; false; }
+	$(PYTHON) scripts/count_cells.py $@ > $(METAL_SYNTH_DIR)/reports/count.rpt; status=$$?; cat $(METAL_SYNTH_DIR)/reports/count.rpt; exit $$status
+
 # own checks
 # scan shift through every chain and a four-state reset, on a netlist in the simulator with the kit's cell models.
 # the kit models only its R cells, so the L and SL cells are renamed copies of them, written into the build folder.
