@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/triangle_me.toml
 PLACED_DEF := build/flow/3_place.def
 CHAIN_LIST := build/flow/3_place_chains.tsv
 
-.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report unit-cells handoff-check clean picture congestion-picture eco-src eco-bench eco-signoff
+.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report unit-cells handoff-check clean picture congestion-picture eco-src eco-bench eco-signoff metal-src metal-bench metal-signoff
 
 # testbench on the RTL, its coverage and mutants, as sign-off runs them
 bench:
@@ -43,11 +43,12 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off of the final layout, then the project's own checks of what it does not measure
-signoff: final eco eco-synth
+signoff: final eco eco-synth metal metal-synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
-	  $(MAKE) --no-print-directory views eco-views handoff-check || status=1; \
+	  $(MAKE) --no-print-directory metal-signoff || status=1; \
+	  $(MAKE) --no-print-directory views eco-views metal-views handoff-check || status=1; \
 	  exit $$status
 
 # late change: the sources with eco/voffset.patch applied, signed off on the ECO database with the same checks
@@ -78,6 +79,34 @@ eco-signoff: eco eco-synth
 	    CHECK_CHAINS=build/eco/flow/scan_chains.tsv CHECK_DIR=build/own_checks_eco || status=1; \
 	  exit $$status
 
+# late change in metal: the sources with eco/seed.patch applied, signed off on the metal-only ECO database
+METAL_SRC := build/metal/src
+METAL_SIGNOFF_CONFIG := signoff/triangle_me_metal.toml
+METAL_SOURCES = $(RTL_FILES) $(wildcard sim/*.sv model/*.sv tb/*.sv) design.json doc/interface.rst eco/seed.patch
+
+metal-src: $(METAL_SRC)/applied
+
+$(METAL_SRC)/inputs.sha: FORCE
+	$(call stamp,$@,$(METAL_SOURCES),)
+
+$(METAL_SRC)/applied: $(METAL_SRC)/inputs.sha
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/sim $(METAL_SRC)/model $(METAL_SRC)/tb $(METAL_SRC)/doc $(METAL_SRC)/design.json
+	mkdir -p $(METAL_SRC)/doc
+	cp -r rtl sim model tb design.json $(METAL_SRC)/
+	cp doc/interface.rst $(METAL_SRC)/doc/
+	patch -d $(METAL_SRC) -p1 --no-backup-if-mismatch < eco/seed.patch
+	sed -E 's#"(rtl|sim|model|tb)/#"$(METAL_SRC)/\1/#' $(METAL_SRC)/design.json > build/metal/design.json
+	touch $@
+
+metal-bench: metal-src
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/metal_bench
+
+metal-signoff: metal metal-synth
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/metal/flow/6_final.v \
+	    CHECK_CHAINS=build/metal/flow/scan_chains.tsv CHECK_DIR=build/own_checks_metal || status=1; \
+	  exit $$status
+
 clock-report: final
 	grep -E '^(clock|slew) ' build/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
 
@@ -92,7 +121,7 @@ unit-cells: synth
 # hand-off SDCs against the constraints that they come from, each read in a fresh session on the views' netlist and
 # SPEF. a worst slack that moves by more than 1 ps fails. both revisions are checked.
 HANDOFF_CHECK := build/handoff_check
-HANDOFF_REVISIONS := base:build/views eco:build/eco/views
+HANDOFF_REVISIONS := base:build/views eco:build/eco/views metal:build/metal/views
 
 # compare_run FOLDER,CORNER,VIEWS,NAME,SETTINGS
 compare_run = $(MAKE) --no-print-directory -C $(1) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -105,7 +134,7 @@ define handoff_check
 
 handoff-check: handoff-check-$(1)-$(5)-$(4)
 
-handoff-check-$(1)-$(5)-$(4): $(if $(filter base,$(1)),views,eco-views)
+handoff-check-$(1)-$(5)-$(4): $(if $(filter base,$(1)),views,$(1)-views)
 	@mkdir -p $(HANDOFF_CHECK)/$(1)
 	@rm -f $(HANDOFF_CHECK)/$(1)/$(5)_$(4).*
 	@$$(call compare_run,$(HANDOFF_CHECK)/$(1),$(3),$(2),$(4),TME_COMPARE_SDC=$(CURDIR)/constraints/$(5).sdc \

@@ -680,3 +680,40 @@ A strong inverter beside each offset register drives the offset across the macro
 Every base cell is locked while the new cells are legalized, the wires of the touched nets are removed, and the router takes up only those nets.
 Figures are in the ECO run record.
 
+
+The seed flag as a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second late change sets bit 33 of each result beat, zero in the base, to ``seed``: 1 when the search's winner is one of its three seeds and 0 when a search candidate won.
+On equal costs the seed wins, since it is evaluated first.
+It is made on the routed base database with the pool's cells and wires alone, so every base layer stays as it is.
+
+In the RTL the cost unit gains three registers on ``core_clk``: ``candidate_seed`` beside the other candidate registers, ``best_seed`` loaded with the running best, and ``win_seed`` loaded with the winner.
+The controller puts ``win_seed`` into bit 33 of the beat.
+The result queue needs no new register, because the base keeps all four entries' bit 33 flops, which the RTL writes with the constant zero of the beat.
+
+.. list-table:: The change in cells
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Connections
+   * - ``candidate_seed``
+     - SDFHx1
+     - data from the seed-start net that already selects the candidate registers' seed inputs
+   * - ``best_seed``
+     - SDFHx1, AOI22
+     - a mux on the running best's load enable and its complement
+   * - ``win_seed``
+     - SDFHx1, AO22, AOI22, INV
+     - the replace select of the next-best mux and the winner's load enable, each in both polarities
+   * - queue entry 3, bit 33
+     - none
+     - data moved from its tie cell to ``win_seed``
+   * - queue entries 0 to 2, bit 33
+     - AO22 each
+     - the push select of the entry ORed with the entry's existing shift term
+
+The three registers join the ungated clock leaves of their neighbours (``candidate_restart``, ``best_cost`` and ``win_cost``), so they are the only sinks that the clock tree gains, and the change's sign-off names them.
+Each goes into its neighbour's scan chain just ahead of it, and the queue's bit 33 flops are already on their chains.
+The logic needs the spares in the clusters next to the cost unit and the result queue, where the dense grid puts about seven clusters within 15 um of both.

@@ -217,3 +217,41 @@ $(ECO_WORK)/6_final.odb: $(ECO_WORK)/eco.inputs
 $(ECO_WORK)/6_final.gds $(ECO_WORK)/6_final.v $(ECO_WORK)/scan_chains.tsv: $(ECO_WORK)/6_final.odb ;
 
 $(eval $(call views_rules,$(ECO_WORK),$(FLOW_ROOT)/build/eco/views,eco-views))
+
+# late change: the seed flag of the result beat, made with the base's spare cells on its routed database
+METAL_WORK    := $(FLOW_ROOT)/build/metal/flow
+METAL_RESULTS  = $(METAL_WORK)/results/asap7/triangle_me/base
+METAL_INPUTS   = $(FLOW_WORK)/6_final.odb $(FLOW_RESULTS)/scan_chains.tsv $(FLOW_SDCS) \
+	$(addprefix $(FLOW_ROOT)/flow/, eco_seed.tcl route_layers.tcl report_timing.tcl)
+
+ORFS_METAL = $(MAKE) --no-print-directory -C $(METAL_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(METAL_WORK) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+	TME_OUTLINE=$(FLOW_WORK)/outline.mk NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" CORNERS="slow fast" TME_SDC=$(FLOW_SDC) \
+	-o $(METAL_RESULTS)/1_2_yosys.v -o $(METAL_RESULTS)/1_2_yosys.sdc
+
+.PHONY: metal
+
+metal: $(METAL_WORK)/6_final.odb
+
+$(METAL_WORK)/metal.inputs: $(METAL_INPUTS) FORCE
+	$(content_stamp)
+
+# the change, then the stock final report and GDS merge on its database
+$(METAL_WORK)/6_final.odb: $(METAL_WORK)/metal.inputs
+	rm -rf $(METAL_RESULTS) $(METAL_WORK)/logs $(METAL_WORK)/reports $(METAL_WORK)/objects $(METAL_WORK)/6_final.*
+	mkdir -p $(METAL_RESULTS)
+	$(ORFS_METAL) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_seed.tcl TME_BASE_DB=$(FLOW_WORK)/6_final.odb \
+		TME_BASE_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv RUN_LOG_NAME_STEM=6_0_eco
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+	$(ORFS_METAL) do-6_report do-gds
+	$(foreach sdc,$(FLOW_SDCS),$(ORFS_METAL) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_timing.tcl TME_REPORT_SDC=$(sdc) \
+		TME_REPORT_STAGE=final RUN_LOG_NAME_STEM=6_2_timing_$(basename $(notdir $(sdc))) &&) true
+	$(foreach type,def gds v sdc,cp $(METAL_RESULTS)/6_final.$(type) $(METAL_WORK)/6_final.$(type) &&) true
+	cp $(METAL_RESULTS)/scan_chains.tsv $(METAL_WORK)/scan_chains.tsv
+	cp $(METAL_RESULTS)/6_final.odb $@
+
+$(METAL_WORK)/6_final.gds $(METAL_WORK)/6_final.v $(METAL_WORK)/scan_chains.tsv: $(METAL_WORK)/6_final.odb ;
+
+$(eval $(call views_rules,$(METAL_WORK),$(FLOW_ROOT)/build/metal/views,metal-views))

@@ -25,6 +25,7 @@ step check-floorplan make --no-print-directory check-floorplan
 step early make --no-print-directory early
 step own-checks make --no-print-directory own-checks
 step eco-bench make --no-print-directory eco-bench
+step metal-bench make --no-print-directory metal-bench
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

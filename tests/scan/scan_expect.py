@@ -116,6 +116,17 @@ def main():
     if sorted(chains) != list(range(len(chains))):
         sys.exit(f"chain numbers {sorted(chains)} are not 0 to {len(chains) - 1}")
 
+    # every scan flop with a clock is on a chain; spare flops keep their clock tied off until a change uses them
+    on_chain = {name for links in chains.values() for name in links}
+    ties = {pins.get("L", pins.get("H")) for master, pins in cells.values() if master.startswith(("TIELO", "TIEHI"))}
+    scan_flops = [name for name, (master, pins) in cells.items() if master.startswith("SDFH")]
+    idle = [name for name in scan_flops if name not in on_chain and cells[name][1].get("CLK") in ties]
+    off = [name for name in scan_flops if name not in on_chain and name not in idle]
+    print(f"scan flops: {len(scan_flops)}, {len(scan_flops) - len(idle) - len(off)} on chains, "
+          f"{len(idle)} with their clock tied off, {len(off)} clocked and on no chain")
+    if off:
+        sys.exit(f"{len(off)} clocked scan flops are on no chain, first {off[0]}")
+
     # an untraced link would leave the polarity to a guess
     if broken:
         sys.exit(f"{broken} links not traced through buffers and inverters")
