@@ -192,3 +192,45 @@ Each case below was measured on the layout, and the last column names the run th
      - minor
      - The picture is drawn from the final routed database by ``scripts/layout_picture.tcl``, with the macros named and the mesh left out.
      - ``make picture``
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The spare-cell pool and the seed flag change were worked through by a reviewer with no part in them, before either was built into a signed-off database, with trials on a placed base.
+The reviewer worked six cases to a failure, and each is fixed in the pool or the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 30 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The first pool script kept clusters 2.16 um clear of macros, twice the flow's halo, in a box 4.32 um wide, so no cluster fit any 8 um channel, and a dense tile whose centre fell on a macro got none. ``u_loader.column[1]`` and the write data of ``u_dw0`` and ``u_dw1`` were 40 um from a spare. A two-gate qualifier on ``column[1]`` from the nearest cluster cost 127 ps against 121 ps of slack at SS.
+     - moderate
+     - The keep-out is the flow's 1.08 um halo, the box is 2.7 um wide, and a blocked cluster goes to the nearest clear place in its tile. Every control and read-path register is now within 14.4 um of a cluster.
+     - the floorplan check, which bounds the reach at 18 um and fails on the placed base without its pool
+   * - The script also kept clusters out of the inclusive regions of the bank registers and fabric stages, which are no fences. The north band kept three clusters and the macro row none, so ``u_tbank`` was 54 um from a spare. A two-gate fix there cost 143 ps against 74 ps of slack.
+     - moderate
+     - Only fences keep clusters out, the bank registers count among the dense units, and base grid points move within their tile. Every register is now within 29.6 um of a cluster.
+     - the floorplan check, with a bound of 36 um
+   * - The plan charged a spare one leg of wire and no gate, about 25 ps at 27 um. Two-gate trials cost 28 ps at 1.4 um, 66 ps at 29 um and 127 ps at 40 um, because a fix pays the wire out and back, two gates and a slower slew. A qualifier on ``pix_valid`` at the loader's state register from a cluster 29 um away took it from +51.8 to about -14 ps.
+     - moderate
+     - The plan gives the measured cost, and the registers behind ``pix_valid`` and ``res_ready``, which have 40 to 52 ps to spare, each get a cluster at their centre.
+     - the plan's reach table, from the trials
+   * - The used spare registers of the change were plain flops on no chain, so the seed logic could not be tested by scan, and the scan-shift check passed because it checks only the listed chains.
+     - moderate
+     - The spare registers are scan flops. The change links each used one into the chain of its clock neighbour, with the neighbour's scan enable, and the scan-shift check fails on any clocked scan flop that is on no chain.
+     - the scan-shift check on the metal netlist, which fails with the base's chain list (3 clocked scan flops on no chain)
+   * - The change's patch held the RTL and the specification only, so the metal revision's bench compared bit 33 against a model that expects zero, and bench, gate simulation and power failed.
+     - serious
+     - The patch carries the model and testbench changes too.
+     - ``make metal-bench`` in CI and the metal revision's sign-off
+   * - The specification said that a seed outside the search area can win. The best seed always lies inside its own area, so the sentence could not happen, and with the new bit it suggested a seed win with a vector outside the area.
+     - minor
+     - The specification states that the best seed lies in its area and keeps the win on the tie with the candidate at its vector, and the metal revision's model flags a seed win without that tie.
+     - every bench run of the metal revision
+
+The reviewer also worked, without a failure, a core reset in mid-search and with beats queued, the first beat after a reset, a long stall of the result port with a full queue, ties at the seed's vector and at another vector, clamped centres, and equivalence with the spares in.
+The metal revision's bench covers both flag values in each search and ties at the seed's vector and at another vector (``+test=ties`` and ``+test=workload`` fail when a case is missing), and ``+test=core_reset`` and ``+test=backpressure`` pass on it.
