@@ -595,7 +595,8 @@ The base grid has a pitch of 27 um, ten rows, over the whole core.
 Where the registers of the controller, the cost unit, the result queue, the loader, the two bank address registers and the disparity window wrappers gather, the grid is twice as dense: every 13.5 um tile that holds at least ten of their registers gets a cluster of its own.
 That is where a change most often lands.
 The SAD array, the larger part of the cells, is regular datapath whose changes are wide and would outrun any pool, so it gets only the base grid.
-A cluster goes to its grid point, or to the nearest clear place within its tile when a macro with the flow's 1.08 um halo, a placement blockage or a fence covers the point, so channels between macros get clusters as well.
+A cluster goes to its grid point, or to the nearest clear place within its tile when a macro with the flow's 1.08 um halo, a placement blockage, a fence or a channel mouth covers the point, so the middle of the channels between macros gets clusters as well.
+The mouths of the window row's channels, 10 um into each channel and 10 um out of it, take none: the read buses and the macros' hold buffers crowd the routing there, and a cluster at the north mouth of the centre gap left three gcell edges over capacity after global routing.
 
 The registers behind the pixel port's ``pix_valid`` and the result port's ``res_ready`` have the least setup to spare, 40 to 52 ps at SS, because the port budgets take 400 to 450 ps of the cycle.
 A spare gate 10 um away would not fit there, so each of the two sets gets one more cluster at its centre.

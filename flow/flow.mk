@@ -7,6 +7,7 @@ FLOW_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
 FLOW_SDCS    ?= $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc
 FLOW_THREADS ?= 8
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/triangle_me/base
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/triangle_me/base
 
 # the platform sets DONT_USE_CELLS itself, so it is given on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -117,7 +118,8 @@ $(FLOW_WORK)/4_cts.odb: $(FLOW_WORK)/3_place.odb $(FLOW_WORK)/cts.inputs
 
 # global route first, timed on its own, then detailed route and fill cells
 $(FLOW_WORK)/5_route.odb: $(FLOW_WORK)/4_cts.odb $(FLOW_WORK)/route.inputs
-	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/route.guide $(FLOW_WORK)/5_route.*
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/route.guide $(FLOW_WORK)/5_route.* \
+		$(FLOW_REPORTS)/congestion*.rpt
 	$(ORFS_CORNERS) grt
 	$(call stage_timing,grt,5_1)
 	$(ORFS_CORNERS) route

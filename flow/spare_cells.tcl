@@ -38,6 +38,24 @@ foreach inst [$block getInsts] {
       [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
   }
 }
+# and the mouths of the window row's channels, 10 um into each channel and 10 um out of it, where the read
+# buses and the macros' hold buffers already crowd the routing
+set reach [expr { round(10 * $dbu) }]
+set window {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fakeram_256x64" } {
+    lappend window [$inst getBBox]
+  }
+}
+set window [lsort -command { apply {{a b} { expr { [$a xMin] - [$b xMin] }}} } $window]
+foreach left [lrange $window 0 end-1] right [lrange $window 1 end] {
+  if { [$right xMin] - [$left xMax] < $dbu } {
+    continue
+  }
+  foreach edge [list [$left yMin] [$left yMax]] {
+    lappend keepouts [list [$left xMax] [expr { $edge - $reach }] [$right xMin] [expr { $edge + $reach }]]
+  }
+}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
