@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/triangle_me.toml
 PLACED_DEF := build/flow/3_place.def
 CHAIN_LIST := build/flow/3_place_chains.tsv
 
-.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report unit-cells handoff-check clean picture congestion-picture eco-src eco-bench eco-signoff metal-src metal-bench metal-signoff
+.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report unit-cells handoff-check clean picture congestion-picture eco-src eco-bench eco-signoff metal-src metal-bench metal-edits metal-signoff
 
 # testbench on the RTL, its coverage and mutants, as sign-off runs them
 bench:
@@ -100,6 +100,10 @@ $(METAL_SRC)/applied: $(METAL_SRC)/inputs.sha
 
 metal-bench: metal-src
 	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/metal_bench
+
+# the metal-only change's routed wire and vias against the base's, by layer
+metal-edits: metal
+	$(PYTHON) scripts/wire_changes.py build/flow/6_final.def build/metal/flow/6_final.def | tee build/metal/wire_changes.txt
 
 metal-signoff: metal metal-synth
 	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j 12; status=$$?; \

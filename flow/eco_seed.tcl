@@ -368,6 +368,30 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 929 "eco: [llength $used] spares used, $added cells added, $moved moved, $resized resized"
 
+# what the pool has left within 20 um of the cost unit's and the result queue's registers
+set near [expr { round(20 * [$block getDbUnitsPerMicron]) }]
+set anchors {}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_(cost|result)\.} [$inst getName]] && [[$inst getMaster] isSequential] } {
+    lappend anchors [$inst getLocation]
+  }
+}
+foreach inst [$block getInsts] {
+  if { ![regexp {^spare_[0-9]+_[0-9]+_([a-z]+)[0-9]+$} [$inst getName] -> kind] || $inst in $used } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach anchor $anchors {
+    lassign $anchor ax ay
+    if { abs($ax - $x) + abs($ay - $y) <= $near } {
+      incr left($kind)
+      break
+    }
+  }
+}
+utl::info FLW 932 "eco: spares left within 20 um of the cost and result registers:\
+  [join [lmap kind [lsort [array names left]] { format "%s %d" $kind $left($kind) }] {, }]"
+
 # routing: the touched nets lose their wires and are routed again around the rest
 set touched [lsort -unique $touched]
 foreach net $touched {
