@@ -174,6 +174,56 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 4,922
      - release-1
+   * - spare pool trials, five runs
+     - the same netlist
+     - GDS
+     - +17.4 to +42.7 (flow)
+     - 0
+     - +7.6 to +8.4 ps (FF, flow)
+     - 0 to 3 edges after repair
+     - not run
+     - not recorded
+     - spares-1
+   * - default-activity power of the two chain orders
+     - closure bases before and after route-3
+     - flow power report, read again
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - not run
+     - not changed
+     - power-1
+   * - fifth whole sign-off, base with the spare pool
+     - the same netlist
+     - sign-off, PASS
+     - +27.6
+     - 0
+     - +7.3 ps (FF)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,980
+     - signoff-5
+   * - offset change on the pool base
+     - base with the pool and the offset patch
+     - sign-off, PASS
+     - +27.6
+     - 0
+     - +7.3 ps (FF)
+     - incremental, no new overflow
+     - 0
+     - 4,985
+     - signoff-5
+   * - seed flag in metal on the pool base
+     - base with the pool and the seed patch
+     - sign-off, PASS
+     - +26.5
+     - 0
+     - +7.3 ps (FF)
+     - incremental, no new overflow
+     - 0
+     - 4,980
+     - metal-1, signoff-5
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off are kept in ``signoff.csv`` for the sign-off's record check.
