@@ -6,14 +6,15 @@ It runs on ``core_clk`` at 1.0 GHz, and it carries the frame-memory controller's
 Its die is 178.524 x 119.610 um around a core of 176.364 x 117.450 um, and this outline was frozen with the RTL.
 The function and the port protocols are defined in the interface specification, and the floorplan and clocking in the plan.
 
-The measured figures in this document come from the release build, which ``make signoff`` made from a clean checkout of release 1.0 (``runs/release-1.rst``).
+The measured figures in this document come from the release build of release 1.1, which ``make signoff`` made from a clean checkout (``runs/release-2.rst``).
 Figures for paths through the SRAM macros, the macros' power and the static drop rest on the kit's SRAM views, which are abstract and characterized at the typical corner only, and on the specification's macro power, so they are estimates.
 
-Two revisions are handed over.
-The base revision ignores CONFIG's ``voffset`` field.
-The ECO revision adds the vertical offset of the disparity search as one functional ECO on the base's routed database.
-It has the same outline, pins, macros and clock tree, and its views differ from the base's only in the netlist, the GDS and the timing of the new paths; its LEF is identical.
-``make views`` writes the base revision's views to ``build/views``, and ``make eco-views`` the ECO revision's to ``build/eco/views``.
+Three revisions are handed over, all with the same outline, pins, macros and clock tree.
+The base revision ignores CONFIG's ``voffset`` field and returns zero in bit 33 of each result beat.
+The ECO revision adds the vertical offset of the disparity search as one functional ECO on the base's routed database, with new cells in the base layers.
+The metal revision adds the ``seed`` flag in bit 33 of each result beat as a change in the metal and via layers alone, using the base's spare cells.
+Each revision's views differ from the base's only in the netlist, the GDS and the timing of the changed paths, and their LEFs are identical.
+``make views`` writes the base revision's views to ``build/views``, ``make eco-views`` the ECO revision's to ``build/eco/views`` and ``make metal-views`` the metal revision's to ``build/metal/views``.
 
 Views
 -----
@@ -122,20 +123,20 @@ The chip's clock tree must therefore treat the block's insertion delay, which th
      - FF setup
      - FF hold
    * - from inputs
-     - +27.4
-     - +31.9
-     - +259.2
-     - +6.0
+     - +25.7
+     - +41.5
+     - +268.0
+     - +9.2
    * - to outputs
-     - +83.5
-     - +117.0
-     - +277.2
-     - +50.9
+     - +93.1
+     - +117.7
+     - +270.1
+     - +52.4
 
 Every port path meets its budget at every corner.
-The worst input paths end on clock-gate enables (``res_ready`` and ``pix_valid``) at setup and on the first pass-through stage at hold, and the worst output path leaves for ``pix_ready``.
+The worst input paths end on the loader's state register (from ``pix_data``) at SS setup, on a loader clock-gate enable (from ``pix_valid``) at FF setup and on the first pass-through stage at hold, and the worst output paths leave for ``pix_ready`` at setup and for ``res_data`` at hold.
 Sign-off extracts its own parasitics, so its figures differ from these by a few picoseconds.
-The port registers of each clock lie within 7.1 ps of its mean arrival, well inside sign-off's bound.
+The port registers of each clock lie within 9.7 ps of its mean arrival, well inside sign-off's bound.
 
 Pin positions are given in die coordinates from the LEF's lower left corner.
 
@@ -220,22 +221,22 @@ Every clock gate in the block is open while ``scan_en`` is high.
      - FF
      - Skew at SS
    * - ``core_clk``
-     - 299.9
-     - 213.2
-     - 164.0
-     - 17.5
+     - 288.7
+     - 203.5
+     - 155.4
+     - 19.1
    * - ``fab_clk``
-     - 214.6
-     - 157.9
-     - 125.2
+     - 215.1
+     - 154.8
+     - 120.6
      -
 
 The 11 macros' clock pins arrive within the registers' spread at every corner.
-The largest clock-pin slew at TT is 27.4 ps.
+The largest clock-pin slew at TT is 27.2 ps.
 
 There are nine scan chains.
 ``scan_in[7:0]`` and ``scan_out[7:0]`` belong to the eight chains on ``core_clk``, and bit 8 to the chain on ``fab_clk``, which holds the 576 pass-through flops.
-The core chains hold 694 or 695 flops each in the base revision, and chain 5 holds 697 in the ECO revision.
+The core chains hold 694 or 695 flops each in the base revision, chain 5 holds 697 in the ECO revision, and chain 6 holds 698 in the metal revision.
 The chains are ordered by clock leaf inside the block, and the netlist gives their order.
 Each chain ends on a flop that the synchronous reset of its domain clears, so every scan output is known after a reset in the ``func`` mode.
 
@@ -252,7 +253,7 @@ Fabric bus
 ``fab_out_data`` shows ``fab_in_data`` two ``fab_clk`` edges later, uninterpreted.
 The two stages are the count fixed for this block by the neighbors' latency budget, and the chip's timing of the route counts on exactly two.
 Stage one sits near the west pins and stage two near the east pins, and the bus crosses the block between them on M6 within one fabric cycle.
-The worst ``fab_clk`` path has 356 ps of setup slack at SS.
+The worst ``fab_clk`` path has 359 ps of setup slack at SS.
 With 600 ps outside at each end, the block's side of each port has the other 650 ps of the 1.25 ns period, less the clock uncertainty.
 
 Power
@@ -282,7 +283,21 @@ These figures are estimates, since the macros' power is the specification's assu
      - 3 mW
      - 9 mW
 
-On the workload at TT the block draws 102.1 mW, of which 88.3 mW is the macros' by their Liberty models and 13.8 mW the cells', an estimate for the same reason.
+On the workload at TT the block draws 101.9 mW, of which 88.3 mW is the macros' by their Liberty models and 13.6 mW the cells', an estimate for the same reason.
+
+Spare cells
+-----------
+
+The base carries 50 clusters of spare cells for later metal-only fixes, 700 cells in all, named ``spare_<column>_<row>_<kind><index>`` after their grid point on a 6.75 um lattice from the core's lower left corner.
+Each cluster holds two SDFHx1 scan flops, two each of NAND2x1, NOR2x1 and INVx2, one each of AO22x1, AOI22x1, XOR2x1 and BUFx6f, and a TIELOx1 and a TIEHIx1 that tie the others' inputs and clock pins.
+Clusters stand every 27 um over the core, every 13.5 um over the control units, the bank address registers and the window wrappers, and beside the registers behind ``pix_valid`` and ``res_ready``.
+None stands in a channel mouth of the window row, where routing is scarcest.
+Every register of the control units lies within 18 um of a cluster, and every other register within 36 um.
+
+A metal-only change takes the nearest unused spares of the kinds it needs, moves their inputs from the tie nets to its signals, and routes the touched nets again; no cell is added, moved or resized, so only the metal and via masks change.
+A spare flop in use gets its clock from the leaf net of its neighbour in the logic and joins that neighbour's scan chain just ahead of it, so the block stays full scan.
+The metal revision's ECO script (``flow/eco_seed.tcl``) is the worked example, and its run record lists the spares it used.
+The chip's LVS and DRC see the spares as ordinary cells, and their unused outputs are open by design.
 
 SRAM macros in the GDS
 ----------------------

@@ -6,7 +6,7 @@ For every 16x16 block of the dependent view it runs two searches on one shared S
 The block is built flat in ASAP7 at 1.0 GHz as one sign-off level, ``triangle_me``, with about 50,000 cells and 11 SRAM macros.
 What is seen at the ports is specified in the interface specification, and the module structure, memory maps and read pipeline are given in the microarchitecture document.
 
-A measured figure names the run that gave it, which is the trial synthesis over the candidate count, the placement at 10 candidates, the first routed run, the routed run on the frozen RTL, the closure run of the base and its sign-off, or the workload run of the testbench.
+A measured figure names the run that gave it, which is the trial synthesis over the candidate count, the placement at 10 candidates, the first routed run, the routed run on the frozen RTL, the closure run of the base and its sign-off, the base with its spare pool and its sign-off, or the workload run of the testbench.
 Every other area, power and path delay is an estimate, and every figure for a path through a macro rests on the kit's SRAM models, which are abstract and characterized at the typical corner only.
 
 Function
@@ -151,7 +151,7 @@ The block is neither padded nor cut to meet the earlier estimate.
      - 21,945
 
 A cell other than a flop, clock gate or macro counts with the unit whose registers or macro pins its output reaches first.
-Layout adds hold buffers, clock trees and repair, and the final base holds 32,512 cells, 65% of the specification's 50,000.
+Layout adds hold buffers, clock trees, repair and 700 spare cells, and the final base with its spare pool holds 32,740 cells, 65% of the specification's 50,000.
 The sign-off's size check holds the synthesized logic cells, 21,935 without ties, to the ceiling.
 
 At the start of a block row the host loads each window whole (512 beats) instead of its 16 new columns.
@@ -414,10 +414,10 @@ The area sets the width only while the scan-replaced cell area stays above about
    * - utilization after placement and design repair
      - 54.4%
    * - utilization of the final layout
-     - 58% in the routed run on the frozen RTL, 56.6% in the closure run
+     - 58% in the routed run on the frozen RTL, 56.6% in the closure run, 56.9% in the base with its spare pool
 
 At most 32% of the cells may be SLVT.
-The trial synthesis at 10 candidates gave 11.8%, and the final netlist of the closure run has 6.8%.
+The trial synthesis at 10 candidates gave 11.8%, and the final netlist of the base with its spare pool has 4.7%.
 
 The eight window macros stand in one row across the core, with the temporal bank in the west half and the disparity bank in the east half.
 Within a bank, macros 0 and 1 face each other with their pins across an 8 um channel (``u_tw0`` mirrored with its pins east, ``u_tw1`` unmirrored with its pins west), macros 2 and 3 do the same, and macros 1 and 2 abut back to back.
@@ -469,21 +469,21 @@ Each pass-through stage is fenced in a band 10.8 um tall just above the row.
 Its 288 scan flops of 0.36 um2 at half density need 19.4 um of that band, and each fence is 20 um wide, in the west corner of the north band for stage one and the east corner for stage two.
 The bus runs from stage one to stage two on M6 across the block, at most about 178 um without repeaters, which takes about 35 ps of the 1.25 ns fabric cycle (an estimate).
 
-.. list-table:: Final layout of the base, measured in the closure run and its sign-off
+.. list-table:: Final layout of the base, measured in the base with its spare pool and its sign-off
    :header-rows: 1
 
    * - Item
      - Value
    * - cells, without macros, fill and taps
-     - 32,512
+     - 32,740, of them 700 spare cells
    * - buffers
-     - 6,373, of them 2,648 hold buffers and 618 in the clock trees
+     - 6,102, of them 2,386 hold buffers and 589 in the clock trees
    * - SLVT cells
-     - 6.8%
+     - 4.7%
    * - worst setup slack, ``func``, SS
-     - +32.3 ps
+     - +27.6 ps
    * - worst hold slack, SS and FF
-     - +25.7 and +5.7 ps
+     - +23.0 and +7.3 ps
    * - global route overflow
      - none
    * - detailed route violations
@@ -523,7 +523,7 @@ The check takes 6 mW for each 256x64 macro and 3 mW for each 128x64 macro, and t
 The macro row is the densest load, 8 x 6 = 48 mW or about 69 mA in its 176 x 42 um (about 7,400 um2).
 The three 128x64 macros add 9 mW.
 
-.. list-table:: Static drop at TT of the base, measured in the closure run's sign-off
+.. list-table:: Static drop at TT of the base, measured in the sign-off of the base with its spare pool
    :header-rows: 1
 
    * - Activity
@@ -534,13 +534,14 @@ The three 128x64 macros add 9 mW.
      - 6.7 mV
      - 0.95%
      - 21 mV (3%)
-   * - the flow's default activity (an estimate)
-     - 20.9 mV
-     - 2.98%
+   * - the flow's default activity, functional ports (an estimate)
+     - 3.5 mV
+     - 0.50%
      - 21 mV (3%)
 
-The flow's own figure takes a default toggle rate on every net, far above the workload's, and serves only to compare grids.
-With M8 straps every 10.8 um and stacks of three rows, the first routed run reached 21.0 mV on VDD with that activity.
+The flow's own figure takes a default toggle rate on every internal net, with the scan ports still and the resets released, and serves only to compare grids.
+It leaves the control logic nearly still and so reads below the workload's figure.
+Until the scan enable was held still, it toggled every scan flop at its chain neighbour's rate and read 20.9 mV (2.98%) on the closure run (``runs/power-1.rst``).
 
 The block is fed over its M9 pins, where the chip grid lands on them, and its drop is checked from those pins.
 The chip grid's own drop to the pins adds to the block's, so the chip's IR-drop budget must include both, as the integration notes state.

@@ -11,49 +11,49 @@ The window macros (tw, dw) form the row across the middle, the current-block mac
 
 ## Status
 
-**Release 1.0** is commit `63960ca` (tag `release-1.0`).
-Its release run, `make signoff` from a clean checkout with an empty `build/`, rebuilt both revisions from the RTL to GDS, applied the late change and ended SIGNOFF PASS for both (29 and 30 checks, `record` included) with every own check and the hand-off check passing, in 47.7 minutes (`runs/release-1.rst`).
-Its figures equal those below, which come from the fourth whole sign-off, and its final netlists are byte for byte the ones signed off there.
-
-Both revisions **pass sign-off**, and nothing is open in `signoff/pending`.
-The base revision ended SIGNOFF PASS with 28 checks passed, and the ECO revision, which adds the vertical offset of the disparity search as one functional ECO on the base's routed database, ended SIGNOFF PASS with 29 checks passed, its [frozen] items and goals included (`runs/signoff-4.rst`).
-The ECO netlist is proved equal to the resynthesized changed RTL.
-The project's scan-shift and four-state reset checks pass on both netlists, and the floorplan and scan-target check, the clock report and the hold report on the base.
+All three revisions **pass sign-off**, and nothing is open in `signoff/pending`.
+The base revision carries a pool of 700 spare cells for metal-only fixes (`runs/spares-1.rst`, `doc/plan.rst`, Spare cells) and ended SIGNOFF PASS with 28 checks passed.
+The ECO revision, which adds the vertical offset of the disparity search as one functional ECO with new cells on the base's routed database, ended SIGNOFF PASS with 29 checks passed, its [frozen] items and goals included.
+The metal revision, which adds the `seed` flag to bit 33 of each result beat with ten of the base's spare cells and changes only metal and via layers (`runs/metal-1.rst`), ended SIGNOFF PASS with 29 checks passed: its [frozen] table keeps the base layers, placement, clock tree (but for its three named registers), ports, pins and outline, and its goal allows no added cell.
+Both changed netlists are proved equal to the resynthesized changed RTL.
+The project's scan-shift and four-state reset checks pass on all three netlists, and the floorplan and scan-target check, the clock report and the hold report on the base (`runs/signoff-5.rst`).
 The outline is fixed at a 176.364 x 117.450 um core (die 178.524 x 119.610 um), and the locked limits hold its area.
 
-The layout comes from the flow of commit `301c2cc`, which orders the scan chains by clock leaf after the tree, derives the hold margin from measured drift and narrows the M5 straps (`runs/route-3.rst`): hold buffers fell from 6,126 to 2,648 and global route now ends without overflow.
-Both sign-off runs used the configuration of commit `7847c4b`, at twelve cores.
+**Release 1.0** is commit `63960ca`, recorded in `runs/release-1.rst`; the repository holds no tag for it, and it is named by its commit.
+It has no spare cells and no metal revision, and it stays buildable from that commit.
 
-| Target | Specification | Base revision | ECO revision | Run |
-|---|---|---|---|---|
-| `core_clk` setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +32.3 ps worst, 0 total | +32.3 ps worst, 0 total | sign-off, `runs/signoff-4.rst` |
-| `fab_clk` setup at SS | 800 MHz, 25 ps uncertainty | +356.0 ps | +356.0 ps | sign-off, `runs/signoff-4.rst` |
-| hold at SS and FF | 10 ps uncertainty | +25.7 ps at SS, +5.7 ps at FF | +25.7 ps at SS, +5.7 ps at FF | sign-off, `runs/signoff-4.rst` |
-| shift mode at 100 MHz | setup and hold | +934.1 ps setup, +5.7 ps hold | +934.1 ps setup, +5.7 ps hold | sign-off, `runs/signoff-4.rst` |
-| port budgets | pixel 450 ps, result 400 ps, fabric 600 ps, scan 4 ns | met; port-register skew 7.1 ps | met; 7.1 ps | sign-off, `runs/signoff-4.rst` |
-| throughput | at most 4,085 cycles a block | 2,196 (`FIGURE block_cycles`) | 2,196 | testbench `+test=workload`, sign-off |
-| cells | about 50,000, corrected to about 22,500 synthesized at 10 candidates | 21,945 synthesized, 32,512 placed | 22,455 synthesized, 32,543 placed | sign-off, `scripts/count_cells.py`, `doc/plan.rst` (Size) |
-| starting utilization | 52% | 52.05% at the frozen outline, 56.6% final | 56.6% final | `runs/route-2.rst`, sign-off |
-| outline | about 1.5 : 1 | 1.50 : 1, die 21,353 um2 | unchanged | sign-off goal `die_area_um2` |
-| SLVT share | at most 32% | 6.8% of cells | 6.8% | `scripts/count_cells.py` |
-| signal layers | M1 to M7, M8 and M9 for power | no net above M7 | no net above M7 | sign-off |
-| global route | no overflow before detailed routing | none | incremental, none new | flow, `runs/route-3.rst` |
-| static IR drop | at most 3% per rail | 0.95% worst rail on the workload | 0.95% | sign-off |
-| clock tree | | skew 17.5 ps, latency 300 ps at SS, slew 27.4 ps at TT | frozen | sign-off, `make clock-report` |
-| hold repair | | 2,648 hold buffers, 86 on scan links | frozen, none added | `make hold-report`, `runs/route-3.rst` |
-| scan | nine chains, eight on `core_clk` | 8 x 694 to 695, 1 x 576; shift through every chain passes | chain 5 holds 697; shift passes | `make scan-check` |
-| reset | no control output unknown after reset | passes | passes | `make reset-check` |
-| power | | 102.1 mW on the workload at TT | 102.1 mW | sign-off |
-| ECO size | at most 150 cells added, 300 moved | | 31 added, 0 moved | sign-off goals |
-| ECO freeze | macros and clock tree frozen, new flops on existing leaves and chains | | placement, clock tree, pins and outline unchanged; the 3 flops on the configuration clock leaf and in chain 5 | sign-off `frozen`, `make scan-check` |
+| Target | Specification | Base revision | ECO revision | Metal revision | Run |
+|---|---|---|---|---|---|
+| `core_clk` setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +27.6 ps worst, 0 total | +27.6 ps | +26.5 ps | sign-off, `runs/signoff-5.rst` |
+| `fab_clk` setup at SS | 800 MHz, 25 ps uncertainty | +358.7 ps | +358.7 ps | +358.7 ps | sign-off, `runs/signoff-5.rst` |
+| hold at SS and FF | 10 ps uncertainty | +23.0 ps at SS, +7.3 ps at FF | the same | the same | sign-off, `runs/signoff-5.rst` |
+| shift mode at 100 MHz | setup and hold | +935.6 ps setup, +7.3 ps hold | the same | the same | sign-off, `runs/signoff-5.rst` |
+| port budgets | pixel 450 ps, result 400 ps, fabric 600 ps, scan 4 ns | met; port-register skew 9.7 ps | met; 9.7 ps | met; 9.7 ps | sign-off, `runs/signoff-5.rst` |
+| throughput | at most 4,085 cycles a block | 2,196 (`FIGURE block_cycles`) | 2,196 | 2,196 | testbench `+test=workload`, sign-off |
+| cells | about 50,000, corrected to about 22,500 synthesized at 10 candidates | 21,945 synthesized, 32,740 placed (700 spares) | 22,455 synthesized, 32,771 placed | 22,572 synthesized (reference), 32,740 placed | sign-off, `scripts/count_cells.py`, `doc/plan.rst` (Size) |
+| starting utilization | 52% | 52.05% at the frozen outline, 56.9% final | 56.9% final | 56.9% final | `runs/route-2.rst`, sign-off |
+| outline | about 1.5 : 1 | 1.50 : 1, die 21,353 um2 | unchanged | unchanged | sign-off goal `die_area_um2` |
+| SLVT share | at most 32% | 4.7% of the final netlist's cells | 4.7% | 4.7% | `scripts/count_cells.py` |
+| signal layers | M1 to M7, M8 and M9 for power | no net above M7 | no net above M7 | no net above M7 | sign-off |
+| global route | no overflow before detailed routing | none | incremental, none new | incremental, none new | flow, `runs/spares-1.rst` |
+| static IR drop | at most 3% per rail | 0.95% worst rail on the workload | 0.95% | 0.95% | sign-off |
+| clock tree | | skew 19.1 ps, latency 289 ps at SS, slew 27.2 ps at TT | frozen | frozen but three new sinks | sign-off, `make clock-report` |
+| hold repair | | 2,386 hold buffers, 58 on scan links | frozen, none added | frozen, none added | `make hold-report` |
+| scan | nine chains, eight on `core_clk` | 8 x 694 to 695, 1 x 576; shift through every chain passes | chain 5 holds 697; shift passes | chain 6 holds 698; shift passes | `make scan-check` |
+| reset | no control output unknown after reset | passes | passes | passes | `make reset-check` |
+| power | | 101.9 mW on the workload at TT | 101.9 mW | 101.9 mW | sign-off |
+| spare pool | | 50 clusters; control registers within 14.7 um of one, all within 29.9 um | | 10 spares used, 0 cells added | `make check-floorplan`, `runs/metal-1.rst` |
+| ECO size | at most 150 cells added, 300 moved | | 31 added, 0 moved | 0 added, 0 moved | sign-off goals |
+| ECO freeze | macros and clock tree frozen, new flops on existing leaves and chains | | placement, clock tree, pins and outline unchanged; 3 flops on the configuration clock leaf and in chain 5 | base layers unchanged; 3 spare flops on the cost unit's leaves and in chain 6 | sign-off `frozen`, `make scan-check` |
 
-The figures come from the sign-off runs of `runs/signoff-4.rst`, on the layout built at commit `301c2cc`, and are kept in `runs/signoff.csv`; the release run at commit `63960ca` gave the same (`runs/release-1.rst`), and `runs/runs.rst` holds the table of all runs.
+The figures come from the sign-off runs of `runs/signoff-5.rst`, on the layout built with the flow of commit `347a645`, and are kept in `runs/signoff.csv`; `runs/runs.rst` holds the table of all runs.
 Paths through the SRAMs, the macros' power and the static drop rest on the kit's typical-only SRAM views and the specification's macro power, so they are estimates.
 
 Open items:
 - The synthesized design has about 22,000 cells, well below the specification's estimate of 50,000 at every lane count; the plan corrects the estimate to about 22,500 (`doc/plan.rst`, Size).
 - The GDS holds the SRAM macros as empty cells, since the kit has no layout for them.
-- The worst hold slack at FF is +5.7 ps, on a pass-through input and a scan link between two clock leaves; `runs/route-3.rst` says what would come next on each.
+- The worst hold slack at FF is +7.3 ps, inside the SAD array; `runs/route-3.rst` says what would come next on the tight hold paths.
+- The tightest port-facing path, `pix_data[2]` into `u_loader.state[2]`, has +27.9 ps at SS in the base, about what a two-gate fix from an adjacent spare cluster costs, so a late fix on that path would need setup margin there first (`runs/spares-1.rst`).
 
 ## Documents
 
@@ -66,7 +66,7 @@ Open items:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls.
-It runs, in order: the testbench, its coverage and mutants (`signoff run signoff/triangle_me.toml --only lock,design,bench,coverage,mutants`), synthesis, the layout flow through global placement with its checks in both modes, the equivalence check of the placed netlist against the RTL, the floorplan and scan checks (with their bad inputs, which must fail), `signoff run --early` on the placed DEF, the scan-shift and four-state reset checks on the placed netlist, and the ECO revision's testbench on its patched RTL.
+It runs, in order: the testbench, its coverage and mutants (`signoff run signoff/triangle_me.toml --only lock,design,bench,coverage,mutants`), synthesis, the layout flow through global placement with its checks in both modes, the equivalence check of the placed netlist against the RTL, the floorplan and scan checks (with their bad inputs, which must fail), `signoff run --early` on the placed DEF, the scan-shift and four-state reset checks on the placed netlist, and the testbenches of the ECO and metal revisions on their patched RTL.
 It ends with a line `N passed, N failed`.
 
 | Target | Does |
@@ -81,12 +81,17 @@ It ends with a line `N passed, N failed`.
 | `make final` | clock trees, routing, fill and GDS in `build/flow` |
 | `make views` | the hand-off views of the final layout in `build/views`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner |
 | `make handoff-check` | each hand-off SDC against its mode's constraints in fresh timing sessions, within 1 ps |
-| `make signoff` | the whole sign-off of both revisions, each followed by the project's own checks, then the views of both and the hand-off check |
+| `make signoff` | the whole sign-off of the three revisions, each followed by the project's own checks, then the views of all three and the hand-off check |
 | `make eco-src` | `eco/voffset.patch` applied to a copy of the sources in `build/eco/src` |
 | `make eco-synth` | synthesis of that copy, the reference for the ECO's equivalence |
 | `make eco` | the ECO script on the base's final database, in `build/eco/flow` |
 | `make eco-bench` | the testbench of the patched copy on its RTL |
 | `make eco-views` | the hand-off views of the ECO database in `build/eco/views` |
+| `make metal-src`, `make metal-synth` | `eco/seed.patch` applied to a copy of the sources in `build/metal/src`, and its synthesis |
+| `make metal` | the metal-only ECO script on the base's final database, in `build/metal/flow` |
+| `make metal-bench` | the testbench of that patched copy on its RTL |
+| `make metal-edits` | the metal revision's routed wire and vias against the base's, by layer |
+| `make metal-views` | the hand-off views of the metal database in `build/metal/views` |
 | `make own-checks` | scan shift through every chain and the four-state reset check |
 | `make picture` | the layout picture above |
 | `make congestion-picture` | the global-route congestion map in `runs/images` |
@@ -111,7 +116,7 @@ Synthesis, placement and routing, simulation and equivalence run on the tools li
 | `flow/` | layout settings and scripts |
 | `tools/` | synthesis script and the tool-specific make rules |
 | `scripts/` | project checks, CI driver and picture script |
-| `eco/` | the late change's RTL and testbench patch |
-| `signoff/` | sign-off configurations of both revisions and the locked limits |
+| `eco/` | the two late changes' patches: `voffset.patch` (vertical offset) and `seed.patch` (seed flag) |
+| `signoff/` | sign-off configurations of the three revisions and the locked limits |
 | `runs/` | run table and records |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
