@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 63960ca, tagged ``release-1.0``.
+Release 1.0 is commit 63960ca.
 Its release run was ``make signoff FLOW_THREADS=8 SYNTH_THREADS=8`` in a clean checkout of that commit with an empty ``build/``, on the 15-core machine with nothing else running.
 It rebuilt both revisions from the RTL to GDS, applied the late change, ran the whole sign-off of both at twelve cores, the project's own checks on both netlists, the views of both revisions and the hand-off check.
 It took 47.7 minutes and ended with exit 0.

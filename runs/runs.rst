@@ -224,6 +224,16 @@ Runs
      - 0
      - 4,980
      - metal-1, signoff-5
+   * - release run 1.1
+     - clean checkout of commit 4554d41
+     - sign-off, PASS, three revisions
+     - +27.6 (base), +26.5 (metal)
+     - 0
+     - +7.3 ps (FF)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,980
+     - release-2
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off are kept in ``signoff.csv`` for the sign-off's record check.
