@@ -1,3 +1,7 @@
+Late change in metal: bit 33 of each result beat is the seed flag, 1 when one of the search's seeds
+won, with the specification text, the reference model and the testbench cases. make metal-src
+applies it to a copy in build/metal/src.
+
 --- a/rtl/tme_cost.sv
 +++ b/rtl/tme_cost.sv
 @@ -25,7 +25,8 @@
@@ -279,7 +283,7 @@
    endfunction
  
    // settings, clocks and the selected run
-@@ -226,8 +266,11 @@
+@@ -230,8 +270,11 @@
          if (res_data_sampled !== expected_beat.data || res_last_sampled !== expected_beat.last) begin
            $display("expected %s", describe(expected_beat.data, expected_beat.last));
            $display("got      %s", describe(res_data_sampled, res_last_sampled));
@@ -292,7 +296,7 @@
          results_taken++;
          last_result_cycle = core_cycle;
          progress_cycle = core_cycle;
-@@ -525,13 +568,40 @@
+@@ -541,13 +584,40 @@
    endtask
  
    task automatic finish_run();
@@ -333,7 +337,7 @@
    // model self-check
    function void check_model_basics();
      if (code_length(0) != 1 || code_length(1) != 3 || code_length(-1) != 3) fail("model: code length of 0 or 1");
-@@ -625,6 +695,7 @@
+@@ -641,6 +711,7 @@
    task automatic run_workload();
      longint block_cycles;
      cycle_limit = 2000000;
@@ -341,7 +345,7 @@
      startup(4, 6, 120, 2);
      scene.new_picture(TEXTURE_NATURAL);
      for (int by = 0; by < 2; by++) begin
-@@ -907,6 +978,18 @@
+@@ -953,6 +1024,18 @@
  
    task automatic run_ties();
      tme_block_t block;
@@ -360,7 +364,7 @@
      startup(0, 2, 4, 1);
  
      // periodic picture with many exact matches in one group
-@@ -936,6 +1019,58 @@
+@@ -982,6 +1065,58 @@
        draw_vectors(-128, 127, -128, 127);
        send_block(bx, 0, bx == 0, block, drawn[0], drawn[1], drawn[2], drawn[3], 1'b0);
      end

@@ -234,6 +234,16 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 4,980
      - release-2
+   * - further mutant draws, seeds 2 and 3
+     - the RTL of release 1.1
+     - function checks
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - not run
+     - not changed
+     - mutants-1
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off are kept in ``signoff.csv`` for the sign-off's record check.

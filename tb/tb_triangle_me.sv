@@ -153,7 +153,11 @@ module tb_triangle_me;
     check_model_order();
     case (test_name)
       "workload": run_workload();
-      "backpressure": run_backpressure();
+      "backpressure": begin
+        run_backpressure();
+        wait_done();
+        run_held_loads();
+      end
       "core_reset": begin
         run_core_reset();
         wait_done();
@@ -332,6 +336,18 @@ module tb_triangle_me;
   always @(res_data) check_output_time("res_data", core_monitor_on, core_edge_time, "core_clk");
   always @(res_last) check_output_time("res_last", core_monitor_on, core_edge_time, "core_clk");
   always @(fab_out_data) check_output_time("fab_out_data", fabric_monitor_on, fabric_edge_time, "fab_clk");
+
+  // core cycles between the disparity beats of consecutive blocks
+  longint block_interval = 0;
+  longint block_intervals[$];
+
+  always @(posedge core_clk) begin
+    block_interval++;
+    if (checks_on && res_valid_sampled === 1'b1 && res_ready === 1'b1 && res_data_sampled[56] === 1'b1) begin
+      block_intervals.push_back(block_interval);
+      block_interval = 0;
+    end
+  end
 
   // resets
   // the pin falls at fall_phase of a core period after an edge and rises low_edges periods later
@@ -638,6 +654,14 @@ module tb_triangle_me;
     block_cycles = (last_result_cycle - mark_cycle + 60) / 120;
     $display("FIGURE block_cycles %0d", block_cycles);
     if (block_cycles > 4085) fail("block time above the budget of 4085 cycles");
+
+    // neither port stalls, so every block after the first takes exactly 2178 cycles at ten candidates
+    if (block_intervals.size() != 240) fail("bench: workload disparity beats not counted");
+    for (int index = 1; index < 240; index++) begin
+      if (block_intervals[index] != 2178) begin
+        fail($sformatf("block %0d took %0d cycles after the block before it, expected 2178", index, block_intervals[index]));
+      end
+    end
   endtask
 
   task automatic run_backpressure();
@@ -666,6 +690,28 @@ module tb_triangle_me;
     wait_cycles(6000);
     hold_results = 1'b1;
     wait_cycles(3000);
+    hold_results = 1'b0;
+  endtask
+
+  // a full result queue holds block (0, 1) while both of its full window loads are written
+  task automatic run_held_loads();
+    longint taken_before;
+    int done_before;
+    gap_percent = 0;
+    long_gap_percent = 0;
+    stall_percent = 0;
+    send_config(4, 6, 2, 2);
+    scene.new_picture(TEXTURE_NATURAL);
+    hold_results = 1'b1;
+    taken_before = results_taken;
+    done_before = model.blocks_done;
+    mark_cycle = 0;
+    for (int index = 0; index < 4; index++) send_natural_block(index % 2, index / 2, index % 2 == 0, index == 3);
+
+    // the header of block (1, 1) follows the last beat of the disparity load
+    while (mark_cycle == 0) @(posedge core_clk);
+    wait_cycles(20);
+    if (results_taken != taken_before || model.blocks_done != done_before + 3) fail("bench: block (0, 1) not loaded behind a full result queue");
     hold_results = 1'b0;
   endtask
 

@@ -14,6 +14,7 @@ The window macros (tw, dw) form the row across the middle, the current-block mac
 **Release 1.1** is commit `4554d41`, recorded in `runs/release-2.rst`.
 Its release run, `make signoff` from a clean checkout with an empty `build/`, rebuilt the base with its spare pool and both late changes from the RTL to GDS and ended SIGNOFF PASS for all three revisions (29, 30 and 30 checks, `record` included), with every own check and the hand-off check passing, in 65.7 minutes.
 Its final netlists and DEFs are byte for byte the ones signed off in `runs/signoff-5.rst`, whose figures the table below gives.
+After the release, the testbench gained two tests for controller mutants that further mutant draws left alive, and three unobservable survivors are explained (`runs/mutants-1.rst`); the RTL, the layout and every figure below are unchanged.
 
 All three revisions **pass sign-off**, and nothing is open in `signoff/pending`.
 The base revision carries a pool of 700 spare cells for metal-only fixes (`runs/spares-1.rst`, `doc/plan.rst`, Spare cells) and ended SIGNOFF PASS with 28 checks passed.
