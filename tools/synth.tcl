@@ -1,8 +1,10 @@
-lassign $argv candidates out threads rtl
+lassign $argv candidates out threads rtl sdc defines
 if {$candidates eq ""} { set candidates 8 }
 if {$out eq ""} { set out build/synth }
 if {$threads eq ""} { set threads 8 }
 if {$rtl eq ""} { set rtl rtl }
+# the speed grade's constraints, and its defines as NAME or NAME=VALUE separated by commas
+if {$sdc eq ""} { set sdc constraints/func.sdc }
 file mkdir $out/reports
 set_thread_count $threads
 
@@ -26,7 +28,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DH* DL*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # design
-read_rtl -top triangle_me -parameter CANDIDATES=$candidates [lsort [glob $rtl/*.sv]]
+set define_options {}
+foreach define [split $defines ,] {
+  if {$define ne ""} { lappend define_options -define $define }
+}
+read_rtl -top triangle_me -parameter CANDIDATES=$candidates {*}$define_options [lsort [glob $rtl/*.sv]]
 set_reset_inputs {core_rst_n fab_rst_n}
 
 # registers stay as written, for the register-by-register checks after layout
@@ -34,7 +40,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # a late derate beyond the constraints' own keeps room for what placement and wires lose.
 # port budgets count from the registers' mean clock arrival, so the tree's depth is left out of port paths.

@@ -241,3 +241,27 @@ $(CHECK_DIR)/reset/passed: $(CHECK_DIR)/reset/inputs.sha $(CHECK_DIR)/cells/asap
 	  fi >> $(@D)/verdict; \
 	  ! grep -q '^FAIL' $(@D)/verdict || { cat $(@D)/verdict; false; }
 	@mv $(@D)/verdict $@
+
+# synthesis of the 1.2 GHz grade: the same RTL with the grade's constraints and the defines of its design JSON
+G2_SYNTH_DIR := build/1g2/synth
+G2_SYNTH_NETLIST := $(G2_SYNTH_DIR)/triangle_me.v
+G2_SYNTH_SDC := constraints/1g2/func.sdc
+G2_DEFINES ?=
+
+.PHONY: 1g2-synth
+
+1g2-synth: $(G2_SYNTH_NETLIST)
+
+$(G2_SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(G2_SYNTH_SDC) tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl scripts/count_cells.py,candidates $(CANDIDATES) defines $(G2_DEFINES) $(shell $(GATESYN) --version))
+
+$(G2_SYNTH_NETLIST): $(G2_SYNTH_DIR)/inputs.sha
+	rm -rf $(G2_SYNTH_DIR)/stages $(G2_SYNTH_DIR)/reports
+	$(GATESYN) tools/synth.tcl $(CANDIDATES) $(G2_SYNTH_DIR) $(SYNTH_THREADS) rtl $(G2_SYNTH_SDC) "$(G2_DEFINES)" > $(G2_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(G2_SYNTH_DIR)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(G2_SYNTH_DIR)/synth.log || true
+	$(PYTHON) scripts/count_cells.py --limits signoff/triangle_me_1g2.limits.toml $@ > $(G2_SYNTH_DIR)/reports/count.rpt; \
+	  status=$$?; cat $(G2_SYNTH_DIR)/reports/count.rpt; exit $$status
+
+# the flow names the grade's netlist by its absolute path
+$(abspath $(G2_SYNTH_NETLIST)): $(G2_SYNTH_NETLIST)
