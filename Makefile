@@ -174,6 +174,27 @@ handoff-check-wrong: handoff-check-base-func-SS
 	    echo "FAIL handoff-check accepts $(HANDOFF_CHECK)/base/wrong_func_SS.sdc"; false; \
 	  fi
 
+# the 1.2 GHz grade: its own netlist, constraints, flow settings and build folder, through the shared flow rules
+G2_SIGNOFF_CONFIG := signoff/triangle_me_1g2.toml
+G2_DESIGN := design_1g2.json
+G2_DEFINES := $(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("$(G2_DESIGN)")).get("defines") or []))')
+G2_WORK ?= $(CURDIR)/build/1g2/flow
+G2_PIN_DEF := $(CURDIR)/build/flow/2_floorplan.def
+G2_FLOW = FLOW_WORK=$(G2_WORK) FLOW_CONFIG=$(CURDIR)/flow/config_1g2.mk FLOW_VIEWS=$(CURDIR)/build/1g2/views \
+	FLOW_EXTRA_INPUTS="$(G2_PIN_DEF) $(CURDIR)/flow/pins_copy.tcl" \
+	FLOW_NETLIST=$(CURDIR)/$(G2_SYNTH_NETLIST) FLOW_SDC=$(CURDIR)/constraints/1g2/func.sdc \
+	FLOW_SDCS="$(CURDIR)/constraints/1g2/func.sdc $(CURDIR)/constraints/1g2/shift.sdc"
+
+.PHONY: 1g2-floorplan 1g2-place 1g2-cts 1g2-route 1g2-final 1g2-views 1g2-classes
+
+# the grade takes its pins from the base's floorplan
+1g2-floorplan 1g2-place 1g2-cts 1g2-route 1g2-final 1g2-views: 1g2-%: 1g2-synth floorplan
+	$(MAKE) --no-print-directory $* $(G2_FLOW)
+
+# setup by class of path at a stage of the grade: make 1g2-classes CLASS_STAGE=cts
+1g2-classes:
+	$(MAKE) --no-print-directory path-classes $(G2_FLOW)
+
 clean:
 	rm -rf build/*
 

@@ -6,6 +6,8 @@ FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/triangle_me.v
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
 FLOW_SDCS    ?= $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc
 FLOW_THREADS ?= 8
+FLOW_CONFIG  ?= $(FLOW_ROOT)/flow/config.mk
+FLOW_VIEWS   ?= $(FLOW_ROOT)/build/views
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/triangle_me/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/triangle_me/base
 
@@ -13,7 +15,7 @@ FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/triangle_me/base
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
 	TME_OUTLINE=$(FLOW_WORK)/outline.mk NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
@@ -25,8 +27,8 @@ ifdef SYNTH_NETLIST
 $(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST)
 endif
 
-FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/, \
-	config.mk outline.tcl scan_replace.tcl floorplan.tcl pins.tcl pdn.tcl)
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(FLOW_CONFIG) $(FLOW_ROOT)/flow/config.mk) $(addprefix $(FLOW_ROOT)/flow/, \
+	outline.tcl scan_replace.tcl floorplan.tcl pins.tcl pdn.tcl) $(FLOW_EXTRA_INPUTS)
 PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl spare_cells.tcl checks.tcl report_timing.tcl)
 CTS_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, cts_prepare.tcl cts_repair.tcl scan_reorder.tcl \
 	report_timing.tcl)
@@ -43,6 +45,16 @@ define stage_timing
 	$(foreach sdc,$(FLOW_SDCS),$(ORFS_CORNERS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_timing.tcl TME_REPORT_SDC=$(sdc) \
 		TME_REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=$(2)_timing_$(basename $(notdir $(sdc))) &&) true
 endef
+
+# setup by class of path at a stage (place, cts, grt, route or final)
+CLASS_STAGE ?= place
+
+.PHONY: path-classes
+
+path-classes:
+	$(if $(filter place,$(CLASS_STAGE)),$(ORFS),$(ORFS_CORNERS)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/path_classes.tcl \
+		TME_REPORT_SDC=$(FLOW_SDC) TME_REPORT_STAGE=$(CLASS_STAGE) RUN_LOG_NAME_STEM=path_classes_$(CLASS_STAGE)
+	grep -E '^(===|class) ' $(FLOW_WORK)/logs/asap7/triangle_me/base/path_classes_$(CLASS_STAGE).log
 
 # a stage reruns when the content of its inputs changes, not their dates
 define content_stamp
@@ -150,7 +162,7 @@ view_files = $(addprefix $(1)/triangle_me, .gds .lef .v $(foreach corner,$(VIEW_
 	_$(call view_name,$(corner)).spef $(foreach mode,$(VIEW_MODES),_$(mode)_$(call view_name,$(corner)).sdc)))
 
 # view_run FOLDER,VIEWS_FOLDER,SCRIPT,SETTINGS
-view_run = $$(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+view_run = $$(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(2) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" TME_FINAL_DB=$(1)/6_final.odb \
 	TME_VIEWS_DIR=$(2) $(4) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(3)
 
@@ -180,7 +192,7 @@ endef
 
 $(FLOW_WORK)/6_final.gds $(FLOW_WORK)/6_final.v: $(FLOW_WORK)/6_final.odb ;
 
-$(eval $(call views_rules,$(FLOW_WORK),$(FLOW_ROOT)/build/views,views))
+$(eval $(call views_rules,$(FLOW_WORK),$(FLOW_VIEWS),views))
 
 # late change: the vertical offset of the disparity search, as an ECO on the routed base database
 ECO_WORK    := $(FLOW_ROOT)/build/eco/flow

@@ -71,6 +71,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", default="triangle_me")
     parser.add_argument("--no-limits", action="store_true", help="print the figures and judge nothing")
+    parser.add_argument("--limits", type=Path, default=LIMITS, help="the limits file that gives the cell ceiling")
     args = parser.parse_args()
 
     modules = read_modules(Path(args.netlist).read_text())
@@ -85,7 +86,7 @@ def main():
             vts[CELL.match(master).group("vt")] += count
     cells = sum(vts.values())
     logic_cells = cells - kinds["buffer"] - kinds["tie"]
-    ceiling = tomllib.loads(LIMITS.read_text())["cells"]
+    ceiling = tomllib.loads(args.limits.read_text())["cells"]
     slvt = vts["SL"] / cells if cells else 0.0
 
     print(f"netlist        {args.netlist} ({top})")
