@@ -79,7 +79,7 @@ build/synth_%/triangle_me.v: build/synth_%/inputs.sha
 # word, say), the netlist may take any value there.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
-EQUIV_DIR := build/equiv
+EQUIV_DIR ?= build/equiv
 EQUIV_OUTPUTS := $(EQUIV_DIR)/passed $(EQUIV_DIR)/eqcheck.log $(EQUIV_DIR)/report.json
 
 equiv: $(EQUIV_DIR)/passed
