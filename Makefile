@@ -43,12 +43,13 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off of the final layout, then the project's own checks of what it does not measure
-signoff: final eco eco-synth metal metal-synth
+signoff: final eco eco-synth metal metal-synth 1g2-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  $(MAKE) --no-print-directory metal-signoff || status=1; \
-	  $(MAKE) --no-print-directory views eco-views metal-views handoff-check || status=1; \
+	  $(MAKE) --no-print-directory 1g2-signoff || status=1; \
+	  $(MAKE) --no-print-directory views eco-views metal-views 1g2-views handoff-check || status=1; \
 	  exit $$status
 
 # late change: the sources with eco/voffset.patch applied, signed off on the ECO database with the same checks
@@ -125,7 +126,8 @@ unit-cells: synth
 # hand-off SDCs against the constraints that they come from, each read in a fresh session on the views' netlist and
 # SPEF. a worst slack that moves by more than 1 ps fails. both revisions are checked.
 HANDOFF_CHECK := build/handoff_check
-HANDOFF_REVISIONS := base:build/views eco:build/eco/views metal:build/metal/views
+HANDOFF_REVISIONS := base:build/views eco:build/eco/views metal:build/metal/views 1g2:build/1g2/views
+handoff_constraints = $(if $(filter 1g2,$(1)),constraints/1g2,constraints)
 
 # compare_run FOLDER,CORNER,VIEWS,NAME,SETTINGS
 compare_run = $(MAKE) --no-print-directory -C $(1) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -141,7 +143,7 @@ handoff-check: handoff-check-$(1)-$(5)-$(4)
 handoff-check-$(1)-$(5)-$(4): $(if $(filter base,$(1)),views,$(1)-views)
 	@mkdir -p $(HANDOFF_CHECK)/$(1)
 	@rm -f $(HANDOFF_CHECK)/$(1)/$(5)_$(4).*
-	@$$(call compare_run,$(HANDOFF_CHECK)/$(1),$(3),$(2),$(4),TME_COMPARE_SDC=$(CURDIR)/constraints/$(5).sdc \
+	@$$(call compare_run,$(HANDOFF_CHECK)/$(1),$(3),$(2),$(4),TME_COMPARE_SDC=$(CURDIR)/$(call handoff_constraints,$(1))/$(5).sdc \
 	  TME_COMPARE_REPORT=$(CURDIR)/$(HANDOFF_CHECK)/$(1)/$(5)_$(4).constraints RUN_LOG_NAME_STEM=$(5)_$(4)_constraints) \
 	  || { cat $(HANDOFF_CHECK)/$(1)/$(5)_$(4).constraints; echo "FAIL $(1) $(5) $(4), see $(HANDOFF_CHECK)/$(1)/logs"; false; }
 	@$$(call compare_run,$(HANDOFF_CHECK)/$(1),$(3),$(2),$(4),TME_COMPARE_SDC=$(CURDIR)/$(2)/triangle_me_$(5)_$(4).sdc \
@@ -179,21 +181,59 @@ G2_SIGNOFF_CONFIG := signoff/triangle_me_1g2.toml
 G2_DESIGN := design_1g2.json
 G2_DEFINES := $(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("$(G2_DESIGN)")).get("defines") or []))')
 G2_WORK ?= $(CURDIR)/build/1g2/flow
-G2_PIN_DEF := $(CURDIR)/build/flow/2_floorplan.def
 G2_FLOW = FLOW_WORK=$(G2_WORK) FLOW_CONFIG=$(CURDIR)/flow/config_1g2.mk FLOW_VIEWS=$(CURDIR)/build/1g2/views \
-	FLOW_EXTRA_INPUTS="$(G2_PIN_DEF) $(CURDIR)/flow/pins_copy.tcl" \
+	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(CURDIR)/flow/pins_copy.tcl" \
+	FLOW_ROUTE_EXTRA_INPUTS=$(CURDIR)/flow/route_repair.tcl \
 	FLOW_NETLIST=$(CURDIR)/$(G2_SYNTH_NETLIST) FLOW_SDC=$(CURDIR)/constraints/1g2/func.sdc \
 	FLOW_SDCS="$(CURDIR)/constraints/1g2/func.sdc $(CURDIR)/constraints/1g2/shift.sdc"
 
-.PHONY: 1g2-floorplan 1g2-place 1g2-cts 1g2-route 1g2-final 1g2-views 1g2-classes
+.PHONY: 1g2-floorplan 1g2-place 1g2-cts 1g2-route 1g2-final 1g2-views 1g2-classes pin-table
 
-# the grade takes its pins from the base's floorplan
-1g2-floorplan 1g2-place 1g2-cts 1g2-route 1g2-final 1g2-views: 1g2-%: 1g2-synth floorplan
+1g2-floorplan 1g2-place 1g2-cts 1g2-route 1g2-final 1g2-views: 1g2-%: 1g2-synth
 	$(MAKE) --no-print-directory $* $(G2_FLOW)
+
+# the released block's pin table, which the grade copies, from the base's final DEF
+pin-table: final
+	$(PYTHON) scripts/pin_table.py build/flow/6_final.def --source "the base's final DEF, by make pin-table" \
+	  > flow/pins_released.tsv
 
 # setup by class of path at a stage of the grade: make 1g2-classes CLASS_STAGE=cts
 1g2-classes:
 	$(MAKE) --no-print-directory path-classes $(G2_FLOW)
+
+.PHONY: 1g2-check-floorplan 1g2-early 1g2-equiv 1g2-own-checks 1g2-clock-report 1g2-hold-report 1g2-signoff
+
+# the grade's placed design against the floorplan and scan targets
+1g2-check-floorplan: 1g2-place
+	$(PYTHON) scripts/check_floorplan.py $(G2_WORK)/2_floorplan.def --outline $(G2_WORK)/outline.mk --fixed-outline
+	$(PYTHON) scripts/check_floorplan.py $(G2_WORK)/3_place.def --outline $(G2_WORK)/outline.mk --fixed-outline \
+	  --chains $(G2_WORK)/3_place_chains.tsv
+
+# constraints and taps of the grade's placed design
+1g2-early: 1g2-place
+	$(SIGNOFF) run $(G2_SIGNOFF_CONFIG) --early $(G2_WORK)/3_place.def --out build/signoff/1g2_early
+
+# the grade's placed netlist against the RTL
+1g2-equiv: 1g2-place
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/1g2/flow/3_place.v EQUIV_HINTS=$(G2_SYNTH_DIR)/stages \
+	  EQUIV_DIR=build/1g2/equiv
+
+# scan shift and four-state reset on the grade's final netlist
+1g2-own-checks: 1g2-final
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/1g2/flow/6_final.v \
+	  CHECK_CHAINS=build/1g2/flow/results/asap7/triangle_me/base/scan_chains.tsv CHECK_DIR=build/own_checks_1g2
+	$(PYTHON) scripts/count_cells.py --limits signoff/triangle_me_1g2.limits.toml build/1g2/flow/6_final.v
+
+1g2-clock-report: 1g2-final
+	grep -E '^(clock|slew) ' build/1g2/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
+
+1g2-hold-report: 1g2-final
+	grep -E '^(hold_buffers|channel_mouths|macro|worst) ' build/1g2/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+
+1g2-signoff: 1g2-final
+	$(SIGNOFF) run $(G2_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	  $(MAKE) --no-print-directory 1g2-own-checks 1g2-check-floorplan 1g2-clock-report 1g2-hold-report || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf build/*

@@ -1,5 +1,5 @@
 # worst setup path of each class of endpoint at a stage, for judging a speed grade by the cause of its misses.
-# classes: clock gating (a clock gate's enable), macro read (from an SRAM), macro write (into an SRAM), port (from or
+# classes: clock gating from a port and from a register (a clock gate's enable), macro read (from an SRAM), macro write (into an SRAM), port (from or
 # to a port), lane arithmetic (into a SAD lane), array (the rest of the array), control (every other register pair).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -38,7 +38,7 @@ proc pin_class { pin } {
   return control
 }
 
-set order {clock_gating macro_read macro_write port lane_arithmetic array control}
+set order {port_gating clock_gating macro_read macro_write port lane_arithmetic array control}
 foreach class $order { set worst($class) {} ; set tns($class) 0.0 ; set failing($class) 0 ; set count($class) 0 }
 
 set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000000 -endpoint_path_count 1 \
@@ -46,7 +46,9 @@ set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 10
 foreach path $paths {
   set start [pin_class [get_property $path startpoint]]
   set end [pin_class [get_property $path endpoint]]
-  if { $end == "gate" } {
+  if { $end == "gate" && $start == "port" } {
+    set class port_gating
+  } elseif { $end == "gate" } {
     set class clock_gating
   } elseif { $start == "macro" } {
     set class macro_read

@@ -145,88 +145,126 @@ foreach span [list $base_step $dense_step] {
   set offsets($span) [lsort -integer -index 0 $keyed]
 }
 
-# clusters, each at the nearest clear place to its grid point within the grid's tile
+# clusters, each at the nearest clear place to its grid point within the grid's tile. with TME_SPARE_REACH set, a
+# second pass adds one at the nearest dense grid point to any register of the dense units that the first left
+# farther than that many um from every cluster
+set passes [expr { [info exists ::env(TME_SPARE_REACH)] ? 2 : 1 }]
+set reach_target [expr { $passes > 1 ? round($::env(TME_SPARE_REACH) * $dbu) : 0 }]
 set placed 0
 set moved 0
-foreach site $sites {
-  lassign $site column row span
-  set center_x [expr { [$core xMin] + $column * $pitch - $cluster_width / 2 }]
-  set center_y [expr { [$core yMin] + $row * $pitch - $cluster_height / 2 }]
-  set found 0
-  foreach offset $offsets($span) {
-    lassign $offset distance dx dy
-    set x0 [expr { [$core xMin] + ($center_x + $dx - [$core xMin]) / $site_width * $site_width }]
-    set y0 [expr { [$core yMin] + ($center_y + $dy - [$core yMin]) / $row_height * $row_height }]
-    set x1 [expr { $x0 + $cluster_width }]
-    set y1 [expr { $y0 + $cluster_height }]
-    if { $x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax] } {
-      continue
-    }
-    set clear 1
-    foreach box $keepouts {
-      lassign $box bx0 by0 bx1 by1
-      if { $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1 } {
-        set clear 0
+set added 0
+set clusters {}
+set pending $sites
+for {set pass 0} {$pass < $passes} {incr pass} {
+  foreach site $pending {
+    lassign $site column row span
+    set center_x [expr { [$core xMin] + $column * $pitch - $cluster_width / 2 }]
+    set center_y [expr { [$core yMin] + $row * $pitch - $cluster_height / 2 }]
+    set found 0
+    foreach offset $offsets($span) {
+      lassign $offset distance dx dy
+      set x0 [expr { [$core xMin] + ($center_x + $dx - [$core xMin]) / $site_width * $site_width }]
+      set y0 [expr { [$core yMin] + ($center_y + $dy - [$core yMin]) / $row_height * $row_height }]
+      set x1 [expr { $x0 + $cluster_width }]
+      set y1 [expr { $y0 + $cluster_height }]
+      if { $x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax] } {
+        continue
+      }
+      set clear 1
+      foreach box $keepouts {
+        lassign $box bx0 by0 bx1 by1
+        if { $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1 } {
+          set clear 0
+          break
+        }
+      }
+      if { $clear } {
+        set found 1
         break
       }
     }
-    if { $clear } {
-      set found 1
-      break
+    if { !$found } {
+      continue
     }
+    if { $distance > 0 } {
+      incr moved
+    }
+    set prefix [format "spare_%02d_%02d" $column $row]
+
+    set low_net [odb::dbNet_create $block ${prefix}_low]
+    set high_net [odb::dbNet_create $block ${prefix}_high]
+    set low [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${prefix}_tie_low]
+    set high [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_L] ${prefix}_tie_high]
+    [$low findITerm L] connect $low_net
+    [$high findITerm H] connect $high_net
+    set insts [list $low $high]
+
+    foreach {kind master count} $cluster_cells {
+      for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind$index]
+        set tie [expr { $kind in $tied_high ? $high_net : $low_net }]
+        foreach term [$inst getITerms] {
+          if { [$term isInputSignal] } {
+            $term connect $tie
+          }
+        }
+        lappend insts $inst
+      }
+    }
+
+    # rows filled from the west; the legalizer spreads them
+    set x $x0
+    set y $y0
+    foreach inst $insts {
+      set width [[$inst getMaster] getWidth]
+      if { $x + $width > $x0 + $cluster_width } {
+        set x $x0
+        incr y $row_height
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr x $width
+    }
+
+    foreach inst $insts {
+      if { ![[$inst getMaster] isSequential] } {
+        $inst setDoNotTouch 1
+      }
+    }
+    $low_net setDoNotTouch 1
+    $high_net setDoNotTouch 1
+    lappend clusters [list $x0 $y0]
+    incr placed
   }
-  if { !$found } {
+
+  set pending {}
+  if { $pass + 1 == $passes } {
     continue
   }
-  if { $distance > 0 } {
-    incr moved
-  }
-  set prefix [format "spare_%02d_%02d" $column $row]
-
-  set low_net [odb::dbNet_create $block ${prefix}_low]
-  set high_net [odb::dbNet_create $block ${prefix}_high]
-  set low [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${prefix}_tie_low]
-  set high [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_L] ${prefix}_tie_high]
-  [$low findITerm L] connect $low_net
-  [$high findITerm H] connect $high_net
-  set insts [list $low $high]
-
-  foreach {kind master count} $cluster_cells {
-    for {set index 0} {$index < $count} {incr index} {
-      set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind$index]
-      set tie [expr { $kind in $tied_high ? $high_net : $low_net }]
-      foreach term [$inst getITerms] {
-        if { [$term isInputSignal] } {
-          $term connect $tie
-        }
-      }
-      lappend insts $inst
+  foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] .] 0]
+    if { $unit ni $dense_units || ![[$inst getMaster] isSequential] } {
+      continue
     }
-  }
-
-  # rows filled from the west; the legalizer spreads them
-  set x $x0
-  set y $y0
-  foreach inst $insts {
-    set width [[$inst getMaster] getWidth]
-    if { $x + $width > $x0 + $cluster_width } {
-      set x $x0
-      incr y $row_height
+    lassign [$inst getLocation] x y
+    set nearest [expr { 2 * ([$core xMax] - [$core xMin] + [$core yMax] - [$core yMin]) }]
+    foreach cluster $clusters {
+      lassign $cluster cx cy
+      set nearest [expr { min($nearest, abs($x - $cx) + abs($y - $cy)) }]
     }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr x $width
-  }
-
-  foreach inst $insts {
-    if { ![[$inst getMaster] isSequential] } {
-      $inst setDoNotTouch 1
+    if { $nearest <= $reach_target } {
+      continue
     }
+    set column [expr { ($x - [$core xMin]) / $tile * $dense_step + $dense_offset }]
+    set row [expr { ($y - [$core yMin]) / $tile * $dense_step + $dense_offset }]
+    if { "$column,$row" in $used } {
+      continue
+    }
+    lappend used $column,$row
+    lappend pending [list $column $row $dense_step]
+    incr added
   }
-  $low_net setDoNotTouch 1
-  $high_net setDoNotTouch 1
-  incr placed
 }
 global_connect
 utl::info FLW 860 "spare cells: $placed clusters of [expr { [llength $cluster_cells] / 3 + 2 }] kinds,\
-  $moved of them off their grid point, [expr { [llength $sites] - $placed }] grid points without room"
+  $added of them for reach, $moved off their grid point, [expr { [llength $sites] + $added - $placed }] grid points without room"

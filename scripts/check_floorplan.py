@@ -134,6 +134,8 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--chains", help="chain list written by the stitching step")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--fixed-outline", action="store_true",
+                        help="the outline is a released block's, so the starting utilization is reported, not judged")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
@@ -163,6 +165,8 @@ def main():
     summary = f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)"
     if any(c["x"] is not None for c in cells.values()):
         print(f"note {summary} after placement and repair")
+    elif args.fixed_outline:
+        print(f"note {summary} from the netlist in the released outline")
     else:
         report.check(abs(utilization - UTILIZATION) <= 0.5, f"{summary} from the netlist, target {UTILIZATION}%")
     aspect = core_width / core_height

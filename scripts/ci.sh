@@ -26,6 +26,10 @@ step early make --no-print-directory early
 step own-checks make --no-print-directory own-checks
 step eco-bench make --no-print-directory eco-bench
 step metal-bench make --no-print-directory metal-bench
+step 1g2-place make --no-print-directory 1g2-place
+step 1g2-equiv make --no-print-directory 1g2-equiv
+step 1g2-check-floorplan make --no-print-directory 1g2-check-floorplan
+step 1g2-early make --no-print-directory 1g2-early
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
