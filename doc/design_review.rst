@@ -234,3 +234,57 @@ The reviewer worked six cases to a failure, and each is fixed in the pool or the
 
 The reviewer also worked, without a failure, a core reset in mid-search and with beats queued, the first beat after a reset, a long stall of the result port with a full queue, ties at the seed's vector and at another vector, clamped centres, and equivalence with the spares in.
 The metal revision's bench covers both flag values in each search and ties at the seed's vector and at another vector (``+test=ties`` and ``+test=workload`` fail when a case is missing), and ``+test=core_reset`` and ``+test=backpressure`` pass on it.
+
+The 1.2 GHz grade
+-----------------
+
+The plan's section on the 1.2 GHz grade was reviewed in the same way, by a reviewer with no part in it.
+The review had the plan, the trial of the unchanged RTL at 0.833 ns with its whole sign-off (run record grade-1), and the pin copy with both margins as an experiment whose layout the grade's second run then repeated exactly.
+It took each of the plan's claims with a case that would break it, and measured each at sign-off's corners, one corner to a session.
+The grade that was signed off was built after these fixes (run record grade-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 30 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The pin copy moved four pins back to the released places, which changed global placement, and ``u_dw3.write_data[28]`` went to the top of the north band, 24 um above its channel and 20.8 um from the nearest spare cluster, against the bound of 18 um. A two-gate fix there would cost 57 to 82 ps.
+     - serious
+     - The grade's pool adds a cluster at the nearest dense grid point to any register of the control and read-path units that the grid leaves more than 16 um from every cluster (``TME_SPARE_REACH``). The base, whose farthest register is at 14.7 um, needs no such cluster and its layout is unchanged.
+     - ``make 1g2-check-floorplan``, in CI and in the grade's sign-off, which failed on the second run without the reach pass
+   * - The budget table gave port-fed clock-gate enables about 780 ps, or the pixel port's 400 ps. The gate's clock pin sits high in the tree, 134 ps before the reference register's, and its setup time is about 70 ps, so ``pix_data`` into a slot gate's enable has about 224 ps for its logic, and ``res_ready`` into a queue gate about 266 ps. The trial's worst path, at +15.3 ps, was one of these, not a register capture.
+     - moderate
+     - The table gives each port class its budget after the clock gap and setup time, and the class report splits port-fed gate enables from the others.
+     - ``make 1g2-classes CLASS_STAGE=final`` and the grade's sign-off slack check
+   * - The table also gave a pixel input into a register about 400 ps and a macro read about 300 ps to spare. The loader's registers are clocked 47 ps before the reference, which leaves 349 ps, and the macro's clock pin arrives 60 ps after the capture register's, so a read keeps about 210 ps.
+     - minor
+     - The table is corrected from the measured arrivals.
+     - the grade's sign-off slack check
+   * - The grade's pins came from the base's floorplan DEF in the build folder, and the grade's rules rebuilt the base's floorplan first, so any change to the base's floorplan inputs would have moved the grade's pins away from the released block's.
+     - minor
+     - The grade copies its pins from a committed table of the released block's pins (``flow/pins_released.tsv``, written by ``make pin-table`` from the base's final DEF), and its rules no longer depend on the base's build.
+     - the grade's sign-off ``frozen`` check of ports, pins, pin order and outline against the base's final DEF
+   * - The plan named a scan input as the grade's worst hold. With the 10 ps margin the worst is ``fab_in_data[98]`` into the first pass-through stage, an input buffer and one gate, which fell from +10.4 ps after the clock tree to +6.9 ps at sign-off. The hold at the macros' pins rests on their typical-only 50 ps hold time, which the macros' 10% derate does not touch.
+     - minor
+     - The plan names the fabric capture and both drifts, and gives the macro-pin hold as an estimate.
+     - the grade's sign-off slack check at FF
+   * - The plan said that the setup margin sends hold buffers to the branches of the direct captures. It keeps them only off paths that have less than 20 ps at the repair. Port paths with 46 to 57 ps still carry two to five, and the margin costs 269 more hold buffers.
+     - minor
+     - The plan describes the margin as a bound at repair time.
+     - ``make 1g2-hold-report`` and the grade's sign-off
+   * - The SLVT share was checked on the synthesized netlist only, while the repairs' threshold swaps can raise it afterwards.
+     - minor
+     - The grade's own checks count the final netlist too.
+     - ``make 1g2-own-checks``
+
+The reviewer also worked these cases without a failure.
+The RTL, its registers and the testbench are the base's, every bench run passes at 0.833 ns with 2,196 cycles a block, so the seed turnaround stays at 9 cycles and the block interval at 2,178.
+The base's ``pix_data[2]`` path was recomputed to the picosecond, and in the grade the same path has 87.8 ps with no hold buffer.
+Scan shift at 100 MHz has more than 900 ps of setup to spare, and hold in ``shift`` equals hold in ``func``.
+The flow's two-corner timing and sign-off agree on the worst fast-corner hold within 0.2 ps.
+The flow's fast corner drops the non-unate arcs of the RVT XOR and XNOR cells, which the slow library lacks, and so reads such a cell about 5 ps fast on a hold path.
+No XOR or XNOR lies on the 60 worst hold paths, and this remains a weakness of the flow's hold repair, not of sign-off.
+Chip-level flat timing of the block's hold was not run.

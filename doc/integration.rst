@@ -307,3 +307,76 @@ The block's GDS holds each of the 11 macros as an empty cell of its name, placed
 The chip's DRC therefore sees nothing inside the macros' outlines, and runs that check density or spacing across a macro's edge judge only the block's side.
 The chip's LVS must treat the two macro cells as black boxes with the LEF's pins, as the block's own check did, until a layout of the memories replaces them.
 Whoever supplies the memories' layout must keep their pins and obstructions within the LEF's, since the block's routing relies on them.
+
+The 1.2 GHz grade
+-----------------
+
+``triangle_me_1g2`` is a drop-in replacement for the base revision that runs ``core_clk`` at 1.2 GHz (833 ps).
+It has the same function cycle for cycle, the same cell name, outline, ports, pin shapes and places, macros, scan chains and supply pins, so the chip takes either grade in the same place with the same wiring.
+Its sign-off compares its ports, pins, pin order and outline with the base's final layout and finds no change.
+The figures in this section come from the grade's signed-off run (``runs/grade-2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - ``core_clk``
+     - 1.000 ns, 30 ps setup and 10 ps hold uncertainty
+     - 0.833 ns, the same uncertainty
+   * - ``fab_clk``
+     - 1.25 ns
+     - 1.25 ns
+   * - pixel port budget, in and out
+     - 450 ps
+     - 375 ps
+   * - result port budget, in and out
+     - 400 ps
+     - 333 ps
+   * - fabric bus budget
+     - 600 ps
+     - 600 ps
+   * - scan budgets in ``shift`` (10 ns)
+     - 4.0 ns
+     - 4.0 ns
+   * - workload power at TT, of it macros
+     - 101.9 mW, 88.3 mW
+     - 122.7 mW, 105.6 mW
+   * - leakage at TT
+     - 1.44 mW
+     - 1.46 mW
+   * - static drop, worst rail
+     - 0.95%
+     - 1.14%
+   * - clock insertion delay at SS, TT and FF (register mean)
+     - 288.7, 203.5 and 155.4 ps
+     - 283.1, 201.3 and 155.0 ps
+
+The macros' power is the specification's figure scaled to 1.2 GHz (7.2 and 3.6 mW per macro) with what their Liberty adds, so the power and the drop are estimates.
+
+.. list-table:: Port timing inside the 1.2 GHz grade with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
+   :header-rows: 1
+
+   * - Paths
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - from inputs
+     - +19.4
+     - +45.9
+     - +211.7
+     - +13.2
+   * - to outputs
+     - +79.9
+     - +124.0
+     - +226.1
+     - +50.6
+
+The worst input paths end on a channel's write data (from ``pix_data``) at SS setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
+The port registers lie within 12.2 ps of the clock's mean arrival.
+
+The grade's views are in ``build/1g2/views`` (``make 1g2-views``), with the same files as the base's: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
+Its LEF equals the base's in outline, pins and supply pins.
+``make handoff-check`` reads each of its SDCs in a fresh session, as for the other revisions, and requires the same worst slacks as ``constraints/1g2/`` within 1 ps.

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz, or 1.2 GHz in the 1.2 GHz grade (``triangle_me_1g2``)
    * - ``core_rst_n``
      - in
      - 1

@@ -719,3 +719,178 @@ The result queue needs no new register, because the base keeps all four entries'
 The three registers join the ungated clock leaves of their neighbours (``candidate_restart``, ``best_cost`` and ``win_cost``), so they are the only sinks that the clock tree gains, and the change's sign-off names them.
 Each goes into its neighbour's scan chain just ahead of it, and the queue's bit 33 flops are already on their chains.
 The logic needs the spares in the clusters next to the cost unit and the result queue, where the dense grid puts about seven clusters within 15 um of both.
+
+The 1.2 GHz grade
+-----------------
+
+``triangle_me_1g2`` is a second speed grade of the same block for 1080p60 stereo.
+The dependent view then has 8,160 blocks a picture at 60 pictures a second, or 489,600 blocks a second, which leaves 1.2 x 10^9 / 489,600 = 2,451 cycles a block at 1.2 GHz.
+At 1.0 GHz the budget would be 2,042 cycles, below the block's 2,196 in the workload run, so the grade runs the unchanged function at a shorter period.
+The three 1.0 GHz revisions stay as released.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+- The RTL, so the function at the ports is the base's cycle for cycle, as the locked testbench checks it at the grade's period.
+  That includes the block interval of 2,178 cycles, the seed turnaround of 9 cycles and the 2,196 cycles a block of the workload run.
+- The outline, and every pin's layer, shape and place, which the grade's flow copies from the released block's pin table (``flow/pins_released.tsv``, written by ``make pin-table`` from the base's final DEF of release 1.1).
+- The 11 macros and their places, the power grid and the fabric bus.
+- The nine scan chains, stitched and ordered as in the base, with shift at 100 MHz.
+- The spare pool's cluster mix, grid and reach bounds of 18 and 36 um.
+- The floorplan's regions and placement density.
+
+The south band holds the array below the center gap with the controller, cost unit and result port around it.
+The read buses leave the channels southward and converge on the array, and the result pins sit in the middle of the south edge, so the data flow pulls the logic toward the middle.
+The band is filled to only about 39%, so its south-west and south-east corners stay nearly empty.
+That is what the floorplan meant and not an artifact of the placer's density, and the grade keeps it.
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - ``core_clk`` period in ``func``
+     - 1.000 ns
+     - 0.833 ns
+   * - pixel port budget (45% of the period)
+     - 450 ps
+     - 375 ps
+   * - result port budget (40% of the period)
+     - 400 ps
+     - 333 ps
+   * - macro power, ``fakeram_256x64`` and ``fakeram7_128x64``
+     - 6 and 3 mW
+     - 7.2 and 3.6 mW
+   * - synthesis constraints
+     - ``constraints/func.sdc``
+     - ``constraints/1g2/func.sdc``
+   * - hold margin of the flow's repairs
+     - 5 ps
+     - 10 ps
+   * - setup margin of the flow's repairs
+     - 0 ps
+     - 20 ps
+   * - repair after detailed routing
+     - none
+     - to the same margins, with extracted wires
+   * - spare clusters
+     - 50 on the grid
+     - 53, one of them added for reach
+   * - pins
+     - placed by the flow
+     - copied from the released block
+
+``fab_clk`` stays at 1.25 ns with its 600 ps budget, because the return bus belongs to the frame-memory controller, and both modes keep their uncertainty, derates and the 10 ns shift period with 4 ns scan budgets.
+Synthesis against the grade's constraints chooses faster structures and thresholds than the base's, so the grade has its own netlist from the same RTL.
+Its synthesized netlist has 24,748 cells, and the SLVT share is 20.9% after synthesis and 10.3% in the final netlist, inside the bound of 32%.
+
+Budgets at 0.833 ns
+~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path has 833 - 30 = 803 ps, less the capture's setup time and the 5% derates on the clock paths that launch and capture do not share.
+A port path counts from the late arrival of the reference register's clock, so its budget is 833 less the port's delay, the 30 ps uncertainty, the gap from the reference register's arrival to the capture's, and the capture's setup time.
+A clock gate's clock pin sits high in the tree, about 134 ps ahead of the reference register, and its setup time is about 70 ps, so an enable fed from a port has the least time of all.
+
+.. list-table:: Path classes at SS: budget for the logic, the estimate before the trial and the grade's final layout
+   :header-rows: 1
+
+   * - Class
+     - Path
+     - Budget for the logic
+     - Estimate
+     - Final layout
+   * - clock-gate enable from a port
+     - ``pix_valid`` and ``pix_data`` into the loader's slot gates and the channels' data gates, ``res_ready`` into the queue's gates
+     - about 224 ps from the pixel port, 266 ps from ``res_ready``
+     - two to four gates
+     - +22.7 ps
+   * - pixel input into a register
+     - input buffer and up to about six gates into the loader, or two gates into a channel's write data
+     - about 349 ps, with the loader's registers clocked 47 ps before the reference
+     - about 250 ps of logic, plus any hold buffers of the direct captures
+     - +14.4 ps
+   * - lane difference and adder
+     - ``cycle3_current`` and ``cycle3_reference`` to ``quarter_sum``: an 8-bit difference, its absolute value and a sum of four
+     - about 780 ps
+     - placed at +36 ps at 1.0 GHz, so about 130 ps short unless synthesis restructures it
+     - +31.4 ps
+   * - lane accumulation
+     - ``quarter_sum`` and ``accumulator`` to ``accumulator`` and ``sad``, a sum of five 16-bit terms, with ``cycle4_first`` selecting the base in every lane
+     - about 780 ps
+     - about as long as the difference stage
+     - within the lane class
+   * - control
+     - loader, cost unit and controller registers
+     - about 780 ps
+     - placed at +63 ps at 1.0 GHz
+     - +49.9 ps
+   * - array to cost unit
+     - lane sums into the candidate cost
+     - about 780 ps
+     - placed at +96 ps at 1.0 GHz
+     - +59.4 ps
+   * - outputs
+     - loader counters to ``pix_ready``, queue registers through the reset gate to ``res_valid`` and ``res_data``
+     - about 400 and 440 ps
+     - a compare, or one gate and the output buffer
+     - about +96 ps at sign-off
+   * - clock-gate enable from a register
+     - the block buffer's row gates and the lanes' accumulate and result gates
+     - about 600 ps, from a launch register clocked about 130 ps after the gate
+     - short decodes
+     - +129.4 ps
+   * - macro read
+     - macro clock to ``cycle2_span`` through bank select and word rotate
+     - about 480 ps after the macro's 240 ps derated access, with its clock pin 60 ps after the capture register's
+     - about 240 ps of muxes and wire
+     - +250.5 ps
+   * - macro write
+     - channel register to the macro's data, address and enable pins, 50 ps setup
+     - about 730 ps
+     - short wires in the channel
+     - +331.4 ps
+
+The final-layout column is the flow's timing at SS of the signed-off layout, worst path to each endpoint (``make 1g2-classes CLASS_STAGE=final``, run record grade-2), and sign-off reads within a few picoseconds of it.
+The budgets were corrected after the review from the arrivals measured in the grade.
+The trial of the unchanged RTL at 0.833 ns (run record grade-1) placed every class within 5% of the period.
+Only the lane's difference stage missed, by 3.4 ps on 2 endpoints, and synthesis for the shorter period raised the SLVT share from 9.8% to 20.9% of the cells.
+After the flow's repairs the trial passed every sign-off check but the pins and the record, with a port-fed slot-gate enable as its worst setup path.
+So the grade needs no retiming and no further pipeline stage, and the seed turnaround and the block interval stay as in the base.
+
+Port paths and hold
+~~~~~~~~~~~~~~~~~~~
+
+In the released base, ``pix_data[2]`` to ``u_loader.state[2]`` has +27.9 ps at SS against its 450 ps budget.
+Its logic is six gates of about 220 ps, which with the input buffer and two inverters of the repair come to about 300 ps, and three hold buffers of 116 ps at SS sit on it, two on the port's shared net and one at the register.
+The capture register's clock also arrives 42 ps before the reference register's.
+The hold buffers serve the direct captures of the same port bits (the header and slot registers and the channels' write data), whose clocks arrive after the reference register's early arrival at FF, and every picosecond of hold delay at FF costs about three at SS.
+The flow's hold repair placed them where one buffer serves several loads, and spent the setup path's slack down to the setup margin of 0.
+The trial showed the same cause at 0.833 ns.
+At its global route, before repair, 24 direct captures of ``pix_data`` and 40 of ``fab_in_data`` were within the 5 ps hold margin at FF, and the repair then put up to six hold buffers on ``pix_data[106]`` into ``u_dw0.write_data[42]``, which ended with 43 to 48 ps of hold slack at FF and 17.9 ps of setup slack at SS.
+
+The grade fixes this in its repairs.
+Their setup margin of 20 ps, about 2.5% of the period, is a bound at repair time: a hold buffer goes only where the path keeps that much setup slack, and setup repair works every path up to it.
+In the second run ``pix_data[2]`` to ``u_loader.state[2]`` had 87.8 ps with no hold buffer, and port paths with 46 to 57 ps to spare still carried two to five.
+Detailed routing then took pixel paths up to 20 ps below the margin, so the grade repairs the routed design once more with extracted wires and the constraints read again, and routes only the nets of the changed cells.
+The 1.0 GHz grade would take the same margin and the routed repair at its next change that rebuilds its layout.
+A metal-only change cannot move hold buffers, and the base meets its budget, so the released revisions keep theirs.
+
+The hold margin is derived as in the base.
+In the trial the worst fast-corner hold slack fell from +8.0 ps after the repair at global route to +2.8 ps at sign-off, on ``scan_in[2]`` into the first register of its chain, so the grade's repairs keep 10 ps and leave about 5 ps for that drift.
+With that margin and no routed repair the worst hold became ``fab_in_data[98]`` into the first pass-through stage, an input buffer and one gate, which fell from +10.4 ps after the clock tree to +6.9 ps at sign-off.
+The routed repair brings such captures back to the margin.
+The faster cells of the grade's netlist shorten hold paths, and the flat chip's timing of a block's hold can be a few picoseconds worse than the block's own, so the margin is not given away for fewer buffers.
+Hold into the macros' pins rests on their typical-only 50 ps hold time, which the macros' 10% derate does not touch, so those figures are estimates.
+
+Spare cells in the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's timing pulls some of the channels' write-data registers toward the pixel port.
+With the released pins, ``u_dw3.write_data[28]`` went to the top of the north band, 20.8 um from the nearest cluster of the base's grid.
+The grade's pool therefore adds a cluster at the nearest dense grid point to any control or read-path register that the grid leaves more than 16 um from every cluster, which keeps the bound of 18 um after legalization.
+That added one cluster, and every such register is within 15.0 um of a cluster.
+The base's farthest register is at 14.7 um, so it needs no added cluster, and its layout is unchanged.

@@ -244,6 +244,26 @@ Runs
      - not run
      - not changed
      - mutants-1
+   * - 1.2 GHz grade, trial
+     - the RTL of release 1.1, synthesized for 0.833 ns
+     - placement, then sign-off, FAIL on 4 pins and the record
+     - -3.4 at placement, +15.3 at sign-off (0.833 ns)
+     - -3.8 at placement, 0 at sign-off
+     - +2.8 ps (FF)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 5,302
+     - grade-1
+   * - 1.2 GHz grade, second to fourth runs
+     - the same netlist
+     - sign-off, PASS (fourth run)
+     - +18.5 (0.833 ns)
+     - 0
+     - +12.2 ps (FF)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 5,291
+     - grade-2
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
-The figures of the last whole sign-off are kept in ``signoff.csv`` for the sign-off's record check.
+The figures of the last whole sign-off of each revision and of the 1.2 GHz grade are kept in ``signoff.csv`` for the sign-off's record check.

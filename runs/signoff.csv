@@ -41,3 +41,17 @@ triangle_me-metal,setup_slack_ns,0.026548
 triangle_me-metal,synth_cells,22572
 triangle_me-metal,timed_endpoints,26898
 triangle_me-metal,wire_length_um,321183
+triangle_me_1g2,bench_block_cycles,2196
+triangle_me_1g2,cell_area_um2,5290.97
+triangle_me_1g2,core_area_um2,20714
+triangle_me_1g2,die_area_um2,21353.3
+triangle_me_1g2,excepted_endpoints,8
+triangle_me_1g2,exceptions,6
+triangle_me_1g2,hold_slack_ns,0.012224
+triangle_me_1g2,max_delays_ns,1
+triangle_me_1g2,period_ns,0.833
+triangle_me_1g2,power_mw,122.717
+triangle_me_1g2,setup_slack_ns,0.018463
+triangle_me_1g2,synth_cells,24748
+triangle_me_1g2,timed_endpoints,26884
+triangle_me_1g2,wire_length_um,340166
