@@ -187,7 +187,7 @@ G2_FLOW = FLOW_WORK=$(G2_WORK) FLOW_CONFIG=$(CURDIR)/flow/config_1g2.mk FLOW_VIE
 	FLOW_NETLIST=$(CURDIR)/$(G2_SYNTH_NETLIST) FLOW_SDC=$(CURDIR)/constraints/1g2/func.sdc \
 	FLOW_SDCS="$(CURDIR)/constraints/1g2/func.sdc $(CURDIR)/constraints/1g2/shift.sdc"
 
-.PHONY: 1g2-floorplan 1g2-place 1g2-cts 1g2-route 1g2-final 1g2-views 1g2-classes pin-table
+.PHONY: 1g2-floorplan 1g2-place 1g2-cts 1g2-route 1g2-final 1g2-views 1g2-classes 1g2-picture pin-table
 
 1g2-floorplan 1g2-place 1g2-cts 1g2-route 1g2-final 1g2-views: 1g2-%: 1g2-synth
 	$(MAKE) --no-print-directory $* $(G2_FLOW)
@@ -248,6 +248,13 @@ congestion-picture: runs/images/congestion.png
 
 doc/images/layout.png: $(FLOW_WORK)/6_final.odb scripts/layout_picture.tcl
 	DEF=$(FLOW_WORK)/6_final.def PNG=$@ WIDTH=800 $(PICTURE) > build/flow/picture.log 2>&1
+
+# the 1.2 GHz grade's routed layout, for its run record
+1g2-picture: runs/images/layout_1g2.png
+
+runs/images/layout_1g2.png: build/1g2/flow/6_final.odb scripts/layout_picture.tcl
+	mkdir -p $(@D)
+	DEF=build/1g2/flow/6_final.def PNG=$@ WIDTH=800 $(PICTURE) > build/1g2/flow/picture.log 2>&1
 
 runs/images/congestion.png: $(FLOW_WORK)/6_final.odb scripts/layout_picture.tcl flow/route_layers.tcl
 	mkdir -p $(@D)

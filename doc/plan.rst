@@ -742,7 +742,8 @@ What stays the same
 The south band holds the array below the center gap with the controller, cost unit and result port around it.
 The read buses leave the channels southward and converge on the array, and the result pins sit in the middle of the south edge, so the data flow pulls the logic toward the middle.
 The band is filled to only about 39%, so its south-west and south-east corners stay nearly empty.
-That is what the floorplan meant and not an artifact of the placer's density, and the grade keeps it.
+That is what the floorplan meant and not an artifact of the placer's density.
+The grade keeps the same regions and placement density, and its larger netlist (4,325 um2 of scan-replaced cells against the base's 4,080) spreads further toward both corners, as its layout picture in run record grade-2 shows.
 
 What differs
 ~~~~~~~~~~~~

@@ -171,6 +171,12 @@ Own checks
 
 The grade has 3,025 hold buffers (the base 2,386): 897 at the macros' inputs, 119 on scan links, 202 on the pass-through bus and 1,807 elsewhere, most of them on the pixel and result ports' direct captures.
 
+.. figure:: images/layout_1g2.png
+
+   The grade's routed layout, drawn from its final DEF by ``make 1g2-picture`` with the supply mesh left out.
+
+The macros, channels and bands are the base's, and the logic of the south band reaches further toward its corners than in the base's picture.
+
 Views and hand-off
 ------------------
 

@@ -116,6 +116,7 @@ It ends with a line `N passed, N failed`.
 | `make 1g2-own-checks`, `make 1g2-clock-report`, `make 1g2-hold-report` | those checks and reports alone, with the final netlist's cell count and SLVT share |
 | `make 1g2-views` | the grade's hand-off views in `build/1g2/views` |
 | `make 1g2-classes CLASS_STAGE=place` | the grade's setup by class of path at a stage |
+| `make 1g2-picture` | the grade's layout picture in `runs/images` |
 | `make pin-table` | the released block's pin table `flow/pins_released.tsv`, which the grade copies, from the base's final DEF |
 
 A stage reruns when the content of its inputs changes.
