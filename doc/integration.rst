@@ -6,7 +6,7 @@ It runs on ``core_clk`` at 1.0 GHz, and it carries the frame-memory controller's
 Its die is 178.524 x 119.610 um around a core of 176.364 x 117.450 um, and this outline was frozen with the RTL.
 The function and the port protocols are defined in the interface specification, and the floorplan and clocking in the plan.
 
-The measured figures in this document come from the release build of release 1.1, which ``make signoff`` made from a clean checkout (``runs/release-2.rst``).
+The measured figures in this document come from the release build of release 1.1, which ``make signoff`` made from a clean checkout (``runs/release-2.rst``), and release 1.2 rebuilt them byte for byte (``runs/release-3.rst``).
 Figures for paths through the SRAM macros, the macros' power and the static drop rest on the kit's SRAM views, which are abstract and characterized at the typical corner only, and on the specification's macro power, so they are estimates.
 
 Three revisions are handed over, all with the same outline, pins, macros and clock tree.

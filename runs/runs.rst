@@ -264,6 +264,16 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 5,291
      - grade-2
+   * - release run 1.2
+     - clean checkout of commit fea02a1
+     - sign-off, PASS, four revisions
+     - +27.6 (base), +26.5 (metal), +18.5 (grade, 0.833 ns)
+     - 0
+     - +7.3 ps (FF), +12.2 ps (grade)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,980 (base), 5,291 (grade)
+     - release-3
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision and of the 1.2 GHz grade are kept in ``signoff.csv`` for the sign-off's record check.

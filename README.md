@@ -12,15 +12,17 @@ The window macros (tw, dw) form the row across the middle, the current-block mac
 
 ## Status
 
-**The 1.2 GHz grade** (`triangle_me_1g2`, `doc/plan.rst`, The 1.2 GHz grade) is signed off: its whole sign-off with `--record` ended SIGNOFF PASS with 29 checks passed (`runs/grade-2.rst`), on the layout of the flow of commit `a425bc5`.
-It is the unchanged RTL synthesized and laid out for 833 ps, with the released block's pins, a spare pool of 53 clusters, hold and setup margins derived from its trial (`runs/grade-1.rst`) and a repair after detailed routing.
-Its own checks (scan shift, four-state reset, floorplan and scan targets, clock and hold reports) pass, and its views pass the hand-off check.
-Release 1.2, a release run of `make signoff` over all four revisions from a clean checkout, is not yet recorded.
+**Release 1.2** is commit `fea02a1`, recorded in `runs/release-3.rst`.
+It adds the 1.2 GHz grade (`triangle_me_1g2`, `doc/plan.rst`, The 1.2 GHz grade) to the three revisions of release 1.1, which it leaves unchanged.
+Its release run, `make signoff` from a clean checkout with an empty `build/`, rebuilt all four revisions from the RTL to GDS and ended SIGNOFF PASS for each (29, 30, 30 and 30 checks, `record` included), with every own check and the hand-off check passing, in 84.5 minutes.
+The 1.0 GHz revisions' final netlists and DEFs are byte for byte release 1.1's, and the grade's those of its recorded sign-off (`runs/grade-2.rst`).
+The grade is the unchanged RTL synthesized and laid out for 833 ps, with the released block's pins, a spare pool of 53 clusters, hold and setup margins derived from its trial (`runs/grade-1.rst`) and a repair after detailed routing.
+Later commits add only the grade's layout picture with its make rule, a sentence of the plan on the south band and the release record.
 
 **Release 1.1** is commit `4554d41`, recorded in `runs/release-2.rst`.
 Its release run, `make signoff` from a clean checkout with an empty `build/`, rebuilt the base with its spare pool and both late changes from the RTL to GDS and ended SIGNOFF PASS for all three revisions (29, 30 and 30 checks, `record` included), with every own check and the hand-off check passing, in 65.7 minutes.
 Its final netlists and DEFs are byte for byte the ones signed off in `runs/signoff-5.rst`, whose figures the table below gives.
-After the release, the testbench gained two tests for controller mutants that further mutant draws left alive, and three unobservable survivors are explained (`runs/mutants-1.rst`); the RTL, the layout and every 1.0 GHz figure below are unchanged, and the testbench is now locked.
+After that release, the testbench gained two tests for controller mutants that further mutant draws left alive, and three unobservable survivors are explained (`runs/mutants-1.rst`); the RTL, the layout and every 1.0 GHz figure below are unchanged, and the testbench is now locked.
 
 All four revisions **pass sign-off**, and nothing is open in `signoff/pending`.
 The base revision carries a pool of 700 spare cells for metal-only fixes (`runs/spares-1.rst`, `doc/plan.rst`, Spare cells) and ended SIGNOFF PASS with 28 checks passed.
