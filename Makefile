@@ -43,13 +43,14 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off of the final layout, then the project's own checks of what it does not measure
-signoff: final eco eco-synth metal metal-synth 1g2-final
+signoff: final eco eco-synth metal metal-synth 1g2-final compact-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  $(MAKE) --no-print-directory metal-signoff || status=1; \
 	  $(MAKE) --no-print-directory 1g2-signoff || status=1; \
-	  $(MAKE) --no-print-directory views eco-views metal-views 1g2-views handoff-check || status=1; \
+	  $(MAKE) --no-print-directory compact-signoff || status=1; \
+	  $(MAKE) --no-print-directory views eco-views metal-views 1g2-views compact-views handoff-check || status=1; \
 	  exit $$status
 
 # late change: the sources with eco/voffset.patch applied, signed off on the ECO database with the same checks
@@ -126,7 +127,8 @@ unit-cells: synth
 # hand-off SDCs against the constraints that they come from, each read in a fresh session on the views' netlist and
 # SPEF. a worst slack that moves by more than 1 ps fails. both revisions are checked.
 HANDOFF_CHECK := build/handoff_check
-HANDOFF_REVISIONS := base:build/views eco:build/eco/views metal:build/metal/views 1g2:build/1g2/views
+HANDOFF_REVISIONS := base:build/views eco:build/eco/views metal:build/metal/views 1g2:build/1g2/views \
+	compact:build/compact/views
 handoff_constraints = $(if $(filter 1g2,$(1)),constraints/1g2,constraints)
 
 # compare_run FOLDER,CORNER,VIEWS,NAME,SETTINGS
@@ -235,6 +237,59 @@ pin-table: final
 	  $(MAKE) --no-print-directory 1g2-own-checks 1g2-check-floorplan 1g2-clock-report 1g2-hold-report || status=1; \
 	  exit $$status
 
+# the compact derivative: the base's netlist and constraints in its own outline, flow settings and build folder
+CP_SIGNOFF_CONFIG := signoff/triangle_me_compact.toml
+CP_WORK ?= $(CURDIR)/build/compact/flow
+CP_FLOW = FLOW_WORK=$(CP_WORK) FLOW_CONFIG=$(CURDIR)/flow/compact/config.mk FLOW_VIEWS=$(CURDIR)/build/compact/views \
+	FLOW_OUTLINE=$(CURDIR)/flow/compact/outline.tcl \
+	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(addprefix $(CURDIR)/flow/compact/,outline.tcl floorplan.tcl pins.tcl)" \
+	FLOW_PLACE_EXTRA_INPUTS=$(CURDIR)/flow/compact/spare_cells.tcl FLOW_ROUTE_EXTRA_INPUTS=$(CURDIR)/flow/route_repair.tcl
+
+.PHONY: compact-floorplan compact-place compact-cts compact-route compact-final compact-views compact-classes
+
+compact-floorplan compact-place compact-cts compact-route compact-final compact-views: compact-%: synth
+	$(MAKE) --no-print-directory $* $(CP_FLOW)
+
+# setup by class of path at a stage of the derivative: make compact-classes CLASS_STAGE=grt
+compact-classes:
+	$(MAKE) --no-print-directory path-classes $(CP_FLOW)
+
+.PHONY: compact-check-floorplan compact-early compact-equiv compact-own-checks compact-clock-report compact-hold-report \
+	compact-signoff compact-picture compact-congestion-picture
+
+# the derivative's placed design against its floorplan and scan targets
+compact-check-floorplan: compact-place
+	$(PYTHON) scripts/check_floorplan.py $(CP_WORK)/2_floorplan.def --outline $(CP_WORK)/outline.mk --compact
+	$(PYTHON) scripts/check_floorplan.py $(CP_WORK)/3_place.def --outline $(CP_WORK)/outline.mk --compact \
+	  --chains $(CP_WORK)/3_place_chains.tsv
+
+compact-early: compact-place
+	$(SIGNOFF) run $(CP_SIGNOFF_CONFIG) --early $(CP_WORK)/3_place.def --out build/signoff/compact_early
+
+compact-equiv: compact-place
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/compact/flow/3_place.v EQUIV_DIR=build/compact/equiv
+
+compact-own-checks: compact-final
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/compact/flow/6_final.v \
+	  CHECK_CHAINS=build/compact/flow/results/asap7/triangle_me/base/scan_chains.tsv CHECK_DIR=build/own_checks_compact
+	$(PYTHON) scripts/count_cells.py --limits signoff/triangle_me_compact.limits.toml build/compact/flow/6_final.v
+
+compact-clock-report: compact-final
+	grep -E '^(clock|slew) ' build/compact/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
+
+compact-hold-report: compact-final
+	grep -E '^(hold_buffers|hold_class|channel_mouths|macro|worst) ' build/compact/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+
+compact-signoff: compact-final
+	$(SIGNOFF) run $(CP_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	  $(MAKE) --no-print-directory compact-own-checks compact-check-floorplan compact-clock-report compact-hold-report \
+	    || status=1; \
+	  exit $$status
+
+compact-picture: runs/images/layout_compact.png
+
+compact-congestion-picture: runs/images/congestion_compact.png
+
 clean:
 	rm -rf build/*
 
@@ -255,6 +310,14 @@ doc/images/layout.png: $(FLOW_WORK)/6_final.odb scripts/layout_picture.tcl
 runs/images/layout_1g2.png: build/1g2/flow/6_final.odb scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	DEF=build/1g2/flow/6_final.def PNG=$@ WIDTH=800 $(PICTURE) > build/1g2/flow/picture.log 2>&1
+
+runs/images/layout_compact.png: build/compact/flow/6_final.odb scripts/layout_picture.tcl
+	mkdir -p $(@D)
+	DEF=build/compact/flow/6_final.def PNG=$@ WIDTH=800 $(PICTURE) > build/compact/flow/picture.log 2>&1
+
+runs/images/congestion_compact.png: build/compact/flow/6_final.odb scripts/layout_picture.tcl flow/route_layers.tcl
+	mkdir -p $(@D)
+	DEF=build/compact/flow/6_final.def PNG=$@ WIDTH=900 CONGESTION=1 $(PICTURE) > build/compact/flow/congestion_picture.log 2>&1
 
 runs/images/congestion.png: $(FLOW_WORK)/6_final.odb scripts/layout_picture.tcl flow/route_layers.tcl
 	mkdir -p $(@D)

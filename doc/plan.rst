@@ -895,3 +895,173 @@ With the released pins, ``u_dw3.write_data[28]`` went to the top of the north ba
 The grade's pool therefore adds a cluster at the nearest dense grid point to any control or read-path register that the grid leaves more than 16 um from every cluster, which keeps the bound of 18 um after legalization.
 That added one cluster, and every such register is within 15.0 um of a cluster.
 The base's farthest register is at 14.7 um, so it needs no added cluster, and its layout is unchanged.
+
+The compact derivative
+----------------------
+
+``triangle_me_compact`` is the 1.0 GHz block laid out for a slot of at most 17,100 um2 in the same 1.5 : 1 shape, about 80% of the released die.
+It has the base's RTL, netlist and constraints, with the spare pool, and neither late change, so its function at the ports is the base's cycle for cycle.
+The base's outline was sized at a 52% starting utilization, and its south band is filled to about 39%, so the area comes out of white space.
+The four released revisions stay as they are.
+
+Outline
+~~~~~~~
+
+The derivative's outline follows the base's rule at a starting utilization of at least 65%.
+
+#. The scan-replaced cells (4,079.9 um2) and the macros (6,701.4 um2) over 65% need a core of at most 16,587 um2.
+#. A die of at most 17,100 um2 at 1.5 : 1 is at most 106.77 um tall, so the core has 387 rows of 0.27 um, 104.490 um, and the die is 106.650 um tall.
+#. The die's width is 1.5 times its height, 159.975 um, and the core's width less the 1.08 um margins rounds down to 157.788 um on the 0.054 um site grid.
+
+.. list-table:: Outline of the derivative against the base
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Derivative
+   * - die
+     - 178.524 x 119.610 um, 21,353 um2
+     - 159.948 x 106.650 um, 17,058 um2 (79.9%)
+   * - core
+     - 176.364 x 117.450 um, 20,714 um2
+     - 157.788 x 104.490 um, 16,487 um2
+   * - width to height, die and core
+     - 1.49 and 1.50
+     - 1.50 and 1.51
+   * - starting utilization
+     - 52.0%
+     - 65.4%
+
+The final layout of the base holds about 5,100 um2 of cells (56.9% of its core with the macros).
+In the derivative's core that is about 71.5% with the macros, or about 58% of the area left beside the macros and their 1.08 um halos, so the placement density target rises from 0.62 to 0.70.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The base's eight window macros stand in one row 176.4 um long with four 8 um channels and a centre gap.
+In a core 157.8 um wide the macros alone take 8 x 16.72 = 133.8 um, so one row with its channels no longer fits.
+The derivative stacks each bank into a block of two pairs at its own side edge, and keeps the rest of the data flow in the middle between the banks.
+
+.. list-table:: Macros of the derivative, die coordinates in um
+   :header-rows: 1
+
+   * - Macro
+     - Place (x, y)
+     - Orientation, pins
+   * - ``u_tw0``, ``u_tw2``
+     - 1.08, 52.80 and 1.08, 10.80
+     - mirrored, pins east into the west channel
+   * - ``u_tw1``, ``u_tw3``
+     - 25.80, 52.80 and 25.80, 10.80
+     - unmirrored, pins west into the west channel
+   * - ``u_dw0``, ``u_dw2``
+     - 117.43, 52.80 and 117.43, 10.80
+     - mirrored, pins east into the east channel
+   * - ``u_dw1``, ``u_dw3``
+     - 142.15, 52.80 and 142.15, 10.80
+     - unmirrored, pins west into the east channel
+   * - ``u_cb0``
+     - 42.52, 82.08
+     - mirrored, pins east toward the loader
+   * - ``u_cb1``
+     - 100.71, 82.08
+     - unmirrored, pins west toward the loader
+   * - ``u_nl``
+     - 100.71, 2.16
+     - unmirrored, pins west toward the cost unit
+
+Each bank is 2 x 16.72 + 8 = 41.44 um wide and 84 um tall, centred on the core's height, so its channel runs the bank's whole height with the two pairs facing across it.
+The middle between the banks is 74.91 um wide and the core's full height.
+Its data flow runs north to south as in the base's south band:
+
+- the pixel port and core clock enter the north edge between the current-block macros, and the loader sits below them,
+- the eight read buses leave the two channels east and west, over the inner macro of each pair on M6 or through the channel mouths, and converge on the array in the middle,
+- each reference pixel fans out to up to ten lanes inside the array, as in the base,
+- the controller, cost unit and result port sit in the south of the middle, with the result pins below them and the neighbor-line macro in the south-east corner of the middle.
+
+The write beat is the pixel port's 128-bit data, which reaches all eight window wrappers.
+It leaves the pixel pins west and east to the two channels, about 50 um each way, where the base's beat ran up to 83 um along the north band.
+
+The 288-bit pass-through bus crosses the block from west to east.
+Its pins stay on every second M6 track and are centred on the banks' middle, 52.80 um, so they lie over the outer macros, which block M1 to M4 and leave M6 free.
+Each stage is fenced in a band 10.8 um tall at the same height, 20 um wide, just inside the middle at its west and east edges: stage one at x = 43.6 to 63.6 um and stage two at 96.4 to 116.4 um.
+The bus then runs straight on M6 from the west pins over the west bank to stage one, 44 um, across the middle to stage two, 33 um, and over the east bank to the east pins, 44 um.
+Unbuffered M6 of that length takes well under 50 ps of the 1.25 ns fabric cycle (an estimate), so both stages and both ports keep most of their budgets.
+
+Channels and tracks
+~~~~~~~~~~~~~~~~~~~
+
+Each channel now serves four macros instead of two.
+
+.. list-table:: Wires at the tightest places, against the tracks there
+   :header-rows: 1
+
+   * - Place
+     - Wires
+     - Tracks
+   * - channel cross-section, 8 um wide, vertical
+     - at most 208 at each mouth (one pair's 128 read wires, its share of the 128-bit beat, about 16 controls)
+     - 222 on M3, 166 on M5 less about 30 under the M5 straps, 125 on M7: about 480
+   * - macro pin front, one macro's 42 um edge on M4
+     - 140 pins
+     - 875 M4 tracks
+   * - M6 over a bank's inner macros, 84 um tall
+     - 256 read wires, 128 beat wires and about 32 controls, plus the 288 pass-through wires over the banks' middle
+     - 1,312 M6 tracks, about 54% used
+   * - middle's north band beside the current-block macros
+     - 128 beat wires each way, with the loader's and the current blocks' own
+     - M6 over the current-block macros, 337 tracks, and M2 to M6 below them
+
+The channel's own logic is that of two base channels: the column-address, write-data and enable registers of four macros, about 210 um2 with their hold buffers, or 31% of the channel's 8 x 84 um, as in the base.
+Read wires can leave a channel either way, so no cross-section needs more than about half of its tracks.
+
+Pins
+~~~~
+
+The ports and their order on each edge are the released block's, so that chip integration keeps its bus order.
+The derivative's pin script reads the released block's pin table (``flow/pins_released.tsv``) and moves each edge's ports as one group, by whole multiples of 0.192 um so that every pin stays on its M5, M6 or M7 track.
+
+- North: the pixel port, core clock and reset and ``scan_en`` move 22.272 um west, centred between the current-block macros at x = 70.53 to 89.57 um.
+- South: the result port moves 22.656 um west, to x = 90.24 to 96.58 um, the nearest place that keeps it east of ``scan_out[4]``.
+- West and east: the fabric bus moves 17.856 um down, centred on the banks' middle, and ``fab_clk`` and ``fab_rst_n`` keep their places above it.
+- Scan pins go to the middle of their chain's strip, an eighth of the core's width each, as in the base, and ``scan_in[4]``, which lies among the pixel pins, moves with them.
+
+The script stops the run if any edge's order differs from the released block's, and the sign-off configuration holds ports and pin order against the base's final DEF.
+No edge order changes.
+
+Power grid
+~~~~~~~~~~
+
+The derivative takes the base's grid unchanged (``flow/pdn.tcl``): rails on M1 and M2, M5 straps every 2.7 um, M8 every 5.4 um and M9 every 10.8 um, fed from the M9 pins.
+The same current flows in 80% of the area.
+The window macros, 48 mW of the 101.9 mW workload power, sit at about the base's power density (24 mW in each bank's 3,480 um2 against 48 mW in the row's 7,400 um2), and the array's cells sit closer together.
+The base's drop was 0.95% of the supply at TT with the workload's activity, so even a drop 1.5 times larger stays well inside the limit of 3%.
+
+Placement, fences and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement density target is 0.70, and the only fences are the two pass-through stages.
+The bank address registers have no fence of their own, and there is no reserve beside the disparity bank register, because the derivative carries neither late change.
+The thin strips above the current-block macros are kept free of logic by soft blockages, as in the base.
+
+The spare pool keeps the base's cluster mix, its 27 um base grid, the dense grid where the control units' registers gather, and the reach bounds of 18 and 36 um.
+The derivative's spare script finds the channel mouths from the stacked macro columns, at each channel's north and south ends, and adds the grade's reach pass at 16 um.
+
+Scan
+~~~~
+
+The nine chains are stitched as in the base: eight ``core_clk`` chains cut into strips of equal count from west to east and matched to their scan pins by position, and one ``fab_clk`` chain through the two pass-through stages.
+Shift runs at 100 MHz in ``shift``, and the chains are ordered again by clock leaf after the tree is built.
+
+Hold repair
+~~~~~~~~~~~
+
+The derivative uses the 1.2 GHz grade's margins and its repair after detailed routing: a hold margin of 10 ps, a setup margin of 20 ps, and a repair of the routed design with extracted wires to the same margins.
+The base's 5 ps margin was derived from a drift of about 5 ps from the clock tree to sign-off.
+The derivative's shorter wires and denser placement move more cells in legalization, which is what made the grade drift by 5 ps, and the setup margin keeps hold buffers off the port paths with little setup to spare.
+
+Plan for the trial
+~~~~~~~~~~~~~~~~~~
+
+The trial runs this floorplan with the base's netlist and constraints through global route, and is judged there: overflow by layer and the congestion map, setup at SS by class of path, and local density by region.
+The places most likely to fail are the M6 over the banks where the pass-through bus meets the read buses, the channel mouths, and the middle's west and east edges where the read buses land beside the stage fences.

@@ -8,6 +8,7 @@ FLOW_SDCS    ?= $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift
 FLOW_THREADS ?= 8
 FLOW_CONFIG  ?= $(FLOW_ROOT)/flow/config.mk
 FLOW_VIEWS   ?= $(FLOW_ROOT)/build/views
+FLOW_OUTLINE ?= $(FLOW_ROOT)/flow/outline.tcl
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/triangle_me/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/triangle_me/base
 
@@ -29,7 +30,8 @@ endif
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(FLOW_CONFIG) $(FLOW_ROOT)/flow/config.mk) $(addprefix $(FLOW_ROOT)/flow/, \
 	outline.tcl scan_replace.tcl floorplan.tcl pins.tcl pdn.tcl) $(FLOW_EXTRA_INPUTS)
-PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl spare_cells.tcl checks.tcl report_timing.tcl)
+PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl spare_cells.tcl checks.tcl report_timing.tcl) \
+	$(FLOW_PLACE_EXTRA_INPUTS)
 CTS_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, cts_prepare.tcl cts_repair.tcl scan_reorder.tcl \
 	report_timing.tcl)
 ROUTE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, route_layers.tcl route_overflow.tcl report_timing.tcl) \
@@ -93,7 +95,7 @@ $(FLOW_WORK)/2_floorplan.odb: $(FLOW_WORK)/floorplan.inputs
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+	$(ORFS) run RUN_SCRIPT=$(FLOW_OUTLINE) RUN_LOG_NAME_STEM=2_0_outline
 	$(ORFS) floorplan
 	rm -f $(FLOW_RESULTS)/2_floorplan.odb.def
 	$(ORFS) 2_floorplan.odb.def
