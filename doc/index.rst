@@ -10,4 +10,5 @@ triangle-me is the joint disparity and motion estimation engine for the dependen
    interface
    microarchitecture
    integration
+   flow
    design_review

@@ -277,3 +277,48 @@ Runs
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision and of the 1.2 GHz grade are kept in ``signoff.csv`` for the sign-off's record check.
+
+Releases
+--------
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is commit fea02a1, recorded in ``release-3.rst``.
+It adds the 1.2 GHz grade ``triangle_me_1g2`` (the plan, section The 1.2 GHz grade) to the three revisions of release 1.1 and leaves those unchanged.
+The grade is the unchanged RTL synthesized and laid out for 833 ps, with the released block's pins, a spare pool of 53 clusters, hold and setup margins derived from its trial (``grade-1.rst``) and a repair after detailed routing.
+
+The release run was ``make signoff`` from a clean checkout with an empty ``build/``.
+It rebuilt all four revisions from the RTL to GDS in 84.5 minutes and ended SIGNOFF PASS for each, with 29, 30, 30 and 30 checks passed, ``record`` included.
+Every one of the project's own checks and the hand-off check passed.
+The scan-shift and four-state reset checks passed on all four netlists, and the floorplan and scan-target check, the clock report and the hold report on the base and the grade.
+The final netlists and DEFs of the 1.0 GHz revisions are byte for byte those of release 1.1, and the grade's are those of its recorded sign-off (``grade-2.rst``).
+The outline stays fixed at a 176.364 x 117.450 um core (die 178.524 x 119.610 um), and the locked limits hold its area for both grades.
+
+Up to the release record, the commits after fea02a1 add only the grade's layout picture with its make rule, a sentence of the plan on the south band and the record itself.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is commit 4554d41, recorded in ``release-2.rst``.
+Its release run, ``make signoff`` from a clean checkout with an empty ``build/``, rebuilt the base with its spare pool and both late changes from the RTL to GDS in 65.7 minutes.
+It ended SIGNOFF PASS for all three revisions, with 29, 30 and 30 checks passed, ``record`` included, and every own check and the hand-off check passed.
+Its final netlists and DEFs are byte for byte the ones signed off in ``signoff-5.rst``, whose figures the README's table of targets gives.
+
+In that sign-off the three revisions ended as follows:
+
+- The base revision carries a pool of 700 spare cells for metal-only fixes (``spares-1.rst``, and the plan, section Spare cells) and ended SIGNOFF PASS with 28 checks passed.
+- The ECO revision adds the vertical offset of the disparity search as one functional ECO with new cells on the base's routed database. It ended SIGNOFF PASS with 29 checks passed, its [frozen] items and goals included.
+- The metal revision adds the ``seed`` flag to bit 33 of each result beat with ten of the base's spare cells and changes only metal and via layers (``metal-1.rst``). It ended SIGNOFF PASS with 29 checks passed. Its [frozen] table keeps the base layers, placement, clock tree (but for its three named registers), ports, pins and outline, and its goal allows no added cell.
+
+Both changed netlists are proved equal to the resynthesized changed RTL.
+
+After the release, the testbench gained two tests for controller mutants that further mutant draws had left alive, and three unobservable survivors are explained (``mutants-1.rst``).
+The RTL, the layout and every 1.0 GHz figure stayed unchanged, and the testbench is now locked.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 63960ca, recorded in ``release-1.rst``.
+The repository holds no tag for it, so it is named by its commit.
+It has no spare cells and no metal revision, and it stays buildable from that commit.

@@ -1,0 +1,118 @@
+Build flow
+==========
+
+The Makefile builds every revision of the block from the RTL, from synthesis through the layout to the hand-off views, and runs the sign-off and the project's own checks on the results.
+A stage reruns when the content of its inputs changes.
+``build/`` holds every result and is not committed.
+
+Build targets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make bench``
+     - the testbench on the RTL, twelve runs
+   * - ``make function``
+     - testbench, coverage and mutants
+   * - ``make synth``
+     - synthesis to ``build/synth/triangle_me.v``
+   * - ``make place``
+     - floorplan, scan, grid and global placement in ``build/flow``
+   * - ``make equiv-placed``
+     - the placed netlist against the RTL
+   * - ``make check-floorplan``
+     - the floorplan and scan targets
+   * - ``make early``
+     - the early sign-off on the placed DEF
+   * - ``make final``
+     - clock trees, routing, fill and GDS in ``build/flow``
+   * - ``make views``
+     - the hand-off views of the final layout in ``build/views``: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner
+   * - ``make handoff-check``
+     - each hand-off SDC against its mode's constraints in fresh timing sessions, within 1 ps
+   * - ``make signoff``
+     - the whole sign-off of the three revisions and the 1.2 GHz grade, each followed by the project's own checks, then the views of all four and the hand-off check
+   * - ``make eco-src``
+     - ``eco/voffset.patch`` applied to a copy of the sources in ``build/eco/src``
+   * - ``make eco-synth``
+     - synthesis of that copy, the reference for the ECO's equivalence
+   * - ``make eco``
+     - the ECO script on the base's final database, in ``build/eco/flow``
+   * - ``make eco-bench``
+     - the testbench of the patched copy on its RTL
+   * - ``make eco-views``
+     - the hand-off views of the ECO database in ``build/eco/views``
+   * - ``make metal-src``, ``make metal-synth``
+     - ``eco/seed.patch`` applied to a copy of the sources in ``build/metal/src``, and its synthesis
+   * - ``make metal``
+     - the metal-only ECO script on the base's final database, in ``build/metal/flow``
+   * - ``make metal-bench``
+     - the testbench of that patched copy on its RTL
+   * - ``make metal-edits``
+     - the metal revision's routed wire and vias against the base's, by layer
+   * - ``make metal-views``
+     - the hand-off views of the metal database in ``build/metal/views``
+   * - ``make own-checks``
+     - scan shift through every chain and the four-state reset check
+   * - ``make picture``
+     - the base revision's layout picture ``doc/images/layout.png``, drawn by ``scripts/layout_picture.tcl`` from the final DEF with the supply mesh left out
+   * - ``make congestion-picture``
+     - the global-route congestion map in ``runs/images``
+   * - ``make clock-report``, ``make hold-report``
+     - clock arrival and skew per corner, and hold buffers by the pins they serve
+   * - ``make unit-cells``
+     - synthesized cells per unit
+   * - ``make 1g2-synth``
+     - synthesis of the 1.2 GHz grade against ``constraints/1g2/func.sdc``, in ``build/1g2/synth``
+   * - ``make 1g2-place``, ``make 1g2-final``
+     - the grade's layout through placement or to GDS, in ``build/1g2/flow``
+   * - ``make 1g2-equiv``, ``make 1g2-check-floorplan``, ``make 1g2-early``
+     - the grade's placed netlist against the RTL, its floorplan and scan targets, and its early sign-off
+   * - ``make 1g2-signoff``
+     - the grade's whole sign-off, then its own checks, floorplan check, clock and hold reports
+   * - ``make 1g2-own-checks``, ``make 1g2-clock-report``, ``make 1g2-hold-report``
+     - those checks and reports alone, with the final netlist's cell count and SLVT share
+   * - ``make 1g2-views``
+     - the grade's hand-off views in ``build/1g2/views``
+   * - ``make 1g2-classes CLASS_STAGE=place``
+     - the grade's setup by class of path at a stage
+   * - ``make 1g2-picture``
+     - the grade's layout picture in ``runs/images``
+   * - ``make pin-table``
+     - the released block's pin table ``flow/pins_released.tsv``, which the grade copies, from the base's final DEF
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Holds
+   * - ``rtl/``
+     - the RTL, one module per file
+   * - ``sim/``
+     - simulation models of the two SRAM macros and the clock-gate cell
+   * - ``model/``, ``tb/``
+     - reference model and testbench
+   * - ``constraints/``
+     - ``func.sdc`` and ``shift.sdc``, and the 1.2 GHz grade's in ``1g2/``
+   * - ``flow/``
+     - layout settings and scripts
+   * - ``tools/``
+     - synthesis script and the tool-specific make rules
+   * - ``scripts/``
+     - project checks, CI driver and picture script
+   * - ``eco/``
+     - the two late changes' patches, ``voffset.patch`` (vertical offset) and ``seed.patch`` (seed flag)
+   * - ``signoff/``
+     - sign-off configurations of the three revisions and of the 1.2 GHz grade, and the locked limits
+   * - ``runs/``
+     - run table and records
+   * - ``tests/cases/``
+     - bad inputs that the project's own checks must reject
+   * - ``doc/``
+     - the plan (the specification, with its floorplan, clocking and power plan), the interface specification (ports, packets, results, resets and shared resources, complete enough to verify from), the microarchitecture (modules, memory maps and the read pipeline), the design review (findings, their fixes and the test or run that covers each), the integration notes and this build flow
