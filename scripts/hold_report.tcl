@@ -100,8 +100,295 @@ foreach {key sinks} [lsort -stride 2 -index 1 -integer -decreasing $by_unit] {
 }
 puts [format "cells %d" [llength [$block getInsts]]]
 
-# the channel mouths: the ends of each channel between window macros, 10 um
-# into the channel and 10 um out of it
+# hold buffers by the class of the endpoints that their chains reach through
+# logic. each functional input port gives a class, the registers whose data
+# pins it reaches through logic alone. the resets are not timed for hold and
+# the scan inputs reach only scan links, so neither gives a class.
+set skipped_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend skipped_ports [get_full_name $source]
+  }
+}
+set port_bterms {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getIoType] != "INPUT" || $name in $skipped_ports || [string match *_rst_n $name] || [string match scan_* $name] } {
+    continue
+  }
+  dict lappend port_bterms [regsub {\[[0-9]+\]$} $name {}] $bterm
+}
+set port_groups [lsort [dict keys $port_bterms]]
+
+proc is_endpoint { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master isBlock] || [$master isSequential] }]
+}
+
+proc is_logic { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master getType] == "CORE" && ![$master isSequential] }]
+}
+
+# registers captured from each port group
+foreach group $port_groups {
+  set captures($group) {}
+  array unset seen
+  set queue [lmap bterm [dict get $port_bterms $group] { $bterm getNet }]
+  for { set i 0 } { $i < [llength $queue] } { incr i } {
+    foreach term [[lindex $queue $i] getITerms] {
+      if { [$term isOutputSignal] } {
+        continue
+      }
+      set inst [$term getInst]
+      if { [is_endpoint $inst] } {
+        set pin [[$term getMTerm] getName]
+        if { [[$inst getMaster] isBlock] || $pin == "SI" } {
+          continue
+        }
+        lappend captures($group) [$inst getName]
+        if { ![info exists port_of([$inst getName]/$pin)] } {
+          set port_of([$inst getName]/$pin) $group
+        }
+      } elseif { [is_logic $inst] && ![info exists seen([$inst getName])] } {
+        set seen([$inst getName]) 1
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  set captures($group) [lsort -unique $captures($group)]
+  if { [llength $captures($group)] == 0 } {
+    error "hold_report: port $group captures into no register"
+  }
+}
+
+proc endpoint_class { term } {
+  global port_of
+  set inst [$term getInst]
+  set pin [[$term getMTerm] getName]
+  if { [[$inst getMaster] isBlock] } {
+    return macro_input
+  }
+  if { $pin == "SI" } {
+    return scan_link
+  }
+  if { [info exists port_of([$inst getName]/$pin)] } {
+    return $port_of([$inst getName]/$pin)
+  }
+  if { [string match u_passthru.* [$inst getName]] } {
+    return pass_through
+  }
+  return reg_to_reg
+}
+
+# classes of the endpoints in the fan-out of a net and of a logic cell
+proc net_classes { net } {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "OUTPUT" } {
+      lappend found output_port
+    }
+  }
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      continue
+    }
+    set inst [$term getInst]
+    if { [is_endpoint $inst] } {
+      lappend found [endpoint_class $term]
+    } elseif { [is_logic $inst] } {
+      lappend found {*}[cell_classes $inst]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc cell_classes { inst } {
+  global fanout_classes
+  set name [$inst getName]
+  if { ![info exists fanout_classes($name)] } {
+    set fanout_classes($name) {}
+    set found {}
+    foreach term [$inst getITerms] {
+      if { [$term isOutputSignal] && [$term getNet] != "NULL" } {
+        lappend found {*}[net_classes [$term getNet]]
+      }
+    }
+    set fanout_classes($name) [lsort -unique $found]
+  }
+  return $fanout_classes($name)
+}
+
+# port groups in the fan-in of a net, through logic
+proc net_ports { net } {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      lappend found [regsub {\[[0-9]+\]$} [$bterm getName] {}]
+    }
+  }
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] && [is_logic [$term getInst]] } {
+      lappend found {*}[cell_ports [$term getInst]]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc cell_ports { inst } {
+  global fanin_ports
+  set name [$inst getName]
+  if { ![info exists fanin_ports($name)] } {
+    set fanin_ports($name) {}
+    set found {}
+    foreach term [$inst getITerms] {
+      if { [$term isInputSignal] && [$term getNet] != "NULL" } {
+        lappend found {*}[net_ports [$term getNet]]
+      }
+    }
+    set fanin_ports($name) [lsort -unique $found]
+  }
+  return $fanin_ports($name)
+}
+
+# a buffer whose chain reaches several classes counts in the first of them in
+# this order, so that a port's captures come before what else shares its logic
+set hold_classes [concat $port_groups macro_input pass_through scan_link output_port reg_to_reg]
+foreach class $hold_classes {
+  set class_count($class) 0
+  set class_area($class) 0.0
+  set class_delay($class) 0.0
+  set class_ported($class) 0
+}
+set mixed 0
+foreach inst [$block getInsts] {
+  if { ![is_hold_buffer $inst] } {
+    continue
+  }
+  set reached [cell_classes $inst]
+  set class ""
+  foreach candidate $hold_classes {
+    if { $candidate in $reached } {
+      set class $candidate
+      break
+    }
+  }
+  if { $class == "" } {
+    puts "hold_report: [$inst getName] reaches no endpoint ($reached)"
+    continue
+  }
+  if { [llength $reached] > 1 } {
+    incr mixed
+  }
+  if { $class in [cell_ports $inst] } {
+    incr class_ported($class)
+  }
+  set master [$inst getMaster]
+  set name [$inst getName]
+  incr class_count($class)
+  set class_area($class) [expr { $class_area($class) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set delay [expr { $delay + ([get_property [get_pins $name/Y] arrival_min_$edge] \
+      - [get_property [get_pins $name/A] arrival_min_$edge]) / 2 }]
+  }
+  set class_delay($class) [expr { $class_delay($class) + $delay }]
+}
+set class_total 0
+foreach class $hold_classes {
+  puts [format "hold_class %-14s %6d cells %8.1f um2" $class $class_count($class) $class_area($class)]
+  incr class_total $class_count($class)
+}
+puts [format "hold_class %-14s %6d cells %8.1f um2, %d reach more than one class" total $class_total \
+  [tcl::mathop::+ {*}[lmap class $hold_classes { set class_area($class) }]] $mixed]
+if { $class_total != $total } {
+  error "hold_report: $class_total hold buffers have an endpoint class, $total are hold buffers"
+}
+
+# clock arrival at each port's capture registers against every register of
+# the clock, at the fast corner, where hold binds. the input delays count from
+# the early arrival of a reference pin near the mean, and hold takes the late
+# arrival at the capture register with no credit for the shared clock path.
+proc clock_arrival_at { pin corner } {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if { ![regexp {\((\S+) \^\) r ([0-9.-]+):([0-9.-]+)} $text -> clock early late] } {
+    error "hold_report: no rising clock arrival at [get_full_name $pin]"
+  }
+  return [list $clock $early $late]
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+set corner fast
+foreach group $port_groups {
+  set middle {}
+  set late {}
+  set clocks {}
+  foreach name $captures($group) {
+    foreach clock_pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock"] {
+      lassign [clock_arrival_at $clock_pin $corner] clock early latest
+      lappend clocks $clock
+      lappend middle [expr { ($early + $latest) / 2 }]
+      lappend late $latest
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  if { [llength $clocks] != 1 } {
+    error "hold_report: $group captures on clocks [join $clocks {, }]"
+  }
+  set clock [lindex $clocks 0]
+
+  if { ![info exists clock_mean($clock)] } {
+    set all {}
+    foreach clock_pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $clock_pin]
+      if { [get_property $cell is_macro] } {
+        continue
+      }
+      if { [llength [get_pins -of_objects $cell -filter "direction == output && is_clock"]] } {
+        continue
+      }
+      lassign [clock_arrival_at $clock_pin $corner] register_clock early latest
+      lappend all [expr { ($early + $latest) / 2 }]
+    }
+    set clock_mean($clock) [mean $all]
+    set clock_count($clock) [llength $all]
+    set reference [lindex [at_mean_arrival $clock] end]
+    set clock_reference($clock) [lindex [clock_arrival_at $reference $corner] 1]
+  }
+
+  set ports [get_ports [lmap bterm [dict get $port_bterms $group] { $bterm getName }]]
+  set path [find_timing_paths -path_delay min -from $ports -scene $corner]
+  if { [llength $path] == 0 } {
+    error "hold_report: no hold path from $group"
+  }
+  set capture_mean [mean $middle]
+  set buffers $class_count($group)
+  puts [format "hold_port %-12s %s %s %4d registers at %6.1f ps (%6.1f to %6.1f), all %d at %6.1f ps, capture minus mean %+5.1f ps" \
+    $group $clock $corner [llength $middle] $capture_mean [tcl::mathfunc::min {*}$middle] [tcl::mathfunc::max {*}$middle] \
+    $clock_count($clock) $clock_mean($clock) [expr { $capture_mean - $clock_mean($clock) }]]
+  puts [format "hold_port %-12s late capture %6.1f ps against the reference's early %6.1f ps, %+5.1f ps" \
+    $group [mean $late] $clock_reference($clock) [expr { [mean $late] - $clock_reference($clock) }]]
+  puts [format "hold_port %-12s %d hold buffers, %d on paths from the port, %.2f a register, %.1f ps each, worst hold %+5.1f ps" \
+    $group $buffers $class_ported($group) [expr { double($buffers) / [llength $middle] }] \
+    [expr { $buffers ? $class_delay($group) / $buffers : 0.0 }] [get_property $path slack]]
+}
+
+# the worst hold path from each port
+foreach group $port_groups {
+  set ports [get_ports [lmap bterm [dict get $port_bterms $group] { $bterm getName }]]
+  report_checks -path_delay min -from $ports -scene $corner -format full_clock_expanded -digits 1
+}
+
+# the channel mouths: the two ends of each channel between a window macro and
+# its nearest facing neighbour to the east or to the north, 10 um into the
+# channel and 10 um out of it. a channel under 1 um wide is an abutment.
 set window {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fakeram_256x64" } {
@@ -109,17 +396,38 @@ foreach inst [$block getInsts] {
     lappend window [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
-set window [lsort -integer -index 0 $window]
 set reach [expr { 10 * $dbu }]
 set mouths {}
-foreach left [lrange $window 0 end-1] right [lrange $window 1 end] {
-  set x0 [lindex $left 1]
-  set x1 [lindex $right 0]
-  if { $x1 - $x0 < $dbu } {
-    continue
+foreach macro $window {
+  lassign $macro x0 x1 y0 y1
+  set east ""
+  set north ""
+  foreach other $window {
+    lassign $other other_x0 other_x1 other_y0 other_y1
+    if { $other_x0 >= $x1 && $other_y0 < $y1 && $other_y1 > $y0 } {
+      if { $east == "" || $other_x0 < [lindex $east 0] } {
+        set east $other
+      }
+    }
+    if { $other_y0 >= $y1 && $other_x0 < $x1 && $other_x1 > $x0 } {
+      if { $north == "" || $other_y0 < [lindex $north 2] } {
+        set north $other
+      }
+    }
   }
-  foreach y [list [lindex $left 2] [lindex $left 3]] {
-    lappend mouths [list $x0 [expr { $y - $reach }] $x1 [expr { $y + $reach }]]
+  if { $east != "" && [lindex $east 0] - $x1 >= $dbu } {
+    set low [expr { max($y0, [lindex $east 2]) }]
+    set high [expr { min($y1, [lindex $east 3]) }]
+    foreach y [list $low $high] {
+      lappend mouths [list $x1 [expr { $y - $reach }] [lindex $east 0] [expr { $y + $reach }]]
+    }
+  }
+  if { $north != "" && [lindex $north 2] - $y1 >= $dbu } {
+    set low [expr { max($x0, [lindex $north 0]) }]
+    set high [expr { min($x1, [lindex $north 1]) }]
+    foreach x [list $low $high] {
+      lappend mouths [list [expr { $x - $reach }] $y1 [expr { $x + $reach }] [lindex $north 2]]
+    }
   }
 }
 set mouth_area 0.0
@@ -148,8 +456,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set mouth_share [expr { $mouth_area > 0 ? 100 * $mouth_cell_area / $mouth_area : 0.0 }]
 puts [format "channel_mouths %d mouths %.1f um2, %d cells %.1f um2 (%.1f%%), %d hold buffers" [llength $mouths] \
-  $mouth_area $mouth_cells $mouth_cell_area [expr { 100 * $mouth_cell_area / $mouth_area }] $mouth_hold]
+  $mouth_area $mouth_cells $mouth_cell_area $mouth_share $mouth_hold]
 
 # clock arrival at each macro's clock pin against the registers that drive its
 # inputs, at the fast corner, where hold binds
