@@ -118,7 +118,7 @@ clock-report: final
 
 # hold buffers by the pins they serve, the channel mouths and the macros' clock arrival
 hold-report: final
-	grep -E '^(hold_buffers|channel_mouths|macro|worst) ' build/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
 
 # cells of the synthesized netlist by unit
 unit-cells: synth
@@ -230,7 +230,7 @@ pin-table: final
 	grep -E '^(clock|slew) ' build/1g2/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
 
 1g2-hold-report: 1g2-final
-	grep -E '^(hold_buffers|channel_mouths|macro|worst) ' build/1g2/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/1g2/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
 
 1g2-signoff: 1g2-final
 	$(SIGNOFF) run $(G2_SIGNOFF_CONFIG) -j 12; status=$$?; \
@@ -262,6 +262,12 @@ compact-check-floorplan: compact-place
 	$(PYTHON) scripts/check_floorplan.py $(CP_WORK)/2_floorplan.def --outline $(CP_WORK)/outline.mk --compact
 	$(PYTHON) scripts/check_floorplan.py $(CP_WORK)/3_place.def --outline $(CP_WORK)/outline.mk --compact \
 	  --chains $(CP_WORK)/3_place_chains.tsv
+	sed -f tests/cases/floorplan_bad/compact_mirrored_bank_and_pin_order.sed $(CP_WORK)/2_floorplan.def \
+	  > $(CP_WORK)/check_bad.def
+	! $(PYTHON) scripts/check_floorplan.py $(CP_WORK)/check_bad.def --outline $(CP_WORK)/outline.mk --compact \
+	  > $(CP_WORK)/check_bad.log 2>&1
+	grep -q '^FAIL u_tw0\.u_macro orientation N' $(CP_WORK)/check_bad.log
+	grep -q '^FAIL north edge: .* is pix_valid where the released block has pix_ready' $(CP_WORK)/check_bad.log
 
 compact-early: compact-place
 	$(SIGNOFF) run $(CP_SIGNOFF_CONFIG) --early $(CP_WORK)/3_place.def --out build/signoff/compact_early
@@ -278,7 +284,7 @@ compact-clock-report: compact-final
 	grep -E '^(clock|slew) ' build/compact/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
 
 compact-hold-report: compact-final
-	grep -E '^(hold_buffers|hold_class|channel_mouths|macro|worst) ' build/compact/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/compact/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
 
 compact-signoff: compact-final
 	$(SIGNOFF) run $(CP_SIGNOFF_CONFIG) -j 12; status=$$?; \

@@ -28,6 +28,16 @@ ORIENTATION = {
     "u_dw0": "FN", "u_dw1": "N", "u_dw2": "FN", "u_dw3": "N",
     "u_cb0": "FN", "u_cb1": "N", "u_nl": "N",
 }
+# the compact derivative: a bank of two stacked pairs at each side edge, in an outline of 65% starting utilization
+BANKS = {"west": ("u_tw0", "u_tw1", "u_tw2", "u_tw3"), "east": ("u_dw0", "u_dw1", "u_dw2", "u_dw3")}
+COMPACT_UTILIZATION = 65.0
+COMPACT_DIE_AREA = 17100.0
+COMPACT_ASPECT_TOLERANCE = 0.01
+COMPACT_CONFIG = ["flow/config.mk", "flow/compact/config.mk"]
+
+# a pin's shape is mirrored about its location by the pin's orientation
+PIN_FLIPS = {"N": (1, 1), "S": (-1, -1), "FN": (-1, 1), "FS": (1, -1)}
+
 PIN_SIDES = [
     (r"pix_|core_clk$|core_rst_n$|scan_in|scan_en$", "north"),
     (r"res_|scan_out", "south"),
@@ -74,13 +84,15 @@ def read_def(path):
         if not name:
             continue
         layer = re.search(r"LAYER\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry)
-        place = re.search(r"(PLACED|FIXED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        place = re.search(r"(PLACED|FIXED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*(\w*)", entry)
         special = "+ SPECIAL" in entry or "USE POWER" in entry or "USE GROUND" in entry
         design["pins"][name.group(1).replace("\\", "")] = {
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
             "supply": special,
+            "shape": [int(v) / units for v in layer.groups()[1:]] if layer else None,
+            "orient": place.group(4) if place else None,
         }
 
     section = re.search(r"\nREGIONS \d+ ;(.*?)END REGIONS", text, re.S)
@@ -127,15 +139,159 @@ def macro_box(component, sizes):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
+def nearest_side(pin, die):
+    die_x0, die_y0, die_x1, die_y1 = die
+    return min((abs(pin["y"] - die_y1), "north"), (abs(pin["y"] - die_y0), "south"),
+               (abs(pin["x"] - die_x0), "west"), (abs(pin["x"] - die_x1), "east"))[1]
+
+
+def check_row(report, boxes, core):
+    row_y = {boxes[unit][1] for unit in WINDOW_ORDER}
+    report.check(len(row_y) == 1, "window macros in one row")
+    west_to_east = sorted(WINDOW_ORDER, key=lambda unit: boxes[unit][0])
+    report.check(west_to_east == WINDOW_ORDER, "window macros ordered u_tw0 to u_tw3, then u_dw0 to u_dw3")
+    for left, right in zip(WINDOW_ORDER, WINDOW_ORDER[1:]):
+        space = boxes[right][0] - boxes[left][2]
+        facing = ORIENTATION[left] == "FN" and ORIENTATION[right] == "N"
+        if left == "u_tw3":
+            report.check(space >= GAP - 1e-3, f"center gap {space:.2f} um")
+        elif facing:
+            report.check(abs(space - CHANNEL) < 0.1, f"channel {left} to {right} {space:.2f} um")
+        else:
+            report.check(abs(space) < 1e-3, f"{left} and {right} abut")
+    row_top = max(boxes[unit][3] for unit in WINDOW_ORDER)
+    row_bottom = min(boxes[unit][1] for unit in WINDOW_ORDER)
+    report.check(all(boxes[unit][1] >= row_top - 1e-3 for unit in ("u_cb0", "u_cb1")),
+                 "current-block macros north of the row")
+    report.check(boxes["u_nl"][3] <= row_bottom + 1e-3, "neighbor line macro south of the row")
+    north_band = core[3] - row_top
+    report.check(north_band < NORTH_BAND + MACRO_GRID, f"north band {north_band:.2f} um")
+
+
+def check_banks(report, boxes, core):
+    core_x0, core_y0, core_x1, core_y1 = core
+    for side, units in BANKS.items():
+        upper_west, upper_east, lower_west, lower_east = units
+        for west, east in ((upper_west, upper_east), (lower_west, lower_east)):
+            space = boxes[east][0] - boxes[west][2]
+            rise = abs(boxes[east][1] - boxes[west][1])
+            report.check(rise < 1e-3 and abs(space - CHANNEL) < 0.1,
+                         f"{west} and {east} {rise:.2f} um apart in y, channel {space:.2f} um")
+        stacked = all(abs(boxes[upper][0] - boxes[lower][0]) < 1e-3 and abs(boxes[upper][1] - boxes[lower][3]) < 1e-3
+                      for upper, lower in ((upper_west, lower_west), (upper_east, lower_east)))
+        report.check(stacked, f"{upper_west} and {upper_east} stacked on {lower_west} and {lower_east}")
+
+        if side == "west":
+            margin = max(boxes[unit][0] - core_x0 for unit in (upper_west, lower_west))
+        else:
+            margin = max(core_x1 - boxes[unit][2] for unit in (upper_east, lower_east))
+        report.check(abs(margin) < 1e-3, f"{side} bank {margin:.2f} um from the core's {side} edge")
+
+        middle = (min(boxes[unit][1] for unit in units) + max(boxes[unit][3] for unit in units)) / 2
+        offset = middle - (core_y0 + core_y1) / 2
+        report.check(abs(offset) <= MACRO_GRID + 1e-3,
+                     f"{side} bank middle {offset:+.2f} um from the core's, bound {MACRO_GRID} um")
+
+    # current blocks and neighbor line in the middle, against a bank
+    middle_x0 = max(boxes[unit][2] for unit in BANKS["west"])
+    middle_x1 = min(boxes[unit][0] for unit in BANKS["east"])
+    placements = [
+        ("u_cb0", boxes["u_cb0"][0] - middle_x0, core_y1 - boxes["u_cb0"][3], "top", "west"),
+        ("u_cb1", middle_x1 - boxes["u_cb1"][2], core_y1 - boxes["u_cb1"][3], "top", "east"),
+        ("u_nl", middle_x1 - boxes["u_nl"][2], boxes["u_nl"][1] - core_y0, "bottom", "east"),
+    ]
+    for unit, bank_space, edge_space, end, side in placements:
+        report.check(abs(bank_space) < 1e-3 and -1e-3 <= edge_space < MACRO_GRID,
+                     f"{unit} at the {end} of the middle, {edge_space:.2f} um from the core edge, "
+                     f"{bank_space:.2f} um from the {side} bank")
+
+
+def pin_corner(pin):
+    if pin["shape"] is None or pin["orient"] not in PIN_FLIPS:
+        return None
+    flip_x, flip_y = PIN_FLIPS[pin["orient"]]
+    x0, y0, x1, y1 = pin["shape"]
+    return pin["x"] + min(flip_x * x0, flip_x * x1), pin["y"] + min(flip_y * y0, flip_y * y1)
+
+
+def check_pin_order(report, design, path):
+    if not os.path.exists(path):
+        report.check(False, f"released pin table {path} found")
+        return
+
+    # released pins by edge, against the table's own extent
+    released = []
+    unread = []
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            released.append((fields[0], *(float(v) for v in fields[2:6])))
+        except ValueError:
+            unread.append(number)
+    report.check(released and not unread, f"{len(released)} released pins read from {path}"
+                 + (f" (line {unread[0]} not read)" if unread else ""))
+    if not released:
+        return
+    released_x1 = max(pin[3] for pin in released)
+    released_y1 = max(pin[4] for pin in released)
+    expected = {"north": [], "south": [], "west": [], "east": []}
+    for name, x0, y0, x1, y1 in released:
+        if y1 >= released_y1 - 1e-3:
+            expected["north"].append((x0, name))
+        elif y0 <= 1e-3:
+            expected["south"].append((x0, name))
+        elif x0 <= 1e-3:
+            expected["west"].append((y0, name))
+        else:
+            expected["east"].append((y0, name))
+
+    found = {edge: [] for edge in expected}
+    unshaped = []
+    for name, pin in design["pins"].items():
+        if pin["supply"] or pin["x"] is None:
+            continue
+        corner = pin_corner(pin)
+        if corner is None:
+            unshaped.append(name)
+            continue
+        side = nearest_side(pin, design["die"])
+        found[side].append((corner[0] if side in ("north", "south") else corner[1], name))
+    report.check(not unshaped, f"{len(unshaped)} pins without a shape that can be read"
+                 + (f" (first {unshaped[0]})" if unshaped else ""))
+
+    for edge in expected:
+        released_order = [name for _, name in sorted(expected[edge])]
+        placed_order = [name for _, name in sorted(found[edge])]
+        if placed_order == released_order:
+            report.check(True, f"{edge} edge: {len(placed_order)} pins in the released order")
+            continue
+        index = next((i for i, (a, b) in enumerate(zip(placed_order, released_order)) if a != b),
+                     min(len(placed_order), len(released_order)))
+        placed_name = placed_order[index] if index < len(placed_order) else "none"
+        released_name = released_order[index] if index < len(released_order) else "none"
+        start = "west" if edge in ("north", "south") else "south"
+        report.check(False, f"{edge} edge: {len(placed_order)} pins, {len(released_order)} released, "
+                     f"pin {index} from the {start} is {placed_name} where the released block has {released_name}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--outline", help="make include with DIE_AREA and CORE_AREA")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", action="append", help="flow settings, flow/config.mk unless given")
     parser.add_argument("--chains", help="chain list written by the stitching step")
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--fixed-outline", action="store_true",
-                        help="the outline is a released block's, so the starting utilization is reported, not judged")
+    profile = parser.add_mutually_exclusive_group()
+    profile.add_argument("--fixed-outline", action="store_true",
+                         help="the outline is a released block's, so the starting utilization is reported, not judged")
+    profile.add_argument("--compact", action="store_true",
+                         help="the compact derivative: window macros in two banks, released pin order")
+    parser.add_argument("--released-pins", default="flow/pins_released.tsv",
+                        help="pin table of the released block, whose order on every edge the compact keeps")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
@@ -145,7 +301,10 @@ def main():
     design = read_def(args.def_file)
     report = Report()
 
-    settings = read_settings(args.config)
+    # the compact's config.mk includes the base's, which read_settings does not follow
+    settings = {}
+    for path in args.config or (COMPACT_CONFIG if args.compact else ["flow/config.mk"]):
+        settings.update(read_settings(path))
     if args.outline:
         settings.update(read_settings(args.outline))
     core = [float(v) for v in settings["CORE_AREA"].split()] if "CORE_AREA" in settings else design["die"]
@@ -167,12 +326,26 @@ def main():
         print(f"note {summary} after placement and repair")
     elif args.fixed_outline:
         print(f"note {summary} from the netlist in the released outline")
+    elif args.compact:
+        report.check(utilization >= COMPACT_UTILIZATION,
+                     f"{summary} from the netlist, at least {COMPACT_UTILIZATION}%")
     else:
         report.check(abs(utilization - UTILIZATION) <= 0.5, f"{summary} from the netlist, target {UTILIZATION}%")
     aspect = core_width / core_height
-    report.check(abs(aspect / ASPECT - 1.0) <= 0.05,
-                 f"core {core_width:.2f} x {core_height:.2f} um, width to height {aspect:.3f}, target {ASPECT}")
-    report.check(core_width >= ROW_LENGTH - 0.1, f"core width {core_width:.2f} um, macro row {ROW_LENGTH:.2f} um")
+    if args.compact:
+        die_width = design["die"][2] - design["die"][0]
+        die_height = design["die"][3] - design["die"][1]
+        report.check(die_width * die_height <= COMPACT_DIE_AREA,
+                     f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.0f} um2, "
+                     f"at most {COMPACT_DIE_AREA:.0f} um2")
+        report.check(abs(die_width / die_height / ASPECT - 1.0) <= COMPACT_ASPECT_TOLERANCE,
+                     f"die width to height {die_width / die_height:.3f}, target {ASPECT} within "
+                     f"{100 * COMPACT_ASPECT_TOLERANCE:.0f}%")
+        print(f"note core {core_width:.2f} x {core_height:.2f} um, width to height {aspect:.3f}")
+    else:
+        report.check(abs(aspect / ASPECT - 1.0) <= 0.05,
+                     f"core {core_width:.2f} x {core_height:.2f} um, width to height {aspect:.3f}, target {ASPECT}")
+        report.check(core_width >= ROW_LENGTH - 0.1, f"core width {core_width:.2f} um, macro row {ROW_LENGTH:.2f} um")
 
     # macros
     report.check(len(macros) == 11, f"{len(macros)} macros, 11 expected")
@@ -190,26 +363,10 @@ def main():
 
     if all(unit in by_unit for unit in ORIENTATION):
         boxes = {unit: macro_box(by_unit[unit], sizes) for unit in ORIENTATION}
-        row_y = {boxes[unit][1] for unit in WINDOW_ORDER}
-        report.check(len(row_y) == 1, "window macros in one row")
-        west_to_east = sorted(WINDOW_ORDER, key=lambda unit: boxes[unit][0])
-        report.check(west_to_east == WINDOW_ORDER, "window macros ordered u_tw0 to u_tw3, then u_dw0 to u_dw3")
-        for left, right in zip(WINDOW_ORDER, WINDOW_ORDER[1:]):
-            space = boxes[right][0] - boxes[left][2]
-            facing = ORIENTATION[left] == "FN" and ORIENTATION[right] == "N"
-            if left == "u_tw3":
-                report.check(space >= GAP - 1e-3, f"center gap {space:.2f} um")
-            elif facing:
-                report.check(abs(space - CHANNEL) < 0.1, f"channel {left} to {right} {space:.2f} um")
-            else:
-                report.check(abs(space) < 1e-3, f"{left} and {right} abut")
-        row_top = max(boxes[unit][3] for unit in WINDOW_ORDER)
-        row_bottom = min(boxes[unit][1] for unit in WINDOW_ORDER)
-        report.check(all(boxes[unit][1] >= row_top - 1e-3 for unit in ("u_cb0", "u_cb1")),
-                     "current-block macros north of the row")
-        report.check(boxes["u_nl"][3] <= row_bottom + 1e-3, "neighbor line macro south of the row")
-        north_band = core_y1 - row_top
-        report.check(north_band < NORTH_BAND + MACRO_GRID, f"north band {north_band:.2f} um")
+        if args.compact:
+            check_banks(report, boxes, core)
+        else:
+            check_row(report, boxes, core)
 
         # keep-outs: no logic within the row halo of a macro
         intruders = []
@@ -233,7 +390,10 @@ def main():
         report.check(members and not outside, f"group {group}: {len(members)} cells, {len(outside)} outside its region")
     report.check({"fabric_in", "fabric_out"} <= set(design["groups"]), "fabric stage groups present")
     reserve = design["regions"].get("disparity_reserve")
-    if reserve:
+    if args.compact:
+        print("note the room beside the disparity bank register is not checked "
+              "because the compact carries neither late change")
+    elif reserve:
         x0, y0, x1, y1 = reserve
         inside = [n for n, c in components.items() if c["x"] is not None and not c["master"].startswith("TAPCELL")
                   and x0 - 1e-3 <= c["x"] < x1 and y0 - 1e-3 <= c["y"] < y1]
@@ -243,15 +403,13 @@ def main():
         report.check(False, "room beside the disparity bank register reserved")
 
     # pins: side, layer, fabric bus level with the macro row
-    die_x0, die_y0, die_x1, die_y1 = design["die"]
     for name, pin in sorted(design["pins"].items()):
         if pin["supply"]:
             continue
         if pin["x"] is None:
             report.check(False, f"pin {name} is placed")
             continue
-        side = min((abs(pin["y"] - die_y1), "north"), (abs(pin["y"] - die_y0), "south"),
-                   (abs(pin["x"] - die_x0), "west"), (abs(pin["x"] - die_x1), "east"))[1]
+        side = nearest_side(pin, design["die"])
         expected = next((s for pattern, s in PIN_SIDES if re.match(pattern, name)), None)
         if side != expected or pin["layer"] not in SIGNAL_LAYERS:
             report.check(False, f"pin {name} on the {side} side on {pin['layer']}, expected {expected} on M1 to M7")
@@ -259,11 +417,16 @@ def main():
     report.check(all(p["layer"] in SIGNAL_LAYERS for p in signal_pins), f"{len(signal_pins)} signal pins on M1 to M7")
     report.check(len(signal_pins) == 797, f"{len(signal_pins)} signal pins, 797 expected")
     if all(unit in by_unit for unit in WINDOW_ORDER):
+        windows = [macro_box(by_unit[unit], sizes) for unit in WINDOW_ORDER]
+        window_bottom = min(box[1] for box in windows)
+        window_top = max(box[3] for box in windows)
         fabric = [p for n, p in design["pins"].items() if n.startswith(("fab_in_", "fab_out_"))]
-        report.check(all(row_bottom - 1e-3 <= p["y"] <= row_top + 1e-3 for p in fabric if p["y"] is not None),
-                     "fabric bus pins level with the macro row")
+        report.check(all(window_bottom - 1e-3 <= p["y"] <= window_top + 1e-3 for p in fabric if p["y"] is not None),
+                     "fabric bus pins level with the " + ("banks" if args.compact else "macro row"))
         report.check(fabric and all(p["layer"] == "M6" for p in fabric),
                      "fabric bus pins on M6, above the edge macros' blocked layers")
+    if args.compact:
+        check_pin_order(report, design, args.released_pins)
 
     # spare cells: reach from every register to the nearest cluster
     spares = [(c["x"], c["y"]) for n, c in components.items()
