@@ -909,7 +909,7 @@ Outline
 
 The derivative's outline follows the base's rule at a starting utilization of at least 65%.
 
-#. The scan-replaced cells (4,079.9 um2) and the macros (6,701.4 um2) over 65% need a core of at most 16,587 um2.
+#. The base's synthesized netlist with its flops replaced by scan flops (4,050.5 um2) and the macros (6,701.4 um2) over 65% need a core of at most 16,541 um2.
 #. A die of at most 17,100 um2 at 1.5 : 1 is at most 106.77 um tall, so the core has 387 rows of 0.27 um, 104.490 um, and the die is 106.650 um tall.
 #. The die's width is 1.5 times its height, 159.975 um, and the core's width less the 1.08 um margins rounds down to 157.788 um on the 0.054 um site grid.
 
@@ -928,9 +928,9 @@ The derivative's outline follows the base's rule at a starting utilization of at
    * - width to height, die and core
      - 1.49 and 1.50
      - 1.50 and 1.51
-   * - starting utilization
-     - 52.0%
-     - 65.4%
+   * - starting utilization, from the base's synthesized netlist
+     - 51.9%
+     - 65.2%
 
 The final layout of the base holds about 5,100 um2 of cells (56.9% of its core with the macros).
 In the derivative's core that is about 71.5% with the macros, or about 58% of the area left beside the macros and their 1.08 um halos, so the placement density target rises from 0.62 to 0.70.

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + [master_area $master] }]
 }
 
-# the outline follows from this rule: the base's scan netlist, 4,079.9 um2 of
+# the outline follows from this rule: the base's scan netlist, 4,050.5 um2 of
 # cells and 6,701.4 um2 of macros, over at least 65% of the core, in a die of
 # at most 17,100 um2 at 1.5 : 1. 387 rows of 0.27 um give a die 106.650 um
 # tall, and 1.5 times that, less the margins, is 157.788 um of core on the
