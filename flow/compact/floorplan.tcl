@@ -67,8 +67,11 @@ foreach x [list $middle_x0 [expr { $middle_x1 - $block_width }]] {
   create_blockage -soft -region [list $x [expr { $block_y + $block_height }] [expr { $x + $block_width }] $core_y1]
 }
 
-# pass-through stages at the middle's west and east edges, level with the
-# fabric pins at the banks' middle
+# pass-through stages in columns just inside the middle's west and east
+# edges, as tall as the fabric pins, which stand on every fourth M6 track
+# across the banks' middle, so that each wire keeps its own track from the
+# pin to its stage. a gap of 4 um to the bank's halo is left for the read
+# and write buses that land there
 proc register_group { name insts x0 y0 x1 y1 } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -98,13 +101,12 @@ proc registers_of { cells } {
 set stage_in [registers_of [get_fanout -from [get_ports fab_in_data*] -endpoints_only -only_cells]]
 set stage_out [registers_of [get_fanin -to [get_ports fab_out_data*] -startpoints_only -only_cells]]
 
-# half full at the scan flop's area, in a band 10.8 um tall
-set stage_height 10.8
-set stage_width [expr { ceil([llength $stage_in] * 1.35 * 0.27 / 0.5 / $stage_height) }]
+set stage_height [expr { [llength $stage_in] * 4 * 0.064 }]
+set stage_width 4.32
 set stage_y0 [expr { $bank_middle - $stage_height / 2 }]
 set stage_y1 [expr { $stage_y0 + $stage_height }]
-set halo 1.08
-register_group fabric_in $stage_in [expr { $middle_x0 + $halo }] $stage_y0 \
-  [expr { $middle_x0 + $halo + $stage_width }] $stage_y1
-register_group fabric_out $stage_out [expr { $middle_x1 - $halo - $stage_width }] $stage_y0 \
-  [expr { $middle_x1 - $halo }] $stage_y1
+set stage_gap [expr { 1.08 + 4.0 }]
+register_group fabric_in $stage_in [expr { $middle_x0 + $stage_gap }] $stage_y0 \
+  [expr { $middle_x0 + $stage_gap + $stage_width }] $stage_y1
+register_group fabric_out $stage_out [expr { $middle_x1 - $stage_gap - $stage_width }] $stage_y0 \
+  [expr { $middle_x1 - $stage_gap }] $stage_y1

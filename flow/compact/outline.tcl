@@ -46,7 +46,7 @@ set measured [expr { ($cell_area + $macro_area) / $core_area }]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area [expr { $core_x1 - $core_x0 }] [expr { $core_y1 - $core_y0 }] [expr { 100.0 * $measured }]]
 if { $measured < $utilization } {
-  utl::warn FLW 820 [format "the netlist fills the core to %.1f%%, under %.0f%%" \
+  utl::error FLW 820 [format "the netlist fills the core to %.1f%%, under %.0f%%" \
     [expr { 100.0 * $measured }] [expr { 100.0 * $utilization }]]
 }
 

@@ -1,7 +1,7 @@
 # pins of the released block in its order on every edge, moved to this outline.
 # scan pins go to the middle of their chain's strip as in the base, the pixel
-# and result ports and the fabric bus move as rigid groups, and every other
-# pin keeps its offset from the die's origin
+# and result ports move as rigid groups, the fabric bus spreads to every fourth
+# M6 track, and every other pin keeps its offset from the die's origin
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -127,16 +127,27 @@ proc group_shift { edge target } {
 set north_shift [group_shift north [expr { ($cb_x1 + $cb_x0) / 2 }]]
 set south_shift [group_shift south [expr { ($middle_x0 + $middle_x1) / 2 }]]
 
-set bus_y0 1e9
-set bus_y1 0.0
+# the fabric bus on every fourth M6 track, centred on the banks' middle
+set bus {}
 foreach pin [dict get $::by_edge west] {
   lassign $pin name layer x0 y0 x1 y1
   if { [string match fab_in_data* $name] } {
-    set bus_y0 [expr { min($bus_y0, $y0) }]
-    set bus_y1 [expr { max($bus_y1, $y1) }]
+    lappend bus [list $name $y0]
   }
 }
-set bus_shift [snap [expr { ($bank_y0 + $bank_y1) / 2 - ($bus_y0 + $bus_y1) / 2 }]]
+set bus [lsort -real -index 1 $bus]
+set bus_pitch [expr { 4 * 0.064 }]
+set bus_first [lindex $bus 0 1]
+set bus_span [expr { ([llength $bus] - 1) * $bus_pitch }]
+set bus_shift [expr { round((($bank_y0 + $bank_y1 - $bus_span) / 2 - $bus_first) / 0.064) * 0.064 }]
+set rank 0
+foreach item $bus {
+  set name [lindex $item 0]
+  set bus_y($name) [expr { $bus_first + $bus_shift + $rank * $bus_pitch }]
+  regsub {^fab_in_} $name fab_out_ twin
+  set bus_y($twin) $bus_y($name)
+  incr rank
+}
 
 # the pins
 foreach pin $pins {
@@ -164,11 +175,11 @@ foreach pin $pins {
     }
     west {
       set dx 0.0
-      set dy [expr { [string match fab_in_data* $name] ? $bus_shift : 0.0 }]
+      set dy [expr { [info exists bus_y($name)] ? $bus_y($name) - $y0 : 0.0 }]
     }
     east {
       set dx [expr { $die_x1 - $released_x1 }]
-      set dy [expr { [string match fab_out_data* $name] ? $bus_shift : 0.0 }]
+      set dy [expr { [info exists bus_y($name)] ? $bus_y($name) - $y0 : 0.0 }]
     }
   }
   set bpin [odb::dbBPin_create $bterm]
@@ -181,8 +192,8 @@ foreach bterm [$block getBTerms] {
     $bpin setPlacementStatus LOCKED
   }
 }
-utl::info FLW 827 [format "pins moved: north %+.3f um, south %+.3f um, fabric bus %+.3f um" \
-  $north_shift $south_shift $bus_shift]
+utl::info FLW 827 [format "pins moved: north %+.3f um, south %+.3f um, fabric bus from %.3f to %.3f um" \
+  $north_shift $south_shift [expr { $bus_first + $bus_shift }] [expr { $bus_first + $bus_shift + $bus_span }]]
 
 # every edge keeps the released order
 foreach edge {north south west east} {
