@@ -177,9 +177,10 @@ def check_banks(report, boxes, core):
             rise = abs(boxes[east][1] - boxes[west][1])
             report.check(rise < 1e-3 and abs(space - CHANNEL) < 0.1,
                          f"{west} and {east} {rise:.2f} um apart in y, channel {space:.2f} um")
-        stacked = all(abs(boxes[upper][0] - boxes[lower][0]) < 1e-3 and abs(boxes[upper][1] - boxes[lower][3]) < 1e-3
+        stacked = all(abs(boxes[upper][0] - boxes[lower][0]) < 1e-3
+                      and abs(boxes[upper][1] - boxes[lower][3] - MACRO_GRID) < 1e-3
                       for upper, lower in ((upper_west, lower_west), (upper_east, lower_east)))
-        report.check(stacked, f"{upper_west} and {upper_east} stacked on {lower_west} and {lower_east}")
+        report.check(stacked, f"{upper_west} and {upper_east} stacked {MACRO_GRID} um above {lower_west} and {lower_east}")
 
         if side == "west":
             margin = max(boxes[unit][0] - core_x0 for unit in (upper_west, lower_west))

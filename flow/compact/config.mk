@@ -17,6 +17,15 @@ export PLACE_DENSITY = 0.70
 
 export PRE_RESIZE_TCL = $(TME_COMPACT)/spare_cells.tcl
 
+# fabric bus pins on every third M6 track, in two halves 26 um apart, so that
+# M6 over the banks' middle is left to the read and write buses that turn
+# there toward the array
+export TME_FABRIC_TRACKS = 3
+export TME_FABRIC_GAP    = 26
+
+# routing: no hold repair at global route, see global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TME_COMPACT)/global_route.tcl
+
 # hold and setup margins and the routed repair of the 1.2 GHz grade
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 20

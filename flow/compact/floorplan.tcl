@@ -30,21 +30,26 @@ proc place { inst x y orient } {
 }
 
 # window banks: a block of two pairs at each side edge, each pair facing
-# across one channel that runs the height of the bank
+# across one channel that runs the height of the bank. the pairs stand one
+# macro grid step apart: abutting, the supply pins along their facing edges
+# broke the M4 spacing rule, and the gap adds M2 and M4 tracks across the
+# bank where its buses turn toward the array
 set window_width 16.72
 set window_height 42.0
 set block_width 16.72
 set block_height 21.6
 set channel 8.0
+set pair_gap 2.16
 set bank_width [expr { 2 * $window_width + $channel }]
 
-set bank_y [snap_down [expr { ($core_y0 + $core_y1) / 2 - $window_height }] 2.16]
-set bank_middle [expr { $bank_y + $window_height }]
+set bank_y [expr { round((($core_y0 + $core_y1) / 2 - $window_height - $pair_gap / 2) / 2.16) * 2.16 }]
+set upper_y [expr { $bank_y + $window_height + $pair_gap }]
+set bank_middle [expr { ($bank_y + $upper_y + $window_height) / 2 }]
 set west_x $core_x0
 set east_x [expr { $core_x1 - $bank_width }]
 
 foreach {bank x} [list t $west_x d $east_x] {
-  foreach {west east y} [list ${bank}w0 ${bank}w1 $bank_middle ${bank}w2 ${bank}w3 $bank_y] {
+  foreach {west east y} [list ${bank}w0 ${bank}w1 $upper_y ${bank}w2 ${bank}w3 $bank_y] {
     place [macros_like fakeram_256x64 *u_${west}*] $x $y MY
     place [macros_like fakeram_256x64 *u_${east}*] [expr { $x + $window_width + $channel }] $y R0
   }
@@ -101,7 +106,7 @@ proc registers_of { cells } {
 set stage_in [registers_of [get_fanout -from [get_ports fab_in_data*] -endpoints_only -only_cells]]
 set stage_out [registers_of [get_fanin -to [get_ports fab_out_data*] -startpoints_only -only_cells]]
 
-set stage_height [expr { [llength $stage_in] * 4 * 0.064 }]
+set stage_height [expr { [llength $stage_in] * $::env(TME_FABRIC_TRACKS) * 0.064 + $::env(TME_FABRIC_GAP) }]
 set stage_width 4.32
 set stage_y0 [expr { $bank_middle - $stage_height / 2 }]
 set stage_y1 [expr { $stage_y0 + $stage_height }]

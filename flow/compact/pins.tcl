@@ -127,7 +127,8 @@ proc group_shift { edge target } {
 set north_shift [group_shift north [expr { ($cb_x1 + $cb_x0) / 2 }]]
 set south_shift [group_shift south [expr { ($middle_x0 + $middle_x1) / 2 }]]
 
-# the fabric bus on every fourth M6 track, centred on the banks' middle
+# the fabric bus on every fourth M6 track, centred on the banks' middle. a
+# gap can be left at the middle, where the banks' buses turn to the array
 set bus {}
 foreach pin [dict get $::by_edge west] {
   lassign $pin name layer x0 y0 x1 y1
@@ -136,14 +137,16 @@ foreach pin [dict get $::by_edge west] {
   }
 }
 set bus [lsort -real -index 1 $bus]
-set bus_pitch [expr { 4 * 0.064 }]
+set bus_pitch [expr { $::env(TME_FABRIC_TRACKS) * 0.064 }]
+set bus_gap [expr { round($::env(TME_FABRIC_GAP) / 0.064) * 0.064 }]
 set bus_first [lindex $bus 0 1]
-set bus_span [expr { ([llength $bus] - 1) * $bus_pitch }]
+set bus_span [expr { ([llength $bus] - 1) * $bus_pitch + $bus_gap }]
 set bus_shift [expr { round((($bank_y0 + $bank_y1 - $bus_span) / 2 - $bus_first) / 0.064) * 0.064 }]
 set rank 0
 foreach item $bus {
   set name [lindex $item 0]
-  set bus_y($name) [expr { $bus_first + $bus_shift + $rank * $bus_pitch }]
+  set gap [expr { $rank >= [llength $bus] / 2 ? $bus_gap : 0.0 }]
+  set bus_y($name) [expr { $bus_first + $bus_shift + $rank * $bus_pitch + $gap }]
   regsub {^fab_in_} $name fab_out_ twin
   set bus_y($twin) $bus_y($name)
   incr rank
