@@ -244,7 +244,7 @@ CP_FLOW = FLOW_WORK=$(CP_WORK) FLOW_CONFIG=$(CURDIR)/flow/compact/config.mk FLOW
 	FLOW_OUTLINE=$(CURDIR)/flow/compact/outline.tcl \
 	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(addprefix $(CURDIR)/flow/compact/,outline.tcl floorplan.tcl pins.tcl)" \
 	FLOW_PLACE_EXTRA_INPUTS=$(CURDIR)/flow/compact/spare_cells.tcl \
-	FLOW_ROUTE_EXTRA_INPUTS="$(CURDIR)/flow/route_repair.tcl $(CURDIR)/flow/compact/global_route.tcl"
+	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)"
 
 .PHONY: compact-floorplan compact-place compact-cts compact-route compact-final compact-views compact-classes
 

@@ -949,16 +949,16 @@ The derivative stacks each bank into a block of two pairs at its own side edge, 
      - Place (x, y)
      - Orientation, pins
    * - ``u_tw0``, ``u_tw2``
-     - 1.08, 52.80 and 1.08, 10.80
+     - 1.08, 54.96 and 1.08, 10.80
      - mirrored, pins east into the west channel
    * - ``u_tw1``, ``u_tw3``
-     - 25.80, 52.80 and 25.80, 10.80
+     - 25.80, 54.96 and 25.80, 10.80
      - unmirrored, pins west into the west channel
    * - ``u_dw0``, ``u_dw2``
-     - 117.43, 52.80 and 117.43, 10.80
+     - 117.43, 54.96 and 117.43, 10.80
      - mirrored, pins east into the east channel
    * - ``u_dw1``, ``u_dw3``
-     - 142.15, 52.80 and 142.15, 10.80
+     - 142.15, 54.96 and 142.15, 10.80
      - unmirrored, pins west into the east channel
    * - ``u_cb0``
      - 42.52, 82.08
@@ -970,7 +970,9 @@ The derivative stacks each bank into a block of two pairs at its own side edge, 
      - 100.71, 2.16
      - unmirrored, pins west toward the cost unit
 
-Each bank is 2 x 16.72 + 8 = 41.44 um wide and 84 um tall, centred on the core's height, so its channel runs the bank's whole height with the two pairs facing across it.
+Each bank is 2 x 16.72 + 8 = 41.44 um wide and 86.16 um tall, centred on the core's height, so its channel runs the bank's whole height with the two pairs facing across it.
+The pairs stand 2.16 um apart, one step of the macro grid.
+Abutting, the supply pins along the facing edges of the upper and lower macro broke the M4 spacing rule in the trial's detailed routing, and the gap adds M2 and M4 tracks across the bank at its middle, where its buses turn toward the array.
 The middle between the banks is 74.91 um wide and the core's full height.
 Its data flow runs north to south as in the base's south band:
 
@@ -983,15 +985,20 @@ The write beat is the pixel port's 128-bit data, which reaches all eight window 
 It leaves the pixel pins west and east to the two channels, about 50 um each way, where the base's beat ran up to 83 um along the north band.
 
 The 288-bit pass-through bus crosses the block from west to east.
-Its pins stay on every second M6 track and are centred on the banks' middle, 52.80 um, so they lie over the outer macros, which block M1 to M4 and leave M6 free.
-Each stage is fenced in a band 10.8 um tall at the same height, 20 um wide, just inside the middle at its west and east edges: stage one at x = 43.6 to 63.6 um and stage two at 96.4 to 116.4 um.
-The bus then runs straight on M6 from the west pins over the west bank to stage one, 44 um, across the middle to stage two, 33 um, and over the east bank to the east pins, 44 um.
-Unbuffered M6 of that length takes well under 50 ps of the 1.25 ns fabric cycle (an estimate), so both stages and both ports keep most of their budgets.
+Its pins lie over the outer macros, which block M1 to M4 and leave M6 free, on every third M6 track in two halves, from y = 13.31 to 40.77 um and from 66.94 to 94.40 um.
+At every second track over 36.7 um, as in the base, the bus would fill half of M6 where the upper pair's 128 read wires also leave east, and that band of M6 would be 99% full.
+The trial's global route showed where the rest of the M6 demand lies: the read and write buses of both pairs turn toward the array near the banks' middle, where every overflowed edge stood.
+The gap of 26 um between the halves leaves M6 over the banks' middle to those buses, and elsewhere the bus takes a third of the M6 tracks.
+Each stage is fenced in a column as tall as the pins and 4.32 um wide, 4 um inside the middle's west and east edges (x = 47.60 to 51.92 um and 108.03 to 112.35 um), which holds its 288 scan flops at about 30% of the area.
+Each wire then keeps its own M6 track from its pin over the bank to its stage, and the 4 um beside the bank's halo are left for the read and write buses that land there.
+The stages are 56 um apart, and the pins 48 um from the stages.
+Unbuffered M6 of that length takes a few picoseconds of the 1.25 ns fabric cycle (an estimate), so both stages and both ports keep most of their budgets.
 
 Channels and tracks
 ~~~~~~~~~~~~~~~~~~~
 
 Each channel now serves four macros instead of two.
+Synthesis shares the write-data multiplexer of ``u_twK`` and ``u_dwK``, and the write-data registers sit between that multiplexer and their macros, so each macro's 64 write wires come from the middle as well as its 64 read wires going there.
 
 .. list-table:: Wires at the tightest places, against the tracks there
    :header-rows: 1
@@ -999,31 +1006,31 @@ Each channel now serves four macros instead of two.
    * - Place
      - Wires
      - Tracks
-   * - channel cross-section, 8 um wide, vertical
-     - at most 208 at each mouth (one pair's 128 read wires, its share of the 128-bit beat, about 16 controls)
-     - 222 on M3, 166 on M5 less about 30 under the M5 straps, 125 on M7: about 480
+   * - a channel, 8 um wide, vertical
+     - 271 to 297 for each pair (128 read, 128 write, the column and row address, enables and clock), 535 to 538 for the channel
+     - about 440: 190 on M3 between the rail stacks, 126 on M5 between six straps, 125 on M7
    * - macro pin front, one macro's 42 um edge on M4
-     - 140 pins
+     - 139 signal pins, 0.288 um apart
      - 875 M4 tracks
    * - M6 over a bank's inner macros, 84 um tall
-     - 256 read wires, 128 beat wires and about 32 controls, plus the 288 pass-through wires over the banks' middle
-     - 1,312 M6 tracks, about 54% used
-   * - middle's north band beside the current-block macros
-     - 128 beat wires each way, with the loader's and the current blocks' own
-     - M6 over the current-block macros, 337 tracks, and M2 to M6 below them
+     - 256 read and 256 write wires, the address and enables, and a quarter of the tracks for the pass-through bus
+     - about 1,250 free M6 tracks, about 66% used if every wire took M6
+   * - north mouth toward the middle
+     - the upper pair's wires that leave north
+     - M6 over the current-block macro, about 350 tracks, and a strip of 1.89 um above it
 
-The channel's own logic is that of two base channels: the column-address, write-data and enable registers of four macros, about 210 um2 with their hold buffers, or 31% of the channel's 8 x 84 um, as in the base.
-Read wires can leave a channel either way, so no cross-section needs more than about half of its tracks.
+Read and write wires can leave a channel over the inner macro on M6 or through either mouth, so the channel's vertical tracks carry only the part that goes north or south.
+In the base the channels held 42 to 141 um2 of cells each.
 
 Pins
 ~~~~
 
 The ports and their order on each edge are the released block's, so that chip integration keeps its bus order.
-The derivative's pin script reads the released block's pin table (``flow/pins_released.tsv``) and moves each edge's ports as one group, by whole multiples of 0.192 um so that every pin stays on its M5, M6 or M7 track.
+The derivative's pin script reads the released block's pin table (``flow/pins_released.tsv``) and moves the ports of the north and south edges as one group each, by whole multiples of 0.192 um so that every pin stays on its M5 or M7 track.
 
 - North: the pixel port, core clock and reset and ``scan_en`` move 22.272 um west, centred between the current-block macros at x = 70.53 to 89.57 um.
 - South: the result port moves 22.656 um west, to x = 90.24 to 96.58 um, the nearest place that keeps it east of ``scan_out[4]``.
-- West and east: the fabric bus moves 17.856 um down, centred on the banks' middle, and ``fab_clk`` and ``fab_rst_n`` keep their places above it.
+- West and east: the fabric bus spreads to every third M6 track in two halves around the banks' middle, in its released order, and ``fab_clk`` and ``fab_rst_n`` keep their places above it.
 - Scan pins go to the middle of their chain's strip, an eighth of the core's width each, as in the base, and ``scan_in[4]``, which lies among the pixel pins, moves with them.
 
 The script stops the run if any edge's order differs from the released block's, and the sign-off configuration holds ports and pin order against the base's final DEF.
@@ -1034,8 +1041,9 @@ Power grid
 
 The derivative takes the base's grid unchanged (``flow/pdn.tcl``): rails on M1 and M2, M5 straps every 2.7 um, M8 every 5.4 um and M9 every 10.8 um, fed from the M9 pins.
 The same current flows in 80% of the area.
-The window macros, 48 mW of the 101.9 mW workload power, sit at about the base's power density (24 mW in each bank's 3,480 um2 against 48 mW in the row's 7,400 um2), and the array's cells sit closer together.
-The base's drop was 0.95% of the supply at TT with the workload's activity, so even a drop 1.5 times larger stays well inside the limit of 3%.
+The sign-off counts 88.3 mW of the base's 101.9 mW workload power in the macros, and each macro draws the same current in the derivative, so the drop next to a macro stays about as it was, and the cells' share rises by about 1 / 0.8.
+The base's worst drop, 0.95% of the supply at TT, was at the current-block macros, which in the derivative stand at the top of the middle against the banks.
+Scaled that way the derivative's drop is about 1.0 to 1.2%, inside the limit of 3% (an estimate).
 
 Placement, fences and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1057,11 +1065,76 @@ Hold repair
 ~~~~~~~~~~~
 
 The derivative uses the 1.2 GHz grade's margins and its repair after detailed routing: a hold margin of 10 ps, a setup margin of 20 ps, and a repair of the routed design with extracted wires to the same margins.
-The base's 5 ps margin was derived from a drift of about 5 ps from the clock tree to sign-off.
-The derivative's shorter wires and denser placement move more cells in legalization, which is what made the grade drift by 5 ps, and the setup margin keeps hold buffers off the port paths with little setup to spare.
+They were derived in the grade from its drift between the repairs and sign-off and are not derived again here.
+The setup margin keeps hold buffers only off paths with less than 20 ps of setup at the repair, and the pixel port's direct captures keep far more, so it does not bound the hold buffers there.
 
-Plan for the trial
-~~~~~~~~~~~~~~~~~~
+Unlike the base and the grade, the derivative repairs no hold at global route.
+The hold report of the grade found 585 of its hold buffers added there, on pixel paths that kept 39 to 94 ps of hold at sign-off.
+At global route the estimate put one clock trunk buffer at 50.1 ps, against 30.2 ps once extracted, so those captures looked later than they are.
+In the derivative's trial the same step added 705 hold buffers, after which 5 gcell edges at the channels' pin fronts were over capacity, against 2 before.
+The derivative's global-route step therefore keeps hold out of its repair (``flow/compact/global_route.tcl``), and the routed repair with extracted wires brings hold to the margin.
+The routed repair sets aside the same cells as the earlier stages (``flow/compact/route_repair.tcl``).
+The detailed-routing step sets none aside, so in the first build the repair took the kit's weak hold cells, and one of them drove a macro input 17 um away with 156 ps of slew at SS, over the limit of 150 ps.
 
-The trial runs this floorplan with the base's netlist and constraints through global route, and is judged there: overflow by layer and the congestion map, setup at SS by class of path, and local density by region.
-The places most likely to fail are the M6 over the banks where the pass-through bus meets the read buses, the channel mouths, and the middle's west and east edges where the read buses land beside the stage fences.
+The hold report counts each hold buffer by the endpoints that its output reaches through logic: each input port's direct captures, macro inputs, the pass-through stages, scan links, and register to register, in that order for a buffer that reaches several.
+
+.. list-table:: Hold buffers by endpoint class, from the hold report of each final layout
+   :header-rows: 1
+
+   * - Class
+     - Base
+     - 1.2 GHz grade
+     - Derivative
+   * - macro inputs
+     - 1,573
+     - 1,573
+     - 1,747
+   * - ``pix_data`` captures
+     - 447
+     - 1,022
+     - 591
+   * - ``fab_in_data`` captures (first pass-through stage)
+     - 227
+     - 202
+     - 125
+   * - ``res_ready`` and ``pix_valid`` captures
+     - 18
+     - 78
+     - 51
+   * - scan links
+     - 71
+     - 123
+     - 149
+   * - register to register
+     - 50
+     - 27
+     - 101
+   * - total
+     - 2,386
+     - 3,025
+     - 2,764
+
+In the derivative 1,850 of them come from the repair after the clock tree and 914 from the routed repair.
+Deferring hold to the routed repair cleared the global route of the repair's buffers, but did not lower the count: the extracted design still fell short of the margin by up to 16.6 ps, and the routed repair keeps to the flow's buffers, which are faster than the kit's hold cells.
+
+The macro inputs take most of them.
+The macros' model has a flat hold time of 50 ps at every corner, while a register's clock-to-output at FF is about 39 ps, and the tree clocks the macros with their launching registers (the derivative's macros 3.3 ps after the registers' mean at FF, 164.0 against 160.7 ps), so every macro input needs 10 to 25 ps of delay beyond its register, about two buffers a pin.
+Clocking the macros ahead of their registers would remove the need.
+In the derivative the macros' clock pins were hung one level above the nearest ungated leaf of the register tree, and hold buffers after the tree rose from 1,560 to 3,339: the nearest such leaves were up to 58 um away, because the registers around the banks sit behind clock gates, and the extra loads moved the registers' own arrivals.
+A branch of the macros' own, balanced ahead of the registers, is the remaining way, and was not built.
+
+The port classes do not come from a late clock at the capture registers.
+In the derivative the ``pix_data`` captures' mean arrival at FF is 0.6 ps after the mean of all 5,570 ``core_clk`` registers, and the ``fab_in_data`` captures' 0.6 ps before that of ``fab_clk``'s.
+A port's minimum input delay of 0 counts from the reference register's early clock arrival (148.3 ps at FF), while the hold check takes the capture's late arrival (173.6 ps), so the 5% early and late derates on the clock path give each pixel capture a gap of 25.4 ps, 16.2 ps on ``fab_clk``'s shorter tree.
+With the 10 ps uncertainty, the capture's hold time and the repair's margin, a capture needs about 40 to 50 ps from its pin, and the pin's buffer and wire give about 18 ps, so a capture with no logic ahead of it takes one or two buffers.
+The gap grows with the tree's insertion delay, so it would shrink only with a shorter tree, and the ports' minimum delays stay as constrained.
+
+Trial
+~~~~~
+
+The trial ran the planned floorplan with the base's netlist and constraints through global route, and was judged there (run record compact-1).
+Setup at SS was positive in every class of path, and the placement filled the middle to 60 to 68%.
+Global route overflowed on 2 M6 edges at first and on 5 gcell edges after the repairs, all at the banks' middle: over the inner macros, where the read and write buses turn toward the array, and at the pin fronts of the channels.
+Its fixes, each judged at global route, are in the sections above: the fabric bus split around the banks' middle, no hold repair at global route, and, after the first detailed routing, the 2.16 um gap between the pairs.
+Flipping either pair upside down, so that the macros' read pins or their address pins met at the banks' middle, and a wider gap in the fabric bus each left more edges over capacity.
+The outline closed at its first floorplan, so no larger outline was tried.

@@ -30,6 +30,10 @@ step 1g2-place make --no-print-directory 1g2-place
 step 1g2-equiv make --no-print-directory 1g2-equiv
 step 1g2-check-floorplan make --no-print-directory 1g2-check-floorplan
 step 1g2-early make --no-print-directory 1g2-early
+step compact-place make --no-print-directory compact-place
+step compact-equiv make --no-print-directory compact-equiv
+step compact-check-floorplan make --no-print-directory compact-check-floorplan
+step compact-early make --no-print-directory compact-early
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

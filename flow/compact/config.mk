@@ -29,7 +29,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TME_COMPACT)/global_route.tcl
 # hold and setup margins and the routed repair of the 1.2 GHz grade
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 20
-export POST_DETAIL_ROUTE_TCL  = $(TME_FLOW)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL  = $(TME_COMPACT)/route_repair.tcl
 export TME_ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export TME_ROUTE_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 
