@@ -310,32 +310,32 @@ No placement, clock tree, routing or timing run of the derivative was made, so e
    * - 1
      - The fabric pins take every second M6 track from y = 34.45 to 71.18 um, and the north pair's read pins (``u_tw0`` and ``u_tw1``, the same for ``u_dw0`` and ``u_dw1``) sit at y = 52.85 to 71.0 um. Between y = 52.8 and 71.2 um the inner macro offers 287 M6 tracks, of which the bus takes 144 and the seven via-stack rows from M5 to M8 (every 2.7 um, about two tracks each) take about 14. That leaves 129 for the pair's 128 read wires, so M6 is 99% full exactly where the read buses leave east. The south pair's write pins (y = 29.9 to 48.0 um) share 13.6 um with the bus and fill their band to about 79%. The plan's 54% is an average over the bank's 84 um, and the whole cut comes to about 820 of 1,250 free tracks (66%) once the write buses are counted (finding 2).
      - serious
-     - Spread the fabric pins over every fourth M6 track, 73.7 um centred on the banks' middle, in the released order. The bus then takes a quarter of M6 in every band, and the north pair's read band and the south pair's write band each stay below about 65%.
+     - The fabric pins were spread over every fourth M6 track for the trial. The trial's global route then overflowed where the banks' buses turn toward the array at the banks' middle, so the pins now stand on every third track in two halves 26 um apart, in the released order, and leave M6 over the banks' middle to those buses.
      - The trial at global route: M6 overflow and the congestion map over both banks between y = 34 and 72 um
    * - 2
      - The plan counts 208 wires at each mouth, with the beat's 128 bits coming from the pixel pins. In the netlist each temporal pair's macros carry 271 signal nets (128 read, 128 write, two column bits, a write and a chip enable for each macro, the six shared row bits and the clock), and 297 once the wrappers' own inputs are counted. A channel carries 535 macro nets (538 in the disparity bank, whose column has three bits). The write data do not come from the beat inside the channel. Synthesis shares each write-data mux between ``u_twK`` and ``u_dwK`` (one AO21 on ``pix_data[32]`` drives both ``u_tw0.write_data[32]`` and ``u_dw0.write_data[32]``), and in the base's final layout these registers sat near the loader (medians x = 92 to 146 um, y = 79 to 100 um), not in the channels. So 256 registered write wires reach each channel from the middle. The channel's vertical tracks after the grid are about 440, not 480, because six M5 straps fall inside the 8 um (x = 17.87 to 25.68 um in the west channel) and leave about 126 of 166 M5 tracks, and the rail stacks under the four straps that cross cell rows close about 32 of 222 M3 tracks. Wires that leave the north mouth toward the middle must cross the column of ``u_cb0`` or ``u_cb1``, where only M6 (about 350 free tracks) and a 1.89 um strip above the macro are open. The base's channels held 42 to 141 um2 of cells each, against the plan's estimate of 105 um2.
      - moderate
-     - Correct the table to 271 to 297 wires for each pair and 535 to 538 for each channel, count the write buses from the middle at the north mouths and on M6 over the inner macros, and give the channel's contents from the base's measured figures.
+     - The plan's table gives 271 to 297 wires for each pair and 535 to 538 for each channel, counts the write buses from the middle, and gives the base's measured channel contents.
      - The trial at global route: overflow by layer in the channels, at the four mouths and over the current-block macros
    * - 3
      - The 288 fabric wires arrive over a pin span of 36.74 um, but each stage is fenced in a band 10.8 um tall, where M6 has 168 tracks. At least 120 wires must therefore turn on M5 or M7 at the middle's west edge (x = 42.5 to 43.6 um), which is where the north pair's 128 read wires land, since the fence (y = 47.4 to 58.2 um) overlaps their band. Between the stages the 288 wires cannot run straight on M6 either, because the band's 168 M6 and 225 M4 tracks must also serve the array below and above it. Timing is not at risk, because 44 um of M6 is 0.52 kOhm and 7.8 fF at the flow's wire values, about 2 ps, and even a 100 um detour stays under 10 ps of the 1.25 ns cycle.
      - moderate
-     - Make each fence as tall as the pin span (36.7 x 6 um holds the same 216 um2), so that every wire keeps its own M6 track, and keep it at least 4 um off the middle's edge to leave room for the read buses. With finding 1's pin spread the fence follows the new span.
+     - Each stage is fenced in a column as tall as the pins and 4.32 um wide, 4 um inside the middle's edge.
      - The trial at global route: M5 and M6 overflow around ``fabric_in`` and ``fabric_out``, and setup and hold of the fabric paths at SS and FF in the sign-off's timing check
    * - 4
      - The plan takes the window macros as 48 mW of the 101.9 mW workload power and places the worst drop under the array. The base's sign-off counts 88.3 mW of macro power, which matches the specification's 57 mW plus about 31 mW from the kit's own macro power (31.1 mW in the flow's analysis). Its worst drop was at the current-block macros (6.39 mV on VDD at ``u_cb1``, 6.67 mV on VSS at ``u_cb0``), and the flow's own analysis put it at the window macros (3.49 mV at ``u_tw0``). In the derivative the current-block macros again stand at the top of the middle, and each now abuts a bank (``u_cb0`` at x = 42.52 um against ``u_tw1``, ``u_cb1`` against ``u_dw0``). With the same grid and the same current in each macro, the local drop at a macro stays about the same, and the cells' share rises by 1 / 0.8. This gives an estimated 6.7 to 8.4 mV (1.0 to 1.2%), inside the 21 mV limit, so the plan's conclusion holds but its figures do not.
      - minor
-     - Give the sign-off's macro power and name the current-block macros as the expected worst place.
+     - The plan gives the sign-off's macro power and names the current-block macros as the expected worst place.
      - The sign-off's IR-drop check, with the place of the worst drop on each rail
    * - 5
      - The plan says that the 20 ps setup margin keeps hold buffers off the port paths. A pixel input that is captured directly keeps about 500 ps of the cycle after its 450 ps input delay and the uncertainty, far more than its few gates need, so the margin never bounds it. In the base, 389 hold buffers sat in chains from the ``pix_data`` pins (three on 104 of the 128 bits, at most five) at a margin of 5 ps, and none on ``fab_in_data``. A chain from the pin delays every branch of its bit, so the count is set by the nearest capture of each bit, not by the registers 50 to 100 um away. At about 5 ps per hold buffer at FF (an estimate), a 10 ps margin adds about one per bit, or about 128, between the current-block macros where the loader sits. The plan's reason for the margin, legalization drift from denser placement, is carried over from the grade and not derived for this floorplan.
      - minor
-     - State the margins as the grade's, give the expected hold buffers by class, and let the routed repair's report decide.
+     - The plan states the margins as the grade's and gives the hold buffers by class of the three layouts with their causes.
      - The hold report by class, and the sign-off's timing check at FF
    * - 6
      - The outline's figures are those of the frozen RTL (4,079.9 um2 of scan-replaced cells, 65.4%). The derivative's floorplan run measures 4,050.5 um2 on the current netlist, 65.2% of the core. That is 0.2 points above the 65% floor, which the outline script only warns about.
      - minor
-     - Give the measured figure, and make the outline script stop the run below 65%.
+     - The plan gives the measured 4,050.5 um2 and 65.2%, and the outline step stops the run below 65%.
      - The outline step of the derivative's floorplan run
 
 These cases were worked without a failure.

@@ -380,3 +380,100 @@ The port registers lie within 12.2 ps of the clock's mean arrival.
 The grade's views are in ``build/1g2/views`` (``make 1g2-views``), with the same files as the base's: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
 Its LEF equals the base's in outline, pins and supply pins.
 ``make handoff-check`` reads each of its SDCs in a fresh session, as for the other revisions, and requires the same worst slacks as ``constraints/1g2/`` within 1 ps.
+
+The compact derivative
+----------------------
+
+``triangle_me_compact`` is the 1.0 GHz block in a smaller outline for a slot of at most 17,100 um2.
+It has the base's function cycle for cycle, the same cell name, ports, clocks, constraints, scan chains and spare pool, and neither late change.
+The figures in this section come from its sign-off run (``runs/compact-2.rst``).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 159.948 x 106.650 um (17,058 um2, 1.50 : 1), with the core 1.08 um inside it on every side.
+Every port keeps its edge, layer and order along the edge from the released block, and its sign-off compares the ports and the pin order of every edge with the base's final layout.
+The pin places change with the outline:
+
+.. list-table:: Pin places of the compact derivative, die coordinates in um
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - Place
+   * - ``core_clk``, ``scan_en``, ``pix_*`` and ``core_rst_n``, in the released order
+     - north, M5 and M7
+     - x = 70.53 to 89.57, the released group moved 22.272 um west
+   * - ``res_*``
+     - south, M5
+     - x = 90.24 to 96.58, the released group moved 22.656 um west
+   * - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+     - north and south, M5
+     - the middle of each eighth of the core's width, as in the base, except ``scan_in[4]``, which moves with the pixel pins among which it lies
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - north and south, M5
+     - 4 um inside the core's west edge and 20 um inside its east edge
+   * - ``fab_in_data``, ``fab_out_data``
+     - west and east, M6
+     - every third track in two halves, y = 13.31 to 40.77 and 66.94 to 94.40
+   * - ``fab_clk``, ``fab_rst_n``
+     - west, M6 and M4
+     - y = 96.77 and 101.66, as released
+
+The fabric bus pins spread over the height of the window banks and leave their middle free, because that band of M6 carries the banks' read and write buses toward the array.
+A chip that wires the released block's fabric bus in place must spread it the same way at the derivative's edge.
+No edge changes its order.
+
+Power and views
+~~~~~~~~~~~~~~~
+
+The supply pins are on M9 as in the base, and the chip feeds them the same way.
+The derivative draws the base's power in 80% of the area, so its supply current is the base's, and the chip's grid must deliver it into a smaller area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Derivative
+   * - workload power at TT, of it macros
+     - 101.9 mW, 88.3 mW
+     - 101.7 mW, 88.3 mW
+   * - leakage at TT
+     - 1.44 mW
+     - 1.45 mW
+   * - static drop, worst rail
+     - 0.95%
+     - 0.93%
+   * - clock insertion delay at SS, TT and FF (register mean)
+     - 288.7, 203.5 and 155.4 ps
+     - 297.1, 209.3 and 159.7 ps
+   * - port registers from the clock's mean arrival
+     - within 9.7 ps
+     - within 7.9 ps
+
+The macros' power is the specification's figure with what their Liberty adds, so the power and the drop are estimates.
+
+.. list-table:: Port timing inside the derivative with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
+   :header-rows: 1
+
+   * - Paths
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - from inputs
+     - +40.1
+     - +50.0
+     - +273.9
+     - +17.5
+   * - to outputs
+     - +107.3
+     - +117.7
+     - +286.1
+     - +51.4
+
+The worst input paths end on a channel's write data (from ``pix_data``) at SS setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
+
+The derivative's views are in ``build/compact/views`` (``make compact-views``), with the same files as the other revisions': GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
+``make handoff-check`` reads each of its SDCs in a fresh session and requires the same worst slacks as ``constraints/`` within 1 ps.

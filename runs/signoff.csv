@@ -55,3 +55,17 @@ triangle_me_1g2,setup_slack_ns,0.018463
 triangle_me_1g2,synth_cells,24748
 triangle_me_1g2,timed_endpoints,26884
 triangle_me_1g2,wire_length_um,340166
+triangle_me_compact,bench_block_cycles,2196
+triangle_me_compact,cell_area_um2,4923.84
+triangle_me_compact,core_area_um2,16487.3
+triangle_me_compact,die_area_um2,17058.5
+triangle_me_compact,excepted_endpoints,8
+triangle_me_compact,exceptions,6
+triangle_me_compact,hold_slack_ns,0.011857
+triangle_me_compact,max_delays_ns,1
+triangle_me_compact,period_ns,1
+triangle_me_compact,power_mw,101.719
+triangle_me_compact,setup_slack_ns,0.045578
+triangle_me_compact,synth_cells,21945
+triangle_me_compact,timed_endpoints,26884
+triangle_me_compact,wire_length_um,302034
