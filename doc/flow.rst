@@ -83,6 +83,20 @@ Build targets
      - the grade's layout picture in ``runs/images``
    * - ``make pin-table``
      - the released block's pin table ``flow/pins_released.tsv``, which the grade copies, from the base's final DEF
+   * - ``make compact-place``, ``make compact-final``
+     - the compact derivative's layout through placement or to GDS, in ``build/compact/flow``, from the base's netlist
+   * - ``make compact-equiv``, ``make compact-check-floorplan``, ``make compact-early``
+     - the derivative's placed netlist against the RTL, its floorplan and scan targets with its bad input, and its early sign-off
+   * - ``make compact-signoff``
+     - the derivative's whole sign-off, then its own checks, floorplan check, clock and hold reports
+   * - ``make compact-own-checks``, ``make compact-clock-report``, ``make compact-hold-report``
+     - those checks and reports alone, with the final netlist's cell count and SLVT share
+   * - ``make compact-views``
+     - the derivative's hand-off views in ``build/compact/views``
+   * - ``make compact-classes CLASS_STAGE=grt``
+     - the derivative's setup by class of path at a stage
+   * - ``make compact-picture``, ``make compact-congestion-picture``
+     - the derivative's layout picture and congestion map in ``runs/images``
 
 Repository
 ----------

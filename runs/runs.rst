@@ -274,6 +274,26 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 4,980 (base), 5,291 (grade)
      - release-3
+   * - compact derivative, trial and floorplan
+     - the base's netlist in a die of 17,058 um2
+     - global route, 2 edges over capacity at the first pass and 5 after repair; 0 and 1 in the floorplan kept
+     - +11.4 (port, global route)
+     - 0
+     - not timed
+     - 5, then 1 on M4
+     - 4 M4 spacing markers with the pairs abutting, then 0
+     - not measured
+     - compact-1
+   * - compact derivative, sign-off
+     - the base's netlist, commit 65fe59e
+     - sign-off, FAIL on one slew, then PASS
+     - +45.6
+     - 0
+     - +11.9 ps (FF)
+     - 1 on M4, cleared in detailed routing
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,924
+     - compact-2
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision and of the 1.2 GHz grade are kept in ``signoff.csv`` for the sign-off's record check.
