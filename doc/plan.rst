@@ -1065,7 +1065,8 @@ Hold repair
 ~~~~~~~~~~~
 
 The derivative uses the 1.2 GHz grade's margins and its repair after detailed routing: a hold margin of 10 ps, a setup margin of 20 ps, and a repair of the routed design with extracted wires to the same margins.
-They were derived in the grade from its drift between the repairs and sign-off and are not derived again here.
+They were derived in the grade from its drift between the repairs and sign-off.
+In the derivative the worst fast-corner hold moved from +12.4 ps after the routed repair to +11.9 ps at sign-off, so its own drift would allow a smaller margin, and the grade's 10 ps was kept.
 The setup margin keeps hold buffers only off paths with less than 20 ps of setup at the repair, and the pixel port's direct captures keep far more, so it does not bound the hold buffers there.
 
 Unlike the base and the grade, the derivative repairs no hold at global route.
