@@ -294,12 +294,30 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 4,924
      - compact-2
+   * - release run 1.3
+     - clean checkout of commit 840f6f7
+     - sign-off, PASS, five revisions
+     - +27.6 (base), +26.5 (metal), +18.5 (grade, 0.833 ns), +45.6 (compact)
+     - 0
+     - +7.3 ps (FF), +12.2 ps (grade), +11.9 ps (compact)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,980 (base), 5,291 (grade), 4,924 (compact)
+     - release-4
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision and of the 1.2 GHz grade are kept in ``signoff.csv`` for the sign-off's record check.
 
 Releases
 --------
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is commit 840f6f7, recorded in ``release-4.rst``.
+It adds the compact derivative ``triangle_me_compact`` (the plan, section The compact derivative) to the four revisions of release 1.2 and leaves those unchanged.
+The derivative is the base's netlist and constraints in a die of 17,058 um2, 80% of the base's, with its own floorplan of two stacked banks at the side edges, the released ports in their order on every edge, the base's spare pool, and the grade's margins with a repair after detailed routing (``compact-1.rst``, ``compact-2.rst``).
+The release run rebuilt all five revisions in 110 minutes and ended SIGNOFF PASS for each, with ``record`` included, and every own check and the hand-off check passed.
 
 Release 1.2
 ~~~~~~~~~~~

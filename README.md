@@ -15,7 +15,7 @@ The window macros (tw, dw) form the middle row, the current-block macros (cb0, c
 All five revisions pass sign-off, and nothing is open in `signoff/pending`.
 [runs/runs.rst](runs/runs.rst) holds the table of all runs and, in its section Releases, what each release contains and how it was built.
 
-- Release 1.3 adds the compact derivative ([runs/compact-1.rst](runs/compact-1.rst) for its trial and floorplan, [runs/compact-2.rst](runs/compact-2.rst) for its sign-off) and leaves the four revisions of release 1.2 unchanged. Its release run is recorded in [runs/release-4.rst](runs/release-4.rst).
+- Release 1.3 is commit `840f6f7` ([runs/release-4.rst](runs/release-4.rst)). It adds the compact derivative ([runs/compact-1.rst](runs/compact-1.rst) for its trial and floorplan, [runs/compact-2.rst](runs/compact-2.rst) for its sign-off) and leaves the four revisions of release 1.2 unchanged, and its release run passed sign-off for all five.
 - Release 1.2 is commit `fea02a1` ([runs/release-3.rst](runs/release-3.rst)). It adds the 1.2 GHz grade to release 1.1, which it leaves unchanged, and its release run passed sign-off for all four revisions.
 - Release 1.1 is commit `4554d41` ([runs/release-2.rst](runs/release-2.rst)). It holds the base with 700 spare cells, the ECO revision with the vertical offset and the metal revision with the `seed` flag, and its release run passed sign-off for all three.
 - Release 1.0 is commit `63960ca` ([runs/release-1.rst](runs/release-1.rst)), which has no tag. It holds the base and ECO revisions without spare cells.
