@@ -98,6 +98,23 @@ Build targets
    * - ``make compact-picture``, ``make compact-congestion-picture``
      - the derivative's layout picture and congestion map in ``runs/images``
 
+Continuous integration
+----------------------
+
+``make ci`` runs ``scripts/ci.sh``, which ends with a line ``N passed, N failed``.
+Its steps, in order:
+
+#. the testbench, its coverage and mutants (``signoff run signoff/triangle_me.toml --only lock,design,bench,coverage,mutants``),
+#. synthesis,
+#. the base's layout flow through global placement, with its checks in both modes,
+#. the equivalence check of the placed netlist against the RTL,
+#. the floorplan and scan checks, with their bad inputs, which must fail,
+#. ``signoff run --early`` on the placed DEF,
+#. the scan-shift and four-state reset checks on the placed netlist,
+#. the testbenches of the ECO and metal revisions on their patched RTL,
+#. the 1.2 GHz grade's synthesis and placement, the equivalence of its placed netlist, its floorplan check and its early sign-off,
+#. the compact derivative's placement, the equivalence of its placed netlist, its floorplan check with its bad input, and its early sign-off.
+
 Repository
 ----------
 

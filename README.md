@@ -57,9 +57,8 @@ Open items:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls.
-It runs, in order: the testbench, its coverage and mutants (`signoff run signoff/triangle_me.toml --only lock,design,bench,coverage,mutants`), synthesis, the layout flow through global placement with its checks in both modes, the equivalence check of the placed netlist against the RTL, the floorplan and scan checks (with their bad inputs, which must fail), `signoff run --early` on the placed DEF, the scan-shift and four-state reset checks on the placed netlist, the testbenches of the ECO and metal revisions on their patched RTL, and the 1.2 GHz grade's synthesis and placement with the equivalence of its placed netlist, its floorplan check and its early sign-off.
-It ends with a line `N passed, N failed`.
+The test command is `make ci`, which `.ci/run` calls, and it ends with a line `N passed, N failed`.
+It runs the testbench with its coverage and mutants, synthesis, and for the base, the 1.2 GHz grade and the compact derivative the layout through placement with the equivalence of the placed netlist, the floorplan check and the early sign-off; [doc/flow.rst](doc/flow.rst) lists its steps.
 The other make targets and the folders are listed in [doc/flow.rst](doc/flow.rst), and the documents start at [doc/index.rst](doc/index.rst).
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS from it is signed off.
