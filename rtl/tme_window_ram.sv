@@ -48,12 +48,29 @@ module tme_window_ram #(
     write_data <= wr_high ? wr_beat[127:64] : wr_beat[63:0];
   end
 
+`ifdef TME_LOW_POWER
+  // the macro is clocked only in a cycle that reads or writes it. its model
+  // charges the clock pin on every edge, chip enable or not
+  logic macro_clk;
+
+  tme_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+`endif
+
   fakeram_256x64 u_macro (
     .rd_out  (rd_data),
     .addr_in ({row, col}),
     .we_in   (write_enable),
     .wd_in   (write_data),
+`ifdef TME_LOW_POWER
+    .clk     (macro_clk),
+`else
     .clk     (clk),
+`endif
     .ce_in   (chip_enable)
   );
 
