@@ -265,3 +265,25 @@ $(G2_SYNTH_NETLIST): $(G2_SYNTH_DIR)/inputs.sha
 
 # the flow names the grade's netlist by its absolute path
 $(abspath $(G2_SYNTH_NETLIST)): $(G2_SYNTH_NETLIST)
+
+# synthesis of the low-power revision: the base's RTL and constraints with the defines of its design JSON
+LP_SYNTH_DIR := build/lp/synth
+LP_SYNTH_NETLIST := $(LP_SYNTH_DIR)/triangle_me.v
+LP_DEFINES ?=
+
+.PHONY: lp-synth
+
+lp-synth: $(LP_SYNTH_NETLIST)
+
+$(LP_SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),candidates $(CANDIDATES) defines $(LP_DEFINES) $(shell $(GATESYN) --version))
+
+$(LP_SYNTH_NETLIST): $(LP_SYNTH_DIR)/inputs.sha
+	rm -rf $(LP_SYNTH_DIR)/stages $(LP_SYNTH_DIR)/reports
+	$(GATESYN) tools/synth.tcl $(CANDIDATES) $(LP_SYNTH_DIR) $(SYNTH_THREADS) rtl constraints/func.sdc "$(LP_DEFINES)" \
+	  > $(LP_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(LP_SYNTH_DIR)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(LP_SYNTH_DIR)/synth.log || true
+	$(PYTHON) scripts/count_cells.py --limits signoff/triangle_me_lp.limits.toml $@ > $(LP_SYNTH_DIR)/reports/count.rpt; \
+	  status=$$?; cat $(LP_SYNTH_DIR)/reports/count.rpt; exit $$status
+
+$(abspath $(LP_SYNTH_NETLIST)): $(LP_SYNTH_NETLIST)
