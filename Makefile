@@ -297,6 +297,64 @@ compact-picture: runs/images/layout_compact.png
 
 compact-congestion-picture: runs/images/congestion_compact.png
 
+# the low-power revision: the base's RTL with the defines of its design JSON, in the base's floorplan with the
+# released pins, its own flow settings and build folder
+LP_SIGNOFF_CONFIG := signoff/triangle_me_lp.toml
+LP_DESIGN := design_lp.json
+LP_DEFINES := $(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("$(LP_DESIGN)")).get("defines") or []))')
+LP_WORK ?= $(CURDIR)/build/lp/flow
+LP_FLOW = FLOW_WORK=$(LP_WORK) FLOW_CONFIG=$(CURDIR)/flow/lp/config.mk FLOW_VIEWS=$(CURDIR)/build/lp/views \
+	FLOW_NETLIST=$(CURDIR)/$(LP_SYNTH_NETLIST) \
+	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(CURDIR)/flow/pins_copy.tcl $(CURDIR)/flow/lp/macro_gates.tcl" \
+	FLOW_CTS_EXTRA_INPUTS=$(CURDIR)/flow/lp/cts_repair.tcl \
+	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)"
+
+.PHONY: lp-floorplan lp-place lp-cts lp-route lp-final lp-views lp-classes
+
+lp-floorplan lp-place lp-cts lp-route lp-final lp-views: lp-%: lp-synth
+	$(MAKE) --no-print-directory $* $(LP_FLOW)
+
+# setup by class of path at a stage of the revision: make lp-classes CLASS_STAGE=grt
+lp-classes:
+	$(MAKE) --no-print-directory path-classes $(LP_FLOW)
+
+.PHONY: lp-check-floorplan lp-early lp-equiv lp-own-checks lp-clock-report lp-hold-report lp-signoff lp-picture
+
+# the revision's placed design against the base's floorplan and scan targets
+lp-check-floorplan: lp-place
+	$(PYTHON) scripts/check_floorplan.py $(LP_WORK)/2_floorplan.def --outline $(LP_WORK)/outline.mk --fixed-outline
+	$(PYTHON) scripts/check_floorplan.py $(LP_WORK)/3_place.def --outline $(LP_WORK)/outline.mk --fixed-outline \
+	  --chains $(LP_WORK)/3_place_chains.tsv
+
+lp-early: lp-place
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) --early $(LP_WORK)/3_place.def --out build/signoff/lp_early
+
+lp-equiv: lp-place
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/lp/flow/3_place.v EQUIV_HINTS=$(LP_SYNTH_DIR)/stages \
+	  EQUIV_DIR=build/lp/equiv EQUIV_DEFINES=$(LP_DEFINES)
+
+lp-own-checks: lp-final
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/lp/flow/6_final.v \
+	  CHECK_CHAINS=build/lp/flow/results/asap7/triangle_me/base/scan_chains.tsv CHECK_DIR=build/own_checks_lp
+	$(PYTHON) scripts/count_cells.py --limits signoff/triangle_me_lp.limits.toml build/lp/flow/6_final.v
+
+lp-clock-report: lp-final
+	grep -E '^(clock|slew) ' build/lp/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
+
+lp-hold-report: lp-final
+	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/lp/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+
+lp-signoff: lp-final
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	  $(MAKE) --no-print-directory lp-own-checks lp-check-floorplan lp-clock-report lp-hold-report || status=1; \
+	  exit $$status
+
+lp-picture: runs/images/layout_lp.png
+
+runs/images/layout_lp.png: build/lp/flow/6_final.odb scripts/layout_picture.tcl
+	mkdir -p $(@D)
+	DEF=build/lp/flow/6_final.def PNG=$@ WIDTH=800 $(PICTURE) > build/lp/flow/picture.log 2>&1
+
 clean:
 	rm -rf build/*
 
