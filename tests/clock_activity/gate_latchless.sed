@@ -1,0 +1,1 @@
+s/^  assign GCLK = CLK & enable_latched;$/  assign GCLK = CLK \& (ENA | SE);/
