@@ -80,18 +80,19 @@ build/synth_%/triangle_me.v: build/synth_%/inputs.sha
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_DIR ?= build/equiv
+EQUIV_DEFINES ?=
 EQUIV_OUTPUTS := $(EQUIV_DIR)/passed $(EQUIV_DIR)/eqcheck.log $(EQUIV_DIR)/report.json
 
 equiv: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/inputs.sha: FORCE | $(EQUIV_NETLIST)
-	$(call stamp,$@,$(RTL_FILES) $(EQUIV_NETLIST) $(wildcard $(EQUIV_HINTS)/*) tools/tools.mk,candidates $(CANDIDATES) $(shell $(EQCHECK) --version) $(shell $(GATESYN) --version))
+	$(call stamp,$@,$(RTL_FILES) $(EQUIV_NETLIST) $(wildcard $(EQUIV_HINTS)/*) tools/tools.mk,candidates $(CANDIDATES) defines $(EQUIV_DEFINES) $(shell $(EQCHECK) --version) $(shell $(GATESYN) --version))
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	rm -rf $(EQUIV_DIR)/in $@
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top triangle_me $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G CANDIDATES=$(CANDIDATES) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
+	  $(addprefix -D ,$(subst $(comma), ,$(EQUIV_DEFINES))) --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
 	perl -0pe 's{(module\s+triangle_me\s*\()(.*?)(\);)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); $$p =~ s/\s*,\s*scan_out\b|\bscan_out\s*,\s*//; "$$h$$p$$t"}se; s{^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;}{$$1wire$$2 scan_out;}m' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
@@ -287,3 +288,81 @@ $(LP_SYNTH_NETLIST): $(LP_SYNTH_DIR)/inputs.sha
 	  status=$$?; cat $(LP_SYNTH_DIR)/reports/count.rpt; exit $$status
 
 $(abspath $(LP_SYNTH_NETLIST)): $(LP_SYNTH_NETLIST)
+
+# clock activity of the low-power revision
+# the workload runs with a monitor beside the testbench, which counts each macro's clock pulses against its
+# accesses and each register-group gate's pulses against its enables. it runs on the revision's RTL, which must
+# pass, and on four bad inputs that the judge must reject for their own fault: the macro gates' enable held high,
+# the same enable one cycle late, the base RTL without the defines, and a gate model without its latch.
+LP_CLOCK_DIR ?= build/lp/clock_activity
+LP_CLOCK_MONITOR := tests/clock_activity/tme_clock_counter.sv tests/clock_activity/tme_clock_monitor.sv
+LP_CLOCK_PATCHES := tests/clock_activity/enable_stuck.sed tests/clock_activity/enable_late.sed tests/clock_activity/gate_latchless.sed
+LP_CLOCK_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["bench"]["files"]))')
+LP_CLOCK_DEFINES = $(addprefix +define+,$(subst $(comma), ,$(LP_DEFINES)))
+
+# registers start at 0. in four states the RAM wrappers' assertion fires on the unknown enables of the cycles
+# before the bench's first reset, and that alone ends the run with exit 1
+LP_CLOCK_SIM = $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps --x-initial 0
+
+.PHONY: lp-clock-activity
+
+lp-clock-activity: $(LP_CLOCK_DIR)/passed
+	@cat $<
+
+$(LP_CLOCK_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(wildcard sim/*.sv) $(LP_CLOCK_BENCH) $(LP_CLOCK_MONITOR) $(LP_CLOCK_PATCHES) \
+	  tests/clock_activity/judge.py tools/tools.mk $(LP_DESIGN),defines $(LP_DEFINES) $(shell $(POPPY) --version))
+
+$(LP_CLOCK_DIR)/passed: $(LP_CLOCK_DIR)/inputs.sha
+	rm -rf $@ $(@D)/verdict $(@D)/times $(@D)/lp $(@D)/stuck $(@D)/late $(@D)/base $(@D)/latchless
+	@test -n "$(LP_DEFINES)" || { echo "FAIL lp-clock-activity: $(LP_DESIGN) gives no defines"; false; }
+
+# bad copies
+	mkdir -p $(@D)/stuck/rtl $(@D)/late/rtl $(@D)/latchless/sim
+	@for copy in stuck late; do \
+	  cp $(RTL_FILES) $(@D)/$$copy/rtl/ || exit 1; \
+	  for file in tme_window_ram.sv tme_block_ram.sv; do \
+	    sed -i -f tests/clock_activity/enable_$$copy.sed $(@D)/$$copy/rtl/$$file || exit 1; \
+	    ! cmp -s rtl/$$file $(@D)/$$copy/rtl/$$file || { echo "FAIL lp-clock-activity: enable_$$copy.sed leaves $$file as it is"; exit 1; }; \
+	  done; \
+	done
+	cp sim/*.sv $(@D)/latchless/sim/
+	sed -i -f tests/clock_activity/gate_latchless.sed $(@D)/latchless/sim/ICGx1_ASAP7_75t_R.sv
+	@! cmp -s sim/ICGx1_ASAP7_75t_R.sv $(@D)/latchless/sim/ICGx1_ASAP7_75t_R.sv \
+	  || { echo "FAIL lp-clock-activity: gate_latchless.sed leaves the gate model as it is"; false; }
+
+# workload runs
+	@for run in lp stuck late base latchless; do \
+	  defines='$(LP_CLOCK_DEFINES)'; rtl=rtl; models=sim; \
+	  case $$run in \
+	    stuck|late) rtl=$(@D)/$$run/rtl ;; \
+	    base) defines= ;; \
+	    latchless) models=$(@D)/latchless/sim ;; \
+	  esac; \
+	  mkdir -p $(@D)/$$run; \
+	  start=$$(date +%s); \
+	  $(LP_CLOCK_SIM) $$defines $$rtl/*.sv $$models/*.sv $(LP_CLOCK_BENCH) $(LP_CLOCK_MONITOR) \
+	    --top tb_triangle_me --top tme_clock_monitor +test=workload > $(@D)/$$run/sim.log 2>&1; \
+	  echo "$$run: exit $$?, $$(( $$(date +%s) - start )) s" >> $(@D)/times; \
+	  $(PYTHON) tests/clock_activity/judge.py --label "clock activity of $$run" $(@D)/$$run/sim.log > $(@D)/$$run/judge.log; \
+	  echo $$? > $(@D)/$$run/judge.status; \
+	done
+
+# verdicts
+	@if grep -q '^lp: exit 0,' $(@D)/times && [ "$$(cat $(@D)/lp/judge.status)" = 0 ]; then \
+	  grep -v '^PASS' $(@D)/lp/judge.log; \
+	  echo "PASS lp-clock-activity: $$(grep '^PASS' $(@D)/lp/judge.log | sed 's/^PASS [^:]*: //'), $$(grep '^lp:' $(@D)/times | sed 's/.*, //')"; \
+	else \
+	  echo "FAIL lp-clock-activity: $$(grep '^lp:' $(@D)/times), $$(grep -c '^FAIL' $(@D)/lp/judge.log) faults, such as $$(grep -m 1 '^FAIL' $(@D)/lp/judge.log | sed 's/^FAIL //'), see $(@D)/lp/judge.log"; \
+	fi >> $(@D)/verdict
+	@for run in stuck:'clocked in [0-9]+ cycles with no access' late:'[0-9]+ of [0-9]+ accesses with no pulse' \
+	    base:'clocked in [0-9]+ cycles with no access' latchless:'[0-9]+ pulses against [0-9]+ enable cycles'; do \
+	  copy=$${run%%:*}; reason=$${run#*:}; \
+	  if [ "$$(cat $(@D)/$$copy/judge.status)" != 0 ] && grep -q -E "^FAIL (macro|gate) [^ ]+: $$reason" $(@D)/$$copy/judge.log; then \
+	    echo "PASS lp-clock-activity rejects $$copy: $$(grep -c '^FAIL \(macro\|gate\) ' $(@D)/$$copy/judge.log) faults, such as $$(grep -m 1 -E "^FAIL (macro|gate) [^ ]+: $$reason" $(@D)/$$copy/judge.log | sed 's/^FAIL //')"; \
+	  else \
+	    echo "FAIL lp-clock-activity does not reject $$copy for its fault, see $(@D)/$$copy/judge.log"; \
+	  fi; \
+	done >> $(@D)/verdict
+	@! grep -q '^FAIL' $(@D)/verdict || { cat $(@D)/verdict; false; }
+	@mv $(@D)/verdict $@
