@@ -366,3 +366,95 @@ $(LP_CLOCK_DIR)/passed: $(LP_CLOCK_DIR)/inputs.sha
 	done >> $(@D)/verdict
 	@! grep -q '^FAIL' $(@D)/verdict || { cat $(@D)/verdict; false; }
 	@mv $(@D)/verdict $@
+# port traces of the low-power revision
+# every bench test runs on the base RTL and on the revision's RTL, with a monitor beside the testbench that writes
+# each output port at every rising edge of its clock where the port changed. the revision must give the base's
+# trace exactly. where the base's macro model gives x after an edge without chip enable, the gated macro holds its
+# last word, so an x in one trace against a known value in the other means that logic uses read data outside a
+# read. two bad copies must be rejected on the workload: the window macros' gate enable one cycle late (against
+# the base's trace), and the block macros' read data taken one cycle late (the copy's own base against its
+# revision, where the base must show x). traces of a test that passes are removed, because the pass-through bus
+# changes on every fabric edge (about 40 MB in the workload).
+LP_TRACE_DIR ?= build/lp/port_trace
+LP_TRACE_MONITOR := tests/port_trace/tme_port_trace.sv
+LP_TRACE_PATCHES := tests/clock_activity/enable_late.sed tests/port_trace/read_late.sed
+LP_TRACE_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LP_TRACE_TESTS = $(shell $(PYTHON) -c 'import json; print(" ".join(",".join(test.split()) for test in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: lp-port-trace
+
+lp-port-trace: $(LP_TRACE_DIR)/passed
+	@cat $<
+
+$(LP_TRACE_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(wildcard sim/*.sv) $(LP_TRACE_BENCH) $(LP_TRACE_MONITOR) $(LP_TRACE_PATCHES) \
+	  tests/port_trace/compare.py tools/tools.mk design.json $(LP_DESIGN),defines $(LP_DEFINES) $(shell $(POPPY) --version))
+
+$(LP_TRACE_DIR)/passed: $(LP_TRACE_DIR)/inputs.sha
+	rm -rf $@ $(@D)/verdict $(@D)/times $(@D)/tests $(@D)/enable_late $(@D)/read_late
+	@test -n "$(LP_DEFINES)" || { echo "FAIL lp-port-trace: $(LP_DESIGN) gives no defines"; false; }
+	@test -n "$(LP_TRACE_TESTS)" || { echo "FAIL lp-port-trace: design.json lists no bench test"; false; }
+
+# bad copies
+	mkdir -p $(@D)/enable_late/rtl $(@D)/read_late/rtl
+	cp $(RTL_FILES) $(@D)/enable_late/rtl/
+	cp $(RTL_FILES) $(@D)/read_late/rtl/
+	sed -i -f tests/clock_activity/enable_late.sed $(@D)/enable_late/rtl/tme_window_ram.sv
+	sed -i -f tests/port_trace/read_late.sed $(@D)/read_late/rtl/tme_block_ram.sv
+	@! cmp -s rtl/tme_window_ram.sv $(@D)/enable_late/rtl/tme_window_ram.sv \
+	  || { echo "FAIL lp-port-trace: enable_late.sed leaves tme_window_ram.sv as it is"; false; }
+	@! cmp -s rtl/tme_block_ram.sv $(@D)/read_late/rtl/tme_block_ram.sv \
+	  || { echo "FAIL lp-port-trace: read_late.sed leaves tme_block_ram.sv as it is"; false; }
+
+# runs and comparison, test by test
+	@for test in $(LP_TRACE_TESTS) enable_late read_late; do \
+	  plusargs=$$(echo $$test | tr , ' '); name=$$(echo $$test | sed 's/+[a-z_]*=//g; s/,/_/g'); \
+	  runs='base lp'; rtl=rtl; folder=$(@D)/tests/$$name; reference=$$folder/base.trace; \
+	  case $$test in \
+	    enable_late) plusargs=+test=workload; runs=lp; rtl=$(@D)/$$test/rtl; folder=$(@D)/$$test; \
+	      reference=$(@D)/tests/workload/base.trace ;; \
+	    read_late) plusargs=+test=workload; rtl=$(@D)/$$test/rtl; folder=$(@D)/$$test; reference=$$folder/base.trace ;; \
+	  esac; \
+	  mkdir -p $$folder; \
+	  for run in $$runs; do \
+	    defines='$(LP_CLOCK_DEFINES)'; \
+	    if [ $$run = base ]; then defines=; fi; \
+	    start=$$(date +%s%N); \
+	    $(LP_CLOCK_SIM) $$defines $$rtl/*.sv sim/*.sv $(LP_TRACE_BENCH) $(LP_TRACE_MONITOR) \
+	      --top tb_triangle_me --top tme_port_trace $$plusargs +port_trace=$$folder/$$run.trace > $$folder/$$run.log 2>&1; \
+	    status=$$?; \
+	    tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	    echo "$$name $$run: exit $$status, $$(( tenths / 10 )).$$(( tenths % 10 )) s" >> $(@D)/times; \
+	  done; \
+	  $(PYTHON) tests/port_trace/compare.py $$reference $$folder/lp.trace --names base,lp --label "port trace of $$name" \
+	    --ports-from rtl/triangle_me.sv > $$folder/compare.log; \
+	  echo $$? > $$folder/compare.status; \
+	done
+
+# verdicts
+	@for test in $(LP_TRACE_TESTS); do \
+	  name=$$(echo $$test | sed 's/+[a-z_]*=//g; s/,/_/g'); folder=$(@D)/tests/$$name; \
+	  times=$$(grep "^$$name " $(@D)/times | sed 's/^[^ ]* \([a-z]*\): exit [0-9]*, /\1 /' | paste -sd, | sed 's/,/, /g'); \
+	  bench=; \
+	  for run in base lp; do \
+	    grep -q "^$$name $$run: exit 0," $(@D)/times && grep -q '^BENCH PASS$$' $$folder/$$run.log \
+	      || bench="$$bench$${bench:+, }bench on $$run: $$(grep -m 1 -E '^(BENCH FAIL|ERROR)' $$folder/$$run.log || echo 'no BENCH PASS')"; \
+	  done; \
+	  if [ -z "$$bench" ] && [ "$$(cat $$folder/compare.status)" = 0 ]; then \
+	    echo "PASS lp-port-trace $$name: $$(sed 's/^PASS [^:]*: //' $$folder/compare.log), $$times"; \
+	    rm -f $$folder/base.trace $$folder/lp.trace; \
+	  else \
+	    compare=$$(sed 's/^FAIL [^:]*: //; /^PASS /d' $$folder/compare.log); \
+	    echo "FAIL lp-port-trace $$name: $$compare$${compare:+$${bench:+, }}$$bench, see $$folder"; \
+	  fi; \
+	done >> $(@D)/verdict
+	@for run in enable_late:'first difference at ' read_late:'first difference at .*, unknown in base where lp is known'; do \
+	  copy=$${run%%:*}; reason=$${run#*:}; \
+	  if grep -q -E "^FAIL [^:]*: $$reason" $(@D)/$$copy/compare.log; then \
+	    echo "PASS lp-port-trace rejects $$copy: $$(sed 's/^FAIL [^:]*: //' $(@D)/$$copy/compare.log), bench on lp $$(grep -m 1 -E '^BENCH (PASS|FAIL)' $(@D)/$$copy/lp.log || echo 'gave no verdict')"; \
+	  else \
+	    echo "FAIL lp-port-trace does not reject $$copy for its fault, see $(@D)/$$copy/compare.log"; \
+	  fi; \
+	done >> $(@D)/verdict
+	@! grep -q '^FAIL' $(@D)/verdict || { cat $(@D)/verdict; false; }
+	@mv $(@D)/verdict $@
