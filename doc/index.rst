@@ -10,5 +10,6 @@ triangle-me is the joint disparity and motion estimation engine for the dependen
    interface
    microarchitecture
    integration
+   targets
    flow
    design_review
