@@ -306,7 +306,6 @@ LP_WORK ?= $(CURDIR)/build/lp/flow
 LP_FLOW = FLOW_WORK=$(LP_WORK) FLOW_CONFIG=$(CURDIR)/flow/lp/config.mk FLOW_VIEWS=$(CURDIR)/build/lp/views \
 	FLOW_NETLIST=$(CURDIR)/$(LP_SYNTH_NETLIST) \
 	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(CURDIR)/flow/pins_copy.tcl $(CURDIR)/flow/lp/macro_gates.tcl" \
-	FLOW_CTS_EXTRA_INPUTS=$(CURDIR)/flow/lp/cts_repair.tcl \
 	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)"
 
 .PHONY: lp-floorplan lp-place lp-cts lp-route lp-final lp-views lp-classes

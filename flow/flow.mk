@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(FLOW_CONFIG) $(FLOW_ROOT
 PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl spare_cells.tcl checks.tcl report_timing.tcl) \
 	$(FLOW_PLACE_EXTRA_INPUTS)
 CTS_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, cts_prepare.tcl cts_repair.tcl scan_reorder.tcl \
-	report_timing.tcl) $(FLOW_CTS_EXTRA_INPUTS)
+	report_timing.tcl)
 ROUTE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, route_layers.tcl route_overflow.tcl report_timing.tcl) \
 	$(FLOW_ROUTE_EXTRA_INPUTS)
 FINAL_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, ir_drop.tcl power_activity.tcl) $(FLOW_ROOT)/scripts/clock_report.tcl \

@@ -13,9 +13,6 @@ export TME_PIN_TABLE        = $(TME_FLOW)/pins_released.tsv
 # macro clock gates, fixed beside the clock pins once the rows have their taps
 export POST_TAPCELL_TCL = $(TME_LP)/macro_gates.tcl
 
-# no leaf buffer between a macro's gate and its clock pin
-export POST_CTS_TCL = $(TME_LP)/cts_repair.tcl
-
 # hold is repaired after the tree and on the routed design, not at global route,
 # with the margins and routed repair of the later revisions
 export PRE_GLOBAL_ROUTE_TCL   = $(TME_FLOW)/compact/global_route.tcl
