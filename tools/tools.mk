@@ -292,11 +292,13 @@ $(abspath $(LP_SYNTH_NETLIST)): $(LP_SYNTH_NETLIST)
 # clock activity of the low-power revision
 # the workload runs with a monitor beside the testbench, which counts each macro's clock pulses against its
 # accesses and each register-group gate's pulses against its enables. it runs on the revision's RTL, which must
-# pass, and on four bad inputs that the judge must reject for their own fault: the macro gates' enable held high,
-# the same enable one cycle late, the base RTL without the defines, and a gate model without its latch.
+# pass, and on five bad inputs that the judge must reject for their own fault: the macro gates' enable held high,
+# the same enable one cycle late, their test enable held high, the base RTL without the defines, and a gate model
+# without its latch.
 LP_CLOCK_DIR ?= build/lp/clock_activity
 LP_CLOCK_MONITOR := tests/clock_activity/tme_clock_counter.sv tests/clock_activity/tme_clock_monitor.sv
-LP_CLOCK_PATCHES := tests/clock_activity/enable_stuck.sed tests/clock_activity/enable_late.sed tests/clock_activity/gate_latchless.sed
+LP_CLOCK_PATCHES := tests/clock_activity/enable_stuck.sed tests/clock_activity/enable_late.sed \
+	tests/clock_activity/enable_test_stuck.sed tests/clock_activity/gate_latchless.sed
 LP_CLOCK_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["bench"]["files"]))')
 LP_CLOCK_DEFINES = $(addprefix +define+,$(subst $(comma), ,$(LP_DEFINES)))
 
@@ -313,13 +315,14 @@ $(LP_CLOCK_DIR)/inputs.sha: FORCE
 	$(call stamp,$@,$(RTL_FILES) $(wildcard sim/*.sv) $(LP_CLOCK_BENCH) $(LP_CLOCK_MONITOR) $(LP_CLOCK_PATCHES) \
 	  tests/clock_activity/judge.py tools/tools.mk $(LP_DESIGN),defines $(LP_DEFINES) $(shell $(POPPY) --version))
 
-$(LP_CLOCK_DIR)/passed: $(LP_CLOCK_DIR)/inputs.sha
-	rm -rf $@ $(@D)/verdict $(@D)/times $(@D)/lp $(@D)/stuck $(@D)/late $(@D)/base $(@D)/latchless
+# the monitor's list of gates is written by hand, so it must count as many as the revision's netlist has
+$(LP_CLOCK_DIR)/passed: $(LP_CLOCK_DIR)/inputs.sha $(LP_SYNTH_NETLIST)
+	rm -rf $@ $(@D)/verdict $(@D)/times $(@D)/lp $(@D)/stuck $(@D)/late $(@D)/test_stuck $(@D)/base $(@D)/latchless
 	@test -n "$(LP_DEFINES)" || { echo "FAIL lp-clock-activity: $(LP_DESIGN) gives no defines"; false; }
 
 # bad copies
-	mkdir -p $(@D)/stuck/rtl $(@D)/late/rtl $(@D)/latchless/sim
-	@for copy in stuck late; do \
+	mkdir -p $(@D)/stuck/rtl $(@D)/late/rtl $(@D)/test_stuck/rtl $(@D)/latchless/sim
+	@for copy in stuck late test_stuck; do \
 	  cp $(RTL_FILES) $(@D)/$$copy/rtl/ || exit 1; \
 	  for file in tme_window_ram.sv tme_block_ram.sv; do \
 	    sed -i -f tests/clock_activity/enable_$$copy.sed $(@D)/$$copy/rtl/$$file || exit 1; \
@@ -332,10 +335,10 @@ $(LP_CLOCK_DIR)/passed: $(LP_CLOCK_DIR)/inputs.sha
 	  || { echo "FAIL lp-clock-activity: gate_latchless.sed leaves the gate model as it is"; false; }
 
 # workload runs
-	@for run in lp stuck late base latchless; do \
+	@for run in lp stuck late test_stuck base latchless; do \
 	  defines='$(LP_CLOCK_DEFINES)'; rtl=rtl; models=sim; \
 	  case $$run in \
-	    stuck|late) rtl=$(@D)/$$run/rtl ;; \
+	    stuck|late|test_stuck) rtl=$(@D)/$$run/rtl ;; \
 	    base) defines= ;; \
 	    latchless) models=$(@D)/latchless/sim ;; \
 	  esac; \
@@ -349,6 +352,13 @@ $(LP_CLOCK_DIR)/passed: $(LP_CLOCK_DIR)/inputs.sha
 	done
 
 # verdicts
+	@gates=$$(grep -c '^ *ICG[a-z0-9]*_ASAP7_75t_[A-Z]* ' $(LP_SYNTH_NETLIST)); \
+	  counted=$$(grep -c '^clock_activity \(macro\|gate\) ' $(@D)/lp/sim.log); \
+	  if [ "$$gates" -gt 0 ] && [ "$$gates" -eq "$$counted" ]; then \
+	    echo "PASS lp-clock-activity: $$counted gates and macros counted, $$gates clock gates in $(LP_SYNTH_NETLIST)"; \
+	  else \
+	    echo "FAIL lp-clock-activity: $$counted gates and macros counted, $$gates clock gates in $(LP_SYNTH_NETLIST)"; \
+	  fi >> $(@D)/verdict
 	@if grep -q '^lp: exit 0,' $(@D)/times && [ "$$(cat $(@D)/lp/judge.status)" = 0 ]; then \
 	  grep -v '^PASS' $(@D)/lp/judge.log; \
 	  echo "PASS lp-clock-activity: $$(grep '^PASS' $(@D)/lp/judge.log | sed 's/^PASS [^:]*: //'), $$(grep '^lp:' $(@D)/times | sed 's/.*, //')"; \
@@ -356,6 +366,7 @@ $(LP_CLOCK_DIR)/passed: $(LP_CLOCK_DIR)/inputs.sha
 	  echo "FAIL lp-clock-activity: $$(grep '^lp:' $(@D)/times), $$(grep -c '^FAIL' $(@D)/lp/judge.log) faults, such as $$(grep -m 1 '^FAIL' $(@D)/lp/judge.log | sed 's/^FAIL //'), see $(@D)/lp/judge.log"; \
 	fi >> $(@D)/verdict
 	@for run in stuck:'clocked in [0-9]+ cycles with no access' late:'[0-9]+ of [0-9]+ accesses with no pulse' \
+	    test_stuck:'clocked in [0-9]+ cycles with no access' \
 	    base:'clocked in [0-9]+ cycles with no access' latchless:'[0-9]+ pulses against [0-9]+ enable cycles'; do \
 	  copy=$${run%%:*}; reason=$${run#*:}; \
 	  if [ "$$(cat $(@D)/$$copy/judge.status)" != 0 ] && grep -q -E "^FAIL (macro|gate) [^ ]+: $$reason" $(@D)/$$copy/judge.log; then \
