@@ -317,13 +317,23 @@ lp-floorplan lp-place lp-cts lp-route lp-final lp-views: lp-%: lp-synth
 lp-classes:
 	$(MAKE) --no-print-directory path-classes $(LP_FLOW)
 
-.PHONY: lp-check-floorplan lp-early lp-equiv lp-own-checks lp-clock-report lp-hold-report lp-signoff lp-picture
+# the revision's testbench on its RTL, with coverage and mutants, as sign-off runs them
+lp-function:
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lp_function
+
+.PHONY: lp-function lp-check-floorplan lp-early lp-equiv lp-own-checks lp-clock-report lp-hold-report lp-signoff lp-picture
 
 # the revision's placed design against the base's floorplan and scan targets
 lp-check-floorplan: lp-place
-	$(PYTHON) scripts/check_floorplan.py $(LP_WORK)/2_floorplan.def --outline $(LP_WORK)/outline.mk --fixed-outline
+	$(PYTHON) scripts/check_floorplan.py $(LP_WORK)/2_floorplan.def --outline $(LP_WORK)/outline.mk --fixed-outline \
+	  --macro-gates
 	$(PYTHON) scripts/check_floorplan.py $(LP_WORK)/3_place.def --outline $(LP_WORK)/outline.mk --fixed-outline \
-	  --chains $(LP_WORK)/3_place_chains.tsv
+	  --macro-gates --chains $(LP_WORK)/3_place_chains.tsv
+	sed -E '/- u_dw2\\?\.u_macro_gate\\?\.u_icg /s/\( [0-9]+ ([0-9]+) \)/( 20000 \1 )/' $(LP_WORK)/2_floorplan.def \
+	  > $(LP_WORK)/check_bad.def
+	! $(PYTHON) scripts/check_floorplan.py $(LP_WORK)/check_bad.def --outline $(LP_WORK)/outline.mk --fixed-outline \
+	  --macro-gates > $(LP_WORK)/check_bad.log 2>&1
+	grep -q '^FAIL 11 macro clock gates within .* (u_dw2.u_macro)' $(LP_WORK)/check_bad.log
 
 lp-early: lp-place
 	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) --early $(LP_WORK)/3_place.def --out build/signoff/lp_early

@@ -38,6 +38,9 @@ COMPACT_CONFIG = ["flow/config.mk", "flow/compact/config.mk"]
 # a pin's shape is mirrored about its location by the pin's orientation
 PIN_FLIPS = {"N": (1, 1), "S": (-1, -1), "FN": (-1, 1), "FS": (1, -1)}
 
+# a macro's clock gate sits in the row beside the pin, outside the 1.08 um halo
+MACRO_GATE_REACH = 3.0
+
 PIN_SIDES = [
     (r"pix_|core_clk$|core_rst_n$|scan_in|scan_en$", "north"),
     (r"res_|scan_out", "south"),
@@ -58,6 +61,34 @@ def read_lef_sizes(paths):
                 elif words[:1] == ["SIZE"] and name:
                     sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_clock_pins(paths):
+    pins = {}
+    for path in paths:
+        name = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif words[:1] == ["PIN"]:
+                    pin = words[1]
+                elif words[:1] == ["RECT"] and pin == "clk" and name and name not in pins:
+                    x0, y0, x1, y1 = (float(v) for v in words[1:5])
+                    pins[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    return pins
+
+
+def placed_point(component, sizes, point):
+    width, height = sizes[component["master"]]
+    x, y = point
+    orient = component["orient"]
+    if orient in ("MY", "FN", "R180", "S"):
+        x = width - x
+    if orient in ("MX", "FS", "R180", "S"):
+        y = height - y
+    return component["x"] + x, component["y"] + y
 
 
 def read_def(path):
@@ -289,6 +320,8 @@ def main():
     profile = parser.add_mutually_exclusive_group()
     profile.add_argument("--fixed-outline", action="store_true",
                          help="the outline is a released block's, so the starting utilization is reported, not judged")
+    parser.add_argument("--macro-gates", action="store_true",
+                        help="each macro has a clock gate, which must sit beside the macro's clock pin")
     profile.add_argument("--compact", action="store_true",
                          help="the compact derivative: window macros in two banks, released pin order")
     parser.add_argument("--released-pins", default="flow/pins_released.tsv",
@@ -447,6 +480,24 @@ def main():
         report.check(reach[False][0] <= SPARE_REACH,
                      f"other registers within {reach[False][0]:.1f} um of a spare cluster ({reach[False][1]}), "
                      f"bound {SPARE_REACH} um")
+
+    # macro clock gates beside the clock pins
+    if args.macro_gates:
+        clock_pins = read_lef_clock_pins(lefs)
+        farthest = (0.0, None)
+        for name, macro in sorted(macros.items()):
+            gate = components.get(name.replace(".u_macro", ".u_macro_gate.u_icg"))
+            if gate is None or gate["x"] is None:
+                farthest = (float("inf"), name)
+                continue
+            pin_x, pin_y = placed_point(macro, sizes, clock_pins[macro["master"]])
+            gate_width, gate_height = sizes[gate["master"]]
+            distance = abs(gate["x"] + gate_width / 2 - pin_x) + abs(gate["y"] + gate_height / 2 - pin_y)
+            if distance > farthest[0]:
+                farthest = (distance, name)
+        report.check(farthest[0] <= MACRO_GATE_REACH,
+                     f"{len(macros)} macro clock gates within {farthest[0]:.2f} um of their clock pins "
+                     f"({farthest[1]}), bound {MACRO_GATE_REACH} um")
 
     # routing layers of the flow
     report.check(settings.get("MAX_ROUTING_LAYER") == TOP_LAYER,

@@ -34,6 +34,13 @@ step compact-place make --no-print-directory compact-place
 step compact-equiv make --no-print-directory compact-equiv
 step compact-check-floorplan make --no-print-directory compact-check-floorplan
 step compact-early make --no-print-directory compact-early
+step lp-function make --no-print-directory lp-function
+step lp-clock-activity make --no-print-directory lp-clock-activity
+step lp-port-trace make --no-print-directory lp-port-trace
+step lp-place make --no-print-directory lp-place
+step lp-equiv make --no-print-directory lp-equiv
+step lp-check-floorplan make --no-print-directory lp-check-floorplan
+step lp-early make --no-print-directory lp-early
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
