@@ -43,14 +43,15 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off of the final layout, then the project's own checks of what it does not measure
-signoff: final eco eco-synth metal metal-synth 1g2-final compact-final
+signoff: final eco eco-synth metal metal-synth 1g2-final compact-final lp-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  $(MAKE) --no-print-directory metal-signoff || status=1; \
 	  $(MAKE) --no-print-directory 1g2-signoff || status=1; \
 	  $(MAKE) --no-print-directory compact-signoff || status=1; \
-	  $(MAKE) --no-print-directory views eco-views metal-views 1g2-views compact-views handoff-check || status=1; \
+	  $(MAKE) --no-print-directory lp-signoff || status=1; \
+	  $(MAKE) --no-print-directory views eco-views metal-views 1g2-views compact-views lp-views handoff-check || status=1; \
 	  exit $$status
 
 # late change: the sources with eco/voffset.patch applied, signed off on the ECO database with the same checks
@@ -128,7 +129,7 @@ unit-cells: synth
 # SPEF. a worst slack that moves by more than 1 ps fails. both revisions are checked.
 HANDOFF_CHECK := build/handoff_check
 HANDOFF_REVISIONS := base:build/views eco:build/eco/views metal:build/metal/views 1g2:build/1g2/views \
-	compact:build/compact/views
+	compact:build/compact/views lp:build/lp/views
 handoff_constraints = $(if $(filter 1g2,$(1)),constraints/1g2,constraints)
 
 # compare_run FOLDER,CORNER,VIEWS,NAME,SETTINGS
@@ -355,7 +356,8 @@ lp-hold-report: lp-final
 
 lp-signoff: lp-final
 	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j 12; status=$$?; \
-	  $(MAKE) --no-print-directory lp-own-checks lp-check-floorplan lp-clock-report lp-hold-report || status=1; \
+	  $(MAKE) --no-print-directory lp-own-checks lp-check-floorplan lp-clock-report lp-hold-report lp-clock-activity \
+	    lp-port-trace lp-review-tests || status=1; \
 	  exit $$status
 
 lp-picture: runs/images/layout_lp.png

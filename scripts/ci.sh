@@ -37,6 +37,7 @@ step compact-early make --no-print-directory compact-early
 step lp-function make --no-print-directory lp-function
 step lp-clock-activity make --no-print-directory lp-clock-activity
 step lp-port-trace make --no-print-directory lp-port-trace
+step lp-review-tests make --no-print-directory lp-review-tests
 step lp-place make --no-print-directory lp-place
 step lp-equiv make --no-print-directory lp-equiv
 step lp-check-floorplan make --no-print-directory lp-check-floorplan
