@@ -469,3 +469,24 @@ $(LP_TRACE_DIR)/passed: $(LP_TRACE_DIR)/inputs.sha
 	done >> $(@D)/verdict
 	@! grep -q '^FAIL' $(@D)/verdict || { cat $(@D)/verdict; false; }
 	@mv $(@D)/verdict $@
+
+# the review's memory tests of the low-power revision: accesses, reset and scan on the two memory wrappers against
+# the macro model, two bad copies, and the bench's outputs with random words in place of unknown read data
+LP_REVIEW_DIR ?= build/lp/review
+
+.PHONY: lp-review-tests
+
+lp-review-tests: $(LP_REVIEW_DIR)/passed
+	@cat $<
+
+$(LP_REVIEW_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(wildcard sim/*.sv) $(wildcard tests/lp_review/*) tests/port_trace/tme_port_trace.sv \
+	  tests/port_trace/compare.py tests/port_trace/read_late.sed tests/clock_activity/enable_late.sed design.json \
+	  tools/tools.mk,$(shell $(POPPY) --version))
+
+$(LP_REVIEW_DIR)/passed: $(LP_REVIEW_DIR)/inputs.sha
+	rm -f $@
+	SIMULATOR="$(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps" bash tests/lp_review/run.sh \
+	  $(LP_REVIEW_DIR)/run > $(LP_REVIEW_DIR)/run.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|passed, ' $(LP_REVIEW_DIR)/run.log; test $$status -eq 0
+	tail -1 $(LP_REVIEW_DIR)/run.log > $@
