@@ -356,3 +356,89 @@ The pin script reported no order error.
 Not checked: the placement of the channel registers and the array in the derivative, global route, the clock trees, and any timing or drop analysis of the derivative itself.
 The hold-buffer delay at FF and the drop's scaling are estimates.
 The split of the sign-off's macro power was inferred from its totals.
+
+The low-power revision
+----------------------
+
+The plan's section on the low-power revision, the RTL change, the layout settings and the revision's own checks were worked through with failing cases.
+The review came after the revision's first trial layout and sign-off run (run record lp-1), whose databases, reports and activity it used, and before the layout that was signed off.
+Its fixes touched the documents, the make targets and the checks, not the RTL or a layout setting, and the signed-off layout is byte for byte the trial's.
+
+The review ran directed and random simulations of ``tme_window_ram`` and ``tme_block_ram`` against the project's macro model on the base's and the revision's RTL with bad copies, the twelve bench tests on the base's RTL with a macro model that gives a random word in place of unknown read data after an edge without chip enable, timing of the trial's and the base's sign-off databases with their extracted parasitics at SS and FF, the project's scan and four-state reset checks on the trial's netlist, and scripts over the trial's power, activity and drop reports.
+It made no formal proof that the base and the revision are equal, no timing run in the ``shift`` mode and no gate-level simulation of a capture cycle.
+The memory tests and the random-word runs are ``make lp-review-tests`` (``tests/lp_review``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A read in the cycle after one to eight gated edges, a write straight after a read of the same and of another address, read-write-read of one address, and back-to-back reads after gaps of 1, 2 and 4 cycles. Every read returns the model's word, a write shows the old word in both revisions, and the gated macro takes one pulse for each access and none otherwise. After an idle edge the base shows unknown data and the revision the held word.
+     - none
+     - none needed
+     - ``make lp-review-tests``: 12,294 checks over 6,147 edges (6,000 random) on both RTLs, and the copy whose gate enable is one cycle late is rejected
+   * - 2
+     - Reset. At power-up each macro takes the first 4 edges with an unknown chip enable in both revisions, because the chip-enable register and the gate's latch are unknown until the synchronized reset clears them. From the third core edge of a reset the gate is closed and stays closed. A reset in the request cycle cancels the access, and a reset one cycle later lets it complete, as in the base. The plan said that every gate is closed after a reset, without saying from which edge, and the revision's own simulations start their registers at 0, so power-up is not in them.
+     - minor
+     - The plan says from which edge the gate is closed and that the power-up edges carry an unknown enable as in the base.
+     - ``make lp-review-tests`` (power-up and three reset cases), the four-state reset check on the final netlist
+   * - 3
+     - Shift and capture. With ``scan_en`` high every macro gate is open, so the macros take an edge each shift cycle with shifted chip enable, write enable, address and data, as in the base. At the capture edge the latch holds the scanned-in chip enable, so a capture writes a macro exactly when the base does.
+     - none
+     - none needed
+     - ``make lp-review-tests`` (40 shift cycles and a capture), with a copy whose test enable is tied low rejected; the scan-shift check on the final netlist
+   * - 4
+     - Setup at SS from each chip-enable register to its gate's enable pin: worst +501.6 ps at ``u_tw3``, the others +562.9 to +694.8 ps. The gate's clock arrives about 120 ps before the register's, which these figures include.
+     - none
+     - none needed
+     - Sign-off's timing check; the review's timing run on the trial database
+   * - 5
+     - Hold at the macro inputs. The worst at FF is +16.4 ps at ``u_cb1`` against the base's +11.7 ps at ``u_nl``, and the gates' enable hold at least +77.4 ps. The macros' clock against their launching registers is -6.4 to +2.8 ps, against +0.8 to +10.4 ps in the base, so ``u_tw0``, ``u_tw1`` and ``u_dw3`` are still after their registers. The plan gave a mean alone, and left out that the total of hold buffers rose from 2,386 to 2,446.
+     - minor
+     - The plan gives each macro's range from the hold report and the totals by class.
+     - The hold report of the final layout, sign-off's timing check at FF
+   * - 6
+     - Activity of the power check. All 118,521 pins are annotated. The gated clock nets carry simulated activity that matches the clock-activity counts, 50.6 to 50.7% of the cycles at the window macros, 1.5% at the current-block macros and 0.1% at the neighbor line. Macro power fell by 18.60 mW. The plan said that the longer tree costs clock power, but the tree's power fell from 2.009 to 1.996 mW, because the macro branches now switch only on access.
+     - minor
+     - The plan gives the tree's power from the breakdown.
+     - Sign-off's power check, ``scripts/power_breakdown.py`` on both sign-off runs
+   * - 7
+     - Static drop. 0.63% on each rail against the base's 0.95%, with the worst spot moved from the current-block macros to the window macros. The macros still carry at least the specification's 6 and 3 mW. The figure is the workload's average, and a phase that accesses every window macro draws about the base's current, which the base's 0.95% bounds.
+     - none
+     - none needed; the drop is quoted as an average
+     - Sign-off's drop check
+   * - 8
+     - Cycle-for-cycle identity. It rests on each macro seeing the base's edges with ``ce_in`` high and on no read data being used outside the cycle after a read, which simulation of the twelve bench tests shows and no proof does. In the port-trace check the base's unknown read data could be hidden by an ``if`` or a comparison that takes unknown as false.
+     - minor
+     - The bench is run with random words in place of unknown read data and compared with the base, and the plan words the identity as shown over the bench's tests.
+     - ``make lp-port-trace``, ``make lp-review-tests`` (12 of 12 traces alike with random words, and a copy that takes read data a cycle late is rejected)
+   * - 9
+     - Sign-off of the revision. ``make signoff`` neither built nor signed off the revision, and its sign-off target ran neither the clock-activity nor the port-trace check.
+     - moderate
+     - ``make signoff`` builds and signs off the revision with its own checks, views and hand-off check, and ``make lp-signoff`` runs the clock-activity, port-trace and review tests.
+     - The release run
+   * - 10
+     - The clock-activity check's list of gates is written by hand, so a new gate would go uncounted.
+     - minor
+     - The check compares the gates and macros that it counts with the clock gates in the revision's netlist, and was seen to fail on the base's netlist (55 counted, 44 in the netlist).
+     - ``make lp-clock-activity``
+   * - 11
+     - The plan said that synthesis keeps each chip-enable register beside its macro. Placement puts them 0.6 to 27.8 um from their gate, and the path runs through a buffer, a hold buffer and an inverter that it shares with ``ce_in``. The slack of case 4 holds regardless.
+     - minor
+     - The plan gives the distances and the slack.
+     - Sign-off's timing check
+   * - 12
+     - Each macro gate is fixed 1.74 to 1.83 um from its clock pin, with one buffer of the tree between gate and pin, and the test enable is ``scan_en``, as for every other gate.
+     - none
+     - none needed
+     - The floorplan check (within 3 um of the pin, with a bad copy moved 132 um away); ``make lp-review-tests``
+   * - 13
+     - The base's netlist under the new RTL is byte for byte the release's.
+     - none
+     - none needed
+     - A comparison of the two netlists; the release run
