@@ -1,5 +1,12 @@
 module tme_clock_monitor;
 
+`ifdef TME_NETLIST
+
+  // the routed netlist is flat and its instance names are escaped, so its counters are written from the netlist
+  `include "tme_clock_netlist.svh"
+
+`else
+
   `define TME_RAM_COUNT(unit) \
     tme_clock_counter #( \
       .KIND ("macro"), \
@@ -84,5 +91,7 @@ module tme_clock_monitor;
 
   `undef TME_RAM_COUNT
   `undef TME_GATE_COUNT
+
+`endif
 
 endmodule
