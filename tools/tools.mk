@@ -490,3 +490,89 @@ $(LP_REVIEW_DIR)/passed: $(LP_REVIEW_DIR)/inputs.sha
 	  $(LP_REVIEW_DIR)/run > $(LP_REVIEW_DIR)/run.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)|passed, ' $(LP_REVIEW_DIR)/run.log; test $$status -eq 0
 	tail -1 $(LP_REVIEW_DIR)/run.log > $@
+
+# clock activity of the low-power revision's routed netlist
+# the workload runs on the final netlist with the kit's cell models, and the monitor counts the pulses at each
+# macro's clock pin behind the clock tree and at each register-group gate's output. the judge must pass, every
+# count must equal that of the RTL run, and a copy of the netlist with the enable of one macro gate tied high must
+# be rejected by both.
+LP_NETLIST_CLOCK_DIR ?= build/lp/clock_activity_netlist
+LP_NETLIST_CLOCK_PATCH := tests/clock_activity/netlist_enable_stuck.sed
+LP_NETLIST_CLOCK_MACRO := dut.u_dw2.u_macro
+
+# CHECK_NETLIST names the base's netlist unless it is given on the command line
+LP_CLOCK_NETLIST = $(if $(filter command line,$(origin CHECK_NETLIST)),$(CHECK_NETLIST),build/lp/flow/6_final.v)
+
+# the RTL run starts every register at 0. the kit's flops hold the inverted value in their tables, so these
+# start at 1 to give the same state, which keeps the cycles before the bench's first reset known and equal
+LP_NETLIST_CLOCK_SIM = $(CHECK_SIM) --timescale 1ns/1ps --x-initial 0 -initreg 1 +define+TME_NETLIST
+
+.PHONY: lp-clock-activity-netlist
+
+lp-clock-activity-netlist: $(LP_NETLIST_CLOCK_DIR)/passed
+	@cat $<
+
+$(LP_NETLIST_CLOCK_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(LP_CLOCK_NETLIST) $(CHECK_CELL_FILES) $(CHECK_MACRO_MODELS) $(LP_CLOCK_BENCH) $(LP_CLOCK_MONITOR) \
+	  $(LP_NETLIST_CLOCK_PATCH) tests/clock_activity/netlist_counters.py tests/clock_activity/judge.py \
+	  tests/clock_activity/compare_counts.py tools/tools.mk $(LP_DESIGN),netlist $(LP_CLOCK_NETLIST) $(shell $(POPPY) --version))
+
+$(LP_NETLIST_CLOCK_DIR)/passed: $(LP_NETLIST_CLOCK_DIR)/inputs.sha $(CHECK_DIR)/cells/asap7_cells.v $(LP_CLOCK_DIR)/passed
+	rm -rf $@ $(@D)/verdict $(@D)/times $(@D)/netlist $(@D)/stuck
+	@test -f $(LP_CLOCK_NETLIST) || { echo "FAIL lp-clock-activity-netlist: $(LP_CLOCK_NETLIST) missing"; false; }
+
+# counters and the bad copy
+	mkdir -p $(@D)/netlist $(@D)/stuck
+	$(PYTHON) tests/clock_activity/netlist_counters.py $(LP_CLOCK_NETLIST) $(@D)/tme_clock_netlist.svh > $(@D)/counters.log 2>&1 \
+	  || { cat $(@D)/counters.log; echo "FAIL lp-clock-activity-netlist: no counters for $(LP_CLOCK_NETLIST)"; false; }
+	sed -f $(LP_NETLIST_CLOCK_PATCH) $(LP_CLOCK_NETLIST) > $(@D)/stuck/6_final.v
+	@! cmp -s $(LP_CLOCK_NETLIST) $(@D)/stuck/6_final.v \
+	  || { echo "FAIL lp-clock-activity-netlist: $(LP_NETLIST_CLOCK_PATCH) leaves $(LP_CLOCK_NETLIST) as it is"; false; }
+
+# workload runs, each judged and compared with the RTL run
+	@for run in netlist stuck; do \
+	  netlist=$(LP_CLOCK_NETLIST); \
+	  [ $$run = netlist ] || netlist=$(@D)/$$run/6_final.v; \
+	  start=$$(date +%s); \
+	  $(LP_NETLIST_CLOCK_SIM) -I $(@D) $(CHECK_MODELS) $$netlist $(LP_CLOCK_BENCH) $(LP_CLOCK_MONITOR) \
+	    --top tb_triangle_me --top tme_clock_monitor +test=workload > $(@D)/$$run/sim.log 2>&1; \
+	  echo "$$run: exit $$?, $$(( $$(date +%s) - start )) s" >> $(@D)/times; \
+	  $(PYTHON) tests/clock_activity/judge.py --label "clock activity of $$run" $(@D)/$$run/sim.log > $(@D)/$$run/judge.log; \
+	  echo $$? > $(@D)/$$run/judge.status; \
+	  $(PYTHON) tests/clock_activity/compare_counts.py --label "$$run against the RTL" \
+	    $(LP_CLOCK_DIR)/lp/sim.log $(@D)/$$run/sim.log > $(@D)/$$run/compare.log; \
+	  echo $$? > $(@D)/$$run/compare.status; \
+	done
+
+# verdicts
+	@gates=$$(grep -c '^ *ICG[a-z0-9]*_ASAP7_75t_[A-Z]* ' $(LP_CLOCK_NETLIST)); \
+	  counted=$$(grep -c '^clock_activity \(macro\|gate\) ' $(@D)/netlist/sim.log); \
+	  if [ "$$gates" -gt 0 ] && [ "$$gates" -eq "$$counted" ]; then \
+	    echo "PASS lp-clock-activity-netlist: $$counted gates and macros counted, $$gates clock gates in $(LP_CLOCK_NETLIST)"; \
+	  else \
+	    echo "FAIL lp-clock-activity-netlist: $$counted gates and macros counted, $$gates clock gates in $(LP_CLOCK_NETLIST)"; \
+	  fi >> $(@D)/verdict
+	@if grep -q '^netlist: exit 0,' $(@D)/times && [ "$$(cat $(@D)/netlist/judge.status)" = 0 ]; then \
+	  echo "PASS lp-clock-activity-netlist: $$(grep '^PASS' $(@D)/netlist/judge.log | sed 's/^PASS [^:]*: //'), $$(grep '^netlist:' $(@D)/times | sed 's/.*, //')"; \
+	else \
+	  echo "FAIL lp-clock-activity-netlist: $$(grep '^netlist:' $(@D)/times), $$(grep -c '^FAIL' $(@D)/netlist/judge.log) faults, such as $$(grep -m 1 '^FAIL' $(@D)/netlist/judge.log | sed 's/^FAIL //'), see $(@D)/netlist/judge.log"; \
+	fi >> $(@D)/verdict
+	@grep -v -E '^(PASS|FAIL)' $(@D)/netlist/compare.log; \
+	if [ "$$(cat $(@D)/netlist/compare.status)" = 0 ]; then \
+	  echo "PASS lp-clock-activity-netlist: $$(grep '^PASS' $(@D)/netlist/compare.log | sed 's/^PASS [^:]*: //') as in $(LP_CLOCK_DIR)/lp/sim.log"; \
+	else \
+	  echo "FAIL lp-clock-activity-netlist: $$(grep -c '^FAIL' $(@D)/netlist/compare.log) counts differ from $(LP_CLOCK_DIR)/lp/sim.log, such as $$(grep -m 1 '^FAIL' $(@D)/netlist/compare.log | sed 's/^FAIL //'), see $(@D)/netlist/compare.log"; \
+	fi >> $(@D)/verdict
+	@if [ "$$(cat $(@D)/stuck/judge.status)" != 0 ] \
+	    && grep -q -E '^FAIL macro $(LP_NETLIST_CLOCK_MACRO): clocked in [0-9]+ cycles with no access' $(@D)/stuck/judge.log; then \
+	  echo "PASS lp-clock-activity-netlist rejects stuck: $$(grep -m 1 '^FAIL macro $(LP_NETLIST_CLOCK_MACRO): ' $(@D)/stuck/judge.log | sed 's/^FAIL //')"; \
+	else \
+	  echo "FAIL lp-clock-activity-netlist does not reject stuck for its fault, see $(@D)/stuck/judge.log"; \
+	fi >> $(@D)/verdict
+	@if [ "$$(cat $(@D)/stuck/compare.status)" != 0 ] && grep -q '^FAIL macro $(LP_NETLIST_CLOCK_MACRO): ' $(@D)/stuck/compare.log; then \
+	  echo "PASS lp-clock-activity-netlist tells stuck from the RTL: $$(grep -m 1 '^FAIL macro $(LP_NETLIST_CLOCK_MACRO): ' $(@D)/stuck/compare.log | sed 's/^FAIL //')"; \
+	else \
+	  echo "FAIL lp-clock-activity-netlist gives stuck the counts of the RTL, see $(@D)/stuck/compare.log"; \
+	fi >> $(@D)/verdict
+	@! grep -q '^FAIL' $(@D)/verdict || { cat $(@D)/verdict; false; }
+	@mv $(@D)/verdict $@
