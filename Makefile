@@ -45,7 +45,7 @@ ci:
 # the whole sign-off of the final layout, then the project's own checks of what it does not measure
 signoff: final eco eco-synth metal metal-synth 1g2-final compact-final lp-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report || status=1; \
+	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report power-breakdown || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  $(MAKE) --no-print-directory metal-signoff || status=1; \
 	  $(MAKE) --no-print-directory 1g2-signoff || status=1; \
@@ -357,8 +357,29 @@ lp-hold-report: lp-final
 lp-signoff: lp-final
 	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory lp-own-checks lp-check-floorplan lp-clock-report lp-hold-report lp-clock-activity \
-	    lp-port-trace lp-review-tests || status=1; \
+	    lp-clock-activity-netlist lp-port-trace lp-review-tests || status=1; \
+	  $(MAKE) --no-print-directory power-breakdown BREAKDOWN_NAME=triangle_me_lp || status=1; \
 	  exit $$status
+
+# workload power by class, from a sign-off run's power report: make power-breakdown BREAKDOWN_NAME=triangle_me_lp
+BREAKDOWN_NAME ?= triangle_me
+BREAKDOWN_LIMITS ?= signoff/$(subst -,_,$(BREAKDOWN_NAME)).limits.toml
+BREAKDOWN_DIR = build/power_breakdown/$(BREAKDOWN_NAME)
+
+.PHONY: power-breakdown
+
+# a copy of the report with its power table cut off mid-line must fail
+power-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)/bad/power
+	$(PYTHON) scripts/power_breakdown.py build/signoff/$(BREAKDOWN_NAME) $(BREAKDOWN_LIMITS) --work $(BREAKDOWN_DIR)/work \
+	  --threads 4 > $(BREAKDOWN_DIR)/report.txt; status=$$?; cat $(BREAKDOWN_DIR)/report.txt; test $$status -eq 0
+	ln -sfn $(CURDIR)/build/signoff/$(BREAKDOWN_NAME)/report.json $(CURDIR)/build/signoff/$(BREAKDOWN_NAME)/activity \
+	  $(CURDIR)/build/signoff/$(BREAKDOWN_NAME)/layout $(BREAKDOWN_DIR)/bad/
+	ln -sfn $(CURDIR)/build/signoff/$(BREAKDOWN_NAME)/power/power.tcl $(CURDIR)/build/signoff/$(BREAKDOWN_NAME)/power/mode.sdc \
+	  $(CURDIR)/build/signoff/$(BREAKDOWN_NAME)/power/ports.sdc $(BREAKDOWN_DIR)/bad/power/
+	head -c 2000000 build/signoff/$(BREAKDOWN_NAME)/power/instances.tsv > $(BREAKDOWN_DIR)/bad/power/instances.tsv
+	! $(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_DIR)/bad $(BREAKDOWN_LIMITS) > $(BREAKDOWN_DIR)/bad.log 2>&1
+	grep '^FAIL .*instances.tsv: the last line is cut off' $(BREAKDOWN_DIR)/bad.log
 
 lp-picture: runs/images/layout_lp.png
 
