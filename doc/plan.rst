@@ -1139,3 +1139,153 @@ Global route overflowed on 2 M6 edges at first and on 5 gcell edges after the re
 Its fixes, each judged at global route, are in the sections above: the fabric bus split around the banks' middle, no hold repair at global route, and, after the first detailed routing, the 2.16 um gap between the pairs.
 Flipping either pair upside down, so that the macros' read pins or their address pins met at the banks' middle, and a wider gap in the fabric bus each left more edges over capacity.
 The outline closed at its first floorplan, so no larger outline was tried.
+
+The low-power revision
+----------------------
+
+``triangle_me_lp`` is the 1.0 GHz block as a drop-in replacement that draws at most 85 mW on the testbench's workload at TT, about one sixth below the base's 101.9 mW.
+It has the base's function cycle for cycle, the same outline, ports, pin shapes and places, macro places, power grid, spare pool and constraints.
+It is built from the same RTL with the define ``TME_LOW_POWER`` (``design_lp.json``), which the five released revisions do not set, so their netlists stay byte for byte.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+BREAKDOWN
+
+The specification's macro figure is charged to each instance whatever its activity, 6 mW for each 256x64 macro and 3 mW for each 128x64 macro, so no design change moves its 57 mW.
+The kit's macro model charges its clock pin 1.345 pJ on every edge, with chip enable or without, which is 2.69 mW a macro at 1.0 GHz and 29.6 mW for the eleven.
+Gating the macro clock in this model stands for the enable gating inside a compiled SRAM, which spends little in a cycle without chip enable.
+
+.. list-table:: Chip-enable duty of the macros on the workload (240 blocks, 523,881 cycles), from the base's sign-off activity
+   :header-rows: 1
+
+   * - Macros
+     - Cycles with chip enable
+     - Of them writes
+     - Share of the cycles
+   * - ``u_tw0`` to ``u_tw3``
+     - 1,106 a block
+     - 34 a block
+     - 50.7%
+   * - ``u_dw0`` to ``u_dw3``
+     - 1,106 a block
+     - 18 a block
+     - 50.7%
+   * - ``u_cb0``, ``u_cb1``
+     - 32 a block
+     - 16 a block
+     - 1.5%
+   * - ``u_nl``
+     - 2 a block
+     - 1 a block
+     - 0.1%
+
+Each window row is read only during its own search (``tw_read`` and ``dw_read`` in ``u_ctrl``), and the two searches take turns, so each window macro is already accessed only when its data is used, and the array reads one of the two rows in nearly every cycle.
+The current-block macros are read in the 16 cycles of the first seed group and written once a row, and the neighbor line is written and read once a block.
+
+Of the 44 register clock gates, only the array's accumulator gate is open most of the time (98.9% of the cycles, 160 registers).
+The 16 current-block rows, the loader's slots, the controller's block and fetch registers, the result queue and the macros' write data registers are clocked in under 2% of the cycles.
+2,297 registers sit on no gate and take 3.82 mW with their clock pins: 1,047 in the array (2.03 mW), the 578 pass-through registers (0.99 mW), 294 in the controller (0.34 mW), 252 in the cost unit (0.31 mW) and 126 elsewhere (0.15 mW).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro gets an ASAP7 integrated clock gate, through the design's ``tme_clock_gate`` wrapper, enabled by the registered chip enable that already drives the macro's ``ce_in``.
+The chip-enable register takes ``rd_en | wr_en`` at one edge, and the macro reads or writes at the next one with ``ce_in`` high.
+The gate's latch is open while the clock is low, so it holds the same register's output for the next edge, and the macro sees exactly the edges at which it is accessed.
+The enable path runs from the chip-enable register, which placement puts 0.6 to 28 um from its gate, through the buffers that it shares with ``ce_in``, and keeps at least 501 ps of setup at SS.
+The test enable is ``scan_en``, as on every other gate, so the macros are clocked as in the base during shift, and in a capture cycle the gate follows the scanned-in chip enable, which is what ``ce_in`` sees in the same cycle.
+The synchronous reset clears the chip-enable registers, so every macro gate is closed from the third core edge of a reset until the first access after it.
+At power-up, before the reset reaches them, the chip-enable registers are unknown and the macros take their first edges with an unknown enable, as in the base.
+
+A macro edge without chip enable neither reads nor writes, and in the project's macro model the read data then goes unknown.
+With the gate the edge does not happen, and the read data keeps its last word.
+The function at the ports stays the base's because no read data is used unless a read was issued in the cycle before (section Memories and window reuse), and a read or a write in the cycle after an idle one sees an edge with ``ce_in`` high, as in the base.
+The identity is shown by simulation over the bench's twelve tests, not proved, since the equivalence check compares the revision's netlist with its own RTL.
+Three of the project's checks cover it:
+
+- the clock-activity check counts every macro's clock pulses against its chip-enable cycles over the workload and fails on a pulse without an access or an access without a pulse, with bad copies whose gates have the enable held high or one cycle late (``make lp-clock-activity``);
+- the port-trace check runs all twelve bench tests on the base's and the revision's RTL and compares every output in every cycle, with a bad copy that takes a macro's read data one cycle late, where the base shows unknown data and the revision a held word (``make lp-port-trace``);
+- the review's tests run the memory wrappers against the macro model through accesses after idle gaps, reset and scan, and the twelve bench tests on the base with a random word in place of unknown read data, which an ``if`` could not hide (``make lp-review-tests``).
+
+Each gate is fixed in the row beside its macro's clock pin before placement (``flow/lp/macro_gates.tcl``), less than 2 um from the pin.
+The macro's clock pin takes 25 fF, so the tree builder puts a buffer between the gate and the pin, as it put one before the pin in the base.
+
+Expected saving, from the clock pin's energy and the chip-enable duties: 10.6 mW on the eight window macros, which are idle in 49.3% of the cycles, 5.3 mW on the two current-block macros and 2.7 mW on the neighbor line, 18.6 mW in all, for 11 gates (2.9 um2).
+
+Macro clock arrival and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances a branch behind a gate against the rest of the tree, counting the gate's own delay.
+In the base the macros' clock pins were leaves at the registers' level.
+Behind a gate, the macro's branch runs from a leaf of the register tree through the gate (35 ps at SS) and its buffer into the 25 fF pin (47 ps), and the builder balances it by making the registers' branches one or two small cells deeper.
+The tree's insertion delay at SS rises by about 43 ps, and its wire by 1%.
+
+.. list-table:: ``core_clk`` arrival (ps) from the clock reports of the base's and the revision's final layouts
+   :header-rows: 1
+
+   * - Clock pins
+     - Base, SS
+     - Revision, SS
+     - Base, FF
+     - Revision, FF
+   * - 5,559 registers
+     - 282.0 to 300.8, mean 289.5
+     - 323.3 to 345.0, mean 332.5
+     - 146.6 to 164.8, mean 155.4
+     - 167.0 to 185.5, mean 175.2
+   * - 11 macros
+     - 285.2 to 300.3, mean 295.5
+     - 323.8 to 338.2, mean 327.9
+     - 153.5 to 161.4, mean 157.1
+     - 167.8 to 175.9, mean 171.1
+
+Two other ways were built and judged on the routed design (run record lp-1):
+
+- a leaf buffer behind each macro gate before the tree was built, as the base adds one behind small register gates afterwards, kept the tree at the base's depth but left the macros 3 to 11 ps after their launching registers at FF, and the macro-input hold buffers rose to 1,804, with 37 ps of register skew at SS;
+- the macros' clock pins set 25 ps early and built as skew made the tree about 120 ps longer at SS.
+
+With the balanced branch each macro's clock at FF arrives 6.8 ps before to 2.2 ps after the mean of its launching registers (mean 3.3 ps before), against 0.3 to 9.3 ps after them in the base, by the hold reports of the two layouts.
+The macro-input hold class falls from 1,573 buffers to 1,422, but the total rises from 2,386 to 2,446: the ``pix_data`` captures take 594 against 447, since the ports' derate gap grows with the tree's insertion delay (section The compact derivative, Hold repair), and the scan links 132 against 71.
+The tree itself draws 1.996 mW against the base's 2.009 mW on the workload, because the macro branches now switch only on access while the registers' branches grew.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Further register gating was considered by unit and phase and left out, because the workload leaves it little to save.
+
+- The array reads a window row in nearly every cycle and its accumulator gate is open 98.9% of the time, so its 1,047 ungated pipeline registers are idle in about 1% of the cycles. Gating them by the pipeline's valid bits would save about 0.02 mW, and loads of the current block run beside the searches, not between them.
+- The loader's slots and configuration are gated already and are clocked in under 0.1% of the cycles.
+- The cost unit's 252 ungated registers and the controller's 294 take 0.65 mW with their clock pins. Gating them by phase would save at most part of that, about 0.3 mW, for new enables in the two units whose function the bench checks most closely.
+- The result port's queue is gated already, and its 4 ungated registers take 0.005 mW.
+- The pass-through stages take data in every ``fab_clk`` cycle, and the ports must show the base's values in every cycle, so they stay clocked.
+
+None of these reaches 1 mW, against 18.6 mW from the macro gates.
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+The lanes' inputs come from the bank select and word rotate, which take the read data of the row being searched.
+In the base an idle window macro puts unknown data on its read port, and in silicon it holds its last word or not, depending on the memory.
+With the gate an idle macro holds its word, so the unselected row's read data stays still, which is the isolation that a separate enable on the select would give.
+The array's own logic works in nearly every cycle, so isolating its operands while idle would save about 1% of its 3.9 mW of logic, and it was left out.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The base's 2,386 hold buffers take 0.093 mW on the workload, 0.1% of the power, because most of them sit on macro inputs and port paths that change a few times a block.
+They cost area (204 um2) and routing rather than power.
+The cause of the largest class, the macros' flat 50 ps hold time against a register's clock-to-output of about 39 ps at FF, is addressed by the arrival of the macro clock (section above), and the port classes keep the cause given in the section on the compact derivative.
+
+Leakage
+~~~~~~~
+
+Leakage at TT is 1.437 mW, of which 1.418 mW is the kit's macro model (0.129 mW for each macro) and 0.019 mW the cells'.
+The macro model's leakage follows no design choice, and the cells' is too small to be worth a threshold swap, so leakage is left as it is.
+
+Layout
+~~~~~~
+
+The revision takes the base's floorplan, grid and spare pool, and copies the released pins from the base's pin table (``flow/pins_released.tsv``), as the 1.2 GHz grade does.
+Its sign-off holds the ports, pin shapes, pin order and outline to the base's final layout.
+It takes the later revisions' repair: hold and setup margins of 10 and 20 ps, no hold repair at global route, and a repair of the routed design with extracted wires that sets aside the flow's barred cells (``flow/lp/config.mk``).
