@@ -69,3 +69,17 @@ triangle_me_compact,setup_slack_ns,0.045578
 triangle_me_compact,synth_cells,21945
 triangle_me_compact,timed_endpoints,26884
 triangle_me_compact,wire_length_um,302034
+triangle_me_lp,bench_block_cycles,2196
+triangle_me_lp,cell_area_um2,5013.99
+triangle_me_lp,core_area_um2,20714
+triangle_me_lp,die_area_um2,21353.3
+triangle_me_lp,excepted_endpoints,8
+triangle_me_lp,exceptions,6
+triangle_me_lp,hold_slack_ns,0.011493
+triangle_me_lp,max_delays_ns,1
+triangle_me_lp,period_ns,1
+triangle_me_lp,power_mw,83.5331
+triangle_me_lp,setup_slack_ns,0.042623
+triangle_me_lp,synth_cells,22449
+triangle_me_lp,timed_endpoints,26906
+triangle_me_lp,wire_length_um,325869
