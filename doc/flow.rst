@@ -97,6 +97,22 @@ Build targets
      - the derivative's setup by class of path at a stage
    * - ``make compact-picture``, ``make compact-congestion-picture``
      - the derivative's layout picture and congestion map in ``runs/images``
+   * - ``make lp-synth``, ``make lp-place``, ``make lp-final``
+     - the low-power revision's synthesis with the defines of ``design_lp.json``, and its layout through placement or to GDS in ``build/lp/flow``
+   * - ``make lp-function``
+     - the revision's testbench, coverage and mutants on its RTL, as sign-off runs them
+   * - ``make lp-equiv``, ``make lp-check-floorplan``, ``make lp-early``
+     - the revision's placed netlist against its RTL, its floorplan and scan targets with the macro gates' places and a bad input, and its early sign-off
+   * - ``make lp-clock-activity``, ``make lp-clock-activity-netlist``
+     - each macro's clock pulses against its accesses and each gate's against its enables over the workload, on the RTL and on the routed netlist, with bad copies that must fail
+   * - ``make lp-port-trace``, ``make lp-review-tests``
+     - every output of the revision's RTL against the base's in every cycle of the twelve bench tests, and the review's memory tests with random words in place of unknown read data
+   * - ``make lp-signoff``
+     - the revision's whole sign-off, then its own checks, floorplan check, clock and hold reports, the checks above and its power breakdown
+   * - ``make lp-views``, ``make lp-classes CLASS_STAGE=grt``, ``make lp-picture``
+     - the revision's hand-off views in ``build/lp/views``, its setup by class of path at a stage, and its layout picture
+   * - ``make power-breakdown BREAKDOWN_NAME=triangle_me_lp``
+     - a signed-off revision's workload power by class and energy per block, with the duties of its macros and clock gates, from its sign-off run; a copy of the power table cut off mid-line must fail
 
 Continuous integration
 ----------------------
@@ -113,7 +129,11 @@ Its steps, in order:
 #. the scan-shift and four-state reset checks on the placed netlist,
 #. the testbenches of the ECO and metal revisions on their patched RTL,
 #. the 1.2 GHz grade's synthesis and placement, the equivalence of its placed netlist, its floorplan check and its early sign-off,
-#. the compact derivative's placement, the equivalence of its placed netlist, its floorplan check with its bad input, and its early sign-off.
+#. the compact derivative's placement, the equivalence of its placed netlist, its floorplan check with its bad input, and its early sign-off,
+#. the low-power revision's testbench, coverage and mutants, its clock-activity check on the RTL, its port-trace check and the review's tests, each with their bad copies,
+#. the low-power revision's synthesis and placement, the equivalence of its placed netlist, its floorplan check with its bad input, and its early sign-off.
+
+The clock-activity check on the routed netlist and the power breakdown need the final layout and its sign-off, so they run in ``make lp-signoff`` and not in CI.
 
 Repository
 ----------
@@ -140,10 +160,12 @@ Repository
    * - ``eco/``
      - the two late changes' patches, ``voffset.patch`` (vertical offset) and ``seed.patch`` (seed flag)
    * - ``signoff/``
-     - sign-off configurations of the three revisions and of the 1.2 GHz grade, and the locked limits
+     - sign-off configurations of the six revisions, and the locked limits
    * - ``runs/``
      - run table and records
    * - ``tests/cases/``
      - bad inputs that the project's own checks must reject
+   * - ``tests/clock_activity/``, ``tests/port_trace/``, ``tests/lp_review/``
+     - the low-power revision's own checks: monitors beside the testbench, their judges and bad copies
    * - ``doc/``
      - the plan (the specification, with its floorplan, clocking and power plan), the interface specification (ports, packets, results, resets and shared resources, complete enough to verify from), the microarchitecture (modules, memory maps and the read pipeline), the design review (findings, their fixes and the test or run that covers each), the integration notes and this build flow

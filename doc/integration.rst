@@ -477,3 +477,65 @@ The worst input paths end on a channel's write data (from ``pix_data``) at SS se
 
 The derivative's views are in ``build/compact/views`` (``make compact-views``), with the same files as the other revisions': GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
 ``make handoff-check`` reads each of its SDCs in a fresh session and requires the same worst slacks as ``constraints/`` within 1 ps.
+
+The low-power revision
+----------------------
+
+``triangle_me_lp`` is a drop-in replacement for the base revision that draws 83.5 mW on the testbench's workload at TT, against the base's 101.9 mW.
+It has the same cell name, outline, ports, pin shapes and places, macros and their places, scan chains, supply pins and constraints, and its sign-off compares its ports, pins, pin order and outline with the base's final layout and finds no change.
+Its outputs match the base's in every cycle of the bench's twelve tests.
+The figures in this section come from its sign-off run (``runs/lp-2.rst``).
+
+Each macro's clock is gated by the registered chip enable that drives the macro's ``ce_in``, so a macro is clocked only in the cycles that read or write it, and its read data holds its last word between accesses.
+The chip must not read a macro's data outside the cycle after a read, which the block never does.
+The specification's figure for each macro (6 mW for each 256x64 macro, 3 mW for each 128x64 macro) is charged to each instance whatever its activity, so no design change moves its 57 mW.
+The kit's macro model charges its clock pin on every edge, chip enable or not, so gating the macro clock stands for the enable gating inside a compiled SRAM, and the saving of 18.6 mW is the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Low-power revision
+   * - workload power at TT, of it macros
+     - 101.9 mW, 88.3 mW
+     - 83.5 mW, 69.7 mW
+   * - leakage at TT
+     - 1.44 mW
+     - 1.44 mW
+   * - static drop, worst rail, at the workload's average activity
+     - 0.95%
+     - 0.63%
+   * - clock insertion delay at SS (register mean)
+     - 288.7 ps
+     - 332.0 ps
+   * - port registers from the clock's mean arrival
+     - within 9.7 ps
+     - within 8.7 ps
+
+The revision's drop is an average over the workload, and in a phase that accesses every window macro the block draws about the base's current, which the base's 0.95% bounds.
+Its insertion delay is 43 ps longer at SS than the base's, and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
+
+.. list-table:: Port timing inside the low-power revision with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
+   :header-rows: 1
+
+   * - Paths
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - from inputs
+     - +41.8
+     - +47.4
+     - +266.6
+     - +13.3
+   * - to outputs
+     - +75.7
+     - +116.7
+     - +287.0
+     - +50.3
+
+The worst input paths end on the loader's state (from ``pix_valid``) at SS setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
+
+The revision's views are in ``build/lp/views`` (``make lp-views``), with the same files as the other revisions': GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
+``make handoff-check`` reads each of its SDCs in a fresh session and requires the same worst slacks as ``constraints/`` within 1 ps.

@@ -1150,7 +1150,92 @@ It is built from the same RTL with the define ``TME_LOW_POWER`` (``design_lp.jso
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-BREAKDOWN
+The base's workload power was split by class from the per-instance figures of its sign-off power report (``make power-breakdown``, on the sign-off of release 1.3).
+The script recomputes the registers' and macros' power with only their clock pins' activity to split those off, and the classes add up to the sign-off figure.
+The workload runs 240 blocks in 523,881 cycles.
+
+.. list-table:: Workload power at TT by class, base and revision, from ``make power-breakdown``
+   :header-rows: 1
+
+   * - Class
+     - Base, mW
+     - Revision, mW
+     - Base, nJ a block
+     - Revision, nJ a block
+   * - macros, the specification's figure
+     - 57.000
+     - 57.000
+     - 124.4
+     - 124.4
+   * - macros, the kit model's clock pin
+     - 29.590
+     - 10.984
+     - 64.6
+     - 24.0
+   * - macros, other pins and read-data nets
+     - 0.276
+     - 0.278
+     - 0.6
+     - 0.6
+   * - macros, leakage
+     - 1.418
+     - 1.418
+     - 3.1
+     - 3.1
+   * - clock buffers and inverters
+     - 2.009
+     - 1.996
+     - 4.4
+     - 4.4
+   * - clock gates
+     - 0.017
+     - 0.030
+     - 0.0
+     - 0.1
+   * - register clock pins
+     - 2.646
+     - 2.645
+     - 5.8
+     - 5.8
+   * - registers, the rest
+     - 1.550
+     - 1.562
+     - 3.4
+     - 3.4
+   * - combinational logic
+     - 4.366
+     - 4.462
+     - 9.5
+     - 9.7
+   * - hold buffers
+     - 0.093
+     - 0.130
+     - 0.2
+     - 0.3
+   * - port buffers
+     - 0.400
+     - 0.586
+     - 0.9
+     - 1.3
+   * - other repair buffers
+     - 2.569
+     - 2.442
+     - 5.6
+     - 5.3
+   * - spare, tap, filler and decap cells
+     - 0.001
+     - 0.001
+     - 0.0
+     - 0.0
+   * - total
+     - 101.934
+     - 83.533
+     - 222.5
+     - 182.3
+
+Of the cells' power outside the macros, the array takes 4.9 mW in its registers and logic, the pass-through bus 0.8 mW and every other unit under 0.1 mW, with the repair and port buffers (3.0 mW) and the clock (4.7 mW) on top.
+Leakage is 1.437 mW, of which the macro model's is 1.418 mW.
+The revision's column comes from the sign-off of its trial layout (run record lp-1), which the signed-off layout repeats to the byte.
 
 The specification's macro figure is charged to each instance whatever its activity, 6 mW for each 256x64 macro and 3 mW for each 128x64 macro, so no design change moves its 57 mW.
 The kit's macro model charges its clock pin 1.345 pJ on every edge, with chip enable or without, which is 2.69 mW a macro at 1.0 GHz and 29.6 mW for the eleven.
@@ -1242,7 +1327,7 @@ The tree's insertion delay at SS rises by about 43 ps, and its wire by 1%.
 
 Two other ways were built and judged on the routed design (run record lp-1):
 
-- a leaf buffer behind each macro gate before the tree was built, as the base adds one behind small register gates afterwards, kept the tree at the base's depth but left the macros 3 to 11 ps after their launching registers at FF, and the macro-input hold buffers rose to 1,804, with 37 ps of register skew at SS;
+- a leaf buffer behind each macro gate before the tree was built, as the base adds one behind small register gates afterwards, kept the tree at the base's depth but left the macros 0.3 to 10.9 ps after their launching registers at FF, and the macro-input hold buffers rose to 1,804, with 37 ps of register skew at SS;
 - the macros' clock pins set 25 ps early and built as skew made the tree about 120 ps longer at SS.
 
 With the balanced branch each macro's clock at FF arrives 6.8 ps before to 2.2 ps after the mean of its launching registers (mean 3.3 ps before), against 0.3 to 9.3 ps after them in the base, by the hold reports of the two layouts.

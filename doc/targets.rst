@@ -3,9 +3,9 @@ Targets and results
 
 Every revision of ``triangle_me`` is signed off against the specification's targets, and the table below gives each target with the figure that each revision reached.
 The base, ECO and metal revisions run at 1.0 GHz in one outline with the same pins, the 1.2 GHz grade ``triangle_me_1g2`` runs the same RTL at 833 ps in that outline, and the compact derivative ``triangle_me_compact`` is the 1.0 GHz block in a die of 17,058 um2.
-The low-power revision ``triangle_me_lp`` is the 1.0 GHz block in the released outline and pins, with each macro clocked only in the cycles that access it, and its figures are in progress.
+The low-power revision ``triangle_me_lp`` is the 1.0 GHz block in the released outline and pins, with each macro clocked only in the cycles that access it.
 
-The 1.0 GHz figures come from the sign-off runs of ``runs/signoff-5.rst`` (flow of commit ``347a645``), the grade's from ``runs/grade-2.rst`` (flow of commit ``a425bc5``) and the compact derivative's from ``runs/compact-2.rst`` (flow of commit ``65fe59e``), all kept in ``runs/signoff.csv``.
+The 1.0 GHz figures come from the sign-off runs of ``runs/signoff-5.rst`` (flow of commit ``347a645``), the grade's from ``runs/grade-2.rst`` (flow of commit ``a425bc5``), the compact derivative's from ``runs/compact-2.rst`` (flow of commit ``65fe59e``) and the low-power revision's from ``runs/lp-2.rst`` (flow of commit ``d5105c1``), all kept in ``runs/signoff.csv``.
 Where the ECO or metal revision reads "the same" or "unchanged", its figure is the base revision's.
 Paths through the SRAMs, the macros' power and the static drop rest on the kit's typical-only SRAM views and the specification's macro power, so they are estimates.
 
@@ -28,7 +28,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - +26.5 ps
      - +18.5 ps at 833 ps, 0 total
      - +45.6 ps, 0 total
-     - in progress
+     - +42.6 ps, 0 total
      - sign-off, ``runs/signoff-5.rst``; grade: ``runs/grade-2.rst``
    * - ``fab_clk`` setup at SS
      - 800 MHz, 25 ps uncertainty
@@ -37,7 +37,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - +358.7 ps
      - +367.8 ps
      - +340.8 ps
-     - in progress
+     - +351.5 ps (the flow's final timing report)
      - sign-off, ``runs/signoff-5.rst``; grade: ``runs/grade-2.rst``
    * - hold at SS and FF
      - 10 ps uncertainty
@@ -46,7 +46,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - the same
      - +32.7 ps at SS, +12.2 ps at FF
      - +30.8 ps at SS, +11.9 ps at FF
-     - in progress
+     - +30.2 ps at SS, +11.5 ps at FF
      - sign-off, ``runs/signoff-5.rst``; grade: ``runs/grade-2.rst``
    * - shift mode at 100 MHz
      - setup and hold
@@ -55,7 +55,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - the same
      - +933.1 ps setup, +12.2 ps hold
      - +946.0 ps setup, +11.9 ps hold
-     - in progress
+     - +932.9 ps setup, +11.5 ps hold
      - sign-off, ``runs/signoff-5.rst``; grade: ``runs/grade-2.rst``
    * - port budgets
      - pixel 450 ps, result 400 ps (grade: 375 and 333 ps), fabric 600 ps, scan 4 ns
@@ -64,7 +64,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - met; 9.7 ps
      - pixel 375 ps, result 333 ps: met; 12.2 ps
      - met; 7.9 ps
-     - in progress
+     - met; 8.7 ps
      - sign-off, ``runs/signoff-5.rst``; grade: ``runs/grade-2.rst``
    * - throughput
      - at most 4,085 cycles a block (grade: 2,451)
@@ -73,7 +73,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 2,196
      - 2,196, goal at most 2,451 at 1.2 GHz
      - 2,196
-     - in progress
+     - 2,196
      - testbench ``+test=workload``, sign-off; grade: ``runs/grade-2.rst``
    * - cells
      - about 50,000, corrected to about 22,500 synthesized at 10 candidates
@@ -82,7 +82,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 22,572 synthesized (reference), 32,740 placed
      - 24,748 synthesized, 36,004 placed (742 spares)
      - 21,945 synthesized (the base's netlist), 31,907 placed (700 spares)
-     - in progress
+     - 22,449 synthesized, 32,847 placed (742 spares)
      - sign-off, ``scripts/count_cells.py``, ``doc/plan.rst`` (Size); grade: ``runs/grade-2.rst``
    * - starting utilization
      - 52% (compact: at least 65%)
@@ -91,7 +91,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 56.9% final
      - 53.2% in the released outline, 58.4% final
      - 65.2% in its own outline, 71.0% final
-     - in progress
+     - 52.1% in the released outline, 57.0% final
      - ``runs/route-2.rst``, sign-off; grade: ``runs/grade-2.rst``
    * - outline
      - about 1.5 : 1 (compact: at most 17,100 um2)
@@ -100,7 +100,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - unchanged
      - the released outline, die 21,353 um2, pins unchanged
      - 1.50 : 1, die 17,058 um2 (goal at most 17,100), pin order unchanged
-     - in progress
+     - the released outline, die 21,353 um2, pins unchanged
      - sign-off goal ``die_area_um2``; grade: ``runs/grade-2.rst``
    * - SLVT share
      - at most 32%
@@ -109,7 +109,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 4.7%
      - 20.9% synthesized, 10.3% final
      - 8.5%
-     - in progress
+     - 11.4% synthesized, 4.6% final
      - ``scripts/count_cells.py``; grade: ``runs/grade-2.rst``
    * - signal layers
      - M1 to M7, M8 and M9 for power
@@ -118,7 +118,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - no net above M7
      - no net above M7
      - no net above M7
-     - in progress
+     - no net above M7
      - sign-off; grade: ``runs/grade-2.rst``
    * - global route
      - no overflow before detailed routing
@@ -127,7 +127,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - incremental, none new
      - none
      - 1 edge at the first pass, cleared in detailed routing
-     - in progress
+     - none
      - flow, ``runs/spares-1.rst``; grade: ``runs/grade-2.rst``
    * - static IR drop
      - at most 3% per rail
@@ -136,7 +136,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 0.95%
      - 1.14%
      - 0.93%
-     - in progress
+     - 0.63%, at the workload's average activity
      - sign-off; grade: ``runs/grade-2.rst``
    * - clock tree
      -
@@ -145,7 +145,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - frozen but three new sinks
      - skew 20.1 ps, latency 283 ps at SS, slew 35.3 ps at TT
      - skew 12.7 ps, latency 299 ps at SS, slew 28.4 ps at TT
-     - in progress
+     - skew 21.5 ps, latency 332 ps at SS, slew 27.7 ps at TT
      - sign-off, ``make clock-report``; grade: ``runs/grade-2.rst``
    * - hold repair
      -
@@ -154,7 +154,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - frozen, none added
      - 3,025 hold buffers, 119 on scan links
      - 2,764 hold buffers, 149 on scan links
-     - in progress
+     - 2,446 hold buffers, 132 on scan links
      - ``make hold-report``; grade: ``runs/grade-2.rst``
    * - scan
      - nine chains, eight on ``core_clk``
@@ -163,7 +163,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - chain 6 holds 698; shift passes
      - 8 x 694 to 695, 1 x 576; shift passes
      - 8 x 694 to 695, 1 x 576; shift passes
-     - in progress
+     - 8 x 694 to 695, 1 x 576; shift passes
      - ``make scan-check``; grade: ``runs/grade-2.rst``
    * - reset
      - no control output unknown after reset
@@ -172,7 +172,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - passes
      - passes
      - passes
-     - in progress
+     - passes
      - ``make reset-check``; grade: ``runs/grade-2.rst``
    * - power
      - low-power revision: at most 85 mW on the workload at TT
@@ -181,7 +181,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 101.9 mW
      - 122.7 mW on the workload at TT (macros 105.6 mW)
      - 101.7 mW on the workload at TT
-     - in progress
+     - 83.5 mW on the workload at TT (macros 69.7 mW)
      - sign-off; grade: ``runs/grade-2.rst``
    * - spare pool
      -
@@ -190,7 +190,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 10 spares used, 0 cells added
      - 53 clusters; control registers within 15.0 um, all within 28.9 um
      - 50 clusters; control registers within 13.6 um, all within 24.9 um
-     - in progress
+     - 53 clusters; control registers within 14.1 um, all within 30.7 um
      - ``make check-floorplan``, ``runs/metal-1.rst``; grade: ``runs/grade-2.rst``
    * - ECO size
      - at most 150 cells added, 300 moved
@@ -199,7 +199,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 0 added, 0 moved
      -
      -
-     - in progress
+     -
      - sign-off goals
    * - ECO freeze
      - macros and clock tree frozen, new flops on existing leaves and chains
@@ -208,5 +208,5 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - base layers unchanged; 3 spare flops on the cost unit's leaves and in chain 6
      -
      -
-     - in progress
+     -
      - sign-off ``frozen``, ``make scan-check``

@@ -14,8 +14,7 @@ The window macros (tw, dw) form the middle row, the current-block macros (cb0, c
 
 ## Status
 
-The base, ECO, metal, 1.2 GHz and compact revisions pass sign-off, and nothing is open in `signoff/pending`.
-The low-power revision is being built and is not signed off.
+All six revisions pass sign-off, and nothing is open in `signoff/pending`.
 Release 1.3 is commit `840f6f7` ([runs/release-4.rst](runs/release-4.rst)), and its release run rebuilt those five revisions from a clean checkout and passed sign-off for each.
 [runs/runs.rst](runs/runs.rst) holds the table of all runs and, in its section Releases, what each release contains and how it was built.
 
@@ -26,9 +25,9 @@ Release 1.3 is commit `840f6f7` ([runs/release-4.rst](runs/release-4.rst)), and 
 | metal | +26.5 ps | +7.3 ps | 101.9 mW | 21,353 um2 | 32,740 | 2,196 | SIGNOFF PASS, [runs/signoff-5.rst](runs/signoff-5.rst) |
 | 1.2 GHz grade | +18.5 ps at 833 ps | +12.2 ps | 122.7 mW | 21,353 um2 | 36,004 | 2,196 | SIGNOFF PASS, [runs/grade-2.rst](runs/grade-2.rst) |
 | compact derivative | +45.6 ps | +11.9 ps | 101.7 mW | 17,058 um2 | 31,907 | 2,196 | SIGNOFF PASS, [runs/compact-2.rst](runs/compact-2.rst) |
-| low-power revision | in progress | in progress | in progress | in progress | in progress | in progress | in progress |
+| low-power revision | +42.6 ps | +11.5 ps | 83.5 mW (goal at most 85) | 21,353 um2 | 32,847 | 2,196 | SIGNOFF PASS, [runs/lp-2.rst](runs/lp-2.rst) |
 
-The 1.0 GHz figures come from the sign-off runs of `runs/signoff-5.rst` (flow of commit `347a645`), the grade's from `runs/grade-2.rst` (flow of commit `a425bc5`) and the compact derivative's from `runs/compact-2.rst` (flow of commit `65fe59e`), all kept in `runs/signoff.csv`.
+The 1.0 GHz figures come from the sign-off runs of `runs/signoff-5.rst` (flow of commit `347a645`), the grade's from `runs/grade-2.rst` (flow of commit `a425bc5`), the compact derivative's from `runs/compact-2.rst` (flow of commit `65fe59e`) and the low-power revision's from `runs/lp-2.rst` (flow of commit `d5105c1`), all kept in `runs/signoff.csv`.
 Block cycles are the testbench's `FIGURE block_cycles` on the workload, against at most 4,085 (the grade: 2,451).
 Paths through the SRAMs, the macros' power and the static drop rest on the kit's typical-only SRAM views and the specification's macro power, so they are estimates.
 Every target of the specification with each revision's figure and its run is listed in [doc/targets.rst](doc/targets.rst).
@@ -40,11 +39,14 @@ Open items:
 - The base's worst hold slack at FF is +7.3 ps, inside the SAD array, and `runs/route-3.rst` says what would come next on those paths. The grade keeps +12.2 ps.
 - The base's tightest port-facing path, `pix_data[2]` into `u_loader.state[2]`, has +27.9 ps at SS, of which three hold buffers take 116 ps. The grade's repair keeps hold buffers off such paths, and the base takes it at its next layout rebuild (plan, section The 1.2 GHz grade).
 - The grade's tightest paths are pixel inputs with +18.5 ps at SS, and its macro-pin hold figures rest on typical-only SRAM views. Chip-level flat timing of either grade was not run.
+- The low-power revision saves 18.6 mW of the kit macro model's clock-pin charge, which stands for a compiled SRAM's enable gating, and ends 1.5 mW under its goal. Its identity with the base at the ports is shown over the bench's twelve tests, also with random words in place of unknown read data, not proved (plan, section The low-power revision).
+- The low-power revision's tree is 43 ps longer at SS than the base's, because the tree builder balances the gated macro branches against the registers. Its macro-input hold buffers fell from 1,573 to 1,422, while the total rose from 2,386 to 2,446 with the `pix_data` class (run record lp-1 gives the other trees tried).
+- In four-state simulation from power-up, the memory wrappers' assertion fires on unknown enables before the bench's first reset, in every revision. The project's own simulations therefore start registers at 0, and sign-off's bench runs in two states.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls, and it ends with a line `N passed, N failed`.
-It runs the testbench with its coverage and mutants, synthesis, and for the base, the 1.2 GHz grade and the compact derivative the layout through placement with the equivalence of the placed netlist, the floorplan check and the early sign-off; [doc/flow.rst](doc/flow.rst) lists its steps.
+It runs the testbench with its coverage and mutants, synthesis, and for the base, the 1.2 GHz grade, the compact derivative and the low-power revision the layout through placement with the equivalence of the placed netlist, the floorplan check and the early sign-off, and the low-power revision's testbench, mutants, clock-activity, port-trace and review tests; [doc/flow.rst](doc/flow.rst) lists its steps.
 The other make targets and the folders are listed in [doc/flow.rst](doc/flow.rst), and the documents start at [doc/index.rst](doc/index.rst).
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS from it is signed off.
