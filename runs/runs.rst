@@ -304,9 +304,29 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 4,980 (base), 5,291 (grade), 4,924 (compact)
      - release-4
+   * - low-power revision, trial and trees
+     - the base's RTL with ``TME_LOW_POWER``, commit cabf398
+     - routed, and a trial sign-off: all passed but ``record``, 83.5 mW; two other trees routed or stopped
+     - +30.7 (lane arithmetic, placement), +32.6 (global route)
+     - 0
+     - +11.5 ps (FF)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 5,014
+     - lp-1
+   * - low-power revision, sign-off
+     - commit d5105c1
+     - sign-off, PASS, 83.5 mW on the workload
+     - +42.6
+     - 0
+     - +11.5 ps (FF)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 5,014
+     - lp-2
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
-The figures of the last whole sign-off of each revision and of the 1.2 GHz grade are kept in ``signoff.csv`` for the sign-off's record check.
+The figures of the last whole sign-off of each revision are kept in ``signoff.csv`` for the sign-off's record check.
 
 Releases
 --------
@@ -341,7 +361,7 @@ Release 1.1
 Release 1.1 is commit 4554d41, recorded in ``release-2.rst``.
 Its release run, ``make signoff`` from a clean checkout with an empty ``build/``, rebuilt the base with its spare pool and both late changes from the RTL to GDS in 65.7 minutes.
 It ended SIGNOFF PASS for all three revisions, with 29, 30 and 30 checks passed, ``record`` included, and every own check and the hand-off check passed.
-Its final netlists and DEFs are byte for byte the ones signed off in ``signoff-5.rst``, whose figures the README's table of targets gives.
+Its final netlists and DEFs are byte for byte the ones signed off in ``signoff-5.rst``, whose figures the table of targets in ``doc/targets.rst`` gives.
 
 In that sign-off the three revisions ended as follows:
 
