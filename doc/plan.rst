@@ -1289,9 +1289,12 @@ The function at the ports stays the base's because no read data is used unless a
 The identity is shown by simulation over the bench's twelve tests, not proved, since the equivalence check compares the revision's netlist with its own RTL.
 Three of the project's checks cover it:
 
-- the clock-activity check counts every macro's clock pulses against its chip-enable cycles over the workload and fails on a pulse without an access or an access without a pulse, with bad copies whose gates have the enable held high or one cycle late (``make lp-clock-activity``);
+- the clock-activity check counts every macro's clock pulses against its chip-enable cycles over the workload, on the RTL and on the routed netlist, and fails on a pulse without an access or an access without a pulse, with bad copies whose gates have the enable held high, held low or one cycle late or the test enable held high (``make lp-clock-activity``, ``make lp-clock-activity-netlist``);
 - the port-trace check runs all twelve bench tests on the base's and the revision's RTL and compares every output in every cycle, with a bad copy that takes a macro's read data one cycle late, where the base shows unknown data and the revision a held word (``make lp-port-trace``);
 - the review's tests run the memory wrappers against the macro model through accesses after idle gaps, reset and scan, and the twelve bench tests on the base with a random word in place of unknown read data, which an ``if`` could not hide (``make lp-review-tests``).
+
+Sign-off's mutant draw over the revision's RTL touched no line of the macro gates, so the clock-activity check's bad copies stand as the gates' mutants: the enable held high, held low or one cycle late, and the test enable held high.
+Of these the bench catches only the enable held low and the late enable, and the check catches all four.
 
 Each gate is fixed in the row beside its macro's clock pin before placement (``flow/lp/macro_gates.tcl``), less than 2 um from the pin.
 The macro's clock pin takes 25 fF, so the tree builder puts a buffer between the gate and the pin, as it put one before the pin in the base.

@@ -1,0 +1,1 @@
+/u_macro_gate (/,/);/s/\.enable\( *\)(chip_enable)/.enable\1(1'b0)/
