@@ -292,13 +292,13 @@ $(abspath $(LP_SYNTH_NETLIST)): $(LP_SYNTH_NETLIST)
 # clock activity of the low-power revision
 # the workload runs with a monitor beside the testbench, which counts each macro's clock pulses against its
 # accesses and each register-group gate's pulses against its enables. it runs on the revision's RTL, which must
-# pass, and on five bad inputs that the judge must reject for their own fault: the macro gates' enable held high,
-# the same enable one cycle late, their test enable held high, the base RTL without the defines, and a gate model
-# without its latch.
+# pass, and on six bad inputs that the judge must reject for their own fault: the macro gates' enable held high,
+# the same enable one cycle late, their test enable held high, their enable held low, the base RTL without the
+# defines, and a gate model without its latch.
 LP_CLOCK_DIR ?= build/lp/clock_activity
 LP_CLOCK_MONITOR := tests/clock_activity/tme_clock_counter.sv tests/clock_activity/tme_clock_monitor.sv
 LP_CLOCK_PATCHES := tests/clock_activity/enable_stuck.sed tests/clock_activity/enable_late.sed \
-	tests/clock_activity/enable_test_stuck.sed tests/clock_activity/gate_latchless.sed
+	tests/clock_activity/enable_test_stuck.sed tests/clock_activity/enable_low.sed tests/clock_activity/gate_latchless.sed
 LP_CLOCK_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["bench"]["files"]))')
 LP_CLOCK_DEFINES = $(addprefix +define+,$(subst $(comma), ,$(LP_DEFINES)))
 
@@ -317,12 +317,12 @@ $(LP_CLOCK_DIR)/inputs.sha: FORCE
 
 # the monitor's list of gates is written by hand, so it must count as many as the revision's netlist has
 $(LP_CLOCK_DIR)/passed: $(LP_CLOCK_DIR)/inputs.sha $(LP_SYNTH_NETLIST)
-	rm -rf $@ $(@D)/verdict $(@D)/times $(@D)/lp $(@D)/stuck $(@D)/late $(@D)/test_stuck $(@D)/base $(@D)/latchless
+	rm -rf $@ $(@D)/verdict $(@D)/times $(@D)/lp $(@D)/stuck $(@D)/late $(@D)/test_stuck $(@D)/low $(@D)/base $(@D)/latchless
 	@test -n "$(LP_DEFINES)" || { echo "FAIL lp-clock-activity: $(LP_DESIGN) gives no defines"; false; }
 
 # bad copies
-	mkdir -p $(@D)/stuck/rtl $(@D)/late/rtl $(@D)/test_stuck/rtl $(@D)/latchless/sim
-	@for copy in stuck late test_stuck; do \
+	mkdir -p $(@D)/stuck/rtl $(@D)/late/rtl $(@D)/test_stuck/rtl $(@D)/low/rtl $(@D)/latchless/sim
+	@for copy in stuck late test_stuck low; do \
 	  cp $(RTL_FILES) $(@D)/$$copy/rtl/ || exit 1; \
 	  for file in tme_window_ram.sv tme_block_ram.sv; do \
 	    sed -i -f tests/clock_activity/enable_$$copy.sed $(@D)/$$copy/rtl/$$file || exit 1; \
@@ -335,10 +335,10 @@ $(LP_CLOCK_DIR)/passed: $(LP_CLOCK_DIR)/inputs.sha $(LP_SYNTH_NETLIST)
 	  || { echo "FAIL lp-clock-activity: gate_latchless.sed leaves the gate model as it is"; false; }
 
 # workload runs
-	@for run in lp stuck late test_stuck base latchless; do \
+	@for run in lp stuck late test_stuck low base latchless; do \
 	  defines='$(LP_CLOCK_DEFINES)'; rtl=rtl; models=sim; \
 	  case $$run in \
-	    stuck|late|test_stuck) rtl=$(@D)/$$run/rtl ;; \
+	    stuck|late|test_stuck|low) rtl=$(@D)/$$run/rtl ;; \
 	    base) defines= ;; \
 	    latchless) models=$(@D)/latchless/sim ;; \
 	  esac; \
@@ -366,7 +366,7 @@ $(LP_CLOCK_DIR)/passed: $(LP_CLOCK_DIR)/inputs.sha $(LP_SYNTH_NETLIST)
 	  echo "FAIL lp-clock-activity: $$(grep '^lp:' $(@D)/times), $$(grep -c '^FAIL' $(@D)/lp/judge.log) faults, such as $$(grep -m 1 '^FAIL' $(@D)/lp/judge.log | sed 's/^FAIL //'), see $(@D)/lp/judge.log"; \
 	fi >> $(@D)/verdict
 	@for run in stuck:'clocked in [0-9]+ cycles with no access' late:'[0-9]+ of [0-9]+ accesses with no pulse' \
-	    test_stuck:'clocked in [0-9]+ cycles with no access' \
+	    test_stuck:'clocked in [0-9]+ cycles with no access' low:'[0-9]+ of [0-9]+ accesses with no pulse' \
 	    base:'clocked in [0-9]+ cycles with no access' latchless:'[0-9]+ pulses against [0-9]+ enable cycles'; do \
 	  copy=$${run%%:*}; reason=$${run#*:}; \
 	  if [ "$$(cat $(@D)/$$copy/judge.status)" != 0 ] && grep -q -E "^FAIL (macro|gate) [^ ]+: $$reason" $(@D)/$$copy/judge.log; then \
