@@ -21,7 +21,7 @@ The project's own checks passed on the final netlist (``make lp-signoff`` runs t
 
 - scan shift through all nine chains (8 x 694 to 695 and 1 x 576 flops), with the cut copy rejected, and the four-state reset check with its bad copy rejected;
 - the floorplan and scan-target check, 70 items on the placed design, with every macro gate within 1.83 um of its clock pin and a copy with one gate moved 132 um away rejected;
-- the clock-activity check on the RTL and on the routed netlist: every macro is clocked exactly in its 265,344 to 265,472 access cycles (the window macros), 7,680 (the current-block macros) and 480 (the neighbor line) of the 523,881, and each of the 44 register gates in exactly its enable cycles, with the netlist's counts equal to the RTL's; the copies with a macro gate's enable held high, one cycle late or its test enable held high, the base's RTL and a gate without its latch are rejected, and so is the netlist with one gate's enable tied high, on which the bench still passes;
+- the clock-activity check on the RTL and on the routed netlist: every macro is clocked exactly in its 265,344 to 265,472 access cycles (the window macros), 7,680 (the current-block macros) and 480 (the neighbor line) of the 523,881, and each of the 44 register gates in exactly its enable cycles, with the netlist's counts equal to the RTL's; the copies with the macro gates' enable held high, held low or one cycle late or their test enable held high, the base's RTL and a gate without its latch are rejected, and so is the netlist with one gate's enable tied high, on which the bench still passes;
 - the port-trace check, all twelve bench tests alike at every output in every cycle against the base's RTL, and the review's tests (18 passed), with their bad copies rejected;
 - the clock and hold reports.
 
