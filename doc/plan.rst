@@ -1144,7 +1144,7 @@ The low-power revision
 ----------------------
 
 ``triangle_me_lp`` is the 1.0 GHz block as a drop-in replacement that draws at most 85 mW on the testbench's workload at TT, about one sixth below the base's 101.9 mW.
-It has the base's function cycle for cycle, the same outline, ports, pin shapes and places, macro places, power grid, spare pool and constraints.
+It has the base's function cycle for cycle, the same outline, ports, pin shapes and places, macro places, power grid and constraints.
 It is built from the same RTL with the define ``TME_LOW_POWER`` (``design_lp.json``), which the five released revisions do not set, so their netlists stay byte for byte.
 
 Where the power goes
@@ -1300,6 +1300,7 @@ Each gate is fixed in the row beside its macro's clock pin before placement (``f
 The macro's clock pin takes 25 fF, so the tree builder puts a buffer between the gate and the pin, as it put one before the pin in the base.
 
 Expected saving, from the clock pin's energy and the chip-enable duties: 10.6 mW on the eight window macros, which are idle in 49.3% of the cycles, 5.3 mW on the two current-block macros and 2.7 mW on the neighbor line, 18.6 mW in all, for 11 gates (2.9 um2).
+The cost is the 11 gates and the tree's buffers behind them, and no path of note: the enable paths keep at least 501 ps of setup at SS and the macros' read paths 479 ps at global route, and hold changes as the next section gives.
 
 Macro clock arrival and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1361,7 +1362,7 @@ The array's own logic works in nearly every cycle, so isolating its operands whi
 Hold buffers
 ~~~~~~~~~~~~
 
-The base's 2,386 hold buffers take 0.093 mW on the workload, 0.1% of the power, because most of them sit on macro inputs and port paths that change a few times a block.
+The base's 2,386 hold buffers take 0.093 mW on the workload, 0.1% of the power, and 0.070 mW of that is the 227 on the fabric bus's inputs, which change in every ``fab_clk`` cycle.
 They cost area (204 um2) and routing rather than power.
 The cause of the largest class, the macros' flat 50 ps hold time against a register's clock-to-output of about 39 ps at FF, is addressed by the arrival of the macro clock (section above), and the port classes keep the cause given in the section on the compact derivative.
 
@@ -1374,6 +1375,6 @@ The macro model's leakage follows no design choice, and the cells' is too small 
 Layout
 ~~~~~~
 
-The revision takes the base's floorplan, grid and spare pool, and copies the released pins from the base's pin table (``flow/pins_released.tsv``), as the 1.2 GHz grade does.
+The revision takes the base's floorplan, grid and spare-pool rule, whose dense grid follows where the control registers land and gives 53 clusters here against the base's 50, and copies the released pins from the base's pin table (``flow/pins_released.tsv``), as the 1.2 GHz grade does.
 Its sign-off holds the ports, pin shapes, pin order and outline to the base's final layout.
 It takes the later revisions' repair: hold and setup margins of 10 and 20 ps, no hold repair at global route, and a repair of the routed design with extracted wires that sets aside the flow's barred cells (``flow/lp/config.mk``).
