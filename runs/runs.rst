@@ -324,12 +324,33 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 5,014
      - lp-2
+   * - release run 1.4
+     - clean checkout of commit 27a1bb4
+     - sign-off, PASS, six revisions
+     - +27.6 (base), +26.5 (metal), +18.5 (grade, 0.833 ns), +45.6 (compact), +42.6 (low-power)
+     - 0
+     - +7.3 ps (FF), +12.2 ps (grade), +11.9 ps (compact), +11.5 ps (low-power)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,980 (base), 5,291 (grade), 4,924 (compact), 5,014 (low-power)
+     - release-5
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision are kept in ``signoff.csv`` for the sign-off's record check.
 
 Releases
 --------
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is commit 27a1bb4, recorded in ``release-5.rst``.
+It adds the low-power revision ``triangle_me_lp`` (the plan, section The low-power revision) to the five revisions of release 1.3 and leaves those unchanged.
+The revision is the base's RTL with a clock gate at each macro's clock pin under the define ``TME_LOW_POWER``, laid out in the base's floorplan with the released pins, and draws 83.5 mW on the workload against the base's 101.9 mW (``lp-1.rst``, ``lp-2.rst``).
+
+The release run was ``make signoff`` from a clean checkout with an empty ``build/``.
+It rebuilt all six revisions from the RTL to GDS in 139 minutes and ended SIGNOFF PASS for each, ``record`` included, with every own check and the hand-off check passed.
+The final netlists and DEFs of the five released revisions are byte for byte those of release 1.3.
 
 Release 1.3
 ~~~~~~~~~~~

@@ -15,7 +15,7 @@ The window macros (tw, dw) form the middle row, the current-block macros (cb0, c
 ## Status
 
 All six revisions pass sign-off, and nothing is open in `signoff/pending`.
-Release 1.3 is commit `840f6f7` ([runs/release-4.rst](runs/release-4.rst)), and its release run rebuilt those five revisions from a clean checkout and passed sign-off for each.
+Release 1.4 is commit `27a1bb4` ([runs/release-5.rst](runs/release-5.rst)). It adds the low-power revision to the five revisions of release 1.3, which it leaves unchanged, and its release run rebuilt all six from a clean checkout and passed sign-off for each.
 [runs/runs.rst](runs/runs.rst) holds the table of all runs and, in its section Releases, what each release contains and how it was built.
 
 | Revision | Setup at SS (`core_clk` worst) | Hold at FF (worst) | Power on the workload at TT | Die area | Placed cells | Block cycles | Verdict |
