@@ -134,6 +134,7 @@ Its steps, in order:
 #. the low-power revision's synthesis and placement, the equivalence of its placed netlist, its floorplan check with its bad input, and its early sign-off.
 
 The clock-activity check on the routed netlist and the power breakdown need the final layout and its sign-off, so they run in ``make lp-signoff`` and not in CI.
+On the 15-core machine with nothing else running, CI took 20.8 minutes at commit d907ab6 (run record release-5), about the 20 minutes that it aims at, so the low-power revision's flow through placement stays in it.
 
 Repository
 ----------
