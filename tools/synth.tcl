@@ -20,6 +20,7 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
 
 # barred cells
 # the platform bars the thin cells for pin access. DFFHQx4 and DFFLQx4 have no scan twin, and scan flops and clock

@@ -28,7 +28,7 @@ CELL_LIBS := $(foreach vt,L R SL,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_21112
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
-MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram7_128x64.lib
 
 # content stamps
 # a stage reruns when the checksums of its inputs, its settings or its tool's version change, whatever the file dates
@@ -162,7 +162,7 @@ CHECK_CHAINS ?= build/flow/results/asap7/triangle_me/base/scan_chains.tsv
 CHECK_DIR ?= build/own_checks
 CHECK_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_CELL_FILES = $(wildcard $(CHECK_CELL_DIR)/asap7sc7p5t_*.v) $(CHECK_CELL_DIR)/empty.v
-CHECK_MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeram7_128x64.sv
+CHECK_MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x32.sv sim/fakeram7_128x64.sv
 CHECK_MODELS := $(CHECK_DIR)/cells/asap7_cells.v $(CHECK_MACRO_MODELS)
 CHECK_SIM = $(POPPY) sim -nospecify --threads 4 --build-threads 4
 SCAN_CUT_CHAIN ?= 3
@@ -288,6 +288,29 @@ $(LP_SYNTH_NETLIST): $(LP_SYNTH_DIR)/inputs.sha
 	  status=$$?; cat $(LP_SYNTH_DIR)/reports/count.rpt; exit $$status
 
 $(abspath $(LP_SYNTH_NETLIST)): $(LP_SYNTH_NETLIST)
+
+# synthesis of the 256x32 window derivative: the base's RTL and constraints with the defines of its design JSON
+W32_SYNTH_DIR := build/w32/synth
+W32_SYNTH_NETLIST := $(W32_SYNTH_DIR)/triangle_me.v
+W32_DEFINES ?=
+
+.PHONY: w32-synth
+
+w32-synth: $(W32_SYNTH_NETLIST)
+
+$(W32_SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),candidates $(CANDIDATES) defines $(W32_DEFINES) $(shell $(GATESYN) --version))
+
+$(W32_SYNTH_NETLIST): $(W32_SYNTH_DIR)/inputs.sha
+	rm -rf $(W32_SYNTH_DIR)/stages $(W32_SYNTH_DIR)/reports
+	@test -n "$(W32_DEFINES)" || { echo "FAIL w32-synth: the derivative's design JSON gives no defines"; false; }
+	$(GATESYN) tools/synth.tcl $(CANDIDATES) $(W32_SYNTH_DIR) $(SYNTH_THREADS) rtl constraints/func.sdc "$(W32_DEFINES)" \
+	  > $(W32_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(W32_SYNTH_DIR)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(W32_SYNTH_DIR)/synth.log || true
+	$(PYTHON) scripts/count_cells.py --limits signoff/triangle_me_w32.limits.toml $@ > $(W32_SYNTH_DIR)/reports/count.rpt; \
+	  status=$$?; cat $(W32_SYNTH_DIR)/reports/count.rpt; exit $$status
+
+$(abspath $(W32_SYNTH_NETLIST)): $(W32_SYNTH_NETLIST)
 
 # clock activity of the low-power revision
 # the workload runs with a monitor beside the testbench, which counts each macro's clock pulses against its
