@@ -22,10 +22,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # the kit gives these macros a typical view only, so their delays take 10% each way
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # functional mode, scan shift off
 set_case_analysis 0 [get_ports scan_en]

@@ -37,6 +37,9 @@ module tme_ctrl #(
   output logic              dw_read,
   output logic [4:0]        dw_read_row,
   output logic [3:0][2:0]   read_col,
+`ifdef TME_W32
+  output logic [7:0]        read_skip,
+`endif
   output logic              cb_read,
   output logic [6:0]        cb_read_addr,
   output logic              nl_read,
@@ -456,6 +459,17 @@ module tme_ctrl #(
                                               : (rd_bank ? word : {1'b0, word[1:0]});
   end
 
+`ifdef TME_W32
+  // read skip
+  // a read of eight 32-bit words gives the array at most 25 pixels from the group's first pixel on, so the word
+  // just below the one that holds that pixel is never used. its macro is left out of the read to save the access
+  logic [7:0] first_word;
+  logic [7:0] group_skip;
+
+  assign first_word = 8'd1 << group_column[4:2];
+  assign group_skip = {first_word[0], first_word[7:1]};
+`endif
+
   // sequencer state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -496,6 +510,9 @@ module tme_ctrl #(
       rd_y           <= group_y;
       rd_lanes       <= group_lanes;
       read_col       <= group_col;
+`ifdef TME_W32
+      read_skip      <= group_skip;
+`endif
       column         <= group_column;
       window_row     <= group_row_next;
       group_row      <= group_row_next;

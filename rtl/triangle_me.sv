@@ -81,6 +81,9 @@ module triangle_me #(
   logic                dw_read;
   logic [4:0]          dw_read_row;
   logic [3:0][2:0]     read_col;
+`ifdef TME_W32
+  logic [7:0]          read_skip;
+`endif
   logic                cb_read;
   logic [6:0]          cb_read_addr;
   logic                nl_read;
@@ -210,6 +213,9 @@ module triangle_me #(
     .dw_read         (dw_read),
     .dw_read_row     (dw_read_row),
     .read_col        (read_col),
+`ifdef TME_W32
+    .read_skip       (read_skip),
+`endif
     .cb_read         (cb_read),
     .cb_read_addr    (cb_read_addr),
     .nl_read         (nl_read),
@@ -348,6 +354,297 @@ module triangle_me #(
   );
 
   // window banks
+`ifdef TME_W32
+  // the 64-bit word of base macro k is held by 32-bit macros 2k (pixels 0 to 3) and 2k+1 (pixels 4 to 7) at the
+  // same column, so read_col[k] addresses both and the read data keeps its order
+  tme_window_ram32 #(
+    .COL_BITS (2)
+  ) u_tw0 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (tw_row),
+    .rd_en        (tw_read & ~read_skip[0]),
+    .bank_read    (tw_read),
+    .rd_col       (read_col[0][1:0]),
+    .wr_en        (tw_write[0]),
+    .wr_col       (tw_write_col[0]),
+    .wr_high      (tw_write_high[0]),
+    .wr_low_word  (pix_data[31:0]),
+    .wr_high_word (pix_data[95:64]),
+    .rd_data      (tw_rdata[31:0])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (2)
+  ) u_tw1 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (tw_row),
+    .rd_en        (tw_read & ~read_skip[1]),
+    .bank_read    (tw_read),
+    .rd_col       (read_col[0][1:0]),
+    .wr_en        (tw_write[0]),
+    .wr_col       (tw_write_col[0]),
+    .wr_high      (tw_write_high[0]),
+    .wr_low_word  (pix_data[63:32]),
+    .wr_high_word (pix_data[127:96]),
+    .rd_data      (tw_rdata[63:32])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (2)
+  ) u_tw2 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (tw_row),
+    .rd_en        (tw_read & ~read_skip[2]),
+    .bank_read    (tw_read),
+    .rd_col       (read_col[1][1:0]),
+    .wr_en        (tw_write[1]),
+    .wr_col       (tw_write_col[1]),
+    .wr_high      (tw_write_high[1]),
+    .wr_low_word  (pix_data[31:0]),
+    .wr_high_word (pix_data[95:64]),
+    .rd_data      (tw_rdata[95:64])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (2)
+  ) u_tw3 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (tw_row),
+    .rd_en        (tw_read & ~read_skip[3]),
+    .bank_read    (tw_read),
+    .rd_col       (read_col[1][1:0]),
+    .wr_en        (tw_write[1]),
+    .wr_col       (tw_write_col[1]),
+    .wr_high      (tw_write_high[1]),
+    .wr_low_word  (pix_data[63:32]),
+    .wr_high_word (pix_data[127:96]),
+    .rd_data      (tw_rdata[127:96])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (2)
+  ) u_tw4 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (tw_row),
+    .rd_en        (tw_read & ~read_skip[4]),
+    .bank_read    (tw_read),
+    .rd_col       (read_col[2][1:0]),
+    .wr_en        (tw_write[2]),
+    .wr_col       (tw_write_col[2]),
+    .wr_high      (tw_write_high[2]),
+    .wr_low_word  (pix_data[31:0]),
+    .wr_high_word (pix_data[95:64]),
+    .rd_data      (tw_rdata[159:128])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (2)
+  ) u_tw5 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (tw_row),
+    .rd_en        (tw_read & ~read_skip[5]),
+    .bank_read    (tw_read),
+    .rd_col       (read_col[2][1:0]),
+    .wr_en        (tw_write[2]),
+    .wr_col       (tw_write_col[2]),
+    .wr_high      (tw_write_high[2]),
+    .wr_low_word  (pix_data[63:32]),
+    .wr_high_word (pix_data[127:96]),
+    .rd_data      (tw_rdata[191:160])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (2)
+  ) u_tw6 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (tw_row),
+    .rd_en        (tw_read & ~read_skip[6]),
+    .bank_read    (tw_read),
+    .rd_col       (read_col[3][1:0]),
+    .wr_en        (tw_write[3]),
+    .wr_col       (tw_write_col[3]),
+    .wr_high      (tw_write_high[3]),
+    .wr_low_word  (pix_data[31:0]),
+    .wr_high_word (pix_data[95:64]),
+    .rd_data      (tw_rdata[223:192])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (2)
+  ) u_tw7 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (tw_row),
+    .rd_en        (tw_read & ~read_skip[7]),
+    .bank_read    (tw_read),
+    .rd_col       (read_col[3][1:0]),
+    .wr_en        (tw_write[3]),
+    .wr_col       (tw_write_col[3]),
+    .wr_high      (tw_write_high[3]),
+    .wr_low_word  (pix_data[63:32]),
+    .wr_high_word (pix_data[127:96]),
+    .rd_data      (tw_rdata[255:224])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (3)
+  ) u_dw0 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (dw_row),
+    .rd_en        (dw_read & ~read_skip[0]),
+    .bank_read    (dw_read),
+    .rd_col       (read_col[0]),
+    .wr_en        (dw_write[0]),
+    .wr_col       (dw_write_col[0]),
+    .wr_high      (dw_write_high[0]),
+    .wr_low_word  (pix_data[31:0]),
+    .wr_high_word (pix_data[95:64]),
+    .rd_data      (dw_rdata[31:0])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (3)
+  ) u_dw1 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (dw_row),
+    .rd_en        (dw_read & ~read_skip[1]),
+    .bank_read    (dw_read),
+    .rd_col       (read_col[0]),
+    .wr_en        (dw_write[0]),
+    .wr_col       (dw_write_col[0]),
+    .wr_high      (dw_write_high[0]),
+    .wr_low_word  (pix_data[63:32]),
+    .wr_high_word (pix_data[127:96]),
+    .rd_data      (dw_rdata[63:32])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (3)
+  ) u_dw2 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (dw_row),
+    .rd_en        (dw_read & ~read_skip[2]),
+    .bank_read    (dw_read),
+    .rd_col       (read_col[1]),
+    .wr_en        (dw_write[1]),
+    .wr_col       (dw_write_col[1]),
+    .wr_high      (dw_write_high[1]),
+    .wr_low_word  (pix_data[31:0]),
+    .wr_high_word (pix_data[95:64]),
+    .rd_data      (dw_rdata[95:64])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (3)
+  ) u_dw3 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (dw_row),
+    .rd_en        (dw_read & ~read_skip[3]),
+    .bank_read    (dw_read),
+    .rd_col       (read_col[1]),
+    .wr_en        (dw_write[1]),
+    .wr_col       (dw_write_col[1]),
+    .wr_high      (dw_write_high[1]),
+    .wr_low_word  (pix_data[63:32]),
+    .wr_high_word (pix_data[127:96]),
+    .rd_data      (dw_rdata[127:96])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (3)
+  ) u_dw4 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (dw_row),
+    .rd_en        (dw_read & ~read_skip[4]),
+    .bank_read    (dw_read),
+    .rd_col       (read_col[2]),
+    .wr_en        (dw_write[2]),
+    .wr_col       (dw_write_col[2]),
+    .wr_high      (dw_write_high[2]),
+    .wr_low_word  (pix_data[31:0]),
+    .wr_high_word (pix_data[95:64]),
+    .rd_data      (dw_rdata[159:128])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (3)
+  ) u_dw5 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (dw_row),
+    .rd_en        (dw_read & ~read_skip[5]),
+    .bank_read    (dw_read),
+    .rd_col       (read_col[2]),
+    .wr_en        (dw_write[2]),
+    .wr_col       (dw_write_col[2]),
+    .wr_high      (dw_write_high[2]),
+    .wr_low_word  (pix_data[63:32]),
+    .wr_high_word (pix_data[127:96]),
+    .rd_data      (dw_rdata[191:160])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (3)
+  ) u_dw6 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (dw_row),
+    .rd_en        (dw_read & ~read_skip[6]),
+    .bank_read    (dw_read),
+    .rd_col       (read_col[3]),
+    .wr_en        (dw_write[3]),
+    .wr_col       (dw_write_col[3]),
+    .wr_high      (dw_write_high[3]),
+    .wr_low_word  (pix_data[31:0]),
+    .wr_high_word (pix_data[95:64]),
+    .rd_data      (dw_rdata[223:192])
+  );
+
+  tme_window_ram32 #(
+    .COL_BITS (3)
+  ) u_dw7 (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .row          (dw_row),
+    .rd_en        (dw_read & ~read_skip[7]),
+    .bank_read    (dw_read),
+    .rd_col       (read_col[3]),
+    .wr_en        (dw_write[3]),
+    .wr_col       (dw_write_col[3]),
+    .wr_high      (dw_write_high[3]),
+    .wr_low_word  (pix_data[63:32]),
+    .wr_high_word (pix_data[127:96]),
+    .rd_data      (dw_rdata[255:224])
+  );
+`else
   tme_window_ram #(
     .COL_BITS (2)
   ) u_tw0 (
@@ -475,6 +772,7 @@ module triangle_me #(
     .wr_beat (pix_data),
     .rd_data (dw_rdata[255:192])
   );
+`endif
 
   // current blocks and neighbor line
   tme_block_ram u_cb0 (
