@@ -442,3 +442,67 @@ The memory tests and the random-word runs are ``make lp-review-tests`` (``tests/
      - none
      - none needed
      - A comparison of the two netlists; the release run
+
+The 256x32 window derivative
+----------------------------
+
+The plan's section on the 256x32 window derivative and its RTL under ``TME_W32`` were worked through before any layout of the derivative was built.
+The review simulated the derivative's RTL with the twelve bench tests of ``design_w32.json`` and a monitor of every window read, with a macro model whose read data turns unknown 1.5 ns after each read, so that a skipped word reaches the array unknown.
+It also simulated one bank of eight wrappers alone for reset, shift, capture and a read meeting a reload beat.
+It synthesized the RTL with the derivative's defines and the 256x32 Liberty, and traced that netlist and the low-power revision's synthesized netlist.
+Tracks were counted from the kit's track grid, the grid script and the base's M5 straps in its final DEF, at the macro places that the derivative's floorplan script computes.
+Power and drop were scaled from the kit's Liberty and the base's and the low-power revision's sign-off reports.
+No placement, clock tree, routing, timing or drop run of the derivative was made, so every layout figure below is an estimate, and the power figures rest on the kit's typical-only SRAM model.
+The simulations are ``tests/w32_review/run.sh`` (18 checks, including a copy that skips the word holding the first pixel, which is rejected with 6,229 failures and a failing bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Covered by
+   * - 1
+     - The derivative cannot be synthesized by the project's synthesis script, which reads the 256x64 and 128x64 Liberty files but not ``fakeram7_256x32``, so elaboration stops at the first ``u_macro`` of ``tme_window_ram32``. The make rules that the derivative's layout targets depend on (``w32-synth`` and its netlist, folder and defines) are not yet defined, and the equivalence rule's macro libraries also lack the 256x32 model. With the Liberty added the RTL synthesizes to 22,260 cells, 6,181 registers and 10,174.1 um2, against 22,460, 6,137 and 10,187.1 um2 for the low-power revision.
+     - moderate
+     - Synthesis and the equivalence check read the 256x32 Liberty for every revision, and ``make w32-synth`` synthesizes the derivative with both defines. The base's and the low-power revision's netlists stay byte for byte.
+     - The derivative's flow through placement in CI, and its equivalence check
+   * - 2
+     - The plan says that a 256x32 macro draws half a 256x64 macro's power over half the width, so the grid sees the base's current density. That holds for the specification's 3 mW, which is itself an assumption, since the specification gives figures only for the 256x64 and 128x64 macros. The kit's model of the 256x32 has the 256x64's clock-pin energy (1.345 per edge) and leakage (128.9 uW), so its share does not halve. At the plan's duties a 256x32 pair draws 2 x (3 + 2.69 x 0.445 + 0.129) = 8.65 mW over 16.72 um, against 6 + 2.69 x 0.506 + 0.129 = 7.49 mW for a window macro of the low-power revision, 15% more. Scaling that revision's worst drop (4.43 mV on VSS at ``u_tw2``, 0.63%) by the window row's current gives about 5.1 mV (0.73%) against the 21 mV limit, so the conclusion holds but not its reason.
+     - minor
+     - The plan derives the row's current per pair with the kit's share, gives the 3 mW per 256x32 macro as the figure of the derivative's limits with its reason, and quotes the estimated drop.
+     - The sign-off's IR-drop check, with the place of the worst drop on each rail
+   * - 3
+     - The plan says that each pair shares its column address and write enable, that the skip mask sits on the enable path only, and that the derivative adds 8 clock gates and about 60 registers. In the RTL every ``tme_window_ram32`` has its own chip-enable, write-enable and column registers, its own write-data gate and its own macro gate, and the masked read enable also selects and enables the column register. The synthesized netlist has 71 clock gates against 55 (16 more, so four in each channel) and 44 more registers. The timing of the column path is not at risk at one gate level more, but the channel contents and the gate power are misstated.
+     - minor
+     - The plan gives each macro its own wrapper, with 16 more gates and 44 more registers, and the channel contents and power table count them. Sharing registers within a pair was left out: it saves about 16 registers and gates a pair and ties the two macros' placement together.
+     - The synthesis report's cell and register counts, and the power breakdown of the derivative's sign-off run
+   * - 4
+     - Vertical tracks in a channel. Between the pin fronts (5.292 um) every channel is crossed by four or five M5 straps (two or three of them over cell rows), which leaves 123 to 131 of 147 M3 tracks, 86 to 89 of 110 M5 tracks and 65 to 68 of 82 M7 tracks, about 283 in all. The plan counts 82 on M7, but the M5 to M8 stacks stand under the M8 straps at every M5 strap and close about 16 M7 tracks in each channel. In the netlist 146 nets (temporal pairs) and 148 nets (disparity pairs) cross the boundary of each pair and its wrappers: 64 read wires, 64 write-data wires from a multiplexer that synthesis shares with the other window's pair 88 um away, as in the base, 5 or 6 row bits, about 10 enables and columns, the clock and ``scan_en``. That is about 52% of the vertical tracks, at the low end of the plan's 140 to 210.
+     - minor
+     - The plan gives the tracks per layer after the straps and both kinds of stacks, and the measured 146 and 148 nets.
+     - The trial at global route: overflow by layer in the eight channels and at their mouths
+   * - 5
+     - A read and a reload beat that meet on one bank. Under the interface's packet order they cannot meet, because a TWIN or DWIN payload waits until the previous block's search of that window has made its last read, and no bench test shows a meeting over 849,124 reads. A host that sends a second TWIN without a BLOCK before it makes them meet in both designs. In the base every written macro writes the beat at the read's row and column, and its assertion fires. In the derivative the same happens in the three macros that are read and written, but the skipped macro writes at the read's row and its own column, and its assertion stays silent because it sees the masked read enable. The outcome is undefined by the interface in both, and the meeting is still flagged.
+     - minor
+     - The wrapper's assertion takes the bank's read before the skip mask (``bank_read``), so every written macro flags the meeting.
+     - The review tests (a read at p = 25 meeting a beat at word column 2 is asserted in macros 4 to 7, the skipped macro 5 included)
+
+Each of the five was fixed in the plan, the RTL or the synthesis script before the trial layout.
+
+These cases were worked without a failure.
+A read at each of the eight shifts within an 8-pixel word, and so at each of the four offsets within a 4-pixel word, was seen at the window's left end and at the ring wrap of the columns in both windows (16 bins, each with at least 1,968 reads over the twelve tests).
+In each of the 849,124 reads the enabled macros, their columns and the skipped macro matched the plan's map, and the skipped macro's word reached the span register unknown while the shifted reference pixels never held an unknown bit, and every bench test passed with 2,196 cycles a block on the workload, as in the released block.
+Every macro clock pulsed exactly in the cycles when its chip enable was set (15.2 million checks).
+After reset every gate stays closed from the second reset edge on, a read or beat issued just before the reset completes, the first access after reset is correct, and in 40 shift cycles every macro takes one edge a cycle while the capture edge follows the chip enable.
+The skip mask is loaded together with ``rd_valid``, so it needs no reset, and the bench's ``core_reset`` and ``reset_mid_cycle`` tests pass with the monitor.
+The read path keeps its depth, three cells (AO32 and AO22) from macro to each of the 256 span registers in both netlists, and the two macro models have the same timing tables, so the read class should stay near the low-power revision's.
+The macro input class of hold buffers should scale with the clocked inputs, 891 against 811 with the block memories, which at the low-power revision's 1.75 buffers an input gives about 1,560, as the plan estimates, because each input needs the same 50 ps of the kit's flat hold against a register's clock-to-output.
+Those buffers take about 12 um2 a channel, and with about 25 um2 of registers, four gates and a spare cluster a channel is filled to about 31% of its 131.5 um2 of rows.
+The macro clock pin is 41.42 um up the pin edge, and the gate placement script takes the nearest free site in the channel rows beside it.
+
+Not checked: placement, clock tree, routing, timing at any corner, the hold report and the drop of the derivative, and any gate-level simulation of it.
+The row count and tracks over the macros were computed from the scripts and the base's DEF, not from a floorplan of the derivative.
+The figures of findings 2 and 4 and of the hold class are estimates.

@@ -1378,3 +1378,189 @@ Layout
 The revision takes the base's floorplan, grid and spare-pool rule, whose dense grid follows where the control registers land and gives 53 clusters here against the base's 50, and copies the released pins from the base's pin table (``flow/pins_released.tsv``), as the 1.2 GHz grade does.
 Its sign-off holds the ports, pin shapes, pin order and outline to the base's final layout.
 It takes the later revisions' repair: hold and setup margins of 10 and 20 ps, no hold repair at global route, and a repair of the routed design with extracted wires that sets aside the flow's barred cells (``flow/lp/config.mk``).
+
+The 256x32 window derivative
+----------------------------
+
+``triangle_me_w32`` is the 1.0 GHz block for a chip whose memory set has no 256x64 instance.
+Both windows are held in the kit's fakeram7_256x32 macros (8.36 x 42 um), eight to a window, so the block has 19 macros.
+It is a drop-in replacement for the released block: the same function cycle for cycle, ports, pin places and order, outline, constraints and 1.0 GHz targets, and at most the released block's 101.9 mW on the workload.
+It carries the low-power revision's macro clock gates, because sixteen ungated window clock pins would cost about 43 mW in the kit's model.
+It is built from the same RTL with the defines ``TME_LOW_POWER`` and ``TME_W32`` (``design_w32.json``), which the six released revisions do not set, so their netlists stay byte for byte.
+
+.. list-table:: Macros of the derivative
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Instances
+     - Holds
+   * - fakeram7_256x32
+     - 8
+     - ``u_tw0`` to ``u_tw7``
+     - temporal window, 128 x 64 pixels
+   * - fakeram7_256x32
+     - 8
+     - ``u_dw0`` to ``u_dw7``
+     - disparity window, 256 x 32 pixels
+   * - fakeram7_128x64
+     - 3
+     - ``u_cb0``, ``u_cb1``, ``u_nl``
+     - current blocks and neighbor line, as in the base
+
+Window maps
+~~~~~~~~~~~
+
+A window word now holds 4 pixels of one row, pixel 0 in bits 7 to 0.
+Word column j of a row is stored in macro j mod 8 of its window, at macro column j div 8, and the macro address is the row and column as in the base (64 rows of 4 columns in the temporal window, 32 rows of 8 columns in the disparity window, 256 words a macro).
+The base's 8-pixel word column w lies in its macro w mod 4, so the new map splits each base macro k into macros 2k (pixels 0 to 3) and 2k + 1 (pixels 4 to 7) at the same column.
+Both macros of a pair take the base's column address and write enable, and the 256-bit read data of a window keeps the base's order.
+Each macro keeps a wrapper of its own, with its chip-enable, write-enable, column and write-data registers, its write-data gate and its macro gate, so the derivative has 16 more clock gates (71) and 44 more registers than the low-power revision.
+
+A read at pixel column p serves the ten candidates of a group, whose 25 reference pixels start at p.
+It reads the eight words from word column 2 x (p div 8), one from each macro, so it starts on an 8-pixel boundary as in the base.
+With r = (p div 8) mod 4 and c = p div 32, macro m reads column c + 1 if r > m div 2, else column c.
+Word i of the 32-pixel span (i = 0 to 7) comes from macro (2r + i) mod 8, which is the base's word rotate in steps of two macros, and the pixel shift s = p mod 8 then picks pixels s to s + 24.
+Those lie in span words 0 to 6 when s is below 4 and in words 1 to 7 otherwise, so every read needs exactly seven macros.
+The eighth, macro (2r + 7) mod 8 for s below 4 and macro 2r mod 8 otherwise, is left without chip enable, by a one-hot skip mask that the controller registers with the read columns.
+
+A reload beat of 16 pixels at base word column w writes words 2w to 2w + 3, which lie in the four macros 2 (w mod 4), 2 (w mod 4) + 1, 2 ((w + 1) mod 4) and 2 ((w + 1) mod 4) + 1, at their column of the base.
+Macro 2k + h takes pixel bits 32h to 32h + 31 of the beat's low half when it holds word w and of its high half when it holds word w + 1.
+The loader is unchanged.
+
+.. list-table:: Macros touched in one cycle
+   :header-rows: 1
+
+   * - Access
+     - Base, 256x64
+     - Derivative, 256x32
+   * - read of a window row
+     - all 4 macros of the window
+     - 7 of the 8 macros of the window
+   * - reload beat
+     - 2 macros of the window
+     - 4 macros of the window
+   * - current block, neighbor line
+     - as in the base
+     - as in the base
+
+A window is written only while the array reads the other window or is idle, so reads and reload writes still never meet on a macro (section Memories and window reuse).
+No read data is used unless a read was issued in the cycle before, and the skipped macro's word is one that the pixel shift never selects.
+
+Read path
+~~~~~~~~~
+
+The read path keeps the base's depth.
+Each macro's 32 read wires feed the same bank select and four-way rotate, now one half of a 64-bit pair each, and the pixel shift stays eight-way.
+The macro access is the base's, since the two models have the same timing tables, and the macros stand in the base's row over the same 176 um, so the wire to the array is as long.
+The skip mask adds a register and an AND gate in front of each wrapper's chip-enable and column registers, on the enable path only.
+In the low-power revision the macro read class kept +479.5 ps of setup at SS at global route (run record lp-1), and the derivative is expected within a few picoseconds of it.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the window row's height and place (y = 49.68 to 91.68 um), the current-block and neighbor-line macros, the bank address registers, the pass-through stages and the late-change reserve are the base's.
+Only the window row changes.
+Sixteen macros take 16 x 8.36 = 133.76 um of the core's 176.364 um, which leaves 42.60 um for channels.
+Each macro's 75 signal pins lie along one 42 um edge, so the sixteen pin fronts need eight channels, one for each facing pair.
+At 5.292 um, the site multiple that fits, the channels take 42.336 um, and the remaining 0.268 um stands between the two banks.
+Pair k is made of macros 2k and 2k + 1, the two halves of the base's macro k, so each channel holds one base macro's wrapper registers and one read and write bus.
+
+.. list-table:: Window macros, die coordinates in um
+   :header-rows: 1
+
+   * - Macros
+     - x of the lower left corner
+     - Orientation, pins
+   * - ``u_tw0``, ``u_tw2``, ``u_tw4``, ``u_tw6``
+     - 1.080, 23.092, 45.104, 67.116
+     - mirrored, pins east
+   * - ``u_tw1``, ``u_tw3``, ``u_tw5``, ``u_tw7``
+     - 14.732, 36.744, 58.756, 80.768
+     - unmirrored, pins west
+   * - ``u_dw0``, ``u_dw2``, ``u_dw4``, ``u_dw6``
+     - 89.396, 111.408, 133.420, 155.432
+     - mirrored, pins east
+   * - ``u_dw1``, ``u_dw3``, ``u_dw5``, ``u_dw7``
+     - 103.048, 125.060, 147.072, 169.084
+     - unmirrored, pins west
+
+All sixteen stand at y = 49.68 um.
+Macros 2k + 1 and 2k + 2 abut back to back, as the base's pairs did.
+
+The macros keep the base's 1.08 um placement halo on every side, so each channel has 3.132 um (58 sites) of rows, 131.5 um2 each and 1,052 um2 for the eight.
+The base's four 8 um channels and 10.6 um centre gap held 1,335 um2 of rows.
+Each channel must hold its pair's chip-enable, write-enable, column and write-data registers (about 70 scan flops, 25 um2), the pair's four clock gates and the hold buffers of 84 macro inputs, about 13 um2 at two buffers each, which is about 30% of its rows.
+
+.. list-table:: Wires at the tightest places, against the tracks there
+   :header-rows: 1
+
+   * - Place
+     - Wires
+     - Tracks
+   * - a channel, 5.292 um wide, vertical
+     - 150 signal pins; 146 nets (temporal pairs) and 148 (disparity pairs) cross a pair's boundary in the synthesized netlist: 64 read wires, 64 write-data wires from a multiplexer that synthesis shares with the other window's pair, as in the base, 5 or 6 row bits, about 10 enables and columns, the clock and ``scan_en``
+     - about 283: 123 to 131 of 147 on M3 between the rail stacks, 86 to 89 of 110 on M5 between the straps, 65 to 68 of 82 on M7 between the M5 to M8 stacks
+   * - a macro pin front on M4, 42 um
+     - 75 signal pins, 0.528 um apart
+     - 875 M4 tracks
+   * - M6 across the row, 42 um tall
+     - the 288-bit pass-through bus on every second track over 36.7 um, and the channels' escapes over the macros
+     - 656 tracks, 288 taken by the bus
+   * - vertical layers over one macro, 8.36 um
+     - the current-block rows and the controller's wires between the bands, which crossed the base's centre gap
+     - 174 on M5 less three strap pairs (about 140) and 130 on M7
+
+The pins' wires leave a channel through its mouths on the vertical layers or over the macros on M6.
+The read buses leave the eight channels southward and converge on the array below the middle of the row, as the base's four did.
+The write beat comes from the pixel pins in the middle of the north edge and runs along the north band to all eight channels, up to 88 um each way, as in the base.
+The base's 10.6 um centre gap is gone, so the 128 current-block row wires and the controller's address wires to the north band cross the row on M5 and M7 over the macros, whose obstructions cover M1 to M4 only.
+The pass-through bus keeps its released pins and crosses the row on M6 as in the base, about 178 um without repeaters.
+
+The power grid is the base's script unchanged.
+Its M5 straps stand every 2.7 um across the whole core, so each 8.36 um macro is crossed by three or four strap pairs, and the macro grid connects them to the macro's 56 VDD and 56 VSS stripes on M4.
+The specification gives figures for the 256x64 and 128x64 macros only, so the derivative charges each 256x32 macro 3 mW, the 256x64's 6 mW by bits, which the derivative's limits lock.
+The kit's model of the 256x32 has the 256x64's clock-pin energy and leakage, so a pair draws 2 x (3 + 2.69 x 0.445 + 0.129) = 8.65 mW over 16.72 um of row, against 6 + 2.69 x 0.507 + 0.129 = 7.49 mW for a window macro of the low-power revision, 15% more.
+Scaling that revision's worst drop (4.43 mV, 0.63%) by the row's current gives about 5.1 mV (0.73%), against the limit of 3%.
+
+Each of the 19 macro clock gates is fixed in the row beside its macro's clock pin, which sits 41.42 um up the macro's pin edge, so the two gates of a pair stand in the top rows of their channel.
+The spare pool keeps the base's rule, and a cluster of 2.7 x 1.08 um fits a channel's rows.
+Tap cells follow the kit's rule in every row segment, those of the channels included, and the 0.268 um between the banks holds no row.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The kit's model charges 2.69 mW for each macro clocked on every cycle (section The low-power revision, Where the power goes).
+On the workload a window macro of the low-power revision is clocked 1,106 times a block.
+A 256x32 macro is clocked for 7 of every 8 reads of its window and for every beat that writes its base macro, 972 times a block in the temporal window and 970 in the disparity window, 44.5% of the 2,182.8 cycles of a block.
+
+.. list-table:: Expected workload power at TT, from the low-power revision's breakdown
+   :header-rows: 1
+
+   * - Class
+     - Low-power revision, mW
+     - Derivative, expected, mW
+   * - macros, the specification's figure
+     - 57.000
+     - 57.000 (16 x 3 + 3 x 3)
+   * - macros, the kit model's clock pin
+     - 10.984
+     - 19.21 (16 window macros at 44.5%)
+   * - macros, leakage
+     - 1.418
+     - 2.449 (19 x 0.129)
+   * - cells, clock tree and repair
+     - 14.131
+     - about 14.4, with 16 more gates and 44 more registers
+   * - total
+     - 83.533
+     - about 93.1, against the goal of 101.9
+
+Without the skip mask the window clock pins would take 21.8 mW and the total about 95.7 mW.
+
+Hold at the macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window macro now has 42 clocked inputs (8 address, 32 write data, chip and write enable) against 74, so the sixteen have 672 against the base's 592, and with the current-block and neighbor-line macros the macro inputs rise by about 10%.
+Their hold is the kit's flat 50 ps against a register's clock-to-output of about 39 ps at FF, as in the base, and each macro's clock runs through its gate and a buffer that the tree builder balances against the registers' leaves.
+The low-power revision's macro-input class was 1,422 buffers, so the derivative's is expected near 1,570, with the same margins and repair.
