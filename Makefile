@@ -387,6 +387,81 @@ runs/images/layout_lp.png: build/lp/flow/6_final.odb scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	DEF=build/lp/flow/6_final.def PNG=$@ WIDTH=800 $(PICTURE) > build/lp/flow/picture.log 2>&1
 
+# the 256x32 window derivative: the RTL with the defines of its design JSON, sixteen window macros in the base's
+# row, the released pins, its own flow settings, floorplan and build folder
+W32_SIGNOFF_CONFIG := signoff/triangle_me_w32.toml
+W32_DESIGN := design_w32.json
+W32_DEFINES := $(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("$(W32_DESIGN)")).get("defines") or []))')
+W32_WORK ?= $(CURDIR)/build/w32/flow
+W32_FLOW = FLOW_WORK=$(W32_WORK) FLOW_CONFIG=$(CURDIR)/flow/w32/config.mk FLOW_VIEWS=$(CURDIR)/build/w32/views \
+	FLOW_NETLIST=$(CURDIR)/$(W32_SYNTH_NETLIST) \
+	FLOW_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,pins_released.tsv pins_copy.tcl lp/macro_gates.tcl w32/floorplan.tcl)" \
+	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)"
+
+.PHONY: w32-floorplan w32-place w32-cts w32-route w32-final w32-views w32-classes
+
+w32-floorplan w32-place w32-cts w32-route w32-final w32-views: w32-%: w32-synth
+	$(MAKE) --no-print-directory $* $(W32_FLOW)
+
+# setup by class of path at a stage of the derivative: make w32-classes CLASS_STAGE=grt
+w32-classes:
+	$(MAKE) --no-print-directory path-classes $(W32_FLOW)
+
+# the derivative's testbench on its RTL, with coverage and mutants, as sign-off runs them
+w32-function:
+	$(SIGNOFF) run $(W32_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/w32_function
+
+.PHONY: w32-function w32-check-floorplan w32-early w32-equiv w32-own-checks w32-clock-report w32-hold-report w32-signoff w32-picture
+
+# the derivative's placed design against its floorplan and scan targets
+w32-check-floorplan: w32-place
+	$(PYTHON) scripts/check_floorplan.py $(W32_WORK)/2_floorplan.def --outline $(W32_WORK)/outline.mk --w32 \
+	  --macro-gates
+	$(PYTHON) scripts/check_floorplan.py $(W32_WORK)/3_place.def --outline $(W32_WORK)/outline.mk --w32 \
+	  --macro-gates --chains $(W32_WORK)/3_place_chains.tsv
+	sed -E -e '/- u_dw5\\?\.u_macro /s/\( [0-9]+ ([0-9]+) \)/( 145072 \1 )/' -e '/- u_tw6\\?\.u_macro /s/\) FN ;/) N ;/' \
+	  $(W32_WORK)/2_floorplan.def > $(W32_WORK)/check_bad.def
+	! $(PYTHON) scripts/check_floorplan.py $(W32_WORK)/check_bad.def --outline $(W32_WORK)/outline.mk --w32 \
+	  > $(W32_WORK)/check_bad.log 2>&1
+	grep -q '^FAIL channel u_dw4 to u_dw5 3\.292 um' $(W32_WORK)/check_bad.log
+	grep -q '^FAIL u_tw6\.u_macro orientation N, expected FN' $(W32_WORK)/check_bad.log
+	sed -E '/- u_dw6\\?\.u_macro_gate\\?\.u_icg /s/\( [0-9]+ ([0-9]+) \)/( 20000 \1 )/' $(W32_WORK)/2_floorplan.def \
+	  > $(W32_WORK)/check_bad_gate.def
+	! $(PYTHON) scripts/check_floorplan.py $(W32_WORK)/check_bad_gate.def --outline $(W32_WORK)/outline.mk --w32 \
+	  --macro-gates > $(W32_WORK)/check_bad_gate.log 2>&1
+	grep -q '^FAIL 19 macro clock gates within .* (u_dw6.u_macro)' $(W32_WORK)/check_bad_gate.log
+
+w32-early: w32-place
+	$(SIGNOFF) run $(W32_SIGNOFF_CONFIG) --early $(W32_WORK)/3_place.def --out build/signoff/w32_early
+
+w32-equiv: w32-place
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/w32/flow/3_place.v EQUIV_HINTS=$(W32_SYNTH_DIR)/stages \
+	  EQUIV_DIR=build/w32/equiv EQUIV_DEFINES=$(W32_DEFINES)
+
+w32-own-checks: w32-final
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/w32/flow/6_final.v \
+	  CHECK_CHAINS=build/w32/flow/results/asap7/triangle_me/base/scan_chains.tsv CHECK_DIR=build/own_checks_w32
+	$(PYTHON) scripts/count_cells.py --limits signoff/triangle_me_w32.limits.toml build/w32/flow/6_final.v
+
+w32-clock-report: w32-final
+	grep -E '^(clock|slew) ' build/w32/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
+
+w32-hold-report: w32-final
+	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/w32/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+
+w32-signoff: w32-final
+	$(SIGNOFF) run $(W32_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	  $(MAKE) --no-print-directory w32-own-checks w32-check-floorplan w32-clock-report w32-hold-report \
+	    w32-clock-activity w32-clock-activity-netlist w32-port-trace w32-review-tests || status=1; \
+	  $(MAKE) --no-print-directory power-breakdown BREAKDOWN_NAME=triangle_me_w32 || status=1; \
+	  exit $$status
+
+w32-picture: runs/images/layout_w32.png
+
+runs/images/layout_w32.png: build/w32/flow/6_final.odb scripts/layout_picture.tcl
+	mkdir -p $(@D)
+	DEF=build/w32/flow/6_final.def PNG=$@ WIDTH=800 $(PICTURE) > build/w32/flow/picture.log 2>&1
+
 clean:
 	rm -rf build/*
 

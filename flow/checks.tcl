@@ -91,8 +91,12 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-if { [llength $macros] != 11 } {
-  fail "[llength $macros] macros, 11 expected"
+set macros_expected 11
+if { [info exists ::env(TME_MACRO_COUNT)] } {
+  set macros_expected $::env(TME_MACRO_COUNT)
+}
+if { [llength $macros] != $macros_expected } {
+  fail "[llength $macros] macros, $macros_expected expected"
 }
 
 # supplies: every supply pin on its net, and each net one connected grid

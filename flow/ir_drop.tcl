@@ -12,11 +12,18 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# macros at the power that the specification assumes
+# macros at the power that the specification assumes, in W by master, from the settings where a design has
+# other macros
+set macro_power {fakeram_256x64 6e-3 fakeram7_128x64 3e-3}
+if { [info exists ::env(TME_MACRO_POWER)] } {
+  set macro_power $::env(TME_MACRO_POWER)
+}
 foreach inst [[ord::get_db_block] getInsts] {
-  switch [[$inst getMaster] getName] {
-    fakeram_256x64 { set_pdnsim_inst_power -inst [$inst getName] -power 6e-3 }
-    fakeram7_128x64 { set_pdnsim_inst_power -inst [$inst getName] -power 3e-3 }
+  set master [[$inst getMaster] getName]
+  if { [dict exists $macro_power $master] } {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  } elseif { [[$inst getMaster] getType] == "BLOCK" } {
+    utl::error FLW 871 "no power is set for macro $master"
   }
 }
 

@@ -27,6 +27,9 @@ set dense_step 2
 set dense_offset 1
 set dense_registers 10
 set dense_units {u_ctrl u_cost u_result u_loader u_tbank u_dbank u_dw0 u_dw1 u_dw2 u_dw3}
+if { [info exists ::env(TME_SPARE_UNITS)] } {
+  set dense_units $::env(TME_SPARE_UNITS)
+}
 
 # keep-outs: macros with the flow's halo, blockages and fences
 set halo [expr { round(1.08 * $dbu) }]

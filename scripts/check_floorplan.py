@@ -19,6 +19,7 @@ SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 TOP_LAYER = "M7"
 
 SPARE_UNITS = ("u_ctrl", "u_cost", "u_result", "u_loader", "u_tbank", "u_dbank", "u_dw0", "u_dw1", "u_dw2", "u_dw3")
+W32_SPARE_UNITS = SPARE_UNITS + ("u_dw4", "u_dw5", "u_dw6", "u_dw7")
 SPARE_REACH_DENSE = 18.0
 SPARE_REACH = 36.0
 
@@ -34,6 +35,25 @@ COMPACT_UTILIZATION = 65.0
 COMPACT_DIE_AREA = 17100.0
 COMPACT_ASPECT_TOLERANCE = 0.01
 COMPACT_CONFIG = ["flow/config.mk", "flow/compact/config.mk"]
+
+# the 256x32 window derivative: sixteen window macros in the base's row as eight facing pairs, the current-block
+# and neighbor-line macros at the base's places
+W32_WINDOW_ORDER = [f"u_tw{n}" for n in range(8)] + [f"u_dw{n}" for n in range(8)]
+W32_WINDOW_X = dict(zip(W32_WINDOW_ORDER, (
+    1.080, 14.732, 23.092, 36.744, 45.104, 58.756, 67.116, 80.768,
+    89.396, 103.048, 111.408, 125.060, 133.420, 147.072, 155.432, 169.084)))
+W32_ROW_Y = 49.68
+W32_CHANNEL = 5.29
+W32_BANK_GAP = 0.268
+W32_ORIENTATION = {unit: "FN" if n % 2 == 0 else "N" for n, unit in enumerate(W32_WINDOW_ORDER)}
+W32_ORIENTATION.update({"u_cb0": "FN", "u_cb1": "N", "u_nl": "N"})
+W32_MASTERS = {unit: "fakeram7_256x32" for unit in W32_WINDOW_ORDER}
+W32_MASTERS.update({"u_cb0": "fakeram7_128x64", "u_cb1": "fakeram7_128x64", "u_nl": "fakeram7_128x64"})
+W32_ROW_LENGTH = 16 * 8.36 + 8 * W32_CHANNEL
+W32_CONFIG = ["flow/config.mk", "flow/w32/config.mk"]
+BASE_PLACES = {"u_cb0": (47.92, 95.04), "u_cb1": (113.884, 95.04), "u_nl": (160.724, 2.16)}
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
 
 # a pin's shape is mirrored about its location by the pin's orientation
 PIN_FLIPS = {"N": (1, 1), "S": (-1, -1), "FN": (-1, 1), "FS": (1, -1)}
@@ -95,7 +115,11 @@ def read_def(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    design = {"units": units, "die": die, "components": {}, "pins": {}, "regions": {}, "groups": {}}
+    design = {"units": units, "die": die, "components": {}, "pins": {}, "regions": {}, "groups": {}, "rows": []}
+
+    for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) \S+", text, re.M):
+        x, y, count, lines, step = (int(v) for v in match.groups())
+        design["rows"].append((x / units, y / units, (x + count * step) / units, y / units + lines * ROW_HEIGHT))
 
     section = re.search(r"\nCOMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S)
     for entry in (section.group(1).split(";") if section else []):
@@ -197,6 +221,58 @@ def check_row(report, boxes, core):
     report.check(boxes["u_nl"][3] <= row_bottom + 1e-3, "neighbor line macro south of the row")
     north_band = core[3] - row_top
     report.check(north_band < NORTH_BAND + MACRO_GRID, f"north band {north_band:.2f} um")
+
+
+def check_row_w32(report, boxes, rows):
+    report.check(all(abs(boxes[unit][1] - W32_ROW_Y) < 1e-3 for unit in W32_WINDOW_ORDER),
+                 f"window macros in one row at y = {W32_ROW_Y} um")
+    west_to_east = sorted(W32_WINDOW_ORDER, key=lambda unit: boxes[unit][0])
+    report.check(west_to_east == W32_WINDOW_ORDER, "window macros ordered u_tw0 to u_tw7, then u_dw0 to u_dw7")
+    moved = [unit for unit in W32_WINDOW_ORDER if abs(boxes[unit][0] - W32_WINDOW_X[unit]) >= 1e-3]
+    report.check(not moved, f"{len(W32_WINDOW_ORDER) - len(moved)} window macros at their planned x"
+                 + (f" ({moved[0]} at {boxes[moved[0]][0]:.3f} um, planned {W32_WINDOW_X[moved[0]]:.3f} um)"
+                    if moved else ""))
+
+    # facing pairs, each with its channel of rows between the halos
+    for west, east in zip(W32_WINDOW_ORDER[0::2], W32_WINDOW_ORDER[1::2]):
+        space = boxes[east][0] - boxes[west][2]
+        report.check(space >= W32_CHANNEL - 1e-3, f"channel {west} to {east} {space:.3f} um, at least {W32_CHANNEL} um")
+        first = boxes[west][2] + HALO
+        last = boxes[east][0] - HALO
+        inside = [row for row in rows if row[0] > boxes[west][2] - 1e-3 and row[2] < boxes[east][0] + 1e-3
+                  and row[1] < boxes[west][3] - 1e-3 and row[3] > boxes[west][1] + 1e-3]
+        heights = sorted({row[1] for row in inside})
+        spans = {(round(row[0], 3), round(row[2], 3)) for row in inside}
+        whole = bool(heights) and heights[0] <= boxes[west][1] + 1e-3 \
+            and heights[-1] + ROW_HEIGHT >= boxes[west][3] - 1e-3 \
+            and all(upper - lower < ROW_HEIGHT + 1e-3 for lower, upper in zip(heights, heights[1:]))
+        # rows are cut back to the site grid, so each end may stand up to one site clear of the halo
+        snug = len(spans) == 1 and all(-1e-3 <= x0 - first < SITE_WIDTH - 1e-3
+                                       and -1e-3 <= last - x1 < SITE_WIDTH - 1e-3 for x0, x1 in spans)
+        extents = " or ".join(f"{x0:.3f} to {x1:.3f} um ({round((x1 - x0) / SITE_WIDTH)} sites)"
+                              for x0, x1 in sorted(spans))
+        report.check(whole and snug, f"channel {west} to {east}: "
+                     + (f"{len(heights)} rows from x = {extents}" if spans else "no rows")
+                     + f", halos end at {first:.3f} and {last:.3f} um")
+
+    for west, east in zip(W32_WINDOW_ORDER[1::2], W32_WINDOW_ORDER[2::2]):
+        space = boxes[east][0] - boxes[west][2]
+        if west == "u_tw7":
+            report.check(abs(space - W32_BANK_GAP) < 1e-3, f"{space:.3f} um between the banks, {W32_BANK_GAP} um planned")
+        else:
+            report.check(abs(space) < 1e-3, f"{west} and {east} abut")
+
+    # rows leave every macro's halo free
+    crossing = [(row, unit) for row in rows for unit, (x0, y0, x1, y1) in boxes.items()
+                if row[0] < x1 + HALO - 1e-3 and row[2] > x0 - HALO + 1e-3
+                and row[1] < y1 + HALO - 1e-3 and row[3] > y0 - HALO + 1e-3]
+    report.check(rows and not crossing, f"{len(rows)} row segments, {len(crossing)} within {HALO} um of a macro"
+                 + (f" (first at ({crossing[0][0][0]:.3f}, {crossing[0][0][1]:.3f}) by {crossing[0][1]})"
+                    if crossing else ""))
+
+    for unit, (x, y) in BASE_PLACES.items():
+        report.check(abs(boxes[unit][0] - x) < 1e-3 and abs(boxes[unit][1] - y) < 1e-3,
+                     f"{unit} at ({boxes[unit][0]:.3f}, {boxes[unit][1]:.3f}), the base's place ({x:.3f}, {y:.3f})")
 
 
 def check_banks(report, boxes, core):
@@ -324,20 +400,26 @@ def main():
                         help="each macro has a clock gate, which must sit beside the macro's clock pin")
     profile.add_argument("--compact", action="store_true",
                          help="the compact derivative: window macros in two banks, released pin order")
+    profile.add_argument("--w32", action="store_true",
+                         help="the 256x32 window derivative: sixteen window macros in eight facing pairs, "
+                              "released outline and pins")
     parser.add_argument("--released-pins", default="flow/pins_released.tsv",
-                        help="pin table of the released block, whose order on every edge the compact keeps")
+                        help="pin table of the released block, whose order on every edge the compact and the "
+                             "256x32 derivative keep")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     lefs = args.lef or glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + [
-        os.path.join(platform, "fakeram_256x64.lef"), os.path.join(platform, "fakeram7_128x64.lef")]
+        os.path.join(platform, "fakeram_256x64.lef"), os.path.join(platform, "fakeram7_128x64.lef"),
+        os.path.join(platform, "fakeram7_256x32.lef")]
     sizes = read_lef_sizes(lefs)
     design = read_def(args.def_file)
     report = Report()
 
-    # the compact's config.mk includes the base's, which read_settings does not follow
+    # a derivative's config.mk includes the base's, which read_settings does not follow
     settings = {}
-    for path in args.config or (COMPACT_CONFIG if args.compact else ["flow/config.mk"]):
+    defaults = COMPACT_CONFIG if args.compact else W32_CONFIG if args.w32 else ["flow/config.mk"]
+    for path in args.config or defaults:
         settings.update(read_settings(path))
     if args.outline:
         settings.update(read_settings(args.outline))
@@ -358,7 +440,7 @@ def main():
     summary = f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)"
     if any(c["x"] is not None for c in cells.values()):
         print(f"note {summary} after placement and repair")
-    elif args.fixed_outline:
+    elif args.fixed_outline or args.w32:
         print(f"note {summary} from the netlist in the released outline")
     elif args.compact:
         report.check(utilization >= COMPACT_UTILIZATION,
@@ -379,26 +461,34 @@ def main():
     else:
         report.check(abs(aspect / ASPECT - 1.0) <= 0.05,
                      f"core {core_width:.2f} x {core_height:.2f} um, width to height {aspect:.3f}, target {ASPECT}")
-        report.check(core_width >= ROW_LENGTH - 0.1, f"core width {core_width:.2f} um, macro row {ROW_LENGTH:.2f} um")
+        row_length = W32_ROW_LENGTH if args.w32 else ROW_LENGTH
+        report.check(core_width >= row_length - 0.1, f"core width {core_width:.2f} um, macro row {row_length:.2f} um")
 
     # macros
-    report.check(len(macros) == 11, f"{len(macros)} macros, 11 expected")
+    orientation = W32_ORIENTATION if args.w32 else ORIENTATION
+    window_order = W32_WINDOW_ORDER if args.w32 else WINDOW_ORDER
+    report.check(len(macros) == len(orientation), f"{len(macros)} macros, {len(orientation)} expected")
     by_unit = {}
     for name, component in macros.items():
         unit = name.split(".")[0].split("/")[0]
         by_unit[unit] = component
-        expected = ORIENTATION.get(unit)
+        expected = orientation.get(unit)
         report.check(component["orient"] == expected,
                      f"{name} orientation {component['orient']}, expected {expected}")
+        if args.w32:
+            report.check(component["master"] == W32_MASTERS.get(unit),
+                         f"{name} is a {component['master']}, expected {W32_MASTERS.get(unit)}")
         report.check(component["status"] in ("FIXED", "COVER"), f"{name} is fixed")
         x0, y0, x1, y1 = macro_box(component, sizes)
         report.check(x0 >= core_x0 - 1e-3 and y0 >= core_y0 - 1e-3 and x1 <= core_x1 + 1e-3 and y1 <= core_y1 + 1e-3,
                      f"{name} inside the core")
 
-    if all(unit in by_unit for unit in ORIENTATION):
-        boxes = {unit: macro_box(by_unit[unit], sizes) for unit in ORIENTATION}
+    if all(unit in by_unit for unit in orientation):
+        boxes = {unit: macro_box(by_unit[unit], sizes) for unit in orientation}
         if args.compact:
             check_banks(report, boxes, core)
+        elif args.w32:
+            check_row_w32(report, boxes, design["rows"])
         else:
             check_row(report, boxes, core)
 
@@ -450,8 +540,8 @@ def main():
     signal_pins = [p for p in design["pins"].values() if not p["supply"]]
     report.check(all(p["layer"] in SIGNAL_LAYERS for p in signal_pins), f"{len(signal_pins)} signal pins on M1 to M7")
     report.check(len(signal_pins) == 797, f"{len(signal_pins)} signal pins, 797 expected")
-    if all(unit in by_unit for unit in WINDOW_ORDER):
-        windows = [macro_box(by_unit[unit], sizes) for unit in WINDOW_ORDER]
+    if all(unit in by_unit for unit in window_order):
+        windows = [macro_box(by_unit[unit], sizes) for unit in window_order]
         window_bottom = min(box[1] for box in windows)
         window_top = max(box[3] for box in windows)
         fabric = [p for n, p in design["pins"].items() if n.startswith(("fab_in_", "fab_out_"))]
@@ -459,7 +549,7 @@ def main():
                      "fabric bus pins level with the " + ("banks" if args.compact else "macro row"))
         report.check(fabric and all(p["layer"] == "M6" for p in fabric),
                      "fabric bus pins on M6, above the edge macros' blocked layers")
-    if args.compact:
+    if args.compact or args.w32:
         check_pin_order(report, design, args.released_pins)
 
     # spare cells: reach from every register to the nearest cluster
@@ -471,7 +561,7 @@ def main():
         reach = {True: (0.0, ""), False: (0.0, "")}
         for name, component in registers:
             distance = min((abs(component["x"] - x) + abs(component["y"] - y) for x, y in spares), default=float("inf"))
-            dense = name.split(".")[0] in SPARE_UNITS
+            dense = name.split(".")[0] in (W32_SPARE_UNITS if args.w32 else SPARE_UNITS)
             if distance > reach[dense][0]:
                 reach[dense] = (distance, name)
         report.check(reach[True][0] <= SPARE_REACH_DENSE,

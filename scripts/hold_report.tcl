@@ -389,9 +389,13 @@ foreach group $port_groups {
 # the channel mouths: the two ends of each channel between a window macro and
 # its nearest facing neighbour to the east or to the north, 10 um into the
 # channel and 10 um out of it. a channel under 1 um wide is an abutment.
+set window_master fakeram_256x64
+if { [info exists ::env(TME_WINDOW_MACRO)] } {
+  set window_master $::env(TME_WINDOW_MACRO)
+}
 set window {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "fakeram_256x64" } {
+  if { [[$inst getMaster] getName] == $window_master } {
     set box [$inst getBBox]
     lappend window [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }

@@ -1,5 +1,5 @@
 foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_128x64.lef] {
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef fakeram7_128x64.lef] {
   read_lef $::env(FLOW_HOME)/platforms/asap7/lef/$lef
 }
 read_def $::env(DEF)

@@ -34,9 +34,10 @@ def regions_of(boxes, core):
     regions = {}
     for side, bank in (("west", west), ("east", east)):
         columns = sorted({(b[0], b[2]) for b in bank})
-        for (_, left_x1), (right_x0, _) in zip(columns, columns[1:]):
-            if 0 < right_x0 - left_x1 <= 10:
-                regions[f"{side} channel"] = (left_x1, bank_y0, right_x0, bank_y1)
+        channels = [(left_x1, bank_y0, right_x0, bank_y1) for (_, left_x1), (right_x0, _) in zip(columns, columns[1:])
+                    if 0 < right_x0 - left_x1 <= 10]
+        for number, channel in enumerate(channels):
+            regions[f"{side} channel" + (f" {number}" if len(channels) > 1 else "")] = channel
         bx0, bx1 = min(b[0] for b in bank), max(b[2] for b in bank)
         regions[f"{side} strip north"] = (bx0, bank_y1, bx1, y1)
         regions[f"{side} strip south"] = (bx0, y0, bx1, bank_y0)
@@ -59,7 +60,8 @@ def main():
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     sizes = read_lef_sizes(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + [
-        os.path.join(platform, "fakeram_256x64.lef"), os.path.join(platform, "fakeram7_128x64.lef")])
+        os.path.join(platform, "fakeram_256x64.lef"), os.path.join(platform, "fakeram7_256x32.lef"),
+        os.path.join(platform, "fakeram7_128x64.lef")])
     design = read_def(args.def_file)
     components = design["components"]
     missing = sorted({c["master"] for c in components.values() if c["master"] not in sizes})

@@ -91,6 +91,12 @@ foreach inst [$block getInsts] {
     [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] [expr { double($distance) / $dbu }] [[$pin getInst] getName]]
   incr placed
 }
-if { $placed != 11 } {
-  utl::error FLW 853 "$placed macro clock gates placed, the design has 11 macros"
+set macros 0
+foreach inst [$block getInsts] {
+  if { [string match fakeram* [[$inst getMaster] getName]] } {
+    incr macros
+  }
+}
+if { $placed != $macros } {
+  utl::error FLW 853 "$placed macro clock gates placed, the design has $macros macros"
 }
