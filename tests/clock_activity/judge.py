@@ -8,15 +8,18 @@ import sys
 # drives ce_in, so even one idle pulse means that the gate is held open or fed the wrong enable
 IDLE_PULSE_ALLOWANCE = 0
 
-MACROS = [f"dut.u_{bank}{index}.u_macro" for bank in ("tw", "dw") for index in range(4)]
-MACROS += ["dut.u_cb0.u_macro", "dut.u_cb1.u_macro", "dut.u_nl.u_macro"]
 
-GATES = [name.replace(".u_macro", ".u_data_gate") for name in MACROS]
-GATES += ["dut.u_loader.u_config_gate", "dut.u_ctrl.u_fetch_gate", "dut.u_ctrl.u_block_gate",
-          "dut.u_array.u_accumulate_gate", "dut.u_array.u_result_gate"]
-GATES += [f"dut.u_loader.g_slot[{slot}].u_gate" for slot in range(8)]
-GATES += [f"dut.u_array.g_block_row[{row}].u_gate" for row in range(16)]
-GATES += [f"dut.u_result.g_entry[{index}].u_gate" for index in range(4)]
+def design_units(window_macros):
+    macros = [f"dut.u_{bank}{index}.u_macro" for bank in ("tw", "dw") for index in range(window_macros)]
+    macros += ["dut.u_cb0.u_macro", "dut.u_cb1.u_macro", "dut.u_nl.u_macro"]
+    gates = [name.replace(".u_macro", ".u_data_gate") for name in macros]
+    gates += ["dut.u_loader.u_config_gate", "dut.u_ctrl.u_fetch_gate", "dut.u_ctrl.u_block_gate",
+              "dut.u_array.u_accumulate_gate", "dut.u_array.u_result_gate"]
+    gates += [f"dut.u_loader.g_slot[{slot}].u_gate" for slot in range(8)]
+    gates += [f"dut.u_array.g_block_row[{row}].u_gate" for row in range(16)]
+    gates += [f"dut.u_result.g_entry[{index}].u_gate" for index in range(4)]
+    return macros, gates
+
 
 FIELDS = {
     "macro": ("cycles", "pulses", "accesses", "idle_pulses", "missed", "unknown"),
@@ -82,7 +85,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log", help="simulation log with the monitor's lines")
     parser.add_argument("--label", default="clock activity")
+    parser.add_argument("--window-macros", type=int, default=4, help="macros of each window bank")
     args = parser.parse_args()
+    macro_names, gate_names = design_units(args.window_macros)
 
     faults = []
     try:
@@ -103,22 +108,22 @@ def main():
     macros = lines["macro"]
     if not macros:
         faults.append("no macro line")
-    for name in MACROS:
+    for name in macro_names:
         if name in macros:
             judge_macro(name, macros[name], faults)
         elif macros:
             faults.append(f"macro {name}: no line")
-    for name in sorted(set(macros) - set(MACROS)):
+    for name in sorted(set(macros) - set(macro_names)):
         faults.append(f"macro {name}: not a macro of the design")
 
     # register groups
     gates = lines["gate"]
-    for name in GATES:
+    for name in gate_names:
         if name in gates:
             judge_gate(name, gates[name], faults)
         else:
             faults.append(f"gate {name}: no line")
-    for name in sorted(set(gates) - set(GATES)):
+    for name in sorted(set(gates) - set(gate_names)):
         faults.append(f"gate {name}: not a gate of the design")
 
     cycles = {counts["cycles"] for counts in list(macros.values()) + list(gates.values())}
@@ -131,7 +136,7 @@ def main():
     blocks = bench["blocks"] or 0
     if macros:
         print(f"{'macro':<20} {'pulses':>9} {'per block':>10} {'clocked':>8} {'idle':>8} {'missed':>8}")
-        for name in [name for name in MACROS if name in macros]:
+        for name in [name for name in macro_names if name in macros]:
             counts = macros[name]
             per_block = f"{counts['pulses'] / blocks:.1f}" if blocks else "-"
             share = f"{100.0 * counts['pulses'] / counts['cycles']:.1f}%" if counts["cycles"] else "-"

@@ -5,7 +5,7 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
-MACRO_CELLS = ("fakeram_256x64", "fakeram7_128x64")
+MACRO_CELLS = ("fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64")
 GATE_CELL = re.compile(r"^ICG\w*_ASAP7_75t_[A-Z]+$")
 DUT = "tb_triangle_me.dut"
 

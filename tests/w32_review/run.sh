@@ -32,7 +32,7 @@ verdict() {
 defines="+define+TME_LOW_POWER +define+TME_W32"
 
 # one bank of wrappers
-bank_files="rtl/tme_clock_gate.sv rtl/tme_window_ram.sv rtl/tme_bank_row.sv"
+bank_files="rtl/tme_clock_gate.sv rtl/tme_window_ram32.sv rtl/tme_bank_row.sv"
 
 bank_run() {
   local name=$1 rtl=$2
@@ -54,8 +54,8 @@ grep '^meeting:' "$out/bank_rtl.log"
 # bad copy: the macro gates' enable one cycle late
 mkdir -p "$out/enable_late/rtl"
 cp $bank_files "$out/enable_late/rtl/"
-sed -i -f tests/clock_activity/enable_late.sed "$out/enable_late/rtl/tme_window_ram.sv"
-if cmp -s rtl/tme_window_ram.sv "$out/enable_late/rtl/tme_window_ram.sv"; then
+sed -i -f tests/clock_activity/enable_late.sed "$out/enable_late/rtl/tme_window_ram32.sv"
+if cmp -s rtl/tme_window_ram32.sv "$out/enable_late/rtl/tme_window_ram32.sv"; then
   verdict 1 "bank rejects enable_late: the sed script leaves the RTL as it is"
 else
   bank_run enable_late "$out/enable_late/rtl"

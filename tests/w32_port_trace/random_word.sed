@@ -1,0 +1,1 @@
+s/^      rd_out <= 'x;$/      rd_out <= {$urandom, $urandom};/
