@@ -312,6 +312,359 @@ $(W32_SYNTH_NETLIST): $(W32_SYNTH_DIR)/inputs.sha
 
 $(abspath $(W32_SYNTH_NETLIST)): $(W32_SYNTH_NETLIST)
 
+# checks of the 256x32 window derivative
+# it runs the base's bench with the defines of its design JSON, so its RTL, its clock gates and its macros are
+# compared with the base and the macro models by the same monitors as the low-power revision
+W32_DESIGN ?= design_w32.json
+W32_SIM_DEFINES = $(addprefix +define+,$(subst $(comma), ,$(W32_DEFINES)))
+W32_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(W32_DESIGN)"))["bench"]["files"]))')
+W32_TESTS = $(shell $(PYTHON) -c 'import json; print(" ".join(",".join(test.split()) for test in json.load(open("design.json"))["bench"]["plusargs"]))')
+W32_OWN_TESTS = $(shell $(PYTHON) -c 'import json; print(" ".join(",".join(test.split()) for test in json.load(open("$(W32_DESIGN)"))["bench"]["plusargs"]))')
+
+# registers start at 0, as in the low-power revision's runs
+W32_SIM = $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps --x-initial 0
+
+# port traces of the derivative
+# every bench test runs on the base RTL and on the derivative's, first with the macro models as they are and then
+# with a random word wherever a model gives unknown read data, from a fixed seed so that a run repeats. in both
+# modes the derivative must give the base's trace exactly. a random word reaches a port only through logic that
+# uses read data outside a read. a macro that the skip mask leaves out is not clocked and holds its last word, so
+# a wrong skip shows as a stale word in a result. three bad copies run on the workload against the base and must be
+# rejected: two disparity macros that exchange their read data slots, the skip moved to a word that the array uses,
+# and a disparity macro that writes its word from the wrong half of the beat.
+W32_TRACE_DIR ?= build/w32/port_trace
+W32_TRACE_SEED ?= 1
+W32_TRACE_MONITOR := tests/port_trace/tme_port_trace.sv
+W32_TRACE_PATCHES := tests/w32_port_trace/rotate_word.sed tests/w32_port_trace/skip_used.sed \
+	tests/w32_port_trace/write_half.sed tests/w32_port_trace/random_word.sed
+
+.PHONY: w32-port-trace
+
+w32-port-trace: $(W32_TRACE_DIR)/passed
+	@cat $<
+
+$(W32_TRACE_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(wildcard sim/*.sv) $(W32_BENCH) $(W32_TRACE_MONITOR) $(W32_TRACE_PATCHES) \
+	  tests/port_trace/compare.py tools/tools.mk design.json $(W32_DESIGN),defines $(W32_DEFINES) seed $(W32_TRACE_SEED) $(shell $(POPPY) --version))
+
+$(W32_TRACE_DIR)/passed: $(W32_TRACE_DIR)/inputs.sha
+	rm -rf $@ $(@D)/verdict $(@D)/times $(@D)/tests $(@D)/random_word $(@D)/rotate_word $(@D)/skip_used $(@D)/write_half
+	@test -n "$(W32_DEFINES)" || { echo "FAIL w32-port-trace: $(W32_DESIGN) gives no defines"; false; }
+	@test -n "$(W32_TESTS)" || { echo "FAIL w32-port-trace: design.json lists no bench test"; false; }
+	@test "$(W32_TESTS)" = "$(W32_OWN_TESTS)" || { echo "FAIL w32-port-trace: $(W32_DESIGN) and design.json list other bench tests"; false; }
+
+# random words in the macro models, and the bad copies
+	mkdir -p $(@D)/random_word/sim
+	cp sim/*.sv $(@D)/random_word/sim/
+	@for model in sim/fakeram*.sv; do \
+	  sed -i -f tests/w32_port_trace/random_word.sed $(@D)/random_word/$$model || exit 1; \
+	  ! cmp -s $$model $(@D)/random_word/$$model || { echo "FAIL w32-port-trace: random_word.sed leaves $$model as it is"; exit 1; }; \
+	done
+	@for copy in rotate_word:triangle_me.sv skip_used:tme_ctrl.sv write_half:triangle_me.sv; do \
+	  name=$${copy%%:*}; file=$${copy#*:}; \
+	  mkdir -p $(@D)/$$name/rtl && cp $(RTL_FILES) $(@D)/$$name/rtl/ || exit 1; \
+	  sed -i -f tests/w32_port_trace/$$name.sed $(@D)/$$name/rtl/$$file || exit 1; \
+	  ! cmp -s rtl/$$file $(@D)/$$name/rtl/$$file || { echo "FAIL w32-port-trace: $$name.sed leaves $$file as it is"; exit 1; }; \
+	done
+
+# runs and comparisons, test by test: base and derivative with unknown read data, then both with random words
+	@for test in $(W32_TESTS) rotate_word skip_used write_half; do \
+	  plusargs=$$(echo $$test | tr , ' '); name=$$(echo $$test | sed 's/+[a-z_]*=//g; s/,/_/g'); \
+	  runs='base w32 base_random w32_random'; rtl=rtl; folder=$(@D)/tests/$$name; reference=$$folder/base.trace; \
+	  case $$test in \
+	    rotate_word|skip_used|write_half) plusargs=+test=workload; runs=w32; rtl=$(@D)/$$test/rtl; folder=$(@D)/$$test; \
+	      reference=$(@D)/tests/workload/base.trace ;; \
+	  esac; \
+	  mkdir -p $$folder; \
+	  for run in $$runs; do \
+	    defines='$(W32_SIM_DEFINES)'; models=sim; sources=$$rtl; options=; \
+	    case $$run in base*) defines=; sources=rtl ;; esac; \
+	    case $$run in *_random) models=$(@D)/random_word/sim; options='--seed $(W32_TRACE_SEED)' ;; esac; \
+	    start=$$(date +%s%N); \
+	    $(W32_SIM) $$options $$defines $$sources/*.sv $$models/*.sv $(W32_BENCH) $(W32_TRACE_MONITOR) \
+	      --top tb_triangle_me --top tme_port_trace $$plusargs +port_trace=$$folder/$$run.trace > $$folder/$$run.log 2>&1; \
+	    status=$$?; \
+	    tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	    echo "$$name $$run: exit $$status, $$(( tenths / 10 )).$$(( tenths % 10 )) s" >> $(@D)/times; \
+	  done; \
+	  for mode in '' _random; do \
+	    [ -f $$folder/w32$$mode.log ] || continue; \
+	    $(PYTHON) tests/port_trace/compare.py $${reference%.trace}$$mode.trace $$folder/w32$$mode.trace \
+	      --names base$$mode,w32$$mode --label "port trace of $$name$$mode" --ports-from rtl/triangle_me.sv > $$folder/compare$$mode.log; \
+	    echo $$? > $$folder/compare$$mode.status; \
+	  done; \
+	done
+
+# verdicts
+	@for test in $(W32_TESTS); do \
+	  name=$$(echo $$test | sed 's/+[a-z_]*=//g; s/,/_/g'); folder=$(@D)/tests/$$name; keep=0; \
+	  for mode in '' _random; do \
+	    times=$$(grep -E "^$$name (base|w32)$$mode: " $(@D)/times | sed 's/^[^ ]* \([a-z0-9_]*\): exit [0-9]*, /\1 /' | paste -sd, | sed 's/,/, /g'); \
+	    bench=; \
+	    for run in base$$mode w32$$mode; do \
+	      grep -q "^$$name $$run: exit 0," $(@D)/times && grep -q '^BENCH PASS$$' $$folder/$$run.log \
+	        || bench="$$bench$${bench:+, }bench on $$run: $$(grep -m 1 -E '^(BENCH FAIL|ERROR)' $$folder/$$run.log || echo 'no BENCH PASS')"; \
+	    done; \
+	    if [ -z "$$bench" ] && [ "$$(cat $$folder/compare$$mode.status)" = 0 ]; then \
+	      echo "PASS w32-port-trace $$name$$mode: $$(sed 's/^PASS [^:]*: //' $$folder/compare$$mode.log), $$times"; \
+	    else \
+	      compare=$$(sed 's/^FAIL [^:]*: //; /^PASS /d' $$folder/compare$$mode.log); \
+	      echo "FAIL w32-port-trace $$name$$mode: $$compare$${compare:+$${bench:+, }}$$bench, see $$folder"; \
+	      keep=1; \
+	    fi; \
+	  done; \
+	  [ $$keep = 1 ] || rm -f $$folder/*.trace; \
+	done >> $(@D)/verdict
+	@for copy in rotate_word skip_used write_half; do \
+	  if grep -q -E '^FAIL [^:]*: first difference at ' $(@D)/$$copy/compare.log; then \
+	    echo "PASS w32-port-trace rejects $$copy: $$(sed 's/^FAIL [^:]*: //' $(@D)/$$copy/compare.log | cut -c 1-240), bench on it $$(grep -m 1 -E '^BENCH (PASS|FAIL)' $(@D)/$$copy/w32.log || echo 'gave no verdict')"; \
+	    rm -f $(@D)/$$copy/w32.trace; \
+	  else \
+	    echo "FAIL w32-port-trace does not reject $$copy, see $(@D)/$$copy/compare.log"; \
+	  fi; \
+	done >> $(@D)/verdict
+	@! grep -q '^FAIL' $(@D)/verdict || { cat $(@D)/verdict; false; }
+	@mv $(@D)/verdict $@
+
+# clock activity of the derivative
+# the workload runs with the clock monitor, which counts the pulses of all nineteen macros and of every
+# register-group gate. a window macro is judged against the accesses that it is needed for: the writes to its pair
+# and the reads of its bank whose span uses its word, worked out from the read's rotate and shift rather than from
+# the controller's skip mask. it must pass with an allowance of 0, and eight bad inputs must be rejected for their
+# own fault: the macro gates' enable held high, one cycle late, held low, and their test enable held high, the
+# derivative without TME_LOW_POWER and so without macro gates, a gate model without its latch, the skip mask stuck
+# at zero (every window macro clocked on every read of its bank) and the skip moved to a used word.
+W32_CLOCK_DIR ?= build/w32/clock_activity
+W32_CLOCK_MONITOR := tests/clock_activity/tme_clock_counter.sv tests/clock_activity/tme_clock_monitor.sv
+W32_CLOCK_PATCHES := tests/clock_activity/enable_stuck.sed tests/clock_activity/enable_late.sed \
+	tests/clock_activity/enable_test_stuck.sed tests/clock_activity/enable_low.sed tests/clock_activity/gate_latchless.sed \
+	tests/w32_clock_activity/skip_stuck.sed tests/w32_port_trace/skip_used.sed
+
+.PHONY: w32-clock-activity
+
+w32-clock-activity: $(W32_CLOCK_DIR)/passed
+	@cat $<
+
+$(W32_CLOCK_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(wildcard sim/*.sv) $(W32_BENCH) $(W32_CLOCK_MONITOR) $(W32_CLOCK_PATCHES) \
+	  tests/clock_activity/judge.py tools/tools.mk $(W32_DESIGN),defines $(W32_DEFINES) $(shell $(POPPY) --version))
+
+# the monitor's list of gates is written by hand, so it must count as many as the derivative's netlist has
+$(W32_CLOCK_DIR)/passed: $(W32_CLOCK_DIR)/inputs.sha $(W32_SYNTH_NETLIST)
+	rm -rf $@ $(@D)/verdict $(@D)/times $(@D)/w32 $(@D)/stuck $(@D)/late $(@D)/test_stuck $(@D)/low $(@D)/ungated \
+	  $(@D)/latchless $(@D)/skip_stuck $(@D)/skip_used
+	@test -n "$(W32_DEFINES)" || { echo "FAIL w32-clock-activity: $(W32_DESIGN) gives no defines"; false; }
+
+# bad copies
+	@for copy in stuck late test_stuck low skip_stuck skip_used; do \
+	  mkdir -p $(@D)/$$copy/rtl && cp $(RTL_FILES) $(@D)/$$copy/rtl/ || exit 1; \
+	  case $$copy in \
+	    skip_stuck) patches=tests/w32_clock_activity/skip_stuck.sed:tme_ctrl.sv ;; \
+	    skip_used) patches=tests/w32_port_trace/skip_used.sed:tme_ctrl.sv ;; \
+	    *) patches="tests/clock_activity/enable_$$copy.sed:tme_window_ram32.sv tests/clock_activity/enable_$$copy.sed:tme_block_ram.sv" ;; \
+	  esac; \
+	  for patch in $$patches; do \
+	    script=$${patch%%:*}; file=$${patch#*:}; \
+	    sed -i -f $$script $(@D)/$$copy/rtl/$$file || exit 1; \
+	    ! cmp -s rtl/$$file $(@D)/$$copy/rtl/$$file || { echo "FAIL w32-clock-activity: $$script leaves $$file as it is"; exit 1; }; \
+	  done; \
+	done
+	mkdir -p $(@D)/latchless/sim
+	cp sim/*.sv $(@D)/latchless/sim/
+	sed -i -f tests/clock_activity/gate_latchless.sed $(@D)/latchless/sim/ICGx1_ASAP7_75t_R.sv
+	@! cmp -s sim/ICGx1_ASAP7_75t_R.sv $(@D)/latchless/sim/ICGx1_ASAP7_75t_R.sv \
+	  || { echo "FAIL w32-clock-activity: gate_latchless.sed leaves the gate model as it is"; false; }
+
+# workload runs
+	@for run in w32 stuck late test_stuck low ungated latchless skip_stuck skip_used; do \
+	  defines='$(W32_SIM_DEFINES)'; rtl=rtl; models=sim; \
+	  case $$run in \
+	    ungated) defines=$$(echo '$(W32_SIM_DEFINES)' | sed 's/+define+TME_LOW_POWER\b//'); \
+	      [ "$$defines" != '$(W32_SIM_DEFINES)' ] || { echo "FAIL w32-clock-activity: $(W32_DESIGN) has no TME_LOW_POWER to leave out"; exit 1; } ;; \
+	    latchless) models=$(@D)/latchless/sim ;; \
+	    w32) ;; \
+	    *) rtl=$(@D)/$$run/rtl ;; \
+	  esac; \
+	  mkdir -p $(@D)/$$run; \
+	  start=$$(date +%s); \
+	  $(W32_SIM) $$defines $$rtl/*.sv $$models/*.sv $(W32_BENCH) $(W32_CLOCK_MONITOR) \
+	    --top tb_triangle_me --top tme_clock_monitor +test=workload > $(@D)/$$run/sim.log 2>&1; \
+	  echo "$$run: exit $$?, $$(( $$(date +%s) - start )) s" >> $(@D)/times; \
+	  $(PYTHON) tests/clock_activity/judge.py --window-macros 8 --label "clock activity of $$run" $(@D)/$$run/sim.log \
+	    > $(@D)/$$run/judge.log; \
+	  echo $$? > $(@D)/$$run/judge.status; \
+	done
+
+# verdicts
+	@gates=$$(grep -c '^ *ICG[a-z0-9]*_ASAP7_75t_[A-Z]* ' $(W32_SYNTH_NETLIST)); \
+	  counted=$$(grep -c '^clock_activity \(macro\|gate\) ' $(@D)/w32/sim.log); \
+	  if [ "$$gates" -gt 0 ] && [ "$$gates" -eq "$$counted" ]; then \
+	    echo "PASS w32-clock-activity: $$counted gates and macros counted, $$gates clock gates in $(W32_SYNTH_NETLIST)"; \
+	  else \
+	    echo "FAIL w32-clock-activity: $$counted gates and macros counted, $$gates clock gates in $(W32_SYNTH_NETLIST)"; \
+	  fi >> $(@D)/verdict
+	@if grep -q '^w32: exit 0,' $(@D)/times && [ "$$(cat $(@D)/w32/judge.status)" = 0 ]; then \
+	  grep -v '^PASS' $(@D)/w32/judge.log; \
+	  echo "PASS w32-clock-activity: $$(grep '^PASS' $(@D)/w32/judge.log | sed 's/^PASS [^:]*: //'), $$(grep '^w32:' $(@D)/times | sed 's/.*, //')"; \
+	else \
+	  echo "FAIL w32-clock-activity: $$(grep '^w32:' $(@D)/times), $$(grep -c '^FAIL' $(@D)/w32/judge.log) faults, such as $$(grep -m 1 '^FAIL' $(@D)/w32/judge.log | sed 's/^FAIL //'), see $(@D)/w32/judge.log"; \
+	fi >> $(@D)/verdict
+	@for run in stuck:'macro [^ ]+: clocked in [0-9]+ cycles with no access' late:'macro [^ ]+: [0-9]+ of [0-9]+ accesses with no pulse' \
+	    test_stuck:'macro [^ ]+: clocked in [0-9]+ cycles with no access' low:'macro [^ ]+: [0-9]+ of [0-9]+ accesses with no pulse' \
+	    ungated:'macro dut\.u_[td]w[0-7]\.u_macro: clocked in [0-9]+ cycles with no access' \
+	    latchless:'gate [^ ]+: [0-9]+ pulses against [0-9]+ enable cycles' \
+	    skip_stuck:'macro dut\.u_[td]w[0-7]\.u_macro: clocked in [0-9]+ cycles with no access' \
+	    skip_used:'macro dut\.u_[td]w[0-7]\.u_macro: [0-9]+ of [0-9]+ accesses with no pulse'; do \
+	  copy=$${run%%:*}; reason=$${run#*:}; \
+	  if [ "$$(cat $(@D)/$$copy/judge.status)" != 0 ] && grep -q -E "^FAIL $$reason" $(@D)/$$copy/judge.log; then \
+	    echo "PASS w32-clock-activity rejects $$copy: $$(grep -c '^FAIL \(macro\|gate\) ' $(@D)/$$copy/judge.log) faults, such as $$(grep -m 1 -E "^FAIL $$reason" $(@D)/$$copy/judge.log | sed 's/^FAIL //')"; \
+	  else \
+	    echo "FAIL w32-clock-activity does not reject $$copy for its fault, see $(@D)/$$copy/judge.log"; \
+	  fi; \
+	done >> $(@D)/verdict
+	@! grep -q '^FAIL' $(@D)/verdict || { cat $(@D)/verdict; false; }
+	@mv $(@D)/verdict $@
+
+# clock activity of the derivative's routed netlist
+# the workload runs on the final netlist with the kit's cell models, and the monitor counts the pulses at each
+# macro's clock pin behind the clock tree and at each register-group gate's output, against the chip enable at the
+# macro's pin. the judge must pass, every count must equal that of the RTL run, whose window macros were judged
+# against the accesses that their words need, and a copy of the netlist with the enable of one macro gate tied high
+# must be rejected by both.
+W32_NETLIST_CLOCK_DIR ?= build/w32/clock_activity_netlist
+W32_NETLIST_CLOCK_PATCH := tests/clock_activity/netlist_enable_stuck.sed
+W32_NETLIST_CLOCK_MACRO := dut.u_dw2.u_macro
+
+# CHECK_NETLIST names the base's netlist unless it is given on the command line
+W32_CLOCK_NETLIST = $(if $(filter command line,$(origin CHECK_NETLIST)),$(CHECK_NETLIST),build/w32/flow/6_final.v)
+
+# the kit's flops hold the inverted value in their tables, so these start at 1 to give the RTL run's state
+W32_NETLIST_CLOCK_SIM = $(CHECK_SIM) --timescale 1ns/1ps --x-initial 0 -initreg 1 +define+TME_NETLIST
+
+.PHONY: w32-clock-activity-netlist
+
+w32-clock-activity-netlist: $(W32_NETLIST_CLOCK_DIR)/passed
+	@cat $<
+
+$(W32_NETLIST_CLOCK_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(W32_CLOCK_NETLIST) $(CHECK_CELL_FILES) $(CHECK_MACRO_MODELS) $(W32_BENCH) $(W32_CLOCK_MONITOR) \
+	  $(W32_NETLIST_CLOCK_PATCH) tests/clock_activity/netlist_counters.py tests/clock_activity/judge.py \
+	  tests/clock_activity/compare_counts.py tools/tools.mk $(W32_DESIGN),netlist $(W32_CLOCK_NETLIST) $(shell $(POPPY) --version))
+
+$(W32_NETLIST_CLOCK_DIR)/passed: $(W32_NETLIST_CLOCK_DIR)/inputs.sha $(CHECK_DIR)/cells/asap7_cells.v $(W32_CLOCK_DIR)/passed
+	rm -rf $@ $(@D)/verdict $(@D)/times $(@D)/netlist $(@D)/stuck
+	@test -f $(W32_CLOCK_NETLIST) || { echo "FAIL w32-clock-activity-netlist: $(W32_CLOCK_NETLIST) missing"; false; }
+
+# counters and the bad copy
+	mkdir -p $(@D)/netlist $(@D)/stuck
+	$(PYTHON) tests/clock_activity/netlist_counters.py $(W32_CLOCK_NETLIST) $(@D)/tme_clock_netlist.svh > $(@D)/counters.log 2>&1 \
+	  || { cat $(@D)/counters.log; echo "FAIL w32-clock-activity-netlist: no counters for $(W32_CLOCK_NETLIST)"; false; }
+	sed -f $(W32_NETLIST_CLOCK_PATCH) $(W32_CLOCK_NETLIST) > $(@D)/stuck/6_final.v
+	@! cmp -s $(W32_CLOCK_NETLIST) $(@D)/stuck/6_final.v \
+	  || { echo "FAIL w32-clock-activity-netlist: $(W32_NETLIST_CLOCK_PATCH) leaves $(W32_CLOCK_NETLIST) as it is"; false; }
+
+# workload runs, each judged and compared with the RTL run
+	@for run in netlist stuck; do \
+	  netlist=$(W32_CLOCK_NETLIST); \
+	  [ $$run = netlist ] || netlist=$(@D)/$$run/6_final.v; \
+	  start=$$(date +%s); \
+	  $(W32_NETLIST_CLOCK_SIM) -I $(@D) $(CHECK_MODELS) $$netlist $(W32_BENCH) \
+	    $(W32_CLOCK_MONITOR) --top tb_triangle_me --top tme_clock_monitor +test=workload > $(@D)/$$run/sim.log 2>&1; \
+	  echo "$$run: exit $$?, $$(( $$(date +%s) - start )) s" >> $(@D)/times; \
+	  $(PYTHON) tests/clock_activity/judge.py --window-macros 8 --label "clock activity of $$run" $(@D)/$$run/sim.log \
+	    > $(@D)/$$run/judge.log; \
+	  echo $$? > $(@D)/$$run/judge.status; \
+	  $(PYTHON) tests/clock_activity/compare_counts.py --label "$$run against the RTL" \
+	    $(W32_CLOCK_DIR)/w32/sim.log $(@D)/$$run/sim.log > $(@D)/$$run/compare.log; \
+	  echo $$? > $(@D)/$$run/compare.status; \
+	done
+
+# verdicts
+	@gates=$$(grep -c '^ *ICG[a-z0-9]*_ASAP7_75t_[A-Z]* ' $(W32_CLOCK_NETLIST)); \
+	  counted=$$(grep -c '^clock_activity \(macro\|gate\) ' $(@D)/netlist/sim.log); \
+	  if [ "$$gates" -gt 0 ] && [ "$$gates" -eq "$$counted" ]; then \
+	    echo "PASS w32-clock-activity-netlist: $$counted gates and macros counted, $$gates clock gates in $(W32_CLOCK_NETLIST)"; \
+	  else \
+	    echo "FAIL w32-clock-activity-netlist: $$counted gates and macros counted, $$gates clock gates in $(W32_CLOCK_NETLIST)"; \
+	  fi >> $(@D)/verdict
+	@if grep -q '^netlist: exit 0,' $(@D)/times && [ "$$(cat $(@D)/netlist/judge.status)" = 0 ]; then \
+	  echo "PASS w32-clock-activity-netlist: $$(grep '^PASS' $(@D)/netlist/judge.log | sed 's/^PASS [^:]*: //'), $$(grep '^netlist:' $(@D)/times | sed 's/.*, //')"; \
+	else \
+	  echo "FAIL w32-clock-activity-netlist: $$(grep '^netlist:' $(@D)/times), $$(grep -c '^FAIL' $(@D)/netlist/judge.log) faults, such as $$(grep -m 1 '^FAIL' $(@D)/netlist/judge.log | sed 's/^FAIL //'), see $(@D)/netlist/judge.log"; \
+	fi >> $(@D)/verdict
+	@grep -v -E '^(PASS|FAIL)' $(@D)/netlist/compare.log; \
+	if [ "$$(cat $(@D)/netlist/compare.status)" = 0 ]; then \
+	  echo "PASS w32-clock-activity-netlist: $$(grep '^PASS' $(@D)/netlist/compare.log | sed 's/^PASS [^:]*: //') as in $(W32_CLOCK_DIR)/w32/sim.log"; \
+	else \
+	  echo "FAIL w32-clock-activity-netlist: $$(grep -c '^FAIL' $(@D)/netlist/compare.log) counts differ from $(W32_CLOCK_DIR)/w32/sim.log, such as $$(grep -m 1 '^FAIL' $(@D)/netlist/compare.log | sed 's/^FAIL //'), see $(@D)/netlist/compare.log"; \
+	fi >> $(@D)/verdict
+	@if [ "$$(cat $(@D)/stuck/judge.status)" != 0 ] \
+	    && grep -q -E '^FAIL macro $(W32_NETLIST_CLOCK_MACRO): clocked in [0-9]+ cycles with no access' $(@D)/stuck/judge.log; then \
+	  echo "PASS w32-clock-activity-netlist rejects stuck: $$(grep -m 1 '^FAIL macro $(W32_NETLIST_CLOCK_MACRO): ' $(@D)/stuck/judge.log | sed 's/^FAIL //')"; \
+	else \
+	  echo "FAIL w32-clock-activity-netlist does not reject stuck for its fault, see $(@D)/stuck/judge.log"; \
+	fi >> $(@D)/verdict
+	@if [ "$$(cat $(@D)/stuck/compare.status)" != 0 ] && grep -q '^FAIL macro $(W32_NETLIST_CLOCK_MACRO): ' $(@D)/stuck/compare.log; then \
+	  echo "PASS w32-clock-activity-netlist tells stuck from the RTL: $$(grep -m 1 '^FAIL macro $(W32_NETLIST_CLOCK_MACRO): ' $(@D)/stuck/compare.log | sed 's/^FAIL //')"; \
+	else \
+	  echo "FAIL w32-clock-activity-netlist gives stuck the counts of the RTL, see $(@D)/stuck/compare.log"; \
+	fi >> $(@D)/verdict
+	@! grep -q '^FAIL' $(@D)/verdict || { cat $(@D)/verdict; false; }
+	@mv $(@D)/verdict $@
+
+# memory tests of the derivative, and the directed tests of its review
+# two banks of eight window wrappers, wired as the top wires them, run against the 256x32 macro model: reads at
+# each first word and skip at both ends of both windows, reload writes and reads in turn, the first block after
+# reset, reset in the middle, shift and capture. three bad wrappers must be rejected. then the window writes of the
+# workload are checked at the macro pins against the window map, once as the loader makes them and once with every
+# beat moved to an even base word column, which writes the words that the loader never does, and a copy whose macro
+# 0 takes the wrong word of the beat must be rejected there. the review's tests then run one bank with a read and
+# a beat made to meet, and the twelve bench tests with a monitor of every window read
+W32_REVIEW_DIR ?= build/w32/ram
+
+.PHONY: w32-review-tests
+
+w32-review-tests: $(W32_REVIEW_DIR)/passed
+	@cat $<
+
+$(W32_REVIEW_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(wildcard sim/*.sv) $(W32_BENCH) $(wildcard tests/w32_ram/*) $(wildcard tests/w32_review/*) tests/clock_activity/enable_late.sed \
+	  tests/lp_review/test_enable_low.sed tools/tools.mk $(W32_DESIGN),$(shell $(POPPY) --version))
+
+$(W32_REVIEW_DIR)/passed: $(W32_REVIEW_DIR)/inputs.sha
+	rm -f $@
+	SIMULATOR="$(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps" bash tests/w32_ram/run.sh \
+	  $(W32_REVIEW_DIR)/run > $(W32_REVIEW_DIR)/run.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|passed, ' $(W32_REVIEW_DIR)/run.log; test $$status -eq 0
+	SIMULATOR="$(POPPY) sim --threads 4 --build-threads 4" bash tests/w32_review/run.sh $(W32_REVIEW_DIR)/review \
+	  > $(W32_REVIEW_DIR)/review.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|passed, ' $(W32_REVIEW_DIR)/review.log; test $$status -eq 0
+	{ tail -1 $(W32_REVIEW_DIR)/run.log; tail -1 $(W32_REVIEW_DIR)/review.log; } > $@
+
+# mutants of the derivative's own logic
+# each mutant is a sed copy of one of the lines under TME_W32, and runs through the cheapest check that kills it:
+# the port trace of one bench test against the base, the clock activity of one test, the window writes with every
+# beat at an even column, or the wrapper tests. every check must pass on the unchanged RTL first. a mutant that
+# survives fails the run unless the list calls it a miss, and it is reported either way
+W32_MUTANTS_DIR ?= build/w32/mutants
+
+.PHONY: w32-mutants
+
+w32-mutants: $(W32_MUTANTS_DIR)/passed
+	@cat $<
+
+$(W32_MUTANTS_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(wildcard sim/*.sv) $(W32_BENCH) $(wildcard tests/w32_mutants/*) $(wildcard tests/w32_ram/*) \
+	  $(W32_TRACE_MONITOR) $(W32_CLOCK_MONITOR) tests/port_trace/compare.py tests/clock_activity/judge.py tools/tools.mk \
+	  design.json $(W32_DESIGN),$(shell $(POPPY) --version))
+
+$(W32_MUTANTS_DIR)/passed: $(W32_MUTANTS_DIR)/inputs.sha
+	rm -f $@
+	SIMULATOR="$(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps" bash tests/w32_mutants/run.sh \
+	  $(W32_MUTANTS_DIR)/run > $(W32_MUTANTS_DIR)/run.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|MISS)|^mutants: |passed, ' $(W32_MUTANTS_DIR)/run.log; test $$status -eq 0
+	grep -E '^MISS |^mutants: ' $(W32_MUTANTS_DIR)/run.log > $@
+
 # clock activity of the low-power revision
 # the workload runs with a monitor beside the testbench, which counts each macro's clock pulses against its
 # accesses and each register-group gate's pulses against its enables. it runs on the revision's RTL, which must
