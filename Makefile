@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 
 SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= 4
 SIGNOFF_CONFIG := signoff/triangle_me.toml
 PLACED_DEF := build/flow/3_place.def
 CHAIN_LIST := build/flow/3_place_chains.tsv
@@ -33,7 +34,7 @@ check-floorplan: place
 
 # constraints and taps of the placed design, in every mode and corner
 early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_THREADS)
 
 # the placed netlist against the RTL
 equiv-placed: place
@@ -43,7 +44,7 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off of the final layout, then the project's own checks of what it does not measure
-signoff: final eco eco-synth metal metal-synth 1g2-final compact-final lp-final
+signoff: final eco eco-synth metal metal-synth 1g2-final compact-final lp-final w32-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report power-breakdown || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
@@ -51,7 +52,8 @@ signoff: final eco eco-synth metal metal-synth 1g2-final compact-final lp-final
 	  $(MAKE) --no-print-directory 1g2-signoff || status=1; \
 	  $(MAKE) --no-print-directory compact-signoff || status=1; \
 	  $(MAKE) --no-print-directory lp-signoff || status=1; \
-	  $(MAKE) --no-print-directory views eco-views metal-views 1g2-views compact-views lp-views handoff-check || status=1; \
+	  $(MAKE) --no-print-directory w32-signoff || status=1; \
+	  $(MAKE) --no-print-directory views eco-views metal-views 1g2-views compact-views lp-views w32-views handoff-check || status=1; \
 	  exit $$status
 
 # late change: the sources with eco/voffset.patch applied, signed off on the ECO database with the same checks
@@ -74,7 +76,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 
 # the patched copy's testbench on its RTL, as sign-off runs it
 eco-bench: eco-src
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/eco_bench
 
 eco-signoff: eco eco-synth
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 12; status=$$?; \
@@ -102,7 +104,7 @@ $(METAL_SRC)/applied: $(METAL_SRC)/inputs.sha
 	touch $@
 
 metal-bench: metal-src
-	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/metal_bench
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/metal_bench
 
 # the metal-only change's routed wire and vias against the base's, by layer
 metal-edits: metal
@@ -129,11 +131,12 @@ unit-cells: synth
 # SPEF. a worst slack that moves by more than 1 ps fails. both revisions are checked.
 HANDOFF_CHECK := build/handoff_check
 HANDOFF_REVISIONS := base:build/views eco:build/eco/views metal:build/metal/views 1g2:build/1g2/views \
-	compact:build/compact/views lp:build/lp/views
+	compact:build/compact/views lp:build/lp/views w32:build/w32/views
 handoff_constraints = $(if $(filter 1g2,$(1)),constraints/1g2,constraints)
+handoff_config = $(if $(filter w32,$(1)),$(CURDIR)/flow/w32/config.mk)
 
-# compare_run FOLDER,CORNER,VIEWS,NAME,SETTINGS
-compare_run = $(MAKE) --no-print-directory -C $(1) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# compare_run FOLDER,CORNER,VIEWS,NAME,SETTINGS[,FLOW_CONFIG]
+compare_run = $(MAKE) --no-print-directory -C $(1) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(or $(6),$(CURDIR)/flow/config.mk) \
 	WORK_HOME=$(CURDIR)/$(1) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(STA) CORNERS=$(2) TME_VIEWS_DIR=$(CURDIR)/$(3) \
 	TME_VIEW_NAME=$(4) $(5) run RUN_SCRIPT=$(CURDIR)/scripts/compare_sdc.tcl > /dev/null
 
@@ -147,11 +150,11 @@ handoff-check-$(1)-$(5)-$(4): $(if $(filter base,$(1)),views,$(1)-views)
 	@mkdir -p $(HANDOFF_CHECK)/$(1)
 	@rm -f $(HANDOFF_CHECK)/$(1)/$(5)_$(4).*
 	@$$(call compare_run,$(HANDOFF_CHECK)/$(1),$(3),$(2),$(4),TME_COMPARE_SDC=$(CURDIR)/$(call handoff_constraints,$(1))/$(5).sdc \
-	  TME_COMPARE_REPORT=$(CURDIR)/$(HANDOFF_CHECK)/$(1)/$(5)_$(4).constraints RUN_LOG_NAME_STEM=$(5)_$(4)_constraints) \
+	  TME_COMPARE_REPORT=$(CURDIR)/$(HANDOFF_CHECK)/$(1)/$(5)_$(4).constraints RUN_LOG_NAME_STEM=$(5)_$(4)_constraints,$(call handoff_config,$(1))) \
 	  || { cat $(HANDOFF_CHECK)/$(1)/$(5)_$(4).constraints; echo "FAIL $(1) $(5) $(4), see $(HANDOFF_CHECK)/$(1)/logs"; false; }
 	@$$(call compare_run,$(HANDOFF_CHECK)/$(1),$(3),$(2),$(4),TME_COMPARE_SDC=$(CURDIR)/$(2)/triangle_me_$(5)_$(4).sdc \
 	  TME_COMPARE_AGAINST=$(CURDIR)/$(HANDOFF_CHECK)/$(1)/$(5)_$(4).constraints \
-	  TME_COMPARE_REPORT=$(CURDIR)/$(HANDOFF_CHECK)/$(1)/$(5)_$(4).handoff RUN_LOG_NAME_STEM=$(5)_$(4)_handoff); \
+	  TME_COMPARE_REPORT=$(CURDIR)/$(HANDOFF_CHECK)/$(1)/$(5)_$(4).handoff RUN_LOG_NAME_STEM=$(5)_$(4)_handoff,$(call handoff_config,$(1))); \
 	  status=$$$$?; echo "$(1) $(5) $(4)"; cat $(HANDOFF_CHECK)/$(1)/$(5)_$(4).handoff; exit $$$$status
 endef
 
@@ -214,7 +217,7 @@ pin-table: final
 
 # constraints and taps of the grade's placed design
 1g2-early: 1g2-place
-	$(SIGNOFF) run $(G2_SIGNOFF_CONFIG) --early $(G2_WORK)/3_place.def --out build/signoff/1g2_early
+	$(SIGNOFF) run $(G2_SIGNOFF_CONFIG) --early $(G2_WORK)/3_place.def -j $(SIGNOFF_THREADS) --out build/signoff/1g2_early
 
 # the grade's placed netlist against the RTL
 1g2-equiv: 1g2-place
@@ -272,7 +275,7 @@ compact-check-floorplan: compact-place
 	grep -q '^FAIL north edge: .* is pix_valid where the released block has pix_ready' $(CP_WORK)/check_bad.log
 
 compact-early: compact-place
-	$(SIGNOFF) run $(CP_SIGNOFF_CONFIG) --early $(CP_WORK)/3_place.def --out build/signoff/compact_early
+	$(SIGNOFF) run $(CP_SIGNOFF_CONFIG) --early $(CP_WORK)/3_place.def -j $(SIGNOFF_THREADS) --out build/signoff/compact_early
 
 compact-equiv: compact-place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/compact/flow/3_place.v EQUIV_DIR=build/compact/equiv
@@ -337,7 +340,7 @@ lp-check-floorplan: lp-place
 	grep -q '^FAIL 11 macro clock gates within .* (u_dw2.u_macro)' $(LP_WORK)/check_bad.log
 
 lp-early: lp-place
-	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) --early $(LP_WORK)/3_place.def --out build/signoff/lp_early
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) --early $(LP_WORK)/3_place.def -j $(SIGNOFF_THREADS) --out build/signoff/lp_early
 
 lp-equiv: lp-place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/lp/flow/3_place.v EQUIV_HINTS=$(LP_SYNTH_DIR)/stages \
@@ -432,7 +435,7 @@ w32-check-floorplan: w32-place
 	grep -q '^FAIL 19 macro clock gates within .* (u_dw6.u_macro)' $(W32_WORK)/check_bad_gate.log
 
 w32-early: w32-place
-	$(SIGNOFF) run $(W32_SIGNOFF_CONFIG) --early $(W32_WORK)/3_place.def --out build/signoff/w32_early
+	$(SIGNOFF) run $(W32_SIGNOFF_CONFIG) --early $(W32_WORK)/3_place.def -j $(SIGNOFF_THREADS) --out build/signoff/w32_early
 
 w32-equiv: w32-place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/w32/flow/3_place.v EQUIV_HINTS=$(W32_SYNTH_DIR)/stages \
@@ -449,7 +452,15 @@ w32-clock-report: w32-final
 w32-hold-report: w32-final
 	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/w32/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
 
-w32-signoff: w32-final
+# the released block's frame for the frozen check: its cells, rows and pins without the 256x64 macros, which
+# the derivative's libraries lack
+.PHONY: w32-frame
+
+w32-frame: final
+	@mkdir -p build/w32
+	$(PYTHON) scripts/frame_def.py build/flow/6_final.def build/w32/frame.def --drop-master fakeram_256x64
+
+w32-signoff: w32-final w32-frame
 	$(SIGNOFF) run $(W32_SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory w32-own-checks w32-check-floorplan w32-clock-report w32-hold-report \
 	    w32-clock-activity w32-clock-activity-netlist w32-port-trace w32-review-tests || status=1; \

@@ -111,6 +111,22 @@ Build targets
      - the revision's whole sign-off, then its own checks, floorplan check, clock and hold reports, the checks above and its power breakdown
    * - ``make lp-views``, ``make lp-classes CLASS_STAGE=grt``, ``make lp-picture``
      - the revision's hand-off views in ``build/lp/views``, its setup by class of path at a stage, and its layout picture
+   * - ``make w32-synth``, ``make w32-place``, ``make w32-final``
+     - the 256x32 window derivative's synthesis with the defines of ``design_w32.json``, and its layout through placement or to GDS in ``build/w32/flow``
+   * - ``make w32-function``
+     - the derivative's testbench, coverage and mutants on its RTL, as sign-off runs them
+   * - ``make w32-equiv``, ``make w32-check-floorplan``, ``make w32-early``
+     - the derivative's placed netlist against its RTL, its floorplan and scan targets with the 19 macros' places and gates and two bad inputs, and its early sign-off
+   * - ``make w32-port-trace``
+     - every output of the derivative's RTL against the base's in every cycle of the twelve bench tests, with the models' unknown read data and with random words in its place, and three bad copies that must fail
+   * - ``make w32-clock-activity``, ``make w32-clock-activity-netlist``
+     - the 19 macros' clock pulses against the accesses that the read map needs and each gate's against its enables, on the RTL and on the routed netlist, with bad copies that must fail
+   * - ``make w32-review-tests``, ``make w32-mutants``
+     - the wrapper tests against the 256x32 model, the window writes at the macro pins, the review's directed tests, and mutants of the derivative's own lines, each run through the cheapest check that kills it
+   * - ``make w32-signoff``
+     - the derivative's whole sign-off against the released block's frame (``make w32-frame``), then its own checks, floorplan check, clock and hold reports, the checks above and its power breakdown
+   * - ``make w32-views``, ``make w32-classes CLASS_STAGE=grt``, ``make w32-picture``
+     - the derivative's hand-off views in ``build/w32/views``, its setup by class of path at a stage (with ``TME_CLASS_PATHS=FILE``, the worst path of each class in full), and its layout picture
    * - ``make power-breakdown BREAKDOWN_NAME=triangle_me_lp``
      - a signed-off revision's workload power by class and energy per block, with the duties of its macros and clock gates, from its sign-off run; a copy of the power table cut off mid-line must fail
 

@@ -83,3 +83,31 @@ foreach class $order {
   puts [format "class %-16s worst %7.1f ps  failing %5d of %5d  tns %8.1f ps  %s -> %s" $class $slack \
     $failing($class) $count($class) $tns($class) $start $end]
 }
+
+# the worst path of each class in full, where a file is named for them
+if { [info exists ::env(TME_CLASS_PATHS)] && $::env(TME_CLASS_PATHS) != "" } {
+  set paths [open $::env(TME_CLASS_PATHS) w]
+  puts $paths "# the worst setup path of each class at the slow corner, stage $stage, written by flow/path_classes.tcl"
+  close $paths
+  foreach class $order {
+    if { $worst($class) == "" } {
+      continue
+    }
+    lassign $worst($class) slack start end
+    set paths [open $::env(TME_CLASS_PATHS) a]
+    puts $paths "\n=== class $class"
+    close $paths
+    if { [llength [get_ports -quiet $start]] } {
+      set from [list -from [get_ports $start]]
+    } else {
+      set from [list -through [get_pins $start]]
+    }
+    if { [llength [get_ports -quiet $end]] } {
+      set to [get_ports $end]
+    } else {
+      set to [get_pins $end]
+    }
+    report_checks -path_delay max {*}$from -to $to -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+      >> $::env(TME_CLASS_PATHS)
+  }
+}

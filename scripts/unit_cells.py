@@ -17,7 +17,8 @@ GROUPS = [
     ("cost unit", ["u_cost"]),
     ("result port", ["u_result"]),
     ("pass-through bus", ["u_passthru"]),
-    ("window memories", ["u_tw0", "u_tw1", "u_tw2", "u_tw3", "u_tbank", "u_dw0", "u_dw1", "u_dw2", "u_dw3", "u_dbank"]),
+    ("window memories", ["u_tw0", "u_tw1", "u_tw2", "u_tw3", "u_tw4", "u_tw5", "u_tw6", "u_tw7", "u_tbank",
+                         "u_dw0", "u_dw1", "u_dw2", "u_dw3", "u_dw4", "u_dw5", "u_dw6", "u_dw7", "u_dbank"]),
     ("block memories", ["u_cb0", "u_cb1", "u_nl"]),
     ("core reset", ["u_core_rst"]),
 ]

@@ -15,7 +15,7 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 [frozen]
-start = "$base/6_final.def"
+start = "build/w32/frame.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a drop-in replacement for the released 1.0 GHz block in the same outline and pin positions"
 
