@@ -334,6 +334,26 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 4,980 (base), 5,291 (grade), 4,924 (compact), 5,014 (low-power)
      - release-5
+   * - 256x32 window derivative, trial
+     - the RTL with ``TME_LOW_POWER`` and ``TME_W32``, commit 25e3e1c with the derivative's floorplan
+     - global route, no overflow
+     - +22.9 (control, placement), +31.0 (lane arithmetic, global route)
+     - 0
+     - not run
+     - none
+     - not run
+     - 4,691 in the core at placement
+     - w32-1
+   * - 256x32 window derivative, sign-off
+     - commit 2ee5b35
+     - sign-off, PASS, 92.7 mW on the workload
+     - +34.3
+     - 0
+     - +10.7 ps (FF)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 5,024
+     - w32-2
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision are kept in ``signoff.csv`` for the sign-off's record check.

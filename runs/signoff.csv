@@ -83,3 +83,17 @@ triangle_me_lp,setup_slack_ns,0.042623
 triangle_me_lp,synth_cells,22449
 triangle_me_lp,timed_endpoints,26906
 triangle_me_lp,wire_length_um,325869
+triangle_me_w32,bench_block_cycles,2196
+triangle_me_w32,cell_area_um2,5024.37
+triangle_me_w32,core_area_um2,20714
+triangle_me_w32,die_area_um2,21353.3
+triangle_me_w32,excepted_endpoints,8
+triangle_me_w32,exceptions,6
+triangle_me_w32,hold_slack_ns,0.010729
+triangle_me_w32,max_delays_ns,1
+triangle_me_w32,period_ns,1
+triangle_me_w32,power_mw,92.6605
+triangle_me_w32,setup_slack_ns,0.034309
+triangle_me_w32,synth_cells,22217
+triangle_me_w32,timed_endpoints,27274
+triangle_me_w32,wire_length_um,331141
