@@ -539,3 +539,85 @@ The worst input paths end on the loader's state (from ``pix_valid``) at SS setup
 
 The revision's views are in ``build/lp/views`` (``make lp-views``), with the same files as the other revisions': GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
 ``make handoff-check`` reads each of its SDCs in a fresh session and requires the same worst slacks as ``constraints/`` within 1 ps.
+
+The 256x32 window derivative
+----------------------------
+
+``triangle_me_w32`` is a drop-in replacement for the 1.0 GHz block on a chip whose memory set has no 256x64 instance.
+It has the base's function cycle for cycle, the same cell name, outline, ports, pin shapes and places, scan chains, supply pins and constraints, and its sign-off compares its ports, pins, pin order and outline with the released block's final layout and finds no change.
+Its outputs match the base's in every cycle of the bench's twelve tests, also with random words in place of the macro models' unknown read data.
+It carries the low-power revision's macro clock gates.
+The figures in this section come from its sign-off run (``runs/w32-2.rst``).
+
+.. list-table:: Macros of the derivative
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Holds
+   * - ``u_tw0.u_macro`` to ``u_tw7.u_macro``
+     - fakeram7_256x32
+     - temporal window, word column j of a row in macro j mod 8
+   * - ``u_dw0.u_macro`` to ``u_dw7.u_macro``
+     - fakeram7_256x32
+     - disparity window, the same map
+   * - ``u_cb0.u_macro``, ``u_cb1.u_macro``, ``u_nl.u_macro``
+     - fakeram7_128x64
+     - current blocks and neighbor line, as in the base
+
+The block has no memory test logic of its own, as in every revision, so the chip's memory test must reach all 19 instances, 16 of them 256x32 and 3 of them 128x64.
+Each macro's clock passes through its own clock gate, whose test enable is ``scan_en``, so the macros are clocked on every edge in shift mode and in a capture cycle only where their chip enable is set.
+The macro places and their keep-outs are in the derivative's DEF and LEF, sixteen window macros in one row at y = 49.68 um with eight channels of 5.292 um.
+The block's GDS holds each macro as an empty cell, as for the other revisions (section SRAM macros in the GDS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Derivative
+   * - workload power at TT, of it macros
+     - 101.9 mW, 88.3 mW
+     - 92.7 mW, 78.9 mW
+   * - leakage at TT
+     - 1.44 mW
+     - 2.47 mW
+   * - static drop, worst rail
+     - 0.95%
+     - 0.60%
+   * - clock insertion delay at SS, TT and FF (register mean)
+     - 288.7, 203.5 and 155.4 ps
+     - 321.4, 222.5 and 166.4 ps
+   * - port registers from the clock's mean arrival
+     - within 9.7 ps
+     - within 10.6 ps
+
+The specification gives figures for the 256x64 and 128x64 macros only, so the derivative charges 3 mW for each 256x32 macro, the 256x64's 6 mW by bits, and the macro figure stays 57 mW in all.
+Each window macro is clocked only in the cycles that read or write it, and a read leaves one of the window's eight macros without chip enable, because the word it holds is not used.
+The macros' power is the specification's figure with what their Liberty adds, so the power and the drop are estimates.
+The insertion delay is 33 ps longer at SS than the base's, and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
+
+.. list-table:: Port timing inside the derivative with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
+   :header-rows: 1
+
+   * - Paths
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - from inputs
+     - +35.1
+     - +45.2
+     - +266.7
+     - +10.6
+   * - to outputs
+     - +90.3
+     - +117.3
+     - +288.4
+     - +49.9
+
+The worst input paths end on the loader's column register (from ``pix_valid``) at SS setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at FF hold.
+
+The derivative's views are in ``build/w32/views`` (``make w32-views``), with the same files as the other revisions': GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
+``make handoff-check`` reads each of its SDCs in a fresh session and requires the same worst slacks as ``constraints/`` within 1 ps.
+Its Liberty and LEF name the same cell, ``triangle_me``, as every other revision, so a chip takes one revision's views at a time.

@@ -1488,7 +1488,7 @@ Pair k is made of macros 2k and 2k + 1, the two halves of the base's macro k, so
 All sixteen stand at y = 49.68 um.
 Macros 2k + 1 and 2k + 2 abut back to back, as the base's pairs did.
 
-The macros keep the base's 1.08 um placement halo on every side, so each channel has 3.132 um (58 sites) of rows, 131.5 um2 each and 1,052 um2 for the eight.
+The macros keep the base's 1.08 um placement halo on every side, and the rows are cut back to the site grid, so each channel has 3.078 um (57 sites) of rows, 129.3 um2 each and 1,034 um2 for the eight.
 The base's four 8 um channels and 10.6 um centre gap held 1,335 um2 of rows.
 Each channel must hold its pair's chip-enable, write-enable, column and write-data registers (about 70 scan flops, 25 um2), the pair's four clock gates and the hold buffers of 84 macro inputs, about 13 um2 at two buffers each, which is about 30% of its rows.
 
@@ -1564,3 +1564,51 @@ Hold at the macro inputs
 A window macro now has 42 clocked inputs (8 address, 32 write data, chip and write enable) against 74, so the sixteen have 672 against the base's 592, and with the current-block and neighbor-line macros the macro inputs rise by about 10%.
 Their hold is the kit's flat 50 ps against a register's clock-to-output of about 39 ps at FF, as in the base, and each macro's clock runs through its gate and a buffer that the tree builder balances against the registers' leaves.
 The low-power revision's macro-input class was 1,422 buffers, so the derivative's is expected near 1,570, with the same margins and repair.
+
+Checks
+~~~~~~
+
+The locked testbench passes on the derivative's RTL with its coverage, and sign-off's mutant draw caught 29 of 30, its survivor (a wrapper's chip enable held at 1 in reset) being killed by the wrapper tests.
+The project's own checks compare the derivative with the base and the model:
+
+- the port trace compares every output with the base's RTL in every cycle of the twelve bench tests, with the models' unknown read data and with random words in its place, and rejects a rotate off by one word, a skip of a used word and a write of the wrong half of the beat (``make w32-port-trace``);
+- the clock-activity check counts each of the 19 macros' pulses against the accesses that the read map needs, not against its own chip enable, so a skip mask stuck at zero fails, on the RTL and on the routed netlist (``make w32-clock-activity``, ``make w32-clock-activity-netlist``);
+- the wrapper tests run two banks against the 256x32 model, and the window writes of the workload are checked at the macro pins, once as the loader makes them and once with every beat at an even base word column, because the loader starts every beat at an odd one and never writes half of each pair's beat multiplexer (``make w32-review-tests``);
+- 33 mutants of the derivative's own lines each run through the cheapest check that kills it, and 32 are killed (``make w32-mutants``). The survivor writes macro 3 of the disparity window at pair 0's column, which equals pair 1's column in every beat that writes pair 1, so no test can tell it apart.
+
+The placed netlist is proved equivalent to the derivative's RTL (``make w32-equiv``).
+
+Layout
+~~~~~~
+
+The trial on this floorplan met every class of path at placement and global route, and global route ended without overflow (run record w32-1).
+The signed-off layout (run record w32-2) has the figures below, against the low-power revision's.
+
+.. list-table:: The derivative's layout, from its sign-off run
+   :header-rows: 1
+
+   * - Figure
+     - Low-power revision
+     - Derivative
+   * - workload power at TT, of it the window macros' clock pins
+     - 83.533 mW, 10.9 mW
+     - 92.661 mW, 19.1 mW
+   * - setup at SS, hold at FF
+     - +42.6 ps, +11.5 ps
+     - +34.3 ps, +10.7 ps
+   * - hold buffers, of them at the macro inputs
+     - 2,446, 1,422
+     - 2,526, 1,326
+   * - ``core_clk`` register latency at SS (mean), skew
+     - 332.5 ps, 21.7 ps
+     - 321.4 ps, 22.5 ps
+   * - static drop, worst rail
+     - 0.63%
+     - 0.60%
+   * - placed cells, final utilization
+     - 32,847, 57.0%
+     - 33,599, 57.2%
+
+The channels were filled to 13 to 56% of their rows after placement, the four nearest the middle the fullest (44 to 56%), where the read buses leave toward the array.
+Without a gap between the banks the clock tree's trunk drops through a channel of the disparity bank.
+

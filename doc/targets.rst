@@ -4,8 +4,10 @@ Targets and results
 Every revision of ``triangle_me`` is signed off against the specification's targets, and the table below gives each target with the figure that each revision reached.
 The base, ECO and metal revisions run at 1.0 GHz in one outline with the same pins, the 1.2 GHz grade ``triangle_me_1g2`` runs the same RTL at 833 ps in that outline, and the compact derivative ``triangle_me_compact`` is the 1.0 GHz block in a die of 17,058 um2.
 The low-power revision ``triangle_me_lp`` is the 1.0 GHz block in the released outline and pins, with each macro clocked only in the cycles that access it.
+The 256x32 window derivative ``triangle_me_w32`` is the 1.0 GHz block in the released outline and pins with its windows in sixteen 256x32 macros and the low-power revision's macro clock gates.
 
-The 1.0 GHz figures come from the sign-off runs of ``runs/signoff-5.rst`` (flow of commit ``347a645``), the grade's from ``runs/grade-2.rst`` (flow of commit ``a425bc5``), the compact derivative's from ``runs/compact-2.rst`` (flow of commit ``65fe59e``) and the low-power revision's from ``runs/lp-2.rst`` (flow of commit ``d5105c1``), all kept in ``runs/signoff.csv``.
+The first row names the run record of each column: the base, ECO and metal revisions' figures come from the sign-off runs of ``runs/signoff-5.rst`` (flow of commit ``347a645``), the grade's from ``runs/grade-2.rst`` (flow of commit ``a425bc5``), the compact derivative's from ``runs/compact-2.rst`` (flow of commit ``65fe59e``), the low-power revision's from ``runs/lp-2.rst`` (flow of commit ``d5105c1``) and the 256x32 window derivative's from ``runs/w32-2.rst`` (flow of commit ``2ee5b35``), all kept in ``runs/signoff.csv``.
+A figure that another run made names that run in its cell, and the last column gives the check or script that measures it.
 Where the ECO or metal revision reads "the same" or "unchanged", its figure is the base revision's.
 Paths through the SRAMs, the macros' power and the static drop rest on the kit's typical-only SRAM views and the specification's macro power, so they are estimates.
 
@@ -20,7 +22,18 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 1.2 GHz grade
      - Compact derivative
      - Low-power revision
-     - Run
+     - 256x32 window derivative
+     - Source
+   * - sign-off run
+     -
+     - ``runs/signoff-5.rst``
+     - ``runs/signoff-5.rst``
+     - ``runs/signoff-5.rst``
+     - ``runs/grade-2.rst``
+     - ``runs/compact-2.rst``
+     - ``runs/lp-2.rst``
+     - ``runs/w32-2.rst``
+     - each column's figures, unless its cell names another run
    * - ``core_clk`` setup at SS
      - 1.0 GHz (grade: 1.2 GHz), 30 ps uncertainty, 5% OCV
      - +27.6 ps worst, 0 total
@@ -29,7 +42,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - +18.5 ps at 833 ps, 0 total
      - +45.6 ps, 0 total
      - +42.6 ps, 0 total
-     - sign-off, ``runs/signoff-5.rst``; grade: ``runs/grade-2.rst``
+     - +34.3 ps, 0 total
+     - sign-off
    * - ``fab_clk`` setup at SS
      - 800 MHz, 25 ps uncertainty
      - +358.7 ps
@@ -38,7 +52,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - +367.8 ps
      - +340.8 ps
      - +351.5 ps (the flow's final timing report)
-     - sign-off, ``runs/signoff-5.rst``; grade: ``runs/grade-2.rst``
+     - +368.0 ps (the flow's final timing report)
+     - sign-off
    * - hold at SS and FF
      - 10 ps uncertainty
      - +23.0 ps at SS, +7.3 ps at FF
@@ -47,7 +62,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - +32.7 ps at SS, +12.2 ps at FF
      - +30.8 ps at SS, +11.9 ps at FF
      - +30.2 ps at SS, +11.5 ps at FF
-     - sign-off, ``runs/signoff-5.rst``; grade: ``runs/grade-2.rst``
+     - +30.9 ps at SS, +10.7 ps at FF
+     - sign-off
    * - shift mode at 100 MHz
      - setup and hold
      - +935.6 ps setup, +7.3 ps hold
@@ -56,7 +72,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - +933.1 ps setup, +12.2 ps hold
      - +946.0 ps setup, +11.9 ps hold
      - +932.9 ps setup, +11.5 ps hold
-     - sign-off, ``runs/signoff-5.rst``; grade: ``runs/grade-2.rst``
+     - +949.5 ps setup, +10.7 ps hold
+     - sign-off
    * - port budgets
      - pixel 450 ps, result 400 ps (grade: 375 and 333 ps), fabric 600 ps, scan 4 ns
      - met; port-register skew 9.7 ps
@@ -65,7 +82,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - pixel 375 ps, result 333 ps: met; 12.2 ps
      - met; 7.9 ps
      - met; 8.7 ps
-     - sign-off, ``runs/signoff-5.rst``; grade: ``runs/grade-2.rst``
+     - met; 10.6 ps
+     - sign-off
    * - throughput
      - at most 4,085 cycles a block (grade: 2,451)
      - 2,196 (``FIGURE block_cycles``)
@@ -74,7 +92,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 2,196, goal at most 2,451 at 1.2 GHz
      - 2,196
      - 2,196
-     - testbench ``+test=workload``, sign-off; grade: ``runs/grade-2.rst``
+     - 2,196
+     - testbench ``+test=workload``, sign-off
    * - cells
      - about 50,000, corrected to about 22,500 synthesized at 10 candidates
      - 21,945 synthesized, 32,740 placed (700 spares)
@@ -83,16 +102,18 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 24,748 synthesized, 36,004 placed (742 spares)
      - 21,945 synthesized (the base's netlist), 31,907 placed (700 spares)
      - 22,449 synthesized, 32,847 placed (742 spares)
-     - sign-off, ``scripts/count_cells.py``, ``doc/plan.rst`` (Size); grade: ``runs/grade-2.rst``
+     - 22,217 synthesized, 33,599 placed (728 spares)
+     - sign-off, ``scripts/count_cells.py``, ``doc/plan.rst`` (Size)
    * - starting utilization
      - 52% (compact: at least 65%)
-     - 52.05% at the frozen outline, 56.9% final
+     - 52.05% at the frozen outline (``runs/route-2.rst``), 56.9% final
      - 56.9% final
      - 56.9% final
      - 53.2% in the released outline, 58.4% final
      - 65.2% in its own outline, 71.0% final
      - 52.1% in the released outline, 57.0% final
-     - ``runs/route-2.rst``, sign-off; grade: ``runs/grade-2.rst``
+     - 52.1% in the released outline, 57.2% final
+     - sign-off
    * - outline
      - about 1.5 : 1 (compact: at most 17,100 um2)
      - 1.50 : 1, die 21,353 um2
@@ -101,7 +122,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - the released outline, die 21,353 um2, pins unchanged
      - 1.50 : 1, die 17,058 um2 (goal at most 17,100), pin order unchanged
      - the released outline, die 21,353 um2, pins unchanged
-     - sign-off goal ``die_area_um2``; grade: ``runs/grade-2.rst``
+     - the released outline, die 21,353 um2, pins unchanged
+     - sign-off goal ``die_area_um2``
    * - SLVT share
      - at most 32%
      - 4.7% of the final netlist's cells
@@ -110,7 +132,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 20.9% synthesized, 10.3% final
      - 8.5%
      - 11.4% synthesized, 4.6% final
-     - ``scripts/count_cells.py``; grade: ``runs/grade-2.rst``
+     - 9.6% synthesized, 6.8% final
+     - ``scripts/count_cells.py``
    * - signal layers
      - M1 to M7, M8 and M9 for power
      - no net above M7
@@ -119,16 +142,18 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - no net above M7
      - no net above M7
      - no net above M7
-     - sign-off; grade: ``runs/grade-2.rst``
+     - no net above M7
+     - sign-off
    * - global route
      - no overflow before detailed routing
-     - none
+     - none (``runs/spares-1.rst``)
      - incremental, none new
      - incremental, none new
      - none
      - 1 edge at the first pass, cleared in detailed routing
      - none
-     - flow, ``runs/spares-1.rst``; grade: ``runs/grade-2.rst``
+     - none
+     - flow
    * - static IR drop
      - at most 3% per rail
      - 0.95% worst rail on the workload
@@ -137,7 +162,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 1.14%
      - 0.93%
      - 0.63%, at the workload's average activity
-     - sign-off; grade: ``runs/grade-2.rst``
+     - 0.60%, at the workload's average activity
+     - sign-off
    * - clock tree
      -
      - skew 19.1 ps, latency 289 ps at SS, slew 27.2 ps at TT
@@ -146,7 +172,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - skew 20.1 ps, latency 283 ps at SS, slew 35.3 ps at TT
      - skew 12.7 ps, latency 299 ps at SS, slew 28.4 ps at TT
      - skew 21.5 ps, latency 332 ps at SS, slew 27.7 ps at TT
-     - sign-off, ``make clock-report``; grade: ``runs/grade-2.rst``
+     - skew 21.3 ps, latency 323 ps at SS, slew 32.6 ps at TT
+     - sign-off, ``make clock-report``
    * - hold repair
      -
      - 2,386 hold buffers, 58 on scan links
@@ -155,7 +182,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 3,025 hold buffers, 119 on scan links
      - 2,764 hold buffers, 149 on scan links
      - 2,446 hold buffers, 132 on scan links
-     - ``make hold-report``; grade: ``runs/grade-2.rst``
+     - 2,526 hold buffers, 133 on scan links
+     - ``make hold-report``
    * - scan
      - nine chains, eight on ``core_clk``
      - 8 x 694 to 695, 1 x 576; shift through every chain passes
@@ -164,7 +192,8 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 8 x 694 to 695, 1 x 576; shift passes
      - 8 x 694 to 695, 1 x 576; shift passes
      - 8 x 694 to 695, 1 x 576; shift passes
-     - ``make scan-check``; grade: ``runs/grade-2.rst``
+     - 8 x 700 to 701, 1 x 576; shift passes
+     - ``make scan-check``
    * - reset
      - no control output unknown after reset
      - passes
@@ -173,30 +202,34 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - passes
      - passes
      - passes
-     - ``make reset-check``; grade: ``runs/grade-2.rst``
+     - passes
+     - ``make reset-check``
    * - power
-     - low-power revision: at most 85 mW on the workload at TT
+     - low-power revision: at most 85 mW on the workload at TT; 256x32 window derivative: at most 101.9 mW
      - 101.9 mW on the workload at TT
      - 101.9 mW
      - 101.9 mW
      - 122.7 mW on the workload at TT (macros 105.6 mW)
      - 101.7 mW on the workload at TT
      - 83.5 mW on the workload at TT (macros 69.7 mW)
-     - sign-off; grade: ``runs/grade-2.rst``
+     - 92.7 mW on the workload at TT (macros 78.9 mW), goal at most 101.9 mW
+     - sign-off
    * - spare pool
      -
      - 50 clusters; control registers within 14.7 um of one, all within 29.9 um
      -
-     - 10 spares used, 0 cells added
+     - 10 spares used, 0 cells added (``runs/metal-1.rst``)
      - 53 clusters; control registers within 15.0 um, all within 28.9 um
      - 50 clusters; control registers within 13.6 um, all within 24.9 um
      - 53 clusters; control registers within 14.1 um, all within 30.7 um
-     - ``make check-floorplan``, ``runs/metal-1.rst``; grade: ``runs/grade-2.rst``
+     - 52 clusters; control registers within 13.8 um, all within 32.9 um
+     - ``make check-floorplan``
    * - ECO size
      - at most 150 cells added, 300 moved
      -
      - 31 added, 0 moved
      - 0 added, 0 moved
+     -
      -
      -
      -
@@ -206,6 +239,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      -
      - placement, clock tree, pins and outline unchanged; 3 flops on the configuration clock leaf and in chain 5
      - base layers unchanged; 3 spare flops on the cost unit's leaves and in chain 6
+     -
      -
      -
      -

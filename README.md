@@ -6,6 +6,7 @@ It is one flat block in ASAP7 at 1.0 GHz with 11 SRAM macros, a 128-bit pixel po
 The ECO revision adds the vertical offset of the disparity search as one functional ECO on the base's routed database, and the metal revision adds the `seed` flag of each result beat in the metal and via layers alone, with the base's spare cells.
 A second speed grade, `triangle_me_1g2`, runs the same RTL at 1.2 GHz for 1080p60 stereo in the same outline with the same pins, and the compact derivative, `triangle_me_compact`, is the 1.0 GHz block in 80% of the area (17,058 um2) with the same ports in the same order on every edge.
 The low-power revision, `triangle_me_lp`, is the 1.0 GHz block in the released outline and pins with each macro clocked only in the cycles that access it, to at most 85 mW on the workload.
+The 256x32 window derivative, `triangle_me_w32`, is the same drop-in block for a chip whose memory set has no 256x64 macro: its two windows are held in sixteen 256x32 macros, 19 macros in all, with the low-power revision's macro clock gates.
 
 ![Routed layout of the base revision, macros named, supply mesh left out](doc/images/layout.png)
 
@@ -14,8 +15,9 @@ The window macros (tw, dw) form the middle row, the current-block macros (cb0, c
 
 ## Status
 
-All six revisions pass sign-off, and nothing is open in `signoff/pending`.
+All seven revisions pass sign-off, and nothing is open in `signoff/pending`.
 Release 1.4 is commit `27a1bb4` ([runs/release-5.rst](runs/release-5.rst)). It adds the low-power revision to the five revisions of release 1.3, which it leaves unchanged, and its release run rebuilt all six from a clean checkout and passed sign-off for each.
+The 256x32 window derivative is signed off on its own run ([runs/w32-2.rst](runs/w32-2.rst)) and is not yet in a release run.
 [runs/runs.rst](runs/runs.rst) holds the table of all runs and, in its section Releases, what each release contains and how it was built.
 
 | Revision | Setup at SS (`core_clk` worst) | Hold at FF (worst) | Power on the workload at TT | Die area | Placed cells | Block cycles | Verdict |
@@ -26,8 +28,9 @@ Release 1.4 is commit `27a1bb4` ([runs/release-5.rst](runs/release-5.rst)). It a
 | 1.2 GHz grade | +18.5 ps at 833 ps | +12.2 ps | 122.7 mW | 21,353 um2 | 36,004 | 2,196 | SIGNOFF PASS, [runs/grade-2.rst](runs/grade-2.rst) |
 | compact derivative | +45.6 ps | +11.9 ps | 101.7 mW | 17,058 um2 | 31,907 | 2,196 | SIGNOFF PASS, [runs/compact-2.rst](runs/compact-2.rst) |
 | low-power revision | +42.6 ps | +11.5 ps | 83.5 mW (goal at most 85) | 21,353 um2 | 32,847 | 2,196 | SIGNOFF PASS, [runs/lp-2.rst](runs/lp-2.rst) |
+| 256x32 window derivative | +34.3 ps | +10.7 ps | 92.7 mW (goal at most 101.9) | 21,353 um2 | 33,599 | 2,196 | SIGNOFF PASS, [runs/w32-2.rst](runs/w32-2.rst) |
 
-The 1.0 GHz figures come from the sign-off runs of `runs/signoff-5.rst` (flow of commit `347a645`), the grade's from `runs/grade-2.rst` (flow of commit `a425bc5`), the compact derivative's from `runs/compact-2.rst` (flow of commit `65fe59e`) and the low-power revision's from `runs/lp-2.rst` (flow of commit `d5105c1`), all kept in `runs/signoff.csv`.
+The 1.0 GHz figures come from the sign-off runs of `runs/signoff-5.rst` (flow of commit `347a645`), the grade's from `runs/grade-2.rst` (flow of commit `a425bc5`), the compact derivative's from `runs/compact-2.rst` (flow of commit `65fe59e`), the low-power revision's from `runs/lp-2.rst` (flow of commit `d5105c1`) and the 256x32 window derivative's from `runs/w32-2.rst` (flow of commit `2ee5b35`), all kept in `runs/signoff.csv`.
 Block cycles are the testbench's `FIGURE block_cycles` on the workload, against at most 4,085 (the grade: 2,451).
 Paths through the SRAMs, the macros' power and the static drop rest on the kit's typical-only SRAM views and the specification's macro power, so they are estimates.
 Every target of the specification with each revision's figure and its run is listed in [doc/targets.rst](doc/targets.rst).
@@ -41,12 +44,14 @@ Open items:
 - The grade's tightest paths are pixel inputs with +18.5 ps at SS, and its macro-pin hold figures rest on typical-only SRAM views. Chip-level flat timing of either grade was not run.
 - The low-power revision saves 18.6 mW of the kit macro model's clock-pin charge, which stands for a compiled SRAM's enable gating, and ends 1.5 mW under its goal. Its identity with the base at the ports is shown over the bench's twelve tests, also with random words in place of unknown read data, not proved (plan, section The low-power revision).
 - The low-power revision's tree is 43 ps longer at SS than the base's, because the tree builder balances the gated macro branches against the registers. Its macro-input hold buffers fell from 1,573 to 1,422, while the total rose from 2,386 to 2,446 with the `pix_data` class (run record lp-1 gives the other trees tried).
+- The 256x32 window derivative's macro power and drop rest on 3 mW for each 256x32 macro, the specification's 256x64 figure by bits, which its limits set, and on the kit's typical-only model. Its identity with the base at the ports is shown over the bench's twelve tests with and without random read data, not proved, and one of its 33 own mutants is equivalent (plan, section The 256x32 window derivative).
+- The derivative's own figures for the base's open items: its tightest `pix_data` path has +127.5 ps at SS in the flow's extracted timing (`pix_data[2]` +130.9 ps, through one hold buffer), its worst hold at FF is +10.7 ps at sign-off, and its macro-input hold class is 1,326 buffers of 2,526 (run record w32-2).
 - In four-state simulation from power-up, the memory wrappers' assertion fires on unknown enables before the bench's first reset, in every revision. The project's own simulations therefore start registers at 0, and sign-off's bench runs in two states.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls, and it ends with a line `N passed, N failed`.
-It runs the testbench with its coverage and mutants, synthesis, and for the base, the 1.2 GHz grade, the compact derivative and the low-power revision the layout through placement with the equivalence of the placed netlist, the floorplan check and the early sign-off, and the low-power revision's testbench, mutants, clock-activity, port-trace and review tests; [doc/flow.rst](doc/flow.rst) lists its steps.
+It runs the testbench with its coverage and mutants, synthesis, and for the base, the 1.2 GHz grade, the compact derivative, the low-power revision and the 256x32 window derivative the layout through placement with the equivalence of the placed netlist, the floorplan check and the early sign-off, and the later two's testbench, mutants, clock-activity, port-trace and review tests; [doc/flow.rst](doc/flow.rst) lists its steps.
 The other make targets and the folders are listed in [doc/flow.rst](doc/flow.rst), and the documents start at [doc/index.rst](doc/index.rst).
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS from it is signed off.
