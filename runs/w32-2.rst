@@ -231,9 +231,33 @@ Each macro's clock arrives 9.9 ps before to 5.3 ps after the mean of its launchi
 ``pix_data`` took 646 buffers and ``fab_in_data`` 353, against 594 and 267 in the revision: their captures sit 25.6 and 18.9 ps after the ports' early reference at FF, and the ports' minimum delay of 0 counts from that reference (plan, section The compact derivative, Hold repair).
 The worst hold at FF is +10.7 ps at sign-off.
 
+The margins are the later revisions' 10 ps for hold and 20 ps for setup, and this run bears them out.
+The routed repair with extracted wires ended at +10.4 ps of hold and +31.4 ps of setup, and sign-off found +10.7 and +34.3 ps on the same layout, so the flow's figures drift from sign-off's by under 3 ps, within either margin.
+Hold is repaired where its cause lies: at the macro inputs against the model's flat hold time, and at the port captures against the ports' derate gap, with no hold repair at global route, whose clock estimate added buffers that the extracted design did not need in the grade (plan, section The compact derivative, Hold repair).
+
 The tree's 408 buffers put ``core_clk`` at 311.4 to 333.9 ps at SS, 22.5 ps of register skew, and the 19 macro clocks at 315.3 to 326.2 ps.
 The trunk drops from the clock pin through the channel between ``u_dw0`` and ``u_dw1`` with its first buffer at (99.4, 78.3) um, since the row has no gap between the banks.
 ``fab_clk`` has 22 buffers, 226.4 to 232.4 ps at SS.
+
+.. list-table:: Insertion delay and skew at the registers by corner (``make w32-clock-report``)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, 5,603 registers
+     - 311.4 to 333.9 ps, skew 22.5 ps
+     - 215.4 to 231.4 ps, skew 16.1 ps
+     - 158.0 to 174.6 ps, skew 16.6 ps
+   * - ``core_clk``, 19 macros
+     - 315.3 to 326.2 ps
+     - 214.4 to 226.7 ps
+     - 157.3 to 169.8 ps
+   * - ``fab_clk``, 578 registers
+     - 226.4 to 232.4 ps, skew 6.1 ps
+     - 162.3 to 167.6 ps, skew 5.3 ps
+     - 125.7 to 131.0 ps, skew 5.3 ps
 
 The drop is 0.60% (4.19 mV) on the worst rail, against the review's estimate of 0.73% and the limit of 3%.
 
