@@ -133,24 +133,65 @@ Build targets
 Continuous integration
 ----------------------
 
-``make ci`` runs ``scripts/ci.sh``, which ends with a line ``N passed, N failed``.
-Its steps, in order:
+``make ci`` runs ``scripts/ci.sh``, which runs the steps below side by side and ends with a line ``N passed, N failed``.
+The steps are the make targets of the same names, described above, except that ``equiv`` runs ``make equiv-placed``.
+A step starts once the steps that it waits for have passed and its threads fit into the 15 of the machine.
+Ready steps are taken in the order of the table in ``scripts/ci.sh``, which puts the three testbench runs first because they take longest.
+The make call of a step gets the step's thread count in ``SYNTH_THREADS``, ``FLOW_THREADS``, ``EQUIV_THREADS`` and ``SIGNOFF_THREADS``, so the thread counts given to the running steps never add up to more than 15.
+The testbench runs (``-j 4``) and the simulator in the own checks and the RTL checks are fixed at 4 threads.
+Synthesis and placement write the same files at 2, 4 and 8 threads, so CI checks the placement that a full build makes.
 
-#. the testbench, its coverage and mutants (``signoff run signoff/triangle_me.toml --only lock,design,bench,coverage,mutants``),
-#. synthesis,
-#. the base's layout flow through global placement, with its checks in both modes,
-#. the equivalence check of the placed netlist against the RTL,
-#. the floorplan and scan checks, with their bad inputs, which must fail,
-#. ``signoff run --early`` on the placed DEF,
-#. the scan-shift and four-state reset checks on the placed netlist,
-#. the testbenches of the ECO and metal revisions on their patched RTL,
-#. the 1.2 GHz grade's synthesis and placement, the equivalence of its placed netlist, its floorplan check and its early sign-off,
-#. the compact derivative's placement, the equivalence of its placed netlist, its floorplan check with its bad input, and its early sign-off,
-#. the low-power revision's testbench, coverage and mutants, its clock-activity check on the RTL, its port-trace check and the review's tests, each with their bad copies,
-#. the low-power revision's synthesis and placement, the equivalence of its placed netlist, its floorplan check with its bad input, and its early sign-off.
+Each step writes its output to ``build/ci/NAME.log``.
+CI prints a line when a step starts and a PASS or FAIL line when it ends, with the last 40 lines of the log of a step that fails, and closes with a table of every step with its threads and time.
+A step that cannot run (a missing target or tool, or a crash) fails, and so does every step that waits for it, without being run.
 
-The clock-activity check on the routed netlist and the power breakdown need the final layout and its sign-off, so they run in ``make lp-signoff`` and not in CI.
-On the 15-core machine with nothing else running, CI took 20.8 minutes at commit d907ab6 (run record release-5), about the 20 minutes that it aims at, so the low-power revision's flow through placement stays in it.
+A check of a placed design runs with its placement marked as built (``make early -o place``).
+Otherwise its make would examine the synthesis and placement content stamps again, and two makes that rewrite one stamp at the same moment can fail or rebuild the netlist under each other.
+The compact derivative's placement reaches the base's synthesis stamp in a sub-make, where ``-o`` does not apply, so it waits for the base's placement.
+Each clock-activity check waits for its revision's placement for the same reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Steps, with their threads
+     - Waits
+     - Seconds
+   * - testbenches
+     - ``function``, ``lp-function`` and ``w32-function``, 4 each
+     - none
+     - 245, 245, 265
+   * - base
+     - ``synth`` (2), ``place`` (2), ``equiv`` (2), ``check-floorplan`` (1), ``early`` (4), ``own-checks`` (4)
+     - ``place`` for ``synth``, the others for ``place``
+     - 5, 52, 15, 5, 86, 4
+   * - compact derivative
+     - ``compact-place`` (2), ``compact-equiv`` (2), ``compact-check-floorplan`` (1), ``compact-early`` (4)
+     - ``compact-place`` for ``place``, the others for ``compact-place``
+     - 52, 15, 2, 85
+   * - 1.2 GHz grade
+     - ``1g2-place`` (2), ``1g2-equiv`` (2), ``1g2-check-floorplan`` (1), ``1g2-early`` (4)
+     - the others for ``1g2-place``
+     - 63, 16, 2, 92
+   * - low-power revision
+     - ``lp-place`` (2), ``lp-equiv`` (2), ``lp-check-floorplan`` (1), ``lp-early`` (4), ``lp-clock-activity`` (4), ``lp-port-trace`` (4), ``lp-review-tests`` (4)
+     - the next four for ``lp-place``
+     - 57, 16, 3, 93, 40, 35, 38
+   * - 256x32 window derivative
+     - ``w32-place`` (2), ``w32-equiv`` (2), ``w32-check-floorplan`` (1), ``w32-early`` (4), ``w32-clock-activity`` (4), ``w32-port-trace`` (4), ``w32-review-tests`` (4), ``w32-mutants`` (4)
+     - the next four for ``w32-place``
+     - 55, 15, 4, 80, 59, 57, 18, not yet measured
+   * - late changes
+     - ``eco-bench`` (2), ``metal-bench`` (2)
+     - none
+     - 71, 53
+
+The seconds are those of ``.ci/run`` on a fresh clone of commit c8cec4c with an empty ``HOME``, which ended ``33 passed, 0 failed`` after 8.2 minutes.
+A release build ran beside it, with 6.7 runnable threads of its own on average, so the steps took longer than on an idle machine.
+At commit 238b541 the 25 steps of that time took 20.7 minutes one after another.
+At commit 2ee5b35, whose Makefile did not yet have the 256x32 window derivative's RTL checks, the other 30 steps took 6.4 minutes side by side.
+
+The clock-activity checks on the routed netlists and the power breakdowns need the final layout and its sign-off, so they run in ``make lp-signoff`` and ``make w32-signoff`` and not in CI.
 
 Repository
 ----------
