@@ -160,36 +160,36 @@ Each clock-activity check waits for its revision's placement for the same reason
    * - testbenches
      - ``function``, ``lp-function`` and ``w32-function``, 4 each
      - none
-     - 245, 245, 265
+     - 327, 330, 344
    * - base
      - ``synth`` (2), ``place`` (2), ``equiv`` (2), ``check-floorplan`` (1), ``early`` (4), ``own-checks`` (4)
      - ``place`` for ``synth``, the others for ``place``
-     - 5, 52, 15, 5, 86, 4
+     - 7, 76, 27, 6, 88, 4
    * - compact derivative
      - ``compact-place`` (2), ``compact-equiv`` (2), ``compact-check-floorplan`` (1), ``compact-early`` (4)
      - ``compact-place`` for ``place``, the others for ``compact-place``
-     - 52, 15, 2, 85
+     - 70, 20, 3, 95
    * - 1.2 GHz grade
      - ``1g2-place`` (2), ``1g2-equiv`` (2), ``1g2-check-floorplan`` (1), ``1g2-early`` (4)
      - the others for ``1g2-place``
-     - 63, 16, 2, 92
+     - 81, 16, 3, 99
    * - low-power revision
      - ``lp-place`` (2), ``lp-equiv`` (2), ``lp-check-floorplan`` (1), ``lp-early`` (4), ``lp-clock-activity`` (4), ``lp-port-trace`` (4), ``lp-review-tests`` (4)
      - the next four for ``lp-place``
-     - 57, 16, 3, 93, 40, 35, 38
+     - 55, 16, 3, 115, 46, 39, 42
    * - 256x32 window derivative
      - ``w32-place`` (2), ``w32-equiv`` (2), ``w32-check-floorplan`` (1), ``w32-early`` (4), ``w32-clock-activity`` (4), ``w32-port-trace`` (4), ``w32-review-tests`` (4), ``w32-mutants`` (4)
      - the next four for ``w32-place``
-     - 55, 15, 4, 80, 59, 57, 18, not yet measured
+     - 73, 21, 6, 114, 78, 86, 25, 39
    * - late changes
      - ``eco-bench`` (2), ``metal-bench`` (2)
      - none
-     - 71, 53
+     - 83, 82
 
-The seconds are those of ``.ci/run`` on a fresh clone of commit c8cec4c with an empty ``HOME``, which ended ``33 passed, 0 failed`` after 8.2 minutes.
-A release build ran beside it, with 6.7 runnable threads of its own on average, so the steps took longer than on an idle machine.
+The seconds are those of ``.ci/run`` on a fresh clone of commit b576079 with an empty ``HOME``, which ended ``34 passed, 0 failed`` after 10.6 minutes.
+A release build ran beside it, with sign-off runs of up to 12 threads, so the steps took longer than on an idle machine.
 At commit 238b541 the 25 steps of that time took 20.7 minutes one after another.
-At commit 2ee5b35, whose Makefile did not yet have the 256x32 window derivative's RTL checks, the other 30 steps took 6.4 minutes side by side.
+No step is left out for time.
 
 The clock-activity checks on the routed netlists and the power breakdowns need the final layout and its sign-off, so they run in ``make lp-signoff`` and ``make w32-signoff`` and not in CI.
 
