@@ -139,7 +139,8 @@ A step starts once the steps that it waits for have passed and its threads fit i
 Ready steps are taken in the order of the table in ``scripts/ci.sh``, which puts the three testbench runs first because they take longest.
 The make call of a step gets the step's thread count in ``SYNTH_THREADS``, ``FLOW_THREADS``, ``EQUIV_THREADS`` and ``SIGNOFF_THREADS``, so the thread counts given to the running steps never add up to more than 15.
 The testbench runs (``-j 4``) and the simulator in the own checks and the RTL checks are fixed at 4 threads.
-Synthesis and placement write the same files at 2, 4 and 8 threads, so CI checks the placement that a full build makes.
+The base's synthesis and placement wrote the same netlists and DEF at 2, 4 and 8 threads, so for the base CI checks the placement that a full build makes.
+The other revisions were not compared at different thread counts.
 
 Each step writes its output to ``build/ci/NAME.log``.
 CI prints a line when a step starts and a PASS or FAIL line when it ends, with the last 40 lines of the log of a step that fails, and closes with a table of every step with its threads and time.
@@ -188,6 +189,7 @@ Each clock-activity check waits for its revision's placement for the same reason
 
 The seconds are those of ``.ci/run`` on a fresh clone of commit b576079 with an empty ``HOME``, which ended ``34 passed, 0 failed`` after 10.6 minutes.
 A release build ran beside it, with sign-off runs of up to 12 threads, so the steps took longer than on an idle machine.
+A second run, on a fresh clone of commit c09745c with about 3 runnable threads of the release build beside it, ended ``34 passed, 0 failed`` after 8.2 minutes.
 At commit 238b541 the 25 steps of that time took 20.7 minutes one after another.
 No step is left out for time.
 
