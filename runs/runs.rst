@@ -354,12 +354,33 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 5,024
      - w32-2
+   * - release run 1.5
+     - clean checkout of commit c8cec4c
+     - sign-off, PASS, seven revisions
+     - +27.6 (base), +26.5 (metal), +18.5 (grade, 0.833 ns), +45.6 (compact), +42.6 (low-power), +34.3 (256x32)
+     - 0
+     - +7.3 ps (FF), +12.2 ps (grade), +11.9 ps (compact), +11.5 ps (low-power), +10.7 ps (256x32)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,980 (base), 5,291 (grade), 4,924 (compact), 5,014 (low-power), 5,024 (256x32)
+     - release-6
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision are kept in ``signoff.csv`` for the sign-off's record check.
 
 Releases
 --------
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is commit c8cec4c, recorded in ``release-6.rst``.
+It adds the 256x32 window derivative ``triangle_me_w32`` (the plan, section The 256x32 window derivative) to the six revisions of release 1.4 and leaves those unchanged.
+The derivative holds each window in eight 256x32 macros under the define ``TME_W32``, with the low-power revision's macro gates, laid out in the base's row with eight channels and the released pins, and draws 92.7 mW on the workload against the goal of at most 101.9 mW (``w32-1.rst``, ``w32-2.rst``).
+
+The release run was ``make signoff`` from a clean checkout with an empty ``build/``.
+It rebuilt all seven revisions from the RTL to GDS in 150 minutes and ended SIGNOFF PASS for each, ``record`` included, with every own check and the hand-off check passed.
+The final netlists and DEFs of the six released revisions are byte for byte those of release 1.4.
 
 Release 1.4
 ~~~~~~~~~~~

@@ -16,8 +16,7 @@ The window macros (tw, dw) form the middle row, the current-block macros (cb0, c
 ## Status
 
 All seven revisions pass sign-off, and nothing is open in `signoff/pending`.
-Release 1.4 is commit `27a1bb4` ([runs/release-5.rst](runs/release-5.rst)). It adds the low-power revision to the five revisions of release 1.3, which it leaves unchanged, and its release run rebuilt all six from a clean checkout and passed sign-off for each.
-The 256x32 window derivative is signed off on its own run ([runs/w32-2.rst](runs/w32-2.rst)) and is not yet in a release run.
+Release 1.5 is commit `c8cec4c` ([runs/release-6.rst](runs/release-6.rst)). It adds the 256x32 window derivative to the six revisions of release 1.4, which it leaves unchanged, and its release run rebuilt all seven from a clean checkout in 150 minutes and passed sign-off for each.
 [runs/runs.rst](runs/runs.rst) holds the table of all runs and, in its section Releases, what each release contains and how it was built.
 
 | Revision | Setup at SS (`core_clk` worst) | Hold at FF (worst) | Power on the workload at TT | Die area | Placed cells | Block cycles | Verdict |
