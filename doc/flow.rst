@@ -190,6 +190,7 @@ Each clock-activity check waits for its revision's placement for the same reason
 The seconds are those of ``.ci/run`` on a fresh clone of commit b576079 with an empty ``HOME``, which ended ``34 passed, 0 failed`` after 10.6 minutes.
 A release build ran beside it, with sign-off runs of up to 12 threads, so the steps took longer than on an idle machine.
 A second run, on a fresh clone of commit c09745c with about 3 runnable threads of the release build beside it, ended ``34 passed, 0 failed`` after 8.2 minutes.
+A third run, on a fresh clone of commit 97c58f3 with nothing else running, ended ``34 passed, 0 failed`` after 10.7 minutes (639 s).
 At commit 238b541 the 25 steps of that time took 20.7 minutes one after another.
 No step is left out for time.
 
