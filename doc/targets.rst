@@ -1,11 +1,32 @@
 Targets and results
 ===================
 
-Every revision of ``triangle_me`` is signed off against the specification's targets, and the table below gives each target with the figure that each revision reached.
-The base, ECO and metal revisions run at 1.0 GHz in one outline with the same pins, the 1.2 GHz grade ``triangle_me_1g2`` runs the same RTL at 833 ps in that outline, and the compact derivative ``triangle_me_compact`` is the 1.0 GHz block in a die of 17,058 um2.
-The low-power revision ``triangle_me_lp`` is the 1.0 GHz block in the released outline and pins, with each macro clocked only in the cycles that access it.
-The 256x32 window derivative ``triangle_me_w32`` is the 1.0 GHz block in the released outline and pins with its windows in sixteen 256x32 macros and the low-power revision's macro clock gates.
+Every revision of ``triangle_me`` is signed off against the specification's targets.
 
+Revisions
+---------
+
+The base revision ``triangle_me`` is one flat block in ASAP7 at 1.0 GHz with 11 SRAM macros, a 128-bit pixel port on the north edge, a 64-bit result port on the south edge and a 288-bit fabric bus that passes through from west to east on its own 800 MHz clock.
+Its SAD array has ten lanes, each search is centered on the best of three seeds, and both vectors are returned with their rate-weighted costs.
+In its routed layout the window macros (tw, dw) form the middle row, the current-block macros (cb0, cb1) sit at the north edge around the loader, the neighbor line (nl) is in the south-east corner and the SAD array fills the south band.
+
+The ECO revision adds the vertical offset of the disparity search as one functional ECO on the base's routed database.
+The metal revision adds the ``seed`` flag of each result beat in the metal and via layers alone, with the base's spare cells.
+The base, ECO and metal revisions run at 1.0 GHz in one outline with the same pins.
+
+The 1.2 GHz grade ``triangle_me_1g2`` runs the same RTL at 833 ps for 1080p60 stereo, in the same outline with the same pins.
+
+The compact derivative ``triangle_me_compact`` is the 1.0 GHz block in a die of 17,058 um2, 80% of the released area, with the same ports in the same order on every edge.
+
+The low-power revision ``triangle_me_lp`` is the 1.0 GHz block in the released outline and pins, with each macro clocked only in the cycles that access it, to at most 85 mW on the workload.
+
+The 256x32 window derivative ``triangle_me_w32`` is a drop-in replacement for the 1.0 GHz block, in the released outline and pins, on a chip whose memory set has no 256x64 macro.
+Its two windows are held in sixteen 256x32 macros, 19 macros in all, with the low-power revision's macro clock gates.
+
+Figures
+-------
+
+The table below gives each target with the figure that each revision reached.
 The first row names the run record of each column: the base, ECO and metal revisions' figures come from the sign-off runs of ``runs/signoff-5.rst`` (flow of commit ``347a645``), the grade's from ``runs/grade-2.rst`` (flow of commit ``a425bc5``), the compact derivative's from ``runs/compact-2.rst`` (flow of commit ``65fe59e``), the low-power revision's from ``runs/lp-2.rst`` (flow of commit ``d5105c1``) and the 256x32 window derivative's from ``runs/w32-2.rst`` (flow of commit ``2ee5b35``), all kept in ``runs/signoff.csv``.
 A figure that another run made names that run in its cell, and the last column gives the check or script that measures it.
 Where the ECO or metal revision reads "the same" or "unchanged", its figure is the base revision's.
@@ -244,3 +265,44 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      -
      -
      - sign-off ``frozen``, ``make scan-check``
+
+Open items
+----------
+
+Every revision passes sign-off, and nothing is open in ``signoff/pending``.
+The items below qualify the figures above or are left for a later layout rebuild.
+
+About 22,000 cells are synthesized, well below the specification's 50,000 at every lane count.
+The plan corrects the estimate to about 22,500 in its section Size.
+
+The GDS holds the SRAM macros as empty cells, since the kit has no layout for them.
+
+In four-state simulation from power-up, the memory wrappers' assertion fires on unknown enables before the testbench's first reset, in every revision.
+The project's own simulations therefore start registers at 0, and sign-off's testbench runs in two states.
+
+The base's worst hold slack at FF is +7.3 ps, inside the SAD array, and ``runs/route-3.rst`` says what would come next on those paths.
+The grade keeps +12.2 ps.
+
+The base's tightest port-facing path, ``pix_data[2]`` into ``u_loader.state[2]``, has +27.9 ps at SS, of which three hold buffers take 116 ps.
+The grade's repair keeps hold buffers off such paths, and the base takes it at its next layout rebuild (the plan, section The 1.2 GHz grade).
+
+The grade's tightest paths are pixel inputs with +18.5 ps at SS, and its macro-pin hold figures rest on typical-only SRAM views.
+Chip-level flat timing of either grade was not run.
+
+The compact derivative's global route ends with 1 M4 edge over capacity at a channel's pin front, which detailed routing clears.
+It has 2,764 hold buffers against the base's 2,386, most at the macros' inputs, whose model has a flat 50 ps hold time.
+Clocking the macros early by hanging them on the register tree raised the count, and a clock branch of their own was not built (the plan, section The compact derivative).
+
+The low-power revision saves 18.6 mW of the kit macro model's clock-pin charge, which stands for a compiled SRAM's enable gating, and ends 1.5 mW under its goal.
+Its identity with the base at the ports is shown over the testbench's twelve tests, also with random words in place of unknown read data, and is not proved (the plan, section The low-power revision).
+
+The low-power revision's clock tree is 43 ps longer at SS than the base's, because the tree builder balances the gated macro branches against the registers.
+Its macro-input hold buffers fell from 1,573 to 1,422, while the total rose from 2,386 to 2,446 with the ``pix_data`` class.
+``runs/lp-1.rst`` gives the other trees that were tried.
+
+The 256x32 window derivative's macro power and drop rest on 3 mW for each 256x32 macro, the specification's 256x64 figure scaled by bits, which its limits set, and on the kit's typical-only model.
+Its identity with the base at the ports is shown over the testbench's twelve tests with and without random read data, and is not proved.
+One of its 33 own mutants is equivalent (the plan, section The 256x32 window derivative).
+
+The 256x32 window derivative has its own figures for the base's open items.
+Its tightest ``pix_data`` path has +127.5 ps at SS in the flow's extracted timing (``pix_data[2]`` +130.9 ps, through one hold buffer), its worst hold at FF is +10.7 ps at sign-off, and its macro-input hold class is 1,326 buffers of 2,526 (``runs/w32-2.rst``).
