@@ -1612,3 +1612,227 @@ The signed-off layout (run record w32-2) has the figures below, against the low-
 The channels were filled to 13 to 56% of their rows after placement, the four nearest the middle the fullest (44 to 56%), where the read buses leave toward the array.
 Without a gap between the banks the clock tree's trunk drops through a channel of the disparity bank.
 
+
+Area recovery
+-------------
+
+From release 1.6 the base is laid out again from the same netlist, outline, pins and macro places, with a shorter clock tree, a clock branch of the macros' own, the later revisions' hold repair and a recovery stage that sizes cells down where setup allows.
+Floorplan and placement are the released ones, and the new layout starts from the released placed database, which the flow rebuilds to the byte.
+The settings are in ``flow/base/config.mk``, and the scripts of the tree, the branch and the recovery in ``flow/base/``.
+The other revisions keep their layouts and take these changes at their next rebuild.
+
+The released layout spent its area as follows (run record signoff-5, by the classes of the tables under Expected figures below):
+
+- 2,386 hold buffers (204 um2), of which 1,573 at macro inputs, because the macros are clocked with their launching registers against a flat 50 ps hold time;
+- 589 clock buffers (106 um2) in an RVT tree with 282 to 301 ps of insertion at SS, eight levels deep;
+- 4,980 um2 of cells in all, with a setup slack of +27.6 ps at SS, so the logic and the repair's buffers are sized beyond what the period needs.
+
+The macros' clock branch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-macro path meets hold at FF when
+
+   0.95 L\ :sub:`r` + 0.95 t\ :sub:`cq` + d  >=  1.05 L\ :sub:`m` + t\ :sub:`h` + u + m
+
+where L\ :sub:`r` and L\ :sub:`m` are the launching register's and the macro's clock arrival, t\ :sub:`cq` = 39 ps is a register's clock-to-output at FF, d the data path's own delay, t\ :sub:`h` = 50 ps the macro's hold time, u = 10 ps the hold uncertainty and m = 8 ps the repair's hold margin.
+The 5% derates apply to the clock paths that the two do not share, which is nearly all of them once the branch leaves the tree near its root.
+With the macro clocked S ahead of its registers, L\ :sub:`m` = L\ :sub:`r` - S, this becomes
+
+   1.05 S  >=  t\ :sub:`h` + u + m - 0.95 t\ :sub:`cq` + 0.10 L\ :sub:`r` - d  =  31 + 0.10 L\ :sub:`r` - d
+
+With the shorter tree's 135 ps at FF (next section), a register placed at the pin (d = 0) needs S = 42 ps, and the channel registers, whose paths have 10 to 25 ps of wire and buffering, need 20 to 32 ps.
+The branch therefore aims at S = 40 ps at FF against the mean arrival of each macro's launching registers, so that no macro input needs a hold buffer.
+
+Each macro's clock pin is taken off the clock net before the tree is built (``flow/base/cts_prepare.tcl``), so that the tree builder balances the registers alone.
+After the tree, each pin gets a buffer of its own (BUFx4f in SLVT, beside the pin), fed from the ungated tree net whose arrival puts the pin nearest the aim (``flow/base/macro_branch.tcl``).
+The script finds the macros, their clock pins and their launching registers by query: the registers are the start points of the fan-in of the macro's other inputs, and the taps are the nets of the tree's buffers that no clock gate drives.
+It tries the nearest net of each arrival, measures the pin's arrival at FF with the placed wires, and moves to an earlier or later net by the error, in up to eight steps.
+The tree's levels at FF lie 20 to 30 ps apart, so each macro lands within about 10 ps of the aim, and the branch is a tap and one buffer deep, two to four levels above the registers' leaves.
+
+The branch's lead grows with the corner, because its cells are a smaller share of its delay than the registers' path has.
+At SS the macros lead their registers by about 1.6 times the lead at FF, 50 to 90 ps.
+That comes off register-to-macro setup at SS: the channel registers' address, write data and enables against the macro's 50 ps setup time had over 500 ps of slack at 1.0 GHz, so the class keeps over 400 ps.
+The macro read paths gain the same lead, since the macro's 218 ps access (240 ps derated) starts earlier, and macro-to-register hold at FF keeps about 0.95 L\ :sub:`m` + 196 - 1.05 L\ :sub:`r` - 20, over 100 ps at the largest lead.
+
+The tree and the branch are built in the ``func`` constraints.
+In ``shift`` the macros take no part in the chains, and every chain link runs register to register, so the branch changes no shift path.
+
+A shorter ``core_clk`` tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released tree used RVT buffers, the first threshold of the flow's list, and reached the die's far corners from the north-edge pin in eight levels, 282 to 301 ps at SS and 147 to 165 ps at FF.
+The tree is built from SLVT buffers (BUFx4 to BUFx24), with a BUFx24 root, under the same skew bound of 30 ps.
+Built on the released placement with the macros taken off, RVT, LVT and SLVT lists gave these trees at the tree builder's estimate:
+
+.. list-table:: ``core_clk`` trees on the released placement, before repair, from the tree builder's report
+   :header-rows: 1
+
+   * - Buffers
+     - Insertion at SS
+     - Registers at FF, mean
+     - Levels
+     - Buffers, area
+   * - RVT (released)
+     - 309 to 323 ps
+     - 165 ps
+     - 9
+     - 582, 108 um2
+   * - LVT
+     - 235 to 250 ps
+     - 137 ps
+     - 7
+     - 411, 75 um2
+   * - SLVT
+     - 196 to 216 ps
+     - 126 ps
+     - 7
+     - 346, 65 um2
+
+The SLVT tree's root sits at the ``core_clk`` pin and drives a BUFx16f at the die's middle, which fans out to five buffers, one for each quarter of the die and one for the south-east corner where the neighbor line and the result port are.
+The 44 clock gates sit on these nets or one level below, the array's 16 row gates and the accumulate and result gates the highest, and the leaf buffers behind them drive the registers.
+The tree's 346 buffers are about 1.2% of the cells, so the SLVT share grows by that much, and their leakage is under 0.01 mW at TT.
+After the branch, the small gates' leaf buffers and repair, the registers are expected at about 205 to 230 ps at SS and 128 to 145 ps at FF.
+
+The ports' minimum input delay counts from the reference register's early arrival, and the hold check takes the capture's late arrival, so the derates give each capture a gap of about 0.1 L at FF.
+That was 25.4 ps with the released tree and becomes about 19 ps for ``pix_data`` (from 126.7 ps early at the reference to 145.8 ps late at the capture).
+The ``fab_clk`` tree is built from the same buffers, four levels from its west-edge pin, and reaches both pass-through stages at about 140 ps at SS and 97 ps at FF, against 216 and 120 ps, so its gap falls from 16.2 to about 15.5 ps.
+The pass-through stages keep one register each on every bit, with the first stage's hold set by the port and the second's by the first, so both stay on the fabric tree's leaves with no offset.
+
+The port captures
+~~~~~~~~~~~~~~~~~
+
+The base takes the 1.2 GHz grade's repair rule (section The 1.2 GHz grade, Port paths and hold): hold and setup margins for every repair, with a repair of the routed design on extracted wires to the same margins, and no hold repair at global route (section The compact derivative, Hold repair).
+The setup margin is 20 ps, about 2% of the period: a hold buffer goes only where its path keeps that much setup at SS, so ``pix_data[2]`` into ``u_loader.state[2]``, which had +27.9 ps and three hold buffers in the released layout, gets none unless its setup stays above 20 ps with it.
+The hold margin is 8 ps: the goal is a final hold at FF no worse than the released +7.3 ps, and the later revisions' drift from the routed repair to sign-off was under 1 ps.
+
+A ``pix_data`` capture with no logic ahead of it needs the 19 ps gap, its hold time of about 10 ps, the 10 ps uncertainty and the 8 ps margin, about 47 ps from the pin, and its input buffer and wire give about 18 ps, so the direct captures keep one or two hold buffers each.
+That class is set by the ports' minimum delay of 0 and is expected near the released 450.
+
+A recovery stage
+~~~~~~~~~~~~~~~~
+
+After the tree and its repair, a stage of its own sizes cells down (``flow/base/recover.tcl``, database ``4_2_recover.odb``).
+It takes the logic and the repair's buffers and inverters, largest saving first, and replaces each by the smallest cell of the same function and threshold that keeps, on every path through it, setup slack of at least 25 ps at SS, a slew of at most 90 ps at its driver and loads, and its hold slack at the margin or its earlier value if that was less.
+The 25 ps are the repair's setup margin of 20 ps and 5 ps for the change from placed to global-routed wires, which was under 1 ps in the released layout and in the trial.
+The slew bound keeps the stage clear of the limit of 150 ps with room for routing, so that the repair of slew and load that follows it adds little back.
+The tree, the branch, the clock gates, the registers, the hold buffers, the port buffers, the ties and the spare pool are left out, so the spare pool's cells and reach are unchanged.
+The stage uses the router's own sizing and timing commands, and its log gives the cells sized down and the area before and after the repair of the limits.
+
+With the tree's repair to 20 ps, about 4,500 cells have a smaller size, whose largest possible saving is about 137 um2.
+A slew bound of 60 ps left about 27 um2 of it, 90 ps about 80 um2, and no bound 127 um2, of which the repair of the limits then took back 68.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The expectation below puts the parts above together: the tree and the branch as the tree builder and the branch script gave them on the released placement, the hold classes that the later revisions' repair left at their port captures, and the recovery's saving at the tree stage.
+The measured figures are in run record recovery-1 (trial) and recovery-2 (sign-off).
+
+.. list-table:: Cell area by class (um2), released and expected; classes as the power breakdown names cells
+   :header-rows: 1
+
+   * - Class
+     - Release 1.5
+     - Expected
+   * - registers (scan flops and synchronizers)
+     - 2,238.1
+     - 2,238
+   * - combinational logic
+     - 1,623.7
+     - 1,600
+   * - repair buffers and inverters, port buffers
+     - 714.4
+     - 640
+   * - hold buffers
+     - 204.4
+     - 65
+   * - clock tree buffers
+     - 105.7
+     - 67
+   * - clock gates
+     - 11.5
+     - 11.5
+   * - spare pool
+     - 94.0
+     - 94.0
+   * - total, sign-off's ``cell_area_um2`` (taps excluded)
+     - 4,980.2
+     - about 4,715
+
+.. list-table:: Hold buffers by endpoint class, released and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.5
+     - Expected
+   * - macro inputs
+     - 1,573
+     - under 50
+   * - ``pix_data`` captures
+     - 447
+     - about 450
+   * - ``fab_in_data`` captures
+     - 227
+     - about 210
+   * - ``res_ready`` and ``pix_valid`` captures
+     - 18
+     - about 10
+   * - scan links
+     - 71
+     - about 70
+   * - register to register
+     - 50
+     - about 40
+   * - total
+     - 2,386
+     - about 830
+
+The macro inputs keep a few buffers where a launching register sits at the pin, or where a macro lands late of its aim by the tree's level steps.
+
+.. list-table:: Workload power at TT by class (mW), released (section The low-power revision, Where the power goes) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.5
+     - Expected
+   * - macros (specification, clock pin, other pins, leakage)
+     - 88.284
+     - 88.28
+   * - clock buffers and inverters
+     - 2.009
+     - 1.8
+   * - clock gates and register clock pins
+     - 2.663
+     - 2.66
+   * - registers, the rest
+     - 1.550
+     - 1.55
+   * - combinational logic
+     - 4.366
+     - 4.3
+   * - hold buffers
+     - 0.093
+     - 0.03
+   * - port and other repair buffers
+     - 2.969
+     - 2.8
+   * - total
+     - 101.934
+     - about 101.4
+
+The clock tree's share falls with its 40% fewer buffers and its shorter wires, the logic's and the repair buffers' with their smaller sizes, and the macros' share follows no layout choice.
+The static drop follows the cells' current, which falls slightly, and the tree's buffers are spread as before, so it stays near the released 0.95%.
+
+Setup at SS is expected between the recovery's 25 ps and about 35 ps, above the repair's margin of 20 ps, and hold at FF at the margin of 8 ps or a little above, against the released +27.6 and +7.3 ps.
+
+The other revisions
+~~~~~~~~~~~~~~~~~~~
+
+The other revisions keep their layouts in this release.
+At their next rebuild each would take the same tree, branch and recovery:
+
+- the 1.2 GHz grade has the base's tree and macro-input class (1,573 hold buffers of 3,025) and would gain most from the branch, with the branch's lead at SS (50 to 90 ps) well inside its macro-write slack of +331 ps at 0.833 ns;
+- the compact derivative's 1,747 macro-input buffers of 2,764 come from the same cause, and its smaller outline makes the shorter tree's insertion smaller still;
+- the low-power revision clocks each macro through a gate beside its pin, so its branch would put the gate's input, not the pin, on the early tap, and the gate's 35 ps at SS count into the lead;
+- the 256x32 window derivative has 19 gated macros and 1,326 macro-input buffers, and takes the branch as the low-power revision would.
+
+The recovery's saving depends on each layout's setup slack above the margin, so it is smallest in the grade (+18.5 ps in release 1.5) and largest in the low-power revision (+42.6 ps).
