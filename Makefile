@@ -120,8 +120,27 @@ clock-report: final
 	grep -E '^(clock|slew) ' build/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
 
 # hold buffers by the pins they serve, the channel mouths and the macros' clock arrival
+# and the area recovery's bounds: at most 1,200 hold buffers, at most 300 of them at macro inputs
+HOLD_REPORT ?= build/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+HOLD_BUFFERS_MAX ?= 1200
+HOLD_MACRO_MAX ?= 300
+
 hold-report: final
-	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' $(HOLD_REPORT)
+	@awk -v total_max=$(HOLD_BUFFERS_MAX) -v macro_max=$(HOLD_MACRO_MAX) \
+	  '$$1 == "hold_class" && $$2 == "total" { total = $$3 } $$1 == "hold_class" && $$2 == "macro_input" { macro = $$3 } \
+	  END { if (total == "" || macro == "") { print "FAIL hold bounds: no hold_class lines"; exit 1 } \
+	  verdict = (total <= total_max && macro <= macro_max) ? "PASS" : "FAIL"; \
+	  printf "%s hold bounds: %d hold buffers (at most %d), %d at macro inputs (at most %d)\n", verdict, total, total_max, macro, macro_max; \
+	  exit verdict != "PASS" }' $(HOLD_REPORT)
+
+# cell area of a layout by class
+AREA_DEF ?= build/flow/6_final.def
+
+.PHONY: area-classes
+
+area-classes:
+	$(PYTHON) scripts/area_classes.py $(AREA_DEF)
 
 # cells of the synthesized netlist by unit
 unit-cells: synth
@@ -505,3 +524,30 @@ runs/images/congestion_compact.png: build/compact/flow/6_final.odb scripts/layou
 runs/images/congestion.png: $(FLOW_WORK)/6_final.odb scripts/layout_picture.tcl flow/route_layers.tcl
 	mkdir -p $(@D)
 	DEF=$(FLOW_WORK)/6_final.def PNG=$@ WIDTH=900 CONGESTION=1 $(PICTURE) > build/flow/congestion_picture.log 2>&1
+
+# the base's next layout, built beside the released one until it signs off
+NEXT_WORK ?= $(CURDIR)/build/next/flow
+NEXT_FLOW = FLOW_WORK=$(NEXT_WORK) FLOW_CONFIG=$(CURDIR)/flow/base/config.mk FLOW_VIEWS=$(CURDIR)/build/next/views \
+	FLOW_RECOVER_TCL=$(CURDIR)/flow/base/recover.tcl \
+	FLOW_CTS_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/base/,cts_prepare.tcl cts_repair.tcl macro_branch.tcl)" \
+	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)"
+
+.PHONY: next-floorplan next-place next-cts next-recover next-route next-final next-views next-eco next-metal next-classes
+
+next-floorplan next-place next-cts next-recover next-route next-final next-views next-eco next-metal: next-%: synth
+	$(MAKE) --no-print-directory $* $(NEXT_FLOW)
+
+next-classes:
+	$(MAKE) --no-print-directory path-classes $(NEXT_FLOW)
+
+# the released base's frame for the frozen check: the floorplan of the released outline and macro places, with the
+# pins of the released pin table, its fixed cells only and no nets
+FRAME_WORK := $(CURDIR)/build/frame/flow
+
+.PHONY: base-frame
+
+base-frame: synth
+	$(MAKE) --no-print-directory floorplan FLOW_WORK=$(FRAME_WORK) FLOW_CONFIG=$(CURDIR)/flow/base/frame.mk \
+	  FLOW_VIEWS=$(CURDIR)/build/frame/views \
+	  FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(CURDIR)/flow/pins_copy.tcl"
+	$(PYTHON) scripts/frame_def.py $(FRAME_WORK)/2_floorplan.def build/frame/frame.def --fixed-only

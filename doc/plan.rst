@@ -1621,11 +1621,11 @@ Floorplan and placement are the released ones, and the new layout starts from th
 The settings are in ``flow/base/config.mk``, and the scripts of the tree, the branch and the recovery in ``flow/base/``.
 The other revisions keep their layouts and take these changes at their next rebuild.
 
-The released layout spent its area as follows (run record signoff-5, by the classes of the tables under Expected figures below):
+The released layout spent its area as follows (run record signoff-5, by the classes of ``scripts/area_classes.py``):
 
 - 2,386 hold buffers (204 um2), of which 1,573 at macro inputs, because the macros are clocked with their launching registers against a flat 50 ps hold time;
 - 589 clock buffers (106 um2) in an RVT tree with 282 to 301 ps of insertion at SS, eight levels deep;
-- 4,980 um2 of cells in all, with a setup slack of +27.6 ps at SS, so the logic and the repair's buffers are sized beyond what the period needs.
+- 4,980 um2 of cells in all, of them 2,266 um2 of logic and the repair's buffers and inverters, with a setup slack of +27.6 ps at SS, so many of these cells are larger than the period needs.
 
 The macros' clock branch
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1727,7 +1727,7 @@ Expected figures
 The expectation below puts the parts above together: the tree and the branch as the tree builder and the branch script gave them on the released placement, the hold classes that the later revisions' repair left at their port captures, and the recovery's saving at the tree stage.
 The measured figures are in run record recovery-1 (trial) and recovery-2 (sign-off).
 
-.. list-table:: Cell area by class (um2), released and expected; classes as the power breakdown names cells
+.. list-table:: Cell area by class (um2), released and expected, as ``scripts/area_classes.py`` counts it
    :header-rows: 1
 
    * - Class
@@ -1735,28 +1735,31 @@ The measured figures are in run record recovery-1 (trial) and recovery-2 (sign-o
      - Expected
    * - registers (scan flops and synchronizers)
      - 2,238.1
-     - 2,238
+     - 2,238.1
+   * - clock gates
+     - 11.5
+     - 11.5
    * - combinational logic
-     - 1,623.7
-     - 1,600
-   * - repair buffers and inverters, port buffers
-     - 714.4
-     - 640
+     - 1,815.2
+     - 1,800
+   * - repair buffers and inverters
+     - 450.7
+     - 395
+   * - port buffers
+     - 60.4
+     - 60
    * - hold buffers
      - 204.4
      - 65
    * - clock tree buffers
      - 105.7
      - 67
-   * - clock gates
-     - 11.5
-     - 11.5
    * - spare pool
      - 94.0
      - 94.0
-   * - total, sign-off's ``cell_area_um2`` (taps excluded)
+   * - total, sign-off's ``cell_area_um2`` (taps, decaps and fill left out)
      - 4,980.2
-     - about 4,715
+     - about 4,730
 
 .. list-table:: Hold buffers by endpoint class, released and expected
    :header-rows: 1

@@ -33,9 +33,10 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(sort $(FLOW_CONFIG) $(FLOW_ROOT
 PLACE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, scan_stitch.tcl spare_cells.tcl checks.tcl report_timing.tcl) \
 	$(FLOW_PLACE_EXTRA_INPUTS)
 CTS_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, cts_prepare.tcl cts_repair.tcl scan_reorder.tcl \
-	report_timing.tcl)
+	report_timing.tcl) $(FLOW_CTS_EXTRA_INPUTS)
 ROUTE_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, route_layers.tcl route_overflow.tcl report_timing.tcl) \
 	$(FLOW_ROUTE_EXTRA_INPUTS)
+RECOVER_INPUTS = $(FLOW_SDCS) $(FLOW_RECOVER_TCL) $(FLOW_ROOT)/flow/report_timing.tcl
 FINAL_INPUTS = $(FLOW_SDCS) $(addprefix $(FLOW_ROOT)/flow/, ir_drop.tcl power_activity.tcl) $(FLOW_ROOT)/scripts/clock_report.tcl \
 	$(FLOW_ROOT)/scripts/hold_report.tcl
 
@@ -76,6 +77,9 @@ $(FLOW_WORK)/cts.inputs: $(CTS_INPUTS) FORCE
 	$(content_stamp)
 
 $(FLOW_WORK)/route.inputs: $(ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(FLOW_WORK)/recover.inputs: $(RECOVER_INPUTS) FORCE
 	$(content_stamp)
 
 $(FLOW_WORK)/final.inputs: $(FINAL_INPUTS) FORCE
@@ -131,8 +135,26 @@ $(FLOW_WORK)/4_cts.odb: $(FLOW_WORK)/3_place.odb $(FLOW_WORK)/cts.inputs
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_WORK)/4_cts.sdc
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
+# area recovery, where a layout has it: its own database, which the router's stage then reads under the tree's name
+ROUTE_START = $(if $(FLOW_RECOVER_TCL),$(FLOW_WORK)/4_recover.odb,$(FLOW_WORK)/4_cts.odb)
+
+.PHONY: recover
+
+recover: $(ROUTE_START)
+
+$(FLOW_WORK)/4_recover.odb: $(FLOW_WORK)/4_cts.odb $(FLOW_WORK)/recover.inputs
+	rm -f $(FLOW_RESULTS)/4_2_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_WORK)/4_recover.*
+	cp $(FLOW_WORK)/4_cts.odb $(FLOW_RESULTS)/4_cts.odb
+	cp $(FLOW_WORK)/4_cts.sdc $(FLOW_RESULTS)/4_cts.sdc
+	$(ORFS_CORNERS) run RUN_SCRIPT=$(FLOW_RECOVER_TCL) RUN_LOG_NAME_STEM=4_3_recover
+	cp $(FLOW_RESULTS)/4_2_recover.odb $(FLOW_RESULTS)/4_cts.odb
+	cp $(FLOW_RESULTS)/4_2_recover.sdc $(FLOW_RESULTS)/4_cts.sdc
+	$(call stage_timing,cts,4_4_recovered)
+	cp $(FLOW_RESULTS)/4_2_recover.def $(FLOW_WORK)/4_recover.def
+	cp $(FLOW_RESULTS)/4_2_recover.odb $@
+
 # global route first, timed on its own, then detailed route and fill cells
-$(FLOW_WORK)/5_route.odb: $(FLOW_WORK)/4_cts.odb $(FLOW_WORK)/route.inputs
+$(FLOW_WORK)/5_route.odb: $(ROUTE_START) $(FLOW_WORK)/route.inputs
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/route.guide $(FLOW_WORK)/5_route.* \
 		$(FLOW_REPORTS)/congestion*.rpt
 	$(ORFS_CORNERS) grt

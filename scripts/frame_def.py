@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""The released block's frame for a derivative whose macros differ: the DEF with its die, rows, tracks, pins and
-cells, without its nets and groups and without the instances of the masters given, which the derivative's
-libraries lack."""
+"""The released block's frame for the frozen check: the DEF with its die, rows, tracks, pins and cells, without its
+nets and groups, and without the instances of the masters given, which a derivative's libraries may lack."""
 
 import argparse
 import sys
@@ -11,7 +10,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("output")
-    parser.add_argument("--drop-master", action="append", required=True)
+    parser.add_argument("--drop-master", action="append", default=[])
+    parser.add_argument("--fixed-only", action="store_true", help="keep only the cells that a floorplan fixes")
     args = parser.parse_args()
 
     with open(args.def_file) as source:
@@ -51,12 +51,14 @@ def main():
         words = component[0].split()
         if len(words) > 2 and words[2] in args.drop_master:
             dropped += 1
+        elif args.fixed_only and "+ FIXED" not in " ".join(component):
+            continue
         else:
             kept.append(component)
     if section is not None or not components:
         print(f"FAIL frame_def: {args.def_file} ends inside {section or 'no COMPONENTS section'}")
         return 1
-    if dropped == 0:
+    if args.drop_master and dropped == 0:
         print(f"FAIL frame_def: no instance of {', '.join(args.drop_master)} in {args.def_file}")
         return 1
     index = out.index(f"COMPONENTS {len(components)} ;")
@@ -65,8 +67,8 @@ def main():
         ["END COMPONENTS"]
     with open(args.output, "w") as target:
         target.write("\n".join(out))
-    print(f"frame_def: {len(kept)} cells kept, {dropped} instances of {', '.join(args.drop_master)} dropped, "
-          f"nets and groups left out")
+    dropped_text = f", {dropped} instances of {', '.join(args.drop_master)} dropped" if args.drop_master else ""
+    print(f"frame_def: {len(kept)} cells kept{dropped_text}, nets and groups left out")
     return 0
 
 

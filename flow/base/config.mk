@@ -1,0 +1,27 @@
+# the base's layout from release 1.6: the released floorplan and placement, a shorter clock tree with a branch
+# of the macros' own, hold repair to the later revisions' rule, and a recovery stage
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+TME_BASE := $(TME_FLOW)/base
+
+# clock tree in SLVT buffers, the macros on their own branch
+TME_TREE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+	BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS        = -max_skew 30 -buf_list {$(TME_TREE_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
+export PRE_CTS_TCL     = $(TME_BASE)/cts_prepare.tcl
+export POST_CTS_TCL    = $(TME_BASE)/cts_repair.tcl
+export TME_MACRO_EARLY  = 40
+export TME_MACRO_BUFFER = BUFx4f_ASAP7_75t_SL
+
+# hold after the tree and on the routed design, not at global route
+export PRE_GLOBAL_ROUTE_TCL   = $(TME_FLOW)/compact/global_route.tcl
+export HOLD_SLACK_MARGIN      = 8
+export SETUP_SLACK_MARGIN     = 20
+export POST_DETAIL_ROUTE_TCL  = $(TME_FLOW)/compact/route_repair.tcl
+export TME_ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export TME_ROUTE_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
+
+# recovery: sizes down where setup keeps the repair's margin and 5 ps for the
+# drift to global route, and where the slew stays within 90 ps
+export TME_RECOVER_MARGIN = 25
+export TME_RECOVER_SLEW   = 90
