@@ -506,3 +506,78 @@ The macro clock pin is 41.42 um up the pin edge, and the gate placement script t
 Not checked: placement, clock tree, routing, timing at any corner, the hold report and the drop of the derivative, and any gate-level simulation of it.
 The row count and tracks over the macros were computed from the scripts and the base's DEF, not from a floorplan of the derivative.
 The figures of findings 2 and 4 and of the hold class are estimates.
+
+Area recovery
+-------------
+
+The plan's section on area recovery was worked through on the layout that its scripts build (``flow/base/``, recovery log: 3,190 cells sized down, 68.2 um2 saved) and on release 1.5's layout.
+Routed figures were timed on extracted wires at SS and FF, and the tree and recovery stages on placed wires, as the flow times them.
+The tree database was timed again with the 11 branch buffers cut off, and the recovery loop was run again on the tree database and stopped before its repair of the limits.
+``flow/eco_voffset.tcl`` and ``flow/eco_seed.tcl`` were run unchanged on a copy of the new final database.
+Spare reach was taken from the floorplan check on both final DEFs, cell area from ``scripts/area_classes.py`` and the SLVT share from ``scripts/count_cells.py``.
+No sign-off run, workload power or gate-level simulation was made, and the timing scripts of the review are not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Covered by
+   * - 1
+     - The branch loads the tree that the tree builder balanced without it. Each branch buffer stands beside its macro pin, so the wire from the tap is a load of the tap net. The four tap nets gain 666 um of placed distance, 370 um of it on ``clknet_1_0__f_core_clk``, the die-middle buffer's net, for ``u_cb0``, ``u_cb1``, ``u_dw1``, ``u_dw2`` and ``u_nl`` (up to 117 um). On the tree database the registers' mean arrival is 200.1 ps at SS and 126.1 ps at FF with the branch cut off and 217.0 and 136.6 ps with it, and the register skew at SS grows from 19.4 to 26.5 ps. The routed layout has 195.6 to 226.4 ps at SS, a skew of 30.8 ps against the plan's bound of 30 ps (18.8 ps in release 1.5). Each macro's aim is set before the later taps are hung, so the launching registers of the first macros moved after their aim was set (``u_cb0`` from 121.8 to 132.0 ps at FF), and the routed lead at FF is 26.4 ps (``u_dw3``) to 55.8 ps (``u_dw2``), with five of the 11 macros more than 10 ps from the aim of 40 ps.
+     - moderate
+     - A BUFx12f at the tap drives the wire and a BUFx4f beside the pin drives the pin, so that a tap net gains one input pin. A BUFx12f at the tap alone, driving the pin over the wire, left macros up to 43 ps late even from the tree's root. The aims are taken again in a second pass once every buffer hangs on the tree.
+     - The clock report's register skew at SS and the hold report's macro minus launch for each macro, on the routed layout
+   * - 2
+     - The aim falls short of the plan's own bound. The derivation needs S = 42 ps for a register at the pin, the branch aims at 40 ps, and it aims against the mean of the launching registers, while the hold check takes each register's own arrival. The earliest launching registers of ``u_dw0`` and ``u_dw3`` arrive at 128.6 ps at FF, 6.2 ps ahead of ``u_dw0``'s mean, so these macros lead their earliest register by only 26.5 and 23.2 ps. The six hold buffers that drive macro pins serve exactly these two macros (four pins of ``u_dw0`` and two of ``u_dw3``). The plan's statement that no macro input needs a hold buffer also contradicts its expected class of under 50 (32 measured).
+     - minor
+     - The branch aims 42 ps ahead of each macro's earliest launching register, and takes a tap that lands late of the aim only where none lands within 4 ps early.
+     - The hold report's worst hold and class count at the macro inputs
+   * - 3
+     - The derivation of the port captures' gap quotes the compact derivative's figures as the released tree's. Release 1.5's hold report gives 21.3 ps for ``pix_data`` (143.8 ps early at the reference, 165.1 ps late at the captures) and 17.3 ps for ``fab_in_data``, not 25.4 and 16.2 ps. The new layout has 20.8 ps (121.5 to 142.3 ps) and 15.3 ps, not 19 and 15.5 ps. The shorter tree saves 0.5 ps on the pixel captures, and the classes stay as they were, 450 buffers on ``pix_data`` (447 released) and 224 on ``fab_in_data`` (227) against the expected 210.
+     - minor
+     - As proposed.
+     - The hold report's port lines (reference, capture and gap for each input port)
+   * - 4
+     - The plan does not say on which base the two late changes are made from release 1.6. The ECO and metal rules of ``flow/flow.mk`` take the base's final database, and both sign-off configurations start their frozen checks from ``build/flow/6_final.def``, so the 1.6 layout silently becomes the base of both revisions. Against release 1.5's final layout it has 16,903 of the 28,888 common cells moved and 5,606 resized, 3,863 removed and 1,737 added (269 of the 700 spares moved by legalization). A metal-only change made on it no longer fits release 1.5's base layers, and the ECO database is a new one that must pass sign-off again.
+     - major
+     - The plan states that both late changes are made again on the 1.6 base and signed off again with their frozen checks started from its DEF, and that a metal-only change for release 1.5 would need release 1.5's database, which the repository no longer builds, so the chip takes a base and its metal revision from the same release.
+     - The ECO's and the metal revision's sign-off runs on the 1.6 base, and the metal edit comparison against the base
+   * - 5
+     - The ECO fails the slew limit on the new base. Made with ``flow/eco_voffset.tcl`` on the new final database, the row path keeps 555.6 ps before and 167.8 ps after the change and the offset path 239.1 ps, but four pins are over 150 ps at SS on the window-row bit 3 net, which the INVx1 ``_39088_`` now drives to the reserve about 44 um away (10.3 fF): ``eco_voffset_carry_4/A`` and ``eco_voffset_half_3/A`` at 162.8 ps, ``_39656_/B1`` and ``_39088_/Y`` at 161.9 and 161.8 ps. An ECO made on an earlier build of the same scripts had 134.1 ps there (8.5 fF), so the margin rests on the router's path. The ECO has no repair of its own.
+     - moderate
+     - The ECO puts a BUFx4, or an INVx4 where the row arrives inverted, beside each row bit's driver, which adds five cells. Sign-off's electrical check judges the slew of its nets.
+     - The ECO sign-off's electrical check (slew in ``func`` at SS)
+   * - 6
+     - The recovery's margin rests on a drift that this layout does not show. Setup at SS was +24.2 ps after the stage, +32.9 ps at global route and +41.6 ps after routing and its repair, against the 5 ps allowed for placed to global-routed wires and the expected final 25 to 35 ps, so the final layout keeps about 17 ps more setup than the stage left for it, unrecovered. The repair of the limits after the stage (110 buffers, 8.7 um2) mends 318 slew violations of up to 352.1 ps (``u_result.occupied[0]``, a scan link from ``u_array.g_block_row[12].pixels[34]``) that the tree database already holds, as release 1.5's does. The loop itself left no violation, so the plan's take-back figures mix the two.
+     - minor
+     - The stage keeps the repair's margin of 20 ps, since the measured drift to global route was positive and the later repairs restore the margin where it is not. The tree stage repairs slew after the chains are ordered, so that the hold repair and the recovery time real slews, and the recovery log counts its own take-back apart.
+     - The recovery log and the stage timing after the tree, the recovery, global route and routing, in run record recovery-1
+   * - 7
+     - Further figures differ from the layouts. Register-to-macro setup at SS had 478.7 ps in release 1.5 (``u_tw1.write_data[9]``), not over 500 ps. The clock group of the flow's power report leaks 15.7 uW at TT against 0.25 uW in release 1.5, not under 0.01 mW. The static drop is compared with sign-off's 0.95%, while the flow's own analysis gives 3.49 mV (0.50%) on VDD in both layouts.
+     - minor
+     - As proposed.
+     - Run record recovery-2
+
+Each of the seven was fixed in the plan or the scripts, and the fourth attempt of the trial (run record recovery-1) was built with the fixes, ahead of the sign-off (run record recovery-2).
+
+These cases were worked without a failure.
+The worst register-to-macro setup at SS is 470.7 ps, from ``u_tw0.write_data[60]`` into ``wd_in[60]``, whose register is clocked behind the channel's data gate at 233.4 ps against the macro's 144.7 ps, so it loses 88.7 ps to the lead, and the class lost only 8 ps against the release because the release's hold buffers at the macro inputs are gone.
+Macro-to-register hold is +111.5 ps at FF and +60.7 ps at SS (``u_cb0`` into the array, 162.7 and 141.0 ps released), register-to-macro hold is +17.7 ps at FF and +88.7 ps at SS (``u_dw3``), and the read paths keep 510.8 to 729.7 ps of setup at SS.
+At SS the macros lead their registers by 44.8 to 89.7 ps, 1.53 to 1.70 times the lead at FF, as the plan derives, and no path runs from a port to a macro, from a macro to a port or from macro to macro.
+In ``shift`` the worst hold is +10.2 ps at FF as in ``func``, every scan link keeps at least 8 ps of hold, the scan links take 68 hold buffers (71 released), 498 links run between clock leaves (665 released), and no link is captured 8 ps or more after its launch.
+The recovery sized down 377 of the 528 cells of the ``scan_en`` tree, whose worst slew at a scan enable, timed with ``scan_en`` free, grew from 78.0 to 91.4 ps.
+``fab_clk`` reaches its registers at 136.4 to 140.5 ps at SS and 91.5 to 97.6 ps at FF, the block's worst hold is +10.2 ps at ``u_passthru.first_stage[263]``, and the fabric paths keep 276.5 ps of setup.
+The ECO's offset registers sit on the ``lambda_t`` leaf at 212.4 ps at SS and 136.1 ps at FF, as its other registers do, with +23.0 ps of hold at FF.
+The metal change took ten spares at 1.5 to 9.2 um from their pins, the seed registers keep +297.0 ps of setup and +42.3 ps of hold, and the queue's bit 33 keeps +130.2 and +45.9 ps (59.6 and 43.1 ps in release 1.5).
+Spare reach is 14.7 um for control and read-path registers and 30.3 um for the others in both final layouts, and 234 register endpoints have less than 105 ps of setup at SS against 316 in release 1.5, so a two-gate fix finds at least as much slack as before.
+The recovery kept hold, with 98 endpoints under 8 ps at FF before it and 95 after and the worst at +4.8 and +4.7 ps on placed wires.
+The final layout has no slew, capacitance or fanout violation, 820 hold buffers (32 in the macro-input class) against the expected 830, and 4,726.7 um2 of cells against the expected 4,730.
+Port registers lie within 15.5 ps of the mean arrival at SS against sign-off's 50 ps, the largest clock slew at TT is 34.5 ps at registers and 38.4 ps at macros, the SLVT share is 6.1% (4.7% released), and the drop is 3.49 mV on VDD and 3.43 mV on VSS, as in release 1.5.
+
+Not checked: sign-off of the new base, the ECO or the metal revision, workload power and its goal of 101.9 mW, and sign-off's own drop.
+Hold through the A inputs of the RVT XOR2 and XNOR2 cells at FF was not timed in either layout, because the timer finds no arc from A to Y for them in the fast RVT library.
+The recovery was not run at other margins or slew bounds, and the other revisions were not laid out.

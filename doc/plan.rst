@@ -678,7 +678,7 @@ The ECO script (``flow/eco_voffset.tcl``) makes the same change on the routed ba
 It finds each connection by query: the configuration registers' gated clock leaf, scan enable and reset from the ``lambda_t`` register, the ``pix_data`` bits from their input buffers, and the one input pin of ``u_dbank``'s input logic that each bit of the controller's window row reaches.
 The three offset registers are scan flops on the configuration clock leaf, placed beside the ``lambda_t`` register and linked into its scan chain just ahead of it.
 The add and clamp is a ripple adder of the sign-extended offset with a clamp on the carry out, 22 cells in the reserve.
-A strong inverter beside each offset register drives the offset across the macro row.
+A strong inverter beside each offset register drives the offset across the macro row, and from release 1.6 a strong buffer or inverter beside each row bit's driver drives the row to the reserve (section Area recovery, The late changes on the new base).
 Every base cell is locked while the new cells are legalized, the wires of the touched nets are removed, and the router takes up only those nets.
 Figures are in the ECO run record.
 
@@ -1641,17 +1641,20 @@ With the macro clocked S ahead of its registers, L\ :sub:`m` = L\ :sub:`r` - S, 
    1.05 S  >=  t\ :sub:`h` + u + m - 0.95 t\ :sub:`cq` + 0.10 L\ :sub:`r` - d  =  31 + 0.10 L\ :sub:`r` - d
 
 With the shorter tree's 135 ps at FF (next section), a register placed at the pin (d = 0) needs S = 42 ps, and the channel registers, whose paths have 10 to 25 ps of wire and buffering, need 20 to 32 ps.
-The branch therefore aims at S = 40 ps at FF against the mean arrival of each macro's launching registers, so that no macro input needs a hold buffer.
+The hold check takes each launching register's own arrival, so the branch aims at S = 42 ps at FF ahead of each macro's earliest launching register, which leaves no macro input in need of a hold buffer even where a register sits at the pin.
 
 Each macro's clock pin is taken off the clock net before the tree is built (``flow/base/cts_prepare.tcl``), so that the tree builder balances the registers alone.
-After the tree, each pin gets a buffer of its own (BUFx4f in SLVT, beside the pin), fed from the ungated tree net whose arrival puts the pin nearest the aim (``flow/base/macro_branch.tcl``).
+After the tree, each pin gets two buffers of its own in SLVT, fed from the ungated tree net whose arrival puts the pin nearest the aim (``flow/base/macro_branch.tcl``).
+A BUFx12f stands at the tap and drives the wire, up to about 120 um, so that the tap net gains one input pin and no wire, and the registers' arrivals stay as the tree builder balanced them.
+A BUFx4f beside the pin drives its 25 fF, since with that load at the far end of the wire even the tree's root left macros up to 43 ps late of their aim.
 The script finds the macros, their clock pins and their launching registers by query: the registers are the start points of the fan-in of the macro's other inputs, and the taps are the nets of the tree's buffers that no clock gate drives.
-It tries the nearest net of each arrival, measures the pin's arrival at FF with the placed wires, and moves to an earlier or later net by the error, in up to eight steps.
-The tree's levels at FF lie 20 to 30 ps apart, so each macro lands within about 10 ps of the aim, and the branch is a tap and one buffer deep, two to four levels above the registers' leaves.
+It tries the net of the nearest arrival, the nearer of two alike, measures the pin's arrival at FF with the placed wires, and moves to an earlier or later net by the error, in up to eight steps, taking a net that lands late of the aim only where none lands within 4 ps early.
+A second pass aims every macro again once all eleven buffers hang on the tree.
+The tree's levels at FF lie 20 to 30 ps apart, so a macro can land up to about 25 ps early of its aim, which costs only setup, and the branch is a tap and two buffers deep, two to four levels above the registers' leaves.
 
 The branch's lead grows with the corner, because its cells are a smaller share of its delay than the registers' path has.
 At SS the macros lead their registers by about 1.6 times the lead at FF, 50 to 90 ps.
-That comes off register-to-macro setup at SS: the channel registers' address, write data and enables against the macro's 50 ps setup time had over 500 ps of slack at 1.0 GHz, so the class keeps over 400 ps.
+That comes off register-to-macro setup at SS: the channel registers' address, write data and enables against the macro's 50 ps setup time had 478.7 ps of slack at 1.0 GHz in release 1.5 (``u_tw1.write_data[9]``), so the class keeps about 400 ps.
 The macro read paths gain the same lead, since the macro's 218 ps access (240 ps derated) starts earlier, and macro-to-register hold at FF keeps about 0.95 L\ :sub:`m` + 196 - 1.05 L\ :sub:`r` - 20, over 100 ps at the largest lead.
 
 The tree and the branch are built in the ``func`` constraints.
@@ -1690,12 +1693,13 @@ Built on the released placement with the macros taken off, RVT, LVT and SLVT lis
 
 The SLVT tree's root sits at the ``core_clk`` pin and drives a BUFx16f at the die's middle, which fans out to five buffers, one for each quarter of the die and one for the south-east corner where the neighbor line and the result port are.
 The 44 clock gates sit on these nets or one level below, the array's 16 row gates and the accumulate and result gates the highest, and the leaf buffers behind them drive the registers.
-The tree's 346 buffers are about 1.2% of the cells, so the SLVT share grows by that much, and their leakage is under 0.01 mW at TT.
+The tree's 346 buffers are about 1.2% of the cells, so the SLVT share grows by that much, and they leak about 16 uW at TT, against 0.25 uW for the RVT tree, a negligible share of the 1.44 mW of leakage.
 After the branch, the small gates' leaf buffers and repair, the registers are expected at about 205 to 230 ps at SS and 128 to 145 ps at FF.
 
 The ports' minimum input delay counts from the reference register's early arrival, and the hold check takes the capture's late arrival, so the derates give each capture a gap of about 0.1 L at FF.
-That was 25.4 ps with the released tree and becomes about 19 ps for ``pix_data`` (from 126.7 ps early at the reference to 145.8 ps late at the capture).
-The ``fab_clk`` tree is built from the same buffers, four levels from its west-edge pin, and reaches both pass-through stages at about 140 ps at SS and 97 ps at FF, against 216 and 120 ps, so its gap falls from 16.2 to about 15.5 ps.
+The hold reports of the routed layouts give 21.3 ps for ``pix_data`` in release 1.5 (143.8 ps early at the reference, 165.1 ps late at the captures) and 17.3 ps for ``fab_in_data``.
+The shorter tree takes off only about 0.1 of its own saving, 2 ps at FF, so the gap stays near 20 ps and the port classes of hold buffers stay near the released ones.
+The ``fab_clk`` tree is built from the same buffers, four levels from its west-edge pin, and reaches both pass-through stages at about 138 ps at SS and 95 ps at FF, against 216 and 120 ps, so its gap falls from 17.3 to about 15 ps.
 The pass-through stages keep one register each on every bit, with the first stage's hold set by the port and the second's by the first, so both stay on the fabric tree's leaves with no offset.
 
 The port captures
@@ -1712,14 +1716,16 @@ A recovery stage
 ~~~~~~~~~~~~~~~~
 
 After the tree and its repair, a stage of its own sizes cells down (``flow/base/recover.tcl``, database ``4_2_recover.odb``).
-It takes the logic and the repair's buffers and inverters, largest saving first, and replaces each by the smallest cell of the same function and threshold that keeps, on every path through it, setup slack of at least 25 ps at SS, a slew of at most 90 ps at its driver and loads, and its hold slack at the margin or its earlier value if that was less.
-The 25 ps are the repair's setup margin of 20 ps and 5 ps for the change from placed to global-routed wires, which was under 1 ps in the released layout and in the trial.
+It takes the logic and the repair's buffers and inverters, largest saving first, and replaces each by the smallest cell of the same function and threshold that keeps, on every path through it, setup slack of at least 20 ps at SS, a slew of at most 90 ps at its driver and loads, and its hold slack at the margin or its earlier value if that was less.
+The 20 ps are the repair's setup margin, with nothing added for the change to global-routed wires: in the trial global route raised the worst setup from the stage's +24.2 to +32.9 ps, and where it lowers a path, the setup repair at global route and the routed repair bring it back to the margin.
+``scan_en`` is left free in the stage, as in the tree's repair, so that its buffer tree carries a transition and keeps its sizes.
+The tree's stage repairs slew and load once the chains are ordered and before its hold repair, so that the hold repair and the recovery time the slews that routing will see, and what the repair of the limits adds after the recovery is the recovery's own cost.
 The slew bound keeps the stage clear of the limit of 150 ps with room for routing, so that the repair of slew and load that follows it adds little back.
 The tree, the branch, the clock gates, the registers, the hold buffers, the port buffers, the ties and the spare pool are left out, so the spare pool's cells and reach are unchanged.
 The stage uses the router's own sizing and timing commands, and its log gives the cells sized down and the area before and after the repair of the limits.
 
 With the tree's repair to 20 ps, about 4,500 cells have a smaller size, whose largest possible saving is about 137 um2.
-A slew bound of 60 ps left about 27 um2 of it, 90 ps about 80 um2, and no bound 127 um2, of which the repair of the limits then took back 68.
+In the trial, at a setup margin of 25 ps, a slew bound of 60 ps left about 27 um2 of it, 90 ps about 80 um2, and no bound 127 um2, of which the repair of the limits then took back 68.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -1775,7 +1781,7 @@ The measured figures are in run record recovery-1 (trial) and recovery-2 (sign-o
      - about 450
    * - ``fab_in_data`` captures
      - 227
-     - about 210
+     - about 225
    * - ``res_ready`` and ``pix_valid`` captures
      - 18
      - about 10
@@ -1787,7 +1793,7 @@ The measured figures are in run record recovery-1 (trial) and recovery-2 (sign-o
      - about 40
    * - total
      - 2,386
-     - about 830
+     - about 850
 
 The macro inputs keep a few buffers where a launching register sits at the pin, or where a macro lands late of its aim by the tree's level steps.
 
@@ -1823,9 +1829,20 @@ The macro inputs keep a few buffers where a launching register sits at the pin, 
      - about 101.4
 
 The clock tree's share falls with its 40% fewer buffers and its shorter wires, the logic's and the repair buffers' with their smaller sizes, and the macros' share follows no layout choice.
-The static drop follows the cells' current, which falls slightly, and the tree's buffers are spread as before, so it stays near the released 0.95%.
+The static drop follows the cells' current, which falls slightly, and the tree's buffers are spread as before, so it stays near the released figures: 0.95% in sign-off, with its supply points, and 3.49 mV (0.50%) on VDD in the flow's own analysis, which feeds the whole top grid.
 
-Setup at SS is expected between the recovery's 25 ps and about 35 ps, above the repair's margin of 20 ps, and hold at FF at the margin of 8 ps or a little above, against the released +27.6 and +7.3 ps.
+Setup at SS is expected a few picoseconds above the repair's margin of 20 ps, and hold at FF at the margin of 8 ps or a little above, against the released +27.6 and +7.3 ps.
+
+The late changes on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 both late changes are made again on the new base, by the same scripts, and signed off again, their frozen checks starting from the new base's final DEF.
+The new layout keeps the released outline, pins, macros and taps, but against release 1.5 about 17,000 of its cells have moved and 5,600 have another size, and 269 of the 700 spares stand elsewhere after legalization.
+A metal-only change for the 1.6 base is therefore made on the 1.6 database, and one for release 1.5 would need release 1.5's database, which the repository no longer builds: the chip takes a base and its metal revision from the same release.
+
+The ECO taps the window row where it enters each bank register's input logic and carries it to the reserve fence.
+In the new base the row's driver on that net can be a small inverter, because the recovery sized it down or never sized it up, and in the first ECO on the new layout an INVx1 drove 10.3 fF to the reserve 44 um away at 162.8 ps of slew at SS, over the limit of 150 ps.
+The ECO therefore puts a BUFx4 (or an INVx4 where the row arrives inverted) beside each row driver to drive the wire, as it does for the offset, which adds five cells to its 31 and moves none.
 
 The other revisions
 ~~~~~~~~~~~~~~~~~~~
