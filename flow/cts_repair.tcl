@@ -33,6 +33,10 @@ read_sdc $::env(TME_SDC)
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
+if { [info exists ::env(TME_TREE_REPAIR_DESIGN)] } {
+  repair_design
+  estimate_parasitics -placement
+}
 repair_timing_helper
 
 # repair can take out the buffer behind an input port, which every port

@@ -218,15 +218,17 @@ for {set bit 0} {$bit < 5} {incr bit} {
   lassign [lindex $hits 0] pin pin_parity
   utl::info FLW 903 "eco: row bit $bit enters at [[$pin getInst] getName]/[[$pin getMTerm] getName], parity $pin_parity"
 
-  # the controller's register has only QN, so parity 1 is the true row
+  # the controller's register has only QN, so parity 1 is the true row. the row's own driver may be a small
+  # cell, so a strong buffer or inverter beside it drives the wire to the reserve
   set net [$pin getNet]
+  lassign [[[driver_of $net] getInst] getLocation] driver_x driver_y
+  set true_row [new_net row_$bit]
   if { $pin_parity == 1 } {
-    lappend row_in $net
+    new_cell BUFx4 row_$bit $driver_x $driver_y [list A $net Y $true_row]
   } else {
-    set true_row [new_net row_$bit]
-    new_cell INVx1 row_$bit $reserve_x $reserve_y [list A $net Y $true_row]
-    lappend row_in $true_row
+    new_cell INVx4 row_$bit $driver_x $driver_y [list A $net Y $true_row]
   }
+  lappend row_in $true_row
   $pin disconnect
   lappend row_pins $pin
   lappend row_parities $pin_parity

@@ -13,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import count_cells  # noqa: E402
 import power_breakdown  # noqa: E402
 
-CLOCK_BUFFER = re.compile(r"^(clkbuf_.*|clkload\d+|macro_clock_buffer_\d+|.*_leaf)$")
+CLOCK_BUFFER = re.compile(r"^(clkbuf_.*|clkload\d+|macro_clock_(pin_)?buffer_\d+|.*_leaf)$")
 CLASSES = ["registers", "clock gates", "combinational logic", "repair buffers and inverters", "port buffers",
            "hold buffers", "clock tree buffers", "spare pool", "taps", "decaps and fill"]
 OUTSIDE = {"taps", "decaps and fill"}

@@ -10,8 +10,12 @@ TME_TREE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUF
 export CTS_ARGS        = -max_skew 30 -buf_list {$(TME_TREE_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL     = $(TME_BASE)/cts_prepare.tcl
 export POST_CTS_TCL    = $(TME_BASE)/cts_repair.tcl
-export TME_MACRO_EARLY  = 40
-export TME_MACRO_BUFFER = BUFx4f_ASAP7_75t_SL
+export TME_MACRO_EARLY  = 42
+export TME_MACRO_TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+export TME_MACRO_PIN_BUFFER = BUFx4f_ASAP7_75t_SL
+
+# slew repaired after the chains are ordered, ahead of the hold repair
+export TME_TREE_REPAIR_DESIGN = 1
 
 # hold after the tree and on the routed design, not at global route
 export PRE_GLOBAL_ROUTE_TCL   = $(TME_FLOW)/compact/global_route.tcl
@@ -21,7 +25,8 @@ export POST_DETAIL_ROUTE_TCL  = $(TME_FLOW)/compact/route_repair.tcl
 export TME_ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export TME_ROUTE_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 
-# recovery: sizes down where setup keeps the repair's margin and 5 ps for the
-# drift to global route, and where the slew stays within 90 ps
-export TME_RECOVER_MARGIN = 25
+# recovery: sizes down where setup keeps the repair's margin, since global
+# route and its repair raised the worst setup from there in the trial, and
+# where the slew stays within 90 ps
+export TME_RECOVER_MARGIN = $(SETUP_SLACK_MARGIN)
 export TME_RECOVER_SLEW   = 90

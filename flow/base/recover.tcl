@@ -163,15 +163,19 @@ foreach entry $candidates {
 }
 
 estimate_parasitics -placement
+set sized_area [total_area]
 utl::info FLW 891 [format "recovery: %d cells sized down, %.1f um2 of cells, %.1f um2 less" \
-  $resized [total_area] [expr { $start_area - [total_area] }]]
+  $resized $sized_area [expr { $start_area - $sized_area }]]
 
-# slew and load limits as the repair left them, then legal places
+# slew and load limits, then legal places; what the repair adds back is the
+# recovery's cost
 repair_design
+estimate_parasitics -placement
+utl::info FLW 892 [format "recovery: %.1f um2 of cells after the limits, %.1f um2 added back" \
+  [total_area] [expr { [total_area] - $sized_area }]]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-utl::info FLW 892 [format "recovery: %.1f um2 of cells after the limits" [total_area]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
