@@ -44,9 +44,9 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off of the final layout, then the project's own checks of what it does not measure
-signoff: final eco eco-synth metal metal-synth 1g2-final compact-final lp-final w32-final
+signoff: final base-frame eco eco-synth metal metal-synth 1g2-final compact-final lp-final w32-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report power-breakdown || status=1; \
+	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report power-breakdown area-classes || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  $(MAKE) --no-print-directory metal-signoff || status=1; \
 	  $(MAKE) --no-print-directory 1g2-signoff || status=1; \
@@ -524,21 +524,6 @@ runs/images/congestion_compact.png: build/compact/flow/6_final.odb scripts/layou
 runs/images/congestion.png: $(FLOW_WORK)/6_final.odb scripts/layout_picture.tcl flow/route_layers.tcl
 	mkdir -p $(@D)
 	DEF=$(FLOW_WORK)/6_final.def PNG=$@ WIDTH=900 CONGESTION=1 $(PICTURE) > build/flow/congestion_picture.log 2>&1
-
-# the base's next layout, built beside the released one until it signs off
-NEXT_WORK ?= $(CURDIR)/build/next/flow
-NEXT_FLOW = FLOW_WORK=$(NEXT_WORK) FLOW_CONFIG=$(CURDIR)/flow/base/config.mk FLOW_VIEWS=$(CURDIR)/build/next/views \
-	FLOW_RECOVER_TCL=$(CURDIR)/flow/base/recover.tcl \
-	FLOW_CTS_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/base/,cts_prepare.tcl cts_repair.tcl macro_branch.tcl)" \
-	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)"
-
-.PHONY: next-floorplan next-place next-cts next-recover next-route next-final next-views next-eco next-metal next-classes
-
-next-floorplan next-place next-cts next-recover next-route next-final next-views next-eco next-metal: next-%: synth
-	$(MAKE) --no-print-directory $* $(NEXT_FLOW)
-
-next-classes:
-	$(MAKE) --no-print-directory path-classes $(NEXT_FLOW)
 
 # the released base's frame for the frozen check: the floorplan of the released outline and macro places, with the
 # pins of the released pin table, its fixed cells only and no nets

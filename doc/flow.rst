@@ -27,14 +27,20 @@ Build targets
      - the floorplan and scan targets
    * - ``make early``
      - the early sign-off on the placed DEF
+   * - ``make cts``, ``make recover``
+     - the base's clock trees with the macros' branch and the repair after them, then the recovery stage, each with its own database in ``build/flow`` (settings in ``flow/base/config.mk``)
    * - ``make final``
-     - clock trees, routing, fill and GDS in ``build/flow``
+     - clock trees, recovery, routing with the routed repair, fill and GDS in ``build/flow``
+   * - ``make base-frame``
+     - the released base's frame for the base's frozen check: its floorplan with the released pin table, fixed cells only, in ``build/frame/frame.def``
+   * - ``make area-classes``
+     - cell area of a layout by class (``AREA_DEF``, the base's final DEF by default), which fails on a cell that it cannot classify
    * - ``make views``
      - the hand-off views of the final layout in ``build/views``: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner
    * - ``make handoff-check``
      - each hand-off SDC against its mode's constraints in fresh timing sessions, within 1 ps
    * - ``make signoff``
-     - the whole sign-off of the three revisions and the 1.2 GHz grade, each followed by the project's own checks, then the views of all four and the hand-off check
+     - the whole sign-off of all seven revisions, each followed by the project's own checks (the base's with its floorplan check, clock and hold reports, power breakdown and cell area by class), then the views of all seven and the hand-off check
    * - ``make eco-src``
      - ``eco/voffset.patch`` applied to a copy of the sources in ``build/eco/src``
    * - ``make eco-synth``
@@ -62,7 +68,7 @@ Build targets
    * - ``make congestion-picture``
      - the global-route congestion map in ``runs/images``
    * - ``make clock-report``, ``make hold-report``
-     - clock arrival and skew per corner, and hold buffers by the pins they serve
+     - clock arrival and skew per corner, and hold buffers by the pins they serve, held to at most 1,200 and at most 300 at macro inputs
    * - ``make unit-cells``
      - synthesized cells per unit
    * - ``make 1g2-synth``

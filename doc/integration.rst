@@ -212,7 +212,7 @@ The chip need not relate or balance them to each other.
 In the ``shift`` mode both run at 10 ns with ``scan_en`` high.
 Every clock gate in the block is open while ``scan_en`` is high.
 
-.. list-table:: Insertion delay, the mean clock arrival at the registers (ps), from sign-off
+.. list-table:: Insertion delay, the mean clock arrival at the registers (ps), from the clock report of the signed-off layout (run record recovery-2)
    :header-rows: 1
 
    * - Clock
@@ -221,18 +221,23 @@ Every clock gate in the block is open while ``scan_en`` is high.
      - FF
      - Skew at SS
    * - ``core_clk``
-     - 288.7
-     - 203.5
-     - 155.4
-     - 19.1
+     - 207.1
+     - 157.2
+     - 130.8
+     - 25.5
    * - ``fab_clk``
-     - 215.1
-     - 154.8
-     - 120.6
-     -
+     - 139.4
+     - 110.3
+     - 95.4
+     - 5.0
 
-The 11 macros' clock pins arrive within the registers' spread at every corner.
-The largest clock-pin slew at TT is 27.2 ps.
+The 11 macros' clock pins arrive ahead of the registers, 142.0 ps at SS and 88.5 ps at FF on average, on a branch of their own that keeps their hold inside the block.
+They are no ports, so the chip sees only the registers' insertion delay.
+The largest clock-pin slew at TT is 37.9 ps.
+
+Release 1.6 laid the base out again in the same outline, with the same pins, pin order, macro places and function, and with a shorter clock tree: the insertion delay fell by 81.6 ps at SS, 46.3 ps at TT and 24.6 ps at FF on ``core_clk``, and by 75.7, 44.5 and 25.2 ps on ``fab_clk``, against release 1.5.
+The Liberty views carry the new insertion delays, so a chip tree that was balanced to release 1.5's views must be balanced again, and the ECO and metal revisions of release 1.6 are made on this layout, not on release 1.5's.
+The port budgets count from the registers' mean arrival and are unchanged.
 
 There are nine scan chains.
 ``scan_in[7:0]`` and ``scan_out[7:0]`` belong to the eight chains on ``core_clk``, and bit 8 to the chain on ``fab_clk``, which holds the 576 pass-through flops.
@@ -434,7 +439,7 @@ The derivative draws the base's power in 80% of the area, so its supply current 
    :header-rows: 1
 
    * - Item
-     - Base
+     - Base, release 1.5
      - Derivative
    * - workload power at TT, of it macros
      - 101.9 mW, 88.3 mW
@@ -495,7 +500,7 @@ The kit's macro model charges its clock pin on every edge, chip enable or not, s
    :header-rows: 1
 
    * - Item
-     - Base
+     - Base, release 1.5
      - Low-power revision
    * - workload power at TT, of it macros
      - 101.9 mW, 88.3 mW
@@ -514,7 +519,7 @@ The kit's macro model charges its clock pin on every edge, chip enable or not, s
      - within 8.7 ps
 
 The revision's drop is an average over the workload, and in a phase that accesses every window macro the block draws about the base's current, which the base's 0.95% bounds.
-Its insertion delay is 43 ps longer at SS than the base's, and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
+Its insertion delay is 43 ps longer at SS than that of release 1.5's base, and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
 
 .. list-table:: Port timing inside the low-power revision with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
    :header-rows: 1
@@ -574,7 +579,7 @@ The block's GDS holds each macro as an empty cell, as for the other revisions (s
    :header-rows: 1
 
    * - Item
-     - Base
+     - Base, release 1.5
      - Derivative
    * - workload power at TT, of it macros
      - 101.9 mW, 88.3 mW
@@ -595,7 +600,7 @@ The block's GDS holds each macro as an empty cell, as for the other revisions (s
 The specification gives figures for the 256x64 and 128x64 macros only, so the derivative charges 3 mW for each 256x32 macro, the 256x64's 6 mW by bits, and the macro figure stays 57 mW in all.
 Each window macro is clocked only in the cycles that read or write it, and a read leaves one of the window's eight macros without chip enable, because the word it holds is not used.
 The macros' power is the specification's figure with what their Liberty adds, so the power and the drop are estimates.
-The insertion delay is 33 ps longer at SS than the base's, and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
+The insertion delay is 33 ps longer at SS than that of release 1.5's base, and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
 
 .. list-table:: Port timing inside the derivative with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
    :header-rows: 1

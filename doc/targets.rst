@@ -27,7 +27,7 @@ Figures
 -------
 
 The table below gives each target with the figure that each revision reached.
-The first row names the run record of each column: the base, ECO and metal revisions' figures come from the sign-off runs of ``runs/signoff-5.rst`` (flow of commit ``347a645``), the grade's from ``runs/grade-2.rst`` (flow of commit ``a425bc5``), the compact derivative's from ``runs/compact-2.rst`` (flow of commit ``65fe59e``), the low-power revision's from ``runs/lp-2.rst`` (flow of commit ``d5105c1``) and the 256x32 window derivative's from ``runs/w32-2.rst`` (flow of commit ``2ee5b35``), all kept in ``runs/signoff.csv``.
+The first row names the run record of each column: the base, ECO and metal revisions' figures come from the sign-off runs of ``runs/recovery-2.rst`` (flow of commit ``3422860`` with the base's flow made the default), the grade's from ``runs/grade-2.rst`` (flow of commit ``a425bc5``), the compact derivative's from ``runs/compact-2.rst`` (flow of commit ``65fe59e``), the low-power revision's from ``runs/lp-2.rst`` (flow of commit ``d5105c1``) and the 256x32 window derivative's from ``runs/w32-2.rst`` (flow of commit ``2ee5b35``), all kept in ``runs/signoff.csv``.
 A figure that another run made names that run in its cell, and the last column gives the check or script that measures it.
 Where the ECO or metal revision reads "the same" or "unchanged", its figure is the base revision's.
 Paths through the SRAMs, the macros' power and the static drop rest on the kit's typical-only SRAM views and the specification's macro power, so they are estimates.
@@ -47,9 +47,9 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - Source
    * - sign-off run
      -
-     - ``runs/signoff-5.rst``
-     - ``runs/signoff-5.rst``
-     - ``runs/signoff-5.rst``
+     - ``runs/recovery-2.rst``
+     - ``runs/recovery-2.rst``
+     - ``runs/recovery-2.rst``
      - ``runs/grade-2.rst``
      - ``runs/compact-2.rst``
      - ``runs/lp-2.rst``
@@ -57,9 +57,9 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - each column's figures, unless its cell names another run
    * - ``core_clk`` setup at SS
      - 1.0 GHz (grade: 1.2 GHz), 30 ps uncertainty, 5% OCV
-     - +27.6 ps worst, 0 total
-     - +27.6 ps
-     - +26.5 ps
+     - +37.1 ps worst, 0 total
+     - +37.1 ps
+     - +37.1 ps
      - +18.5 ps at 833 ps, 0 total
      - +45.6 ps, 0 total
      - +42.6 ps, 0 total
@@ -67,9 +67,9 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - sign-off
    * - ``fab_clk`` setup at SS
      - 800 MHz, 25 ps uncertainty
-     - +358.7 ps
-     - +358.7 ps
-     - +358.7 ps
+     - +345.2 ps
+     - +345.2 ps
+     - +345.2 ps
      - +367.8 ps
      - +340.8 ps
      - +351.5 ps (the flow's final timing report)
@@ -77,7 +77,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - sign-off
    * - hold at SS and FF
      - 10 ps uncertainty
-     - +23.0 ps at SS, +7.3 ps at FF
+     - +28.0 ps at SS, +10.6 ps at FF
      - the same
      - the same
      - +32.7 ps at SS, +12.2 ps at FF
@@ -87,7 +87,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - sign-off
    * - shift mode at 100 MHz
      - setup and hold
-     - +935.6 ps setup, +7.3 ps hold
+     - +935.4 ps setup, +10.6 ps hold
      - the same
      - the same
      - +933.1 ps setup, +12.2 ps hold
@@ -97,9 +97,9 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - sign-off
    * - port budgets
      - pixel 450 ps, result 400 ps (grade: 375 and 333 ps), fabric 600 ps, scan 4 ns
-     - met; port-register skew 9.7 ps
-     - met; 9.7 ps
-     - met; 9.7 ps
+     - met; port-register skew 11.5 ps
+     - met; 11.5 ps
+     - met; 11.5 ps
      - pixel 375 ps, result 333 ps: met; 12.2 ps
      - met; 7.9 ps
      - met; 8.7 ps
@@ -117,19 +117,29 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - testbench ``+test=workload``, sign-off
    * - cells
      - about 50,000, corrected to about 22,500 synthesized at 10 candidates
-     - 21,945 synthesized, 32,740 placed (700 spares)
-     - 22,455 synthesized, 32,771 placed
-     - 22,572 synthesized (reference), 32,740 placed
+     - 21,945 synthesized, 30,253 placed (700 spares)
+     - 22,455 synthesized, 30,289 placed
+     - 22,572 synthesized (reference), 30,253 placed
      - 24,748 synthesized, 36,004 placed (742 spares)
      - 21,945 synthesized (the base's netlist), 31,907 placed (700 spares)
      - 22,449 synthesized, 32,847 placed (742 spares)
      - 22,217 synthesized, 33,599 placed (728 spares)
      - sign-off, ``scripts/count_cells.py``, ``doc/plan.rst`` (Size)
+   * - cell area
+     - base from release 1.6: at most 4,750 um2 (release 1.5: 4,980.2 um2), none of it from the spare pool, taps, decaps or fill
+     - 4,717.7 um2
+     - 4,722.7 um2
+     - 4,717.7 um2
+     - 5,291.0 um2
+     - 4,923.8 um2
+     - 5,014.0 um2
+     - 5,024.4 um2
+     - sign-off goal ``cell_area_um2``, ``make area-classes``
    * - starting utilization
      - 52% (compact: at least 65%)
-     - 52.05% at the frozen outline (``runs/route-2.rst``), 56.9% final
-     - 56.9% final
-     - 56.9% final
+     - 52.05% at the frozen outline (``runs/route-2.rst``), 55.6% final
+     - 55.6% final
+     - 55.6% final
      - 53.2% in the released outline, 58.4% final
      - 65.2% in its own outline, 71.0% final
      - 52.1% in the released outline, 57.0% final
@@ -147,9 +157,9 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - sign-off goal ``die_area_um2``
    * - SLVT share
      - at most 32%
-     - 4.7% of the final netlist's cells
-     - 4.7%
-     - 4.7%
+     - 5.5% of the final netlist's cells
+     - 5.5%
+     - 5.5%
      - 20.9% synthesized, 10.3% final
      - 8.5%
      - 11.4% synthesized, 4.6% final
@@ -167,7 +177,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - sign-off
    * - global route
      - no overflow before detailed routing
-     - none (``runs/spares-1.rst``)
+     - none (``runs/recovery-1.rst``)
      - incremental, none new
      - incremental, none new
      - none
@@ -187,7 +197,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - sign-off
    * - clock tree
      -
-     - skew 19.1 ps, latency 289 ps at SS, slew 27.2 ps at TT
+     - skew 25.5 ps, latency 207 ps at SS, slew 33.6 ps at TT; macros on their own branch, 37.5 to 55.1 ps ahead of their registers at FF
      - frozen
      - frozen but three new sinks
      - skew 20.1 ps, latency 283 ps at SS, slew 35.3 ps at TT
@@ -197,7 +207,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - sign-off, ``make clock-report``
    * - hold repair
      -
-     - 2,386 hold buffers, 58 on scan links
+     - 720 hold buffers, none at macro inputs, 66 on scan links (release 1.5: 2,386)
      - frozen, none added
      - frozen, none added
      - 3,025 hold buffers, 119 on scan links
@@ -227,9 +237,9 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - ``make reset-check``
    * - power
      - low-power revision: at most 85 mW on the workload at TT; 256x32 window derivative: at most 101.9 mW
-     - 101.9 mW on the workload at TT
-     - 101.9 mW
-     - 101.9 mW
+     - 101.6 mW on the workload at TT
+     - 101.6 mW
+     - 101.6 mW
      - 122.7 mW on the workload at TT (macros 105.6 mW)
      - 101.7 mW on the workload at TT
      - 83.5 mW on the workload at TT (macros 69.7 mW)
@@ -237,7 +247,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - sign-off
    * - spare pool
      -
-     - 50 clusters; control registers within 14.7 um of one, all within 29.9 um
+     - 50 clusters; control registers within 14.7 um of one, all within 30.2 um
      -
      - 10 spares used, 0 cells added (``runs/metal-1.rst``)
      - 53 clusters; control registers within 15.0 um, all within 28.9 um
@@ -248,7 +258,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
    * - ECO size
      - at most 150 cells added, 300 moved
      -
-     - 31 added, 0 moved
+     - 36 added, 0 moved
      - 0 added, 0 moved
      -
      -
@@ -280,18 +290,16 @@ The GDS holds the SRAM macros as empty cells, since the kit has no layout for th
 In four-state simulation from power-up, the memory wrappers' assertion fires on unknown enables before the testbench's first reset, in every revision.
 The project's own simulations therefore start registers at 0, and sign-off's testbench runs in two states.
 
-The base's worst hold slack at FF is +7.3 ps, inside the SAD array, and ``runs/route-3.rst`` says what would come next on those paths.
-The grade keeps +12.2 ps.
-
-The base's tightest port-facing path, ``pix_data[2]`` into ``u_loader.state[2]``, has +27.9 ps at SS, of which three hold buffers take 116 ps.
-The grade's repair keeps hold buffers off such paths, and the base takes it at its next layout rebuild (the plan, section The 1.2 GHz grade).
+Release 1.6 laid the base out again with a shorter tree, a clock branch of the macros' own, the grade's repair and a recovery stage (``runs/recovery-2.rst``): its hold at FF is +10.6 ps, against release 1.5's +7.3 ps, and ``pix_data[2]`` into ``u_loader.state[2]`` carries no hold buffer.
+Its port captures keep 617 hold buffers (425 on ``pix_data``, 186 on ``fab_in_data``, 6 on the other inputs), because the ports' minimum delay of 0 counts from the reference register's early clock arrival and the derates leave each capture a gap of about 21 ps at FF, which the shorter tree reduced by under 1 ps.
+The other revisions keep release 1.5's tree and hold repair until their next rebuild (the plan, section Area recovery, The other revisions).
 
 The grade's tightest paths are pixel inputs with +18.5 ps at SS, and its macro-pin hold figures rest on typical-only SRAM views.
 Chip-level flat timing of either grade was not run.
 
 The compact derivative's global route ends with 1 M4 edge over capacity at a channel's pin front, which detailed routing clears.
-It has 2,764 hold buffers against the base's 2,386, most at the macros' inputs, whose model has a flat 50 ps hold time.
-Clocking the macros early by hanging them on the register tree raised the count, and a clock branch of their own was not built (the plan, section The compact derivative).
+It has 2,764 hold buffers, most at the macros' inputs, whose model has a flat 50 ps hold time.
+Clocking the macros early by hanging them on the register tree raised the count; the base's clock branch of the macros' own (release 1.6) took its macro-input class from 1,573 to 0 and is left for the derivative's next rebuild.
 
 The low-power revision saves 18.6 mW of the kit macro model's clock-pin charge, which stands for a compiled SRAM's enable gating, and ends 1.5 mW under its goal.
 Its identity with the base at the ports is shown over the testbench's twelve tests, also with random words in place of unknown read data, and is not proved (the plan, section The low-power revision).

@@ -6,11 +6,18 @@ FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/triangle_me.v
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
 FLOW_SDCS    ?= $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc
 FLOW_THREADS ?= 8
-FLOW_CONFIG  ?= $(FLOW_ROOT)/flow/config.mk
+FLOW_CONFIG  ?= $(FLOW_ROOT)/flow/base/config.mk
 FLOW_VIEWS   ?= $(FLOW_ROOT)/build/views
 FLOW_OUTLINE ?= $(FLOW_ROOT)/flow/outline.tcl
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/triangle_me/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/triangle_me/base
+
+# the base's own tree, recovery and routed repair, which the other revisions' configurations leave out
+ifeq ($(FLOW_CONFIG),$(FLOW_ROOT)/flow/base/config.mk)
+FLOW_RECOVER_TCL ?= $(FLOW_ROOT)/flow/base/recover.tcl
+FLOW_CTS_EXTRA_INPUTS ?= $(addprefix $(FLOW_ROOT)/flow/base/,cts_prepare.tcl cts_repair.tcl macro_branch.tcl)
+FLOW_ROUTE_EXTRA_INPUTS ?= $(addprefix $(FLOW_ROOT)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)
+endif
 
 # the platform sets DONT_USE_CELLS itself, so it is given on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -364,6 +364,26 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 4,980 (base), 5,291 (grade), 4,924 (compact), 5,014 (low-power), 5,024 (256x32)
      - release-6
+   * - area recovery of the base, trial
+     - the released netlist and placement, four attempts
+     - GDS
+     - +40.9, +35.3, +41.6, +29.7 (flow, routed)
+     - 0
+     - +11.0, +10.9, +10.8, +10.9 ps (FF, flow)
+     - none
+     - not run
+     - 4,790, 4,719, 4,727, 4,718
+     - recovery-1
+   * - area recovery of the base, sign-off with both late changes
+     - commit 3422860, the base's flow made the default
+     - sign-off, PASS, three revisions
+     - +37.1 (base, ECO, metal)
+     - 0
+     - +10.6 ps (FF)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,718 (base), 4,723 (ECO), 4,718 (metal)
+     - recovery-2
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision are kept in ``signoff.csv`` for the sign-off's record check.

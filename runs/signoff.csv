@@ -1,46 +1,46 @@
 name,figure,value
 triangle_me,bench_block_cycles,2196
-triangle_me,cell_area_um2,4980.18
+triangle_me,cell_area_um2,4717.74
 triangle_me,core_area_um2,20714
 triangle_me,die_area_um2,21353.3
 triangle_me,excepted_endpoints,8
 triangle_me,exceptions,6
-triangle_me,hold_slack_ns,0.007272
+triangle_me,hold_slack_ns,0.010643
 triangle_me,max_delays_ns,1
 triangle_me,period_ns,1
-triangle_me,power_mw,101.934
-triangle_me,setup_slack_ns,0.027567
+triangle_me,power_mw,101.581
+triangle_me,setup_slack_ns,0.037114
 triangle_me,synth_cells,21945
 triangle_me,timed_endpoints,26884
-triangle_me,wire_length_um,320911
+triangle_me,wire_length_um,315270
 triangle_me-eco,bench_block_cycles,2196
-triangle_me-eco,cell_area_um2,4984.64
+triangle_me-eco,cell_area_um2,4722.71
 triangle_me-eco,core_area_um2,20714
 triangle_me-eco,die_area_um2,21353.3
 triangle_me-eco,excepted_endpoints,8
 triangle_me-eco,exceptions,6
-triangle_me-eco,hold_slack_ns,0.007272
+triangle_me-eco,hold_slack_ns,0.010643
 triangle_me-eco,max_delays_ns,1
 triangle_me-eco,period_ns,1
-triangle_me-eco,power_mw,101.944
-triangle_me-eco,setup_slack_ns,0.027566
+triangle_me-eco,power_mw,101.595
+triangle_me-eco,setup_slack_ns,0.037114
 triangle_me-eco,synth_cells,22455
 triangle_me-eco,timed_endpoints,26896
-triangle_me-eco,wire_length_um,321712
+triangle_me-eco,wire_length_um,316221
 triangle_me-metal,bench_block_cycles,2196
-triangle_me-metal,cell_area_um2,4980.18
+triangle_me-metal,cell_area_um2,4717.74
 triangle_me-metal,core_area_um2,20714
 triangle_me-metal,die_area_um2,21353.3
 triangle_me-metal,excepted_endpoints,8
 triangle_me-metal,exceptions,6
-triangle_me-metal,hold_slack_ns,0.007272
+triangle_me-metal,hold_slack_ns,0.010643
 triangle_me-metal,max_delays_ns,1
 triangle_me-metal,period_ns,1
-triangle_me-metal,power_mw,101.939
-triangle_me-metal,setup_slack_ns,0.026548
+triangle_me-metal,power_mw,101.587
+triangle_me-metal,setup_slack_ns,0.037114
 triangle_me-metal,synth_cells,22572
 triangle_me-metal,timed_endpoints,26898
-triangle_me-metal,wire_length_um,321183
+triangle_me-metal,wire_length_um,315543
 triangle_me_1g2,bench_block_cycles,2196
 triangle_me_1g2,cell_area_um2,5290.97
 triangle_me_1g2,core_area_um2,20714

@@ -11,9 +11,9 @@ Its seven revisions are described in [doc/targets.rst](doc/targets.rst).
 
 | Revision | Setup at SS (`core_clk` worst) | Hold at FF (worst) | Power on the workload at TT | Die area | Placed cells | Block cycles | Verdict |
 |---|---|---|---|---|---|---|---|
-| base | +27.6 ps | +7.3 ps | 101.9 mW | 21,353 um2 | 32,740 | 2,196 | SIGNOFF PASS, [runs/signoff-5.rst](runs/signoff-5.rst) |
-| ECO | +27.6 ps | +7.3 ps | 101.9 mW | 21,353 um2 | 32,771 | 2,196 | SIGNOFF PASS, [runs/signoff-5.rst](runs/signoff-5.rst) |
-| metal | +26.5 ps | +7.3 ps | 101.9 mW | 21,353 um2 | 32,740 | 2,196 | SIGNOFF PASS, [runs/signoff-5.rst](runs/signoff-5.rst) |
+| base | +37.1 ps | +10.6 ps | 101.6 mW | 21,353 um2 | 30,253 | 2,196 | SIGNOFF PASS, [runs/recovery-2.rst](runs/recovery-2.rst) |
+| ECO | +37.1 ps | +10.6 ps | 101.6 mW | 21,353 um2 | 30,289 | 2,196 | SIGNOFF PASS, [runs/recovery-2.rst](runs/recovery-2.rst) |
+| metal | +37.1 ps | +10.6 ps | 101.6 mW | 21,353 um2 | 30,253 | 2,196 | SIGNOFF PASS, [runs/recovery-2.rst](runs/recovery-2.rst) |
 | 1.2 GHz grade | +18.5 ps at 833 ps | +12.2 ps | 122.7 mW | 21,353 um2 | 36,004 | 2,196 | SIGNOFF PASS, [runs/grade-2.rst](runs/grade-2.rst) |
 | compact derivative | +45.6 ps | +11.9 ps | 101.7 mW | 17,058 um2 | 31,907 | 2,196 | SIGNOFF PASS, [runs/compact-2.rst](runs/compact-2.rst) |
 | low-power revision | +42.6 ps | +11.5 ps | 83.5 mW (goal at most 85) | 21,353 um2 | 32,847 | 2,196 | SIGNOFF PASS, [runs/lp-2.rst](runs/lp-2.rst) |
@@ -25,6 +25,7 @@ Paths through the SRAMs, macro power and IR drop rest on typical-only SRAM views
 
 Release 1.5 is commit `c8cec4c` ([runs/release-6.rst](runs/release-6.rst)).
 Its release run rebuilt all seven revisions from a clean checkout, each passed sign-off, and nothing is open in `signoff/pending`.
+For release 1.6 the base was laid out again with 5.3% less cell area (4,717.7 against 4,980.2 um2) and 720 hold buffers against 2,386, and both late changes were made again on it ([runs/recovery-2.rst](runs/recovery-2.rst)); release 1.6's release run from a clean checkout is still to come.
 [runs/runs.rst](runs/runs.rst) holds the table of all runs.
 
 ## Building and testing
@@ -43,9 +44,9 @@ Details are in [doc/targets.rst](doc/targets.rst), section Open items.
 - About 22,000 cells are synthesized against the specification's 50,000.
 - The GDS holds the SRAM macros as empty cells.
 - Four-state simulation trips the memory wrappers' assertion before reset.
-- The base's hold at FF is +7.3 ps, and its `pix_data[2]` path spends 116 ps in hold buffers.
 - Neither grade has had chip-level flat timing.
-- The compact derivative needs 2,764 hold buffers, the base 2,386.
+- The other revisions keep release 1.5's tree and hold repair until their next rebuild (the compact derivative has 2,764 hold buffers, the base now 720).
+- The base's port captures keep 617 hold buffers, set by the ports' minimum delay of 0.
 - The low-power saving rests on the kit's macro model, and its clock tree is 43 ps longer.
 - The 256x32 macros' power is scaled from the 256x64 figure.
 - The low-power and 256x32 revisions are simulated, not proved, equal to the base.
