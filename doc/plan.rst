@@ -283,11 +283,11 @@ Clocks, resets and modes
 The clocks are asynchronous, and no signal crosses between them.
 Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with OCV.
 
-Each clock has one tree, built with its skew bounded to 30 ps and its wires estimated on M5, the layer of the tree's upper levels.
-The 11 SRAM clock pins are leaves of the ``core_clk`` register tree.
-In the first routed run, three ways of taking them off the tree and connecting them afterwards each made the register skew worse, at 27, 52 and 89 ps.
+Each clock has one tree of SLVT buffers, built with its skew bounded to 30 ps and its wires estimated on M5, the layer of the tree's upper levels.
+The 11 SRAM clock pins are taken off the tree while it is built and get a branch of their own, two buffers deep from a tap of the tree, that clocks each macro about 40 ps ahead of its launching registers at FF, so that the macros' flat 50 ps hold time needs no hold buffers (section Area recovery).
+Up to release 1.5 the macros' pins were leaves of the register tree, in RVT buffers, with the registers at 282 to 301 ps at SS.
 
-.. list-table:: Clock arrival (ps), measured in the closure run of the base
+.. list-table:: Clock arrival (ps), from the clock report of the base's signed-off layout (run record recovery-2)
    :header-rows: 1
 
    * - Clock pins
@@ -295,20 +295,19 @@ In the first routed run, three ways of taking them off the tree and connecting t
      - TT
      - FF
    * - ``core_clk``, 5,559 registers
-     - 293 to 313, skew 19.9
-     - 206 to 225, skew 18.5
-     - 156 to 174, skew 17.7
+     - 195 to 221, skew 25.5
+     - 147 to 168, skew 21.4
+     - 121 to 140, skew 19.2
    * - ``core_clk``, 11 macros
-     - 300 to 311, skew 11.3
-     - 212 to 222, skew 9.5
-     - 163 to 171, skew 8.5
+     - 120 to 148, mean 142.0
+     - 92 to 112, mean 107.2
+     - 77 to 93, mean 88.5
    * - ``fab_clk``, 578 registers
-     - 208 to 212, skew 3.6
-     - 152 to 156, skew 3.6
-     - 120 to 124, skew 4.4
+     - 137 to 142, skew 5.0
+     - 108 to 112, skew 4.0
+     - 93 to 97, skew 3.6
 
-The macros' clock arrives within the registers' spread at every corner.
-The largest clock-pin slew at TT is 28.1 ps.
+The largest clock-pin slew at TT is 37.9 ps.
 
 Each reset pin can change at any time and is sampled by a two-stage synchronizer on its own clock, in both directions.
 The reset therefore takes effect two edges after the pin falls and ends two edges after it rises, and the pin must stay low for at least two periods.
@@ -469,27 +468,38 @@ Each pass-through stage is fenced in a band 10.8 um tall just above the row.
 Its 288 scan flops of 0.36 um2 at half density need 19.4 um of that band, and each fence is 20 um wide, in the west corner of the north band for stage one and the east corner for stage two.
 The bus runs from stage one to stage two on M6 across the block, at most about 178 um without repeaters, which takes about 35 ps of the 1.25 ns fabric cycle (an estimate).
 
-.. list-table:: Final layout of the base, measured in the base with its spare pool and its sign-off
+.. list-table:: Final layout of the base, from its sign-off (run record recovery-2), with release 1.5's
    :header-rows: 1
 
    * - Item
-     - Value
+     - Release 1.6
+     - Release 1.5
    * - cells, without macros, fill and taps
-     - 32,740, of them 700 spare cells
+     - 30,253, of them 700 spare cells
+     - 32,740
+   * - cell area
+     - 4,717.7 um2
+     - 4,980.2 um2
    * - buffers
-     - 6,102, of them 2,386 hold buffers and 589 in the clock trees
+     - 4,313, of them 720 hold buffers and 368 in the clock trees
+     - 6,102, of them 2,386 and 589
    * - SLVT cells
+     - 5.5%
      - 4.7%
    * - worst setup slack, ``func``, SS
+     - +37.1 ps
      - +27.6 ps
    * - worst hold slack, SS and FF
+     - +28.0 and +10.6 ps
      - +23.0 and +7.3 ps
    * - global route overflow
      - none
+     - none
    * - detailed route violations
      - 0
+     - 0
 
-Hold buffers sit mostly on port paths and at the macros' inputs, whose hold time is 50 ps at every corner.
+Hold buffers sit on port paths, where the ports' minimum delay of 0 leaves each capture a gap of about 21 ps at FF; the macros' inputs need none since their clock branch (section Area recovery).
 The scan chains are stitched by location before the clock tree and ordered again by clock leaf once it is built, which keeps hold buffers off the scan links.
 
 Power grid
@@ -877,7 +887,7 @@ The grade fixes this in its repairs.
 Their setup margin of 20 ps, about 2.5% of the period, is a bound at repair time: a hold buffer goes only where the path keeps that much setup slack, and setup repair works every path up to it.
 In the second run ``pix_data[2]`` to ``u_loader.state[2]`` had 87.8 ps with no hold buffer, and port paths with 46 to 57 ps to spare still carried two to five.
 Detailed routing then took pixel paths up to 20 ps below the margin, so the grade repairs the routed design once more with extracted wires and the constraints read again, and routes only the nets of the changed cells.
-The 1.0 GHz grade would take the same margin and the routed repair at its next change that rebuilds its layout.
+The 1.0 GHz base takes the same setup margin and the routed repair from release 1.6, with a hold margin of 8 ps (section Area recovery).
 A metal-only change cannot move hold buffers, and the base meets its budget, so the released revisions keep theirs.
 
 The hold margin is derived as in the base.
@@ -1832,6 +1842,41 @@ The clock tree's share falls with its 40% fewer buffers and its shorter wires, t
 The static drop follows the cells' current, which falls slightly, and the tree's buffers are spread as before, so it stays near the released figures: 0.95% in sign-off, with its supply points, and 3.49 mV (0.50%) on VDD in the flow's own analysis, which feeds the whole top grid.
 
 Setup at SS is expected a few picoseconds above the repair's margin of 20 ps, and hold at FF at the margin of 8 ps or a little above, against the released +27.6 and +7.3 ps.
+
+Measured
+~~~~~~~~
+
+The trial (run record recovery-1) took four attempts, the fourth with the review's fixes (design review, section Area recovery), and its layout was signed off with both late changes (run record recovery-2).
+
+.. list-table:: Expected and measured, the base's sign-off and reports
+   :header-rows: 1
+
+   * - Figure
+     - Expected
+     - Measured
+   * - cell area
+     - about 4,730 um2
+     - 4,717.7 um2 (goal at most 4,750)
+   * - hold buffers, at macro inputs
+     - about 850, under 50
+     - 720, none (goals at most 1,200 and 300)
+   * - ``core_clk`` registers at SS and FF, mean
+     - about 205 to 230 and 128 to 145 ps
+     - 207.1 and 130.8 ps
+   * - macros ahead of their launching registers at FF
+     - about 40 ps
+     - 37.5 to 55.1 ps
+   * - setup at SS, hold at FF
+     - a few ps above 20 ps, about 8 ps
+     - +37.1 ps, +10.6 ps
+   * - workload power at TT
+     - about 101.4 mW
+     - 101.581 mW
+   * - static drop, worst rail
+     - about 0.95%
+     - 0.95%
+
+The recovery sized 3,216 cells down and saved 69.7 um2 at the tree stage, with nothing added back, and the final layout keeps more setup than its margin because global route and the routed repair raised the worst path from the stage's +21.0 ps.
 
 The late changes on the new base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
