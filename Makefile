@@ -82,7 +82,27 @@ eco-signoff: eco eco-synth
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/eco/flow/6_final.v \
 	    CHECK_CHAINS=build/eco/flow/scan_chains.tsv CHECK_DIR=build/own_checks_eco || status=1; \
+	  $(MAKE) --no-print-directory eco-reports || status=1; \
+	  $(MAKE) --no-print-directory power-breakdown BREAKDOWN_NAME=triangle_me-eco \
+	    BREAKDOWN_LIMITS=signoff/triangle_me.limits.toml || status=1; \
 	  exit $$status
+
+# clock and hold reports of a late change's database, with the hold report's bounds
+.PHONY: eco-reports metal-reports
+
+eco-reports: eco
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CORNERS="slow typical fast" RUN_LOG_NAME_STEM=6_3_clock_report \
+	  > /dev/null
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/hold_report.tcl RUN_LOG_NAME_STEM=6_5_hold_report > /dev/null
+	grep -E '^(clock|slew) ' $(ECO_WORK)/logs/asap7/triangle_me/base/6_3_clock_report.log
+	$(MAKE) --no-print-directory hold-report -o final HOLD_REPORT=$(ECO_WORK)/logs/asap7/triangle_me/base/6_5_hold_report.log
+
+metal-reports: metal
+	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CORNERS="slow typical fast" \
+	  RUN_LOG_NAME_STEM=6_3_clock_report > /dev/null
+	$(ORFS_METAL) run RUN_SCRIPT=$(CURDIR)/scripts/hold_report.tcl RUN_LOG_NAME_STEM=6_5_hold_report > /dev/null
+	grep -E '^(clock|slew) ' $(METAL_WORK)/logs/asap7/triangle_me/base/6_3_clock_report.log
+	$(MAKE) --no-print-directory hold-report -o final HOLD_REPORT=$(METAL_WORK)/logs/asap7/triangle_me/base/6_5_hold_report.log
 
 # late change in metal: the sources with eco/seed.patch applied, signed off on the metal-only ECO database
 METAL_SRC := build/metal/src
@@ -114,6 +134,9 @@ metal-signoff: metal metal-synth
 	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/metal/flow/6_final.v \
 	    CHECK_CHAINS=build/metal/flow/scan_chains.tsv CHECK_DIR=build/own_checks_metal || status=1; \
+	  $(MAKE) --no-print-directory metal-reports || status=1; \
+	  $(MAKE) --no-print-directory power-breakdown BREAKDOWN_NAME=triangle_me-metal \
+	    BREAKDOWN_LIMITS=signoff/triangle_me.limits.toml || status=1; \
 	  exit $$status
 
 clock-report: final

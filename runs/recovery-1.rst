@@ -240,14 +240,16 @@ The stage's own totals count the taps as well.
 With the slew repaired in the tree's stage, the recovery's own slew bound left nothing for the repair of the limits to add back.
 Its worst hold at FF is +8.1 ps on ``core_clk``, as the tree's repair had left it.
 
-.. list-table:: Cell area by class (um2), ``make area-classes``
+.. list-table:: Cell area by class (um2), ``make area-classes`` on the DEF of each stage
    :header-rows: 1
 
    * - Class
      - Release 1.5, routed
+     - Trial, after the tree
      - Trial, after the recovery
      - Trial, routed
    * - registers
+     - 2,238.1
      - 2,238.1
      - 2,238.1
      - 2,238.1
@@ -255,34 +257,44 @@ Its worst hold at FF is +8.1 ps on ``core_clk``, as the tree's repair had left i
      - 11.5
      - 11.5
      - 11.5
+     - 11.5
    * - combinational logic
      - 1,815.2
+     - 1,820.3
      - 1,802.0
      - 1,803.9
    * - repair buffers and inverters
      - 450.7
+     - 431.6
      - 380.2
      - 385.0
    * - port buffers
      - 60.4
      - 57.4
+     - 57.4
      - 58.8
    * - hold buffers
      - 204.4
+     - 21.9
      - 21.9
      - 56.7
    * - clock tree buffers
      - 105.7
      - 69.6
      - 69.6
+     - 69.6
    * - spare pool
+     - 94.0
      - 94.0
      - 94.0
      - 94.0
    * - total
      - 4,980.2
+     - 4,744.5
      - 4,674.8
      - 4,717.7
+
+The recovery took 51.4 um2 from the repair's buffers and inverters and 18.3 um2 from the logic.
 
 The spare pool, the taps and the registers are unchanged, so the 262.5 um2 come from the hold buffers (147.7), the repair's buffers and inverters (65.7), the tree (36.1), the logic (11.3) and the port buffers (1.6).
 

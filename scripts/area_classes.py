@@ -15,7 +15,7 @@ import power_breakdown  # noqa: E402
 
 CLOCK_BUFFER = re.compile(r"^(clkbuf_.*|clkload\d+|macro_clock_(pin_)?buffer_\d+|.*_leaf)$")
 CLASSES = ["registers", "clock gates", "combinational logic", "repair buffers and inverters", "port buffers",
-           "hold buffers", "clock tree buffers", "spare pool", "taps", "decaps and fill"]
+           "hold buffers", "clock tree buffers", "late change", "spare pool", "taps", "decaps and fill"]
 OUTSIDE = {"taps", "decaps and fill"}
 
 
@@ -78,6 +78,8 @@ def class_of(name, master):
         return "repair buffers and inverters"
     if kind in ("logic", "tie") and power_breakdown.LOGIC.match(name):
         return "combinational logic"
+    if kind in ("logic", "buffer") and power_breakdown.LATE_CHANGE.match(name):
+        return "late change"
     raise Failure(f"cannot classify {name} ({master})")
 
 

@@ -35,6 +35,7 @@ PORT_BUFFER = re.compile(r"^(input\d+|output\d+|port_buffer\d+|scan_in_buffer_\d
 REPAIR_BUFFER = re.compile(r"^(rebuffer|load_slew)\d+$")
 SPARE = re.compile(r"^spare_")
 LOGIC = re.compile(r"^(_\d+_|remap\d+|u_\w+\..*)$")
+LATE_CHANGE = re.compile(r"^eco_(voffset|seed)_\w+$")
 
 COMPONENTS = ["internal", "switching", "leakage", "added"]
 
@@ -256,6 +257,11 @@ def on_port(netlist, name):
     return False
 
 
+def used_spare(netlist, name):
+    """A spare cell that a metal-only change took: one of its outputs reaches a cell outside the spare pool."""
+    return any(not SPARE.match(reader) for net in netlist.outputs[name] for reader, _ in netlist.readers[net])
+
+
 def hold_sinks(netlist, name, hold_names):
     found = []
     for net in netlist.outputs[name]:
@@ -395,8 +401,10 @@ def report(args, work):
     for name, row in instances.items():
         cell = row["cell"]
         kind = count_cells.kind(cell)
-        if SPARE.match(name):
+        if SPARE.match(name) and name not in sinks and not used_spare(netlist, name):
             kind_of[name] = "spare"
+        elif SPARE.match(name) and kind in ("logic", "buffer", "tie"):
+            kind_of[name] = "late change"
         elif kind == "physical":
             kind_of[name] = "physical"
         elif kind == "macro":
@@ -427,6 +435,8 @@ def report(args, work):
             kind_of[name] = "repair buffer"
         elif kind in ("logic", "tie") and LOGIC.match(name):
             kind_of[name] = "logic"
+        elif kind in ("logic", "buffer") and LATE_CHANGE.match(name):
+            kind_of[name] = "late change"
         else:
             raise Failure(f"cannot classify {name} ({cell})")
     for name, sink in sinks.items():
@@ -448,7 +458,17 @@ def report(args, work):
     if unit_cells.TOP in register_units:
         unit_rows.append(unit_cells.TOP)
     # spare cells connect only among themselves, and their outputs are open
-    working = dict(module, cells=[cell for cell in module["cells"] if kind_of[cell["name"]] != "spare"])
+    # and the spares that a metal-only change took, with the spare ties that these read
+    kept = {name for name, kind in kind_of.items() if kind != "spare"}
+    grown = True
+    while grown:
+        grown = False
+        for name, kind in kind_of.items():
+            if kind == "spare" and name not in kept and name in netlist.cells and any(
+                    reader in kept for net in netlist.outputs[name] for reader, _ in netlist.readers[net]):
+                kept.add(name)
+                grown = True
+    working = dict(module, cells=[cell for cell in module["cells"] if cell["name"] in kept])
     position = {cell["name"]: index for index, cell in enumerate(working["cells"])}
     try:
         owner, detail = unit_cells.attribute(working, group_of, unit_rows)
@@ -551,6 +571,7 @@ def report(args, work):
         ("hold buffers", "hold"),
         ("port buffers", "port buffer"),
         ("other repair buffers", "repair buffer"),
+        ("late changes' cells", "late change"),
         ("spare cells", "spare"),
         ("tap, filler and decap cells", "physical"),
     ]
