@@ -197,6 +197,7 @@ The seconds are those of ``.ci/run`` on a fresh clone of commit b576079 with an 
 A release build ran beside it, with sign-off runs of up to 12 threads, so the steps took longer than on an idle machine.
 A second run, on a fresh clone of commit c09745c with about 3 runnable threads of the release build beside it, ended ``34 passed, 0 failed`` after 8.2 minutes.
 A third run, on a fresh clone of commit 97c58f3 with nothing else running, ended ``34 passed, 0 failed`` after 10.7 minutes (639 s).
+A fourth run, on a fresh clone of commit 71022e2 (the base's release 1.6 layout made the default) at a lower priority beside a release build, ended ``34 passed, 0 failed`` after 12.7 minutes (760 s).
 At commit 238b541 the 25 steps of that time took 20.7 minutes one after another.
 No step is left out for time.
 
