@@ -384,12 +384,30 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 4,718 (base), 4,723 (ECO), 4,718 (metal)
      - recovery-2
+   * - release run 1.6
+     - clean checkout of commit f17adce
+     - sign-off, PASS, seven revisions
+     - +37.1 (base, ECO, metal), +18.5 (grade, 0.833 ns), +45.6 (compact), +42.6 (low-power), +34.3 (256x32)
+     - 0
+     - +10.6 ps (FF), +12.2 ps (grade), +11.9 ps (compact), +11.5 ps (low-power), +10.7 ps (256x32)
+     - none
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,718 (base), 5,291 (grade), 4,924 (compact), 5,014 (low-power), 5,024 (256x32)
+     - release-7
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision are kept in ``signoff.csv`` for the sign-off's record check.
 
 Releases
 --------
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is commit f17adce, recorded in ``release-7.rst``.
+It lays the base out again from the released netlist and placement with an SLVT clock tree, a clock branch of the macros' own, the later revisions' hold repair and a recovery stage (the plan, section Area recovery; ``recovery-1.rst``, ``recovery-2.rst``), and makes both late changes again on it.
+The base has 4,717.7 um2 of cells against 4,980.2, 720 hold buffers against 2,386, +37.1 ps of setup at SS and +10.6 ps of hold at FF, and draws 101.6 mW on the workload.
+The four other revisions are byte for byte release 1.5's.
 
 Release 1.5
 ~~~~~~~~~~~

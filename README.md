@@ -23,9 +23,9 @@ Paths through the SRAMs, macro power and IR drop rest on typical-only SRAM views
 
 ## Release
 
-Release 1.5 is commit `c8cec4c` ([runs/release-6.rst](runs/release-6.rst)).
+Release 1.6 is commit `f17adce` ([runs/release-7.rst](runs/release-7.rst)).
 Its release run rebuilt all seven revisions from a clean checkout, each passed sign-off, and nothing is open in `signoff/pending`.
-For release 1.6 the base was laid out again with 5.3% less cell area (4,717.7 against 4,980.2 um2) and 720 hold buffers against 2,386, and both late changes were made again on it ([runs/recovery-2.rst](runs/recovery-2.rst)); release 1.6's release run from a clean checkout is still to come.
+It lays the base out again with 5.3% less cell area (4,717.7 against release 1.5's 4,980.2 um2) and 720 hold buffers against 2,386, makes both late changes again on it ([runs/recovery-2.rst](runs/recovery-2.rst)), and keeps the other four revisions byte for byte.
 [runs/runs.rst](runs/runs.rst) holds the table of all runs.
 
 ## Building and testing
