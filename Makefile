@@ -53,8 +53,13 @@ signoff: final base-frame eco eco-synth metal metal-synth 1g2-final compact-fina
 	  $(MAKE) --no-print-directory compact-signoff || status=1; \
 	  $(MAKE) --no-print-directory lp-signoff || status=1; \
 	  $(MAKE) --no-print-directory w32-signoff || status=1; \
-	  $(MAKE) --no-print-directory views eco-views metal-views 1g2-views compact-views lp-views w32-views handoff-check || status=1; \
+	  $(MAKE) --no-print-directory -j $(VIEW_JOBS) -O views eco-views metal-views 1g2-views compact-views lp-views w32-views \
+	    || status=1; \
+	  $(MAKE) --no-print-directory -j $(VIEW_JOBS) -O handoff-check || status=1; \
 	  exit $$status
+
+# the seven revisions' views and the hand-off check's 43 comparisons, each a session of its own, side by side
+VIEW_JOBS := 6
 
 # late change: the sources with eco/voffset.patch applied, signed off on the ECO database with the same checks
 ECO_SRC := build/eco/src
@@ -224,14 +229,25 @@ handoff-check-wrong: handoff-check-base-func-SS
 	    echo "FAIL handoff-check accepts $(HANDOFF_CHECK)/base/wrong_func_SS.sdc"; false; \
 	  fi
 
+# a revision laid out again with the base's tree, clock branch and recovery takes its settings from layout.mk in
+# its folder, which includes its released settings: layout_flow CONFIG,RELEASED_CONFIG gives that layout's stage and
+# inputs
+layout_flow = $(if $(filter %/layout.mk,$(1)),FLOW_RECOVER_TCL=$(CURDIR)/flow/base/recover.tcl \
+	FLOW_CTS_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/base/,cts_prepare.tcl cts_repair.tcl macro_branch.tcl)" \
+	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)")
+layout_inputs = $(if $(filter %/layout.mk,$(1)),$(2) $(CURDIR)/flow/recovery.mk)
+
 # the 1.2 GHz grade: its own netlist, constraints, flow settings and build folder, through the shared flow rules
 G2_SIGNOFF_CONFIG := signoff/triangle_me_1g2.toml
 G2_DESIGN := design_1g2.json
 G2_DEFINES := $(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("$(G2_DESIGN)")).get("defines") or []))')
 G2_WORK ?= $(CURDIR)/build/1g2/flow
-G2_FLOW = FLOW_WORK=$(G2_WORK) FLOW_CONFIG=$(CURDIR)/flow/config_1g2.mk FLOW_VIEWS=$(CURDIR)/build/1g2/views \
-	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(CURDIR)/flow/pins_copy.tcl" \
-	FLOW_ROUTE_EXTRA_INPUTS=$(CURDIR)/flow/route_repair.tcl \
+G2_CONFIG ?= $(CURDIR)/flow/config_1g2.mk
+G2_VIEWS ?= $(CURDIR)/build/1g2/views
+G2_FLOW = FLOW_WORK=$(G2_WORK) FLOW_CONFIG=$(G2_CONFIG) FLOW_VIEWS=$(G2_VIEWS) \
+	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(CURDIR)/flow/pins_copy.tcl \
+	  $(call layout_inputs,$(G2_CONFIG),$(CURDIR)/flow/config_1g2.mk)" \
+	$(or $(call layout_flow,$(G2_CONFIG)),FLOW_ROUTE_EXTRA_INPUTS=$(CURDIR)/flow/route_repair.tcl) \
 	FLOW_NETLIST=$(CURDIR)/$(G2_SYNTH_NETLIST) FLOW_SDC=$(CURDIR)/constraints/1g2/func.sdc \
 	FLOW_SDCS="$(CURDIR)/constraints/1g2/func.sdc $(CURDIR)/constraints/1g2/shift.sdc"
 
@@ -286,11 +302,15 @@ pin-table: final
 # the compact derivative: the base's netlist and constraints in its own outline, flow settings and build folder
 CP_SIGNOFF_CONFIG := signoff/triangle_me_compact.toml
 CP_WORK ?= $(CURDIR)/build/compact/flow
-CP_FLOW = FLOW_WORK=$(CP_WORK) FLOW_CONFIG=$(CURDIR)/flow/compact/config.mk FLOW_VIEWS=$(CURDIR)/build/compact/views \
+CP_CONFIG ?= $(CURDIR)/flow/compact/config.mk
+CP_VIEWS ?= $(CURDIR)/build/compact/views
+CP_FLOW = FLOW_WORK=$(CP_WORK) FLOW_CONFIG=$(CP_CONFIG) FLOW_VIEWS=$(CP_VIEWS) \
 	FLOW_OUTLINE=$(CURDIR)/flow/compact/outline.tcl \
-	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(addprefix $(CURDIR)/flow/compact/,outline.tcl floorplan.tcl pins.tcl)" \
+	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(addprefix $(CURDIR)/flow/compact/,outline.tcl floorplan.tcl pins.tcl) \
+	  $(call layout_inputs,$(CP_CONFIG),$(CURDIR)/flow/compact/config.mk)" \
 	FLOW_PLACE_EXTRA_INPUTS=$(CURDIR)/flow/compact/spare_cells.tcl \
-	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)"
+	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)" \
+	$(call layout_flow,$(CP_CONFIG))
 
 .PHONY: compact-floorplan compact-place compact-cts compact-route compact-final compact-views compact-classes
 
@@ -349,10 +369,14 @@ LP_SIGNOFF_CONFIG := signoff/triangle_me_lp.toml
 LP_DESIGN := design_lp.json
 LP_DEFINES := $(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("$(LP_DESIGN)")).get("defines") or []))')
 LP_WORK ?= $(CURDIR)/build/lp/flow
-LP_FLOW = FLOW_WORK=$(LP_WORK) FLOW_CONFIG=$(CURDIR)/flow/lp/config.mk FLOW_VIEWS=$(CURDIR)/build/lp/views \
+LP_CONFIG ?= $(CURDIR)/flow/lp/config.mk
+LP_VIEWS ?= $(CURDIR)/build/lp/views
+LP_FLOW = FLOW_WORK=$(LP_WORK) FLOW_CONFIG=$(LP_CONFIG) FLOW_VIEWS=$(LP_VIEWS) \
 	FLOW_NETLIST=$(CURDIR)/$(LP_SYNTH_NETLIST) \
-	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(CURDIR)/flow/pins_copy.tcl $(CURDIR)/flow/lp/macro_gates.tcl" \
-	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)"
+	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(CURDIR)/flow/pins_copy.tcl $(CURDIR)/flow/lp/macro_gates.tcl \
+	  $(call layout_inputs,$(LP_CONFIG),$(CURDIR)/flow/lp/config.mk)" \
+	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)" \
+	$(call layout_flow,$(LP_CONFIG))
 
 .PHONY: lp-floorplan lp-place lp-cts lp-route lp-final lp-views lp-classes
 
@@ -438,10 +462,14 @@ W32_SIGNOFF_CONFIG := signoff/triangle_me_w32.toml
 W32_DESIGN := design_w32.json
 W32_DEFINES := $(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("$(W32_DESIGN)")).get("defines") or []))')
 W32_WORK ?= $(CURDIR)/build/w32/flow
-W32_FLOW = FLOW_WORK=$(W32_WORK) FLOW_CONFIG=$(CURDIR)/flow/w32/config.mk FLOW_VIEWS=$(CURDIR)/build/w32/views \
+W32_CONFIG ?= $(CURDIR)/flow/w32/config.mk
+W32_VIEWS ?= $(CURDIR)/build/w32/views
+W32_FLOW = FLOW_WORK=$(W32_WORK) FLOW_CONFIG=$(W32_CONFIG) FLOW_VIEWS=$(W32_VIEWS) \
 	FLOW_NETLIST=$(CURDIR)/$(W32_SYNTH_NETLIST) \
-	FLOW_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,pins_released.tsv pins_copy.tcl lp/macro_gates.tcl w32/floorplan.tcl)" \
-	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)"
+	FLOW_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,pins_released.tsv pins_copy.tcl lp/macro_gates.tcl w32/floorplan.tcl) \
+	  $(call layout_inputs,$(W32_CONFIG),$(CURDIR)/flow/w32/config.mk)" \
+	FLOW_ROUTE_EXTRA_INPUTS="$(addprefix $(CURDIR)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)" \
+	$(call layout_flow,$(W32_CONFIG))
 
 .PHONY: w32-floorplan w32-place w32-cts w32-route w32-final w32-views w32-classes
 
@@ -493,14 +521,6 @@ w32-clock-report: w32-final
 
 w32-hold-report: w32-final
 	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/w32/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
-
-# the released block's frame for the frozen check: its cells, rows and pins without the 256x64 macros, which
-# the derivative's libraries lack
-.PHONY: w32-frame
-
-w32-frame: final
-	@mkdir -p build/w32
-	$(PYTHON) scripts/frame_def.py build/flow/6_final.def build/w32/frame.def --drop-master fakeram_256x64
 
 w32-signoff: w32-final w32-frame
 	$(SIGNOFF) run $(W32_SIGNOFF_CONFIG) -j 12; status=$$?; \
@@ -559,3 +579,20 @@ base-frame: synth
 	  FLOW_VIEWS=$(CURDIR)/build/frame/views \
 	  FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(CURDIR)/flow/pins_copy.tcl"
 	$(PYTHON) scripts/frame_def.py $(FRAME_WORK)/2_floorplan.def build/frame/frame.def --fixed-only
+
+# a revision's frame for the frozen check: the floorplan of its released settings, with its outline, pins, macro
+# places and taps, its fixed cells only and no nets
+# revision_frame NAME,PREFIX,RELEASED_CONFIG
+define revision_frame
+.PHONY: $(1)-frame
+
+$(1)-frame:
+	$$(MAKE) --no-print-directory $(1)-floorplan $(2)_WORK=$(CURDIR)/build/$(1)/frame/flow $(2)_CONFIG=$(3) \
+	  $(2)_VIEWS=$(CURDIR)/build/$(1)/frame/views
+	$$(PYTHON) scripts/frame_def.py build/$(1)/frame/flow/2_floorplan.def build/$(1)/frame.def --fixed-only
+endef
+
+$(eval $(call revision_frame,1g2,G2,$(CURDIR)/flow/config_1g2.mk))
+$(eval $(call revision_frame,compact,CP,$(CURDIR)/flow/compact/config.mk))
+$(eval $(call revision_frame,lp,LP,$(CURDIR)/flow/lp/config.mk))
+$(eval $(call revision_frame,w32,W32,$(CURDIR)/flow/w32/config.mk))

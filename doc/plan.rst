@@ -1892,12 +1892,572 @@ The ECO therefore puts a BUFx4 (or an INVx4 where the row arrives inverted) besi
 The other revisions
 ~~~~~~~~~~~~~~~~~~~
 
-The other revisions keep their layouts in this release.
-At their next rebuild each would take the same tree, branch and recovery:
+From release 1.7 the grade and the three derivatives are laid out again by the base's method, each from its released placed database, with its netlist, outline, pins and macro places unchanged.
+Each takes the SLVT trees (BUFx4 to BUFx24, a BUFx24 root, skew bound 30 ps), the macros' branch, the repair of slew and load in the tree stage ahead of its hold repair, hold repair after the tree and on the routed design only, and the recovery stage with its setup margin of 20 ps, slew bound of 90 ps and ``scan_en`` left free.
+The repairs keep the hold margin of 10 ps that these revisions already have, with a setup margin of 20 ps.
 
-- the 1.2 GHz grade has the base's tree and macro-input class (1,573 hold buffers of 3,025) and would gain most from the branch, with the branch's lead at SS (50 to 90 ps) well inside its macro-write slack of +331 ps at 0.833 ns;
-- the compact derivative's 1,747 macro-input buffers of 2,764 come from the same cause, and its smaller outline makes the shorter tree's insertion smaller still;
-- the low-power revision clocks each macro through a gate beside its pin, so its branch would put the gate's input, not the pin, on the early tap, and the gate's 35 ps at SS count into the lead;
-- the 256x32 window derivative has 19 gated macros and 1,326 macro-input buffers, and takes the branch as the low-power revision would.
+With m = 10 ps the condition of section The macros' clock branch becomes
 
-The recovery's saving depends on each layout's setup slack above the margin, so it is smallest in the grade (+18.5 ps in release 1.5) and largest in the low-power revision (+42.6 ps).
+   1.05 S  >=  t\ :sub:`h` + u + m - 0.95 t\ :sub:`cq` + 0.10 L\ :sub:`r` - d  =  33 + 0.10 L\ :sub:`r` - d
+
+The three macro models of the four revisions (fakeram_256x64, fakeram7_128x64 and fakeram7_256x32) have the same flat 50 ps hold and setup times and 218 ps access, every register that launches into a macro or a macro gate is an SDFHx1 RVT scan flop in all four final netlists, and both sets of constraints give the same 10 ps hold uncertainty and 5% derates.
+The period does not enter the condition, so the revisions differ in their lead only by their registers' arrival at FF, and the period counts only in the setup that the lead costs.
+Each revision's settings give the lead at FF in ``TME_MACRO_EARLY``.
+The base's macros led their registers 1.54 times as far at SS as at FF (65.1 and 42.3 ps between the means, from its clock report of release 1.6), so each lead below is given at FF, where it is aimed, and at SS, where it costs setup.
+
+The released figures below are release 1.6's (run record release-7), whose four layouts are byte for byte release 1.5's.
+Cell area by class comes from ``scripts/area_classes.py`` on the final DEF, hold buffers and clock arrival from the hold and clock reports of the final database, slacks from the sign-off's timing at SS and FF, and workload power by class from the power breakdown of the sign-off run.
+The hold report classes each hold buffer twice.
+Its ``hold_class`` lines take the endpoints that the buffer's chain reaches through logic, with the ports first, and these are the classes that ``make hold-report`` bounds and the tables below give.
+Its ``hold_buffers`` lines take only the pins that the chain drives directly, so a chain that ends at a repair buffer or a gate ahead of a macro pin counts as other.
+In the grade 1,573 of the 3,025 hold buffers reach macro inputs by the first classing, and 897 drive macro pins directly by the second.
+
+The static drop follows the macros' current, which no layout choice moves, so each revision's drop is expected at its released figure on the worst rail: 1.14% in the grade, 0.93% in the compact derivative, 0.63% in the low-power revision and 0.60% in the 256x32 window derivative (run records grade-2, compact-2, lp-2 and w32-2).
+
+The 1.2 GHz grade
+~~~~~~~~~~~~~~~~~
+
+The grade takes the base's branch unchanged, a BUFx12f at the tap and a BUFx4f beside the pin, since its floorplan and macros are the base's.
+Its released RVT tree placed the registers within a few picoseconds of the base's release 1.5 tree (146.7 to 162.1 ps at FF against 146.6 to 164.8 ps, from the two clock reports), so the SLVT tree is expected to place them as in the base, at 121 to 140 ps at FF and about 195 to 220 ps at SS.
+With L\ :sub:`r` = 135 ps, a register at the pin needs S = 44 ps, and the channel registers with 10 to 25 ps of wire and buffering need 20 to 35 ps.
+The branch aims at 44 ps, and with the tree's levels 20 to 30 ps apart the macros are expected 40 to 60 ps ahead of their launching registers at FF and 60 to 95 ps at SS.
+
+At 0.833 ns the tightest register-to-macro path in release 1.6's sign-off is ``u_dw3.write_data[58]`` into ``u_dw3`` ``wd_in[58]``, with +336.1 ps at SS.
+The macros stood 9 ps behind their registers at SS, so the lead takes up to about 105 ps of it and the class keeps at least about 230 ps.
+About 290 of the 897 hold buffers that drive macro pins directly end at ``u_dw3``, and each that goes gives back 35 to 40 ps at SS.
+The read paths gain the lead, and the worst, ``u_dw3`` ``rd_out[61]`` into ``u_array.cycle2_span[61]`` at +255.0 ps, is expected at +315 to +350 ps.
+Macro-to-register hold had +166.1 ps at FF and +148.3 ps at SS with the macros 5 and 9 ps behind their registers' mean, and is expected at about +100 ps at FF and +45 ps at SS.
+
+The pixel and result ports keep their budgets of 45% and 40% of the period, 375 and 333 ps, and the grade's repair rule, which puts a hold buffer only where its path keeps 20 ps of setup.
+A port's delay counts from a reference register, and the reference leaves the macros out, so the branch moves no port budget.
+The shorter tree lowers the derate gap of about 0.1 L between the reference and a capture.
+At SS it falls from about 28 to 21 ps, which the port paths gain in setup, the worst of them being ``pix_data[40]`` into ``u_dw2.write_data[40]`` at +18.5 ps in sign-off.
+At FF it falls from 25.8 to about 21 ps (hold report), and with no hold repair at global route, where 585 of the grade's hold buffers were added (section The compact derivative, Hold repair), the ``pix_data`` class falls from 1,022 buffers to about 500.
+
+The grade's paths stand closer to the margin than the base's, with the lanes at +31.4, the control at +49.9 and the array to the cost unit at +59.4 ps in its final layout (section The 1.2 GHz grade, Budgets at 0.833 ns), so the recovery is expected to find about half of the base's 77 um2.
+
+.. list-table:: The grade's cell area by class (um2), release 1.6 (``scripts/area_classes.py``) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - registers
+     - 2,238.5
+     - 2,238.5
+   * - clock gates
+     - 11.5
+     - 11.5
+   * - combinational logic
+     - 2,091.6
+     - about 2,085
+   * - repair buffers and inverters
+     - 456.1
+     - about 425
+   * - port buffers
+     - 65.8
+     - about 65
+   * - hold buffers
+     - 240.0
+     - about 70
+   * - clock tree buffers, with the branch
+     - 87.8
+     - about 70
+   * - spare pool
+     - 99.7
+     - 99.7
+   * - total, sign-off's ``cell_area_um2``
+     - 5,291.0
+     - about 5,065 (goal at most 5,185)
+
+.. list-table:: The grade's hold buffers by endpoint class, release 1.6 (``make 1g2-hold-report``) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - macro inputs
+     - 1,573
+     - under 50
+   * - ``pix_data`` captures
+     - 1,022
+     - about 500
+   * - ``fab_in_data`` captures
+     - 202
+     - about 170
+   * - ``res_ready`` and ``pix_valid`` captures
+     - 78
+     - about 20
+   * - scan links
+     - 123
+     - about 110
+   * - register to register
+     - 27
+     - about 30
+   * - total
+     - 3,025
+     - about 880 (goals at most 1,512, and 300 at macro inputs)
+
+.. list-table:: The grade's workload power at TT by class (mW), release 1.6 (power breakdown of its sign-off) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - macros (specification, clock pin, other pins, leakage)
+     - 105.638
+     - 105.64
+   * - clock buffers and inverters
+     - 2.192
+     - about 2.31
+   * - clock gates and register clock pins
+     - 3.099
+     - 3.10
+   * - registers, the rest
+     - 1.743
+     - 1.74
+   * - combinational logic
+     - 6.394
+     - about 6.36
+   * - hold buffers
+     - 0.100
+     - about 0.08
+   * - port and other repair buffers
+     - 3.551
+     - about 3.42
+   * - total
+     - 122.717
+     - about 122.65 (goal at most 122.7)
+
+The grade's released tree has 387 buffers and draws 2.192 mW, 1.83 mW scaled to 1.0 GHz, where the base's SLVT tree and branch draw 1.929 mW, so at the grade's clock its tree is expected about 0.12 mW above the released one.
+The branch drives eleven wires of up to 120 um in every cycle, where the released macro pins hung on leaves.
+The total then falls only by the recovery's and the hold buffers' share, about 0.07 mW, and the power goal has the least room of the grade's goals.
+Setup at SS is expected a few picoseconds above the margin, against the released +18.5 ps, and hold at FF at about +11 ps.
+
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's banks stand at its side edges (section The compact derivative, Macro arrangement), and each macro's clock pin sits at the top of its pin edge, in its bank's channel.
+
+.. list-table:: Macro clock pins of the derivative and their distance from the trunk, um
+   :header-rows: 1
+
+   * - Macros
+     - Clock pins (x, y)
+     - From the ``core_clk`` pin
+     - From the die's middle
+   * - ``u_tw0``, ``u_tw1``
+     - 17.8 and 25.8, 96.6
+     - 63 and 55
+     - 106 and 98
+   * - ``u_tw2``, ``u_tw3``
+     - 17.8 and 25.8, 52.5
+     - 107 and 99
+     - 63 and 55
+   * - ``u_dw0``, ``u_dw1``
+     - 134.2 and 142.2, 96.6
+     - 74 and 82
+     - 98 and 106
+   * - ``u_dw2``, ``u_dw3``
+     - 134.2 and 142.2, 52.5
+     - 118 and 126
+     - 55 and 63
+   * - ``u_cb0``, ``u_cb1``
+     - 59.2 and 100.7, 103.4
+     - 15 and 33
+     - 71 and 71
+   * - ``u_nl``
+     - 100.7, 23.5
+     - 113
+     - 51
+
+The distances are Manhattan, from the ``core_clk`` pin at (70.5, 106.6) um, where the root stands, and from the die's middle at (80.0, 53.3) um, where the base's SLVT tree put its second buffer.
+The base's branches hung from these two nets, ten of eleven from the middle buffer's (the branch script's lines in the base's tree log), because the branch's own two buffers and wire take 45 to 55 ps at FF, and only the trunk arrives early enough to land a pin about 44 ps ahead of registers that arrive at about 125 ps.
+In the derivative the quarters' and the leaves' nets near the banks arrive 20 to 30 ps later than the middle buffer's, and the leaves in the channels drive the wrapper registers behind their data gates, whose nets are no taps.
+So each bank's branch runs from the trunk across the middle into its channel, 55 to 126 um, within the base's reach (its neighbor line's branch runs 164 um), and the current-block macros lie 15 and 33 um from the root.
+A tap net gains only the BUFx12f's input, so the registers' arrivals stay as the tree builder balanced them, unlike release 1.5's trial at the nearest ungated leaves, which moved them (section The compact derivative, Hold repair).
+The BUFx4f stands in the channel's rows 2 um from the pin.
+The lower pairs' branch wires end at y = 52.5 um, at the banks' middle, where the derivative's first global routes overflowed (run record compact-1), so the overflow there is read again with them.
+
+The outline is 0.90 of the base's in each direction, and the farthest register can lie at most 196 um from the clock pin (to the south-east corner), against 212 um in the base.
+The tree is expected to build the same 5,559 registers into seven levels, with the smaller outline shortening only the trunk's wires, so its insertion is expected about 5 ps below the base's, registers at about 190 to 215 ps at SS (mean about 200) and 118 to 137 ps at FF (mean about 127).
+Release 1.6's RVT tree of the derivative stood 10 ps above the base's (299.4 against 289.5 ps mean at SS, nine levels of 594 buffers), so the outline alone does not set the insertion, and the estimate is uncertain by about that much.
+The ``fab_clk`` tree is expected at about 130 ps at SS, against 196.1 ps.
+
+With L\ :sub:`r` = 130 ps the condition gives 1.05 S >= 46 - d, and the branch aims at S = 44 ps, which it is expected to reach at 40 to 60 ps at FF and 60 to 95 ps at SS.
+The tightest register-to-macro path in release 1.6's sign-off is the bank row ``u_tbank.row[3]`` into ``u_tw0`` and ``u_tw1`` ``addr_in[5]``, with +503.1 ps at SS, so the class keeps at least about 410 ps.
+The read paths gain the lead, the worst (``u_dw1`` ``rd_out[40]`` into ``u_array.cycle2_span[40]``, +377.6 ps) to about +440 to +470 ps.
+Macro-to-register hold had +166.7 ps at FF and +144.8 ps at SS, and is expected at about +105 and +50 ps.
+The derivative's setup at SS was +45.6 ps in sign-off, so the recovery is expected to take about the base's share of its repair buffers.
+
+.. list-table:: The derivative's cell area by class (um2), release 1.6 (``scripts/area_classes.py``) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - registers
+     - 2,238.1
+     - 2,238.1
+   * - clock gates
+     - 11.5
+     - 11.5
+   * - combinational logic
+     - 1,826.4
+     - about 1,815
+   * - repair buffers and inverters
+     - 358.1
+     - about 310
+   * - port buffers
+     - 63.5
+     - about 62
+   * - hold buffers
+     - 225.6
+     - about 72
+   * - clock tree buffers, with the branch
+     - 106.5
+     - about 66
+   * - spare pool
+     - 94.0
+     - 94.0
+   * - total, sign-off's ``cell_area_um2``
+     - 4,923.8
+     - about 4,670 (goal at most 4,776)
+
+.. list-table:: The derivative's hold buffers by endpoint class, release 1.6 (``make compact-hold-report``) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - macro inputs
+     - 1,747
+     - under 50
+   * - ``pix_data`` captures
+     - 591
+     - about 490
+   * - ``fab_in_data`` captures
+     - 125
+     - about 100
+   * - ``res_ready`` and ``pix_valid`` captures
+     - 51
+     - about 25
+   * - scan links
+     - 149
+     - about 130
+   * - register to register
+     - 101
+     - about 100
+   * - total
+     - 2,764
+     - about 900 (goals at most 1,382, and 300 at macro inputs)
+
+.. list-table:: The derivative's workload power at TT by class (mW), release 1.6 (power breakdown of its sign-off) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - macros (specification, clock pin, other pins, leakage)
+     - 88.334
+     - 88.33
+   * - clock buffers and inverters
+     - 2.191
+     - about 1.85
+   * - clock gates and register clock pins
+     - 2.665
+     - 2.67
+   * - registers, the rest
+     - 1.570
+     - 1.57
+   * - combinational logic
+     - 4.681
+     - about 4.63
+   * - hold buffers
+     - 0.071
+     - about 0.06
+   * - port and other repair buffers
+     - 2.207
+     - about 2.07
+   * - total
+     - 101.719
+     - about 101.2 (goal at most 101.7)
+
+The released tree's 617 buffers give way to about 370 with the branch, and its wire shrinks with the outline.
+Setup at SS is expected above the margin of 20 ps, against the released +45.6 ps, and hold at FF at about +11 ps.
+
+The low-power revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro is clocked through its own gate, ``u_*.u_macro_gate.u_icg`` (ICGx1), fixed beside the macro's clock pin by ``flow/lp/macro_gates.tcl``.
+Before the tree is built the gate's CLK input is taken off the clock net instead of the macro pin, so the tree builder balances the registers alone and puts nothing behind the gates.
+The BUFx12f at the tap drives the wire to the gate's CLK input, and the BUFx4f stands between the gate's output and the macro pin, where release 1.6's tree put a buffer of its own.
+The aim is measured at the macro pin, so the gate's delay counts in the lead.
+
+With the gates off the tree, the revision's tree is expected as the base's on the same floorplan, registers at about 121 to 140 ps at FF and 195 to 220 ps at SS, against 167.0 to 185.5 and 323.3 to 345.0 ps in release 1.6, whose tree balanced the gated branches (section The low-power revision, Macro clock arrival and hold).
+With L\ :sub:`r` = 135 ps the lead is S = 44 ps, as in the grade.
+
+The gate adds about 14 ps at FF and 35 ps at SS to each branch.
+From the root's net, whose driver's output arrives at about 20 ps at FF (the base's hold report), a window macro's pin is expected at about 75 to 85 ps at FF.
+That is about 20 to 30 ps for the BUFx12f and 25 to 105 um of wire to the gate, 14 ps for the gate and 21 ps for the BUFx4f into the pin's 25 fF.
+The aim lies at 81 to 90 ps, the earliest launching registers (125 to 134 ps in the base) less 44 ps.
+The middle buffer's net arrives about 21 ps after the root's and would leave the gated pins 15 to 25 ps late, so the branches hang from the root's net.
+The nearer macros then reach the aim, and the farthest, ``u_tw0`` at 103 um and ``u_nl`` at 164 um from the root, can land up to about 10 ps late.
+Where they do, their inputs from registers at the pin keep a hold buffer each, so the macro-input class is expected under 100 buffers, not under 50.
+The lead is expected at 35 to 55 ps at FF and 55 to 85 ps at SS.
+
+The gate's latch closes at the rising edge of its CLK, so the enable, launched by the wrapper's chip-enable register on the tree, is checked for setup and hold against the gate's clock.
+That clock precedes the macro pin by the gate and the BUFx4f, about 35 and 38 ps at SS and 14 and 21 ps at FF.
+In release 1.6 the gate sat on a leaf, and the gate and its buffer took 35.2 and 46.5 ps to the pin at SS (run record lp-1), with the pins 4.6 ps ahead of the registers' mean, so its clock led the chip-enable registers by about 86 ps at SS and 45 ps at FF.
+With the branch it leads them by the lead and the two cells, about 130 to 160 ps at SS and 70 to 90 ps at FF.
+
+.. list-table:: Macro gate enables, release 1.6's sign-off and expected
+   :header-rows: 1
+
+   * - Check
+     - Release 1.6
+     - Expected
+   * - enable setup at SS
+     - +501.6 ps (``u_tw3.chip_enable``)
+     - about +430 ps
+   * - enable hold at FF
+     - +77.4 ps (``u_dw3.chip_enable``)
+     - about +100 to +120 ps
+
+An earlier gate clock costs the enable's setup as much as it leads, and widens its hold by the same amount, since the latch then closes before the chip-enable register launches its next value.
+The gates, their enables and their test enables are unchanged, and only the gate's CLK net and the buffer behind it differ, so the clock-activity check on the routed netlist (``make lp-clock-activity-netlist``) must give release 1.6's counts.
+Each window macro is clocked in its 265,344 to 265,472 access cycles, the current-block macros in 7,680 and the neighbor line in 480 of the 523,881, and each register gate in its enable cycles, so the macros' clock pins keep their 10.984 mW.
+In shift ``scan_en`` holds every macro gate open, and the macros take no part in the chains, so the branch changes no shift path.
+
+The tightest register-to-macro path in release 1.6's sign-off is ``u_tw0.write_data[14]`` into ``u_tw0`` ``wd_in[14]``, with +479.5 ps at SS, so the class keeps at least about 400 ps.
+The read paths gain the lead, the worst (``u_dw3`` ``rd_out[1]`` into ``u_array.cycle2_span[129]``, +491.4 ps) to about +545 to +575 ps.
+Macro-to-register hold had +145.7 ps at FF and +125.4 ps at SS, with the macros already about 4 ps ahead of their registers, and is expected at about +95 and +45 ps.
+
+.. list-table:: The revision's cell area by class (um2), release 1.6 (``scripts/area_classes.py``) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - registers
+     - 2,238.0
+     - 2,238.0
+   * - clock gates, with the 11 macro gates
+     - 14.4
+     - 14.4
+   * - combinational logic
+     - 1,859.8
+     - about 1,848
+   * - repair buffers and inverters
+     - 427.2
+     - about 365
+   * - port buffers
+     - 69.5
+     - about 68
+   * - hold buffers
+     - 195.9
+     - about 76
+   * - clock tree buffers, with the branch
+     - 109.4
+     - about 70
+   * - spare pool
+     - 99.7
+     - 99.7
+   * - total, sign-off's ``cell_area_um2``
+     - 5,014.0
+     - about 4,780 (goal at most 4,863)
+
+.. list-table:: The revision's hold buffers by endpoint class, release 1.6 (``make lp-hold-report``) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - macro inputs
+     - 1,422
+     - under 100
+   * - ``pix_data`` captures
+     - 594
+     - about 490
+   * - ``fab_in_data`` captures
+     - 267
+     - about 200
+   * - ``res_ready`` and ``pix_valid`` captures
+     - 14
+     - about 10
+   * - scan links
+     - 132
+     - about 120
+   * - register to register
+     - 17
+     - about 20
+   * - total
+     - 2,446
+     - about 940 (goals at most 1,223, and 300 at macro inputs)
+
+.. list-table:: The revision's workload power at TT by class (mW), release 1.6 (``make power-breakdown``, run record lp-2) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - macros (specification, clock pin, other pins, leakage)
+     - 69.680
+     - 69.68
+   * - clock buffers and inverters
+     - 1.996
+     - about 1.90
+   * - clock gates and register clock pins
+     - 2.675
+     - 2.68
+   * - registers, the rest
+     - 1.562
+     - 1.56
+   * - combinational logic
+     - 4.462
+     - about 4.41
+   * - hold buffers
+     - 0.130
+     - about 0.10
+   * - port and other repair buffers
+     - 3.028
+     - about 2.84
+   * - total
+     - 83.533
+     - about 83.2 (goal at most 83.5)
+
+The tree loses about 230 of its 604 buffers, while the eleven BUFx12f toggle in every cycle on 25 to 164 um of wire, and the BUFx4f only when their gate passes an edge.
+Setup at SS is expected above the margin of 20 ps, against the released +42.6 ps, and hold at FF at about +11 ps.
+
+The 256x32 window derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's nineteen macros are gated as in the low-power revision, and the branch meets the gates in the same way.
+Nineteen BUFx12f at the taps drive the wires to the gates in the top rows of the eight channels, and nineteen BUFx4f stand between the gates and the pins.
+The fakeram7_256x32 model has the 256x64's timing tables and clock pin of 25 fF, so the condition is the low-power revision's.
+
+The window macros' clock pins stand 41.4 um up their pin edges, at y = 91.1 um, from x = 9.4 um (``u_tw0``) to 169.1 um (``u_dw7``), 33 to 112 um from the root at the ``core_clk`` pin, and the current-block macros' within 32 um of it.
+The row has no gap between the banks, so the trunk is expected to drop through the channel between ``u_dw0`` and ``u_dw1`` as in release 1.6 (run record w32-2), and the registers are expected at about 121 to 142 ps at FF and 195 to 225 ps at SS, against 158.0 to 174.6 and 311.4 to 333.9 ps in release 1.6.
+With L\ :sub:`r` = 135 ps the lead is S = 44 ps.
+As in the low-power revision only the root's net is early enough once the gate's delay counts, so the branches hang from it, and its net gains nineteen input pins and no wire, with the nineteen BUFx12f (5.0 um2) beside the root in the north band.
+The farthest, ``u_tw0``, ``u_tw1`` and ``u_dw7`` at 105 to 112 um and ``u_nl`` at 164 um, can land up to about 10 ps late of the aim, and the lead is expected at 35 to 55 ps at FF and 55 to 85 ps at SS.
+The channels' registers sit within 5.3 um of their pins, so a late macro keeps a hold buffer on each input whose register is at the pin, and the macro-input class is expected under 100.
+
+The gate's clock leads the chip-enable registers as in the low-power revision, by about 130 to 160 ps at SS and 70 to 90 ps at FF.
+
+.. list-table:: Macro gate enables, release 1.6's sign-off and expected
+   :header-rows: 1
+
+   * - Check
+     - Release 1.6
+     - Expected
+   * - enable setup at SS
+     - +483.4 ps (``u_tw6.chip_enable``)
+     - about +405 ps
+   * - enable hold at FF
+     - +72.1 ps (``u_dw2.chip_enable``)
+     - about +100 to +120 ps
+
+The gates, the skip mask and the enables are unchanged, so the clock-activity check on the routed netlist (``make w32-clock-activity-netlist``) must give release 1.6's counts for the 19 macros and 52 register gates, those of its RTL run, with each window macro clocked 957 to 990 times a block and the macros' clock pins at 19.226 mW.
+In shift the gates are held open by ``scan_en`` and the macros take no part in the chains, as in the low-power revision.
+
+The tightest register-to-macro path in release 1.6's sign-off is ``u_tw2.write_data[0]`` into ``u_tw2`` ``wd_in[0]``, with +413.7 ps at SS, so the class keeps at least about 330 ps.
+The read paths gain the lead, the worst (``u_dw7`` ``rd_out[22]`` into ``u_array.cycle2_span[118]``, +469.1 ps) to about +525 to +555 ps.
+Macro-to-register hold had +156.2 ps at FF and +135.2 ps at SS, and is expected at about +100 and +50 ps.
+
+.. list-table:: The derivative's cell area by class (um2), release 1.6 (``scripts/area_classes.py``) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - registers
+     - 2,254.3
+     - 2,254.3
+   * - clock gates, with the 19 macro gates
+     - 18.6
+     - 18.6
+   * - combinational logic
+     - 1,825.4
+     - about 1,815
+   * - repair buffers and inverters
+     - 478.4
+     - about 420
+   * - port buffers
+     - 58.4
+     - about 58
+   * - hold buffers
+     - 203.2
+     - about 84
+   * - clock tree buffers, with the branch
+     - 88.2
+     - about 73
+   * - spare pool
+     - 97.8
+     - 97.8
+   * - total, sign-off's ``cell_area_um2``
+     - 5,024.4
+     - about 4,820 (goal at most 4,873)
+
+.. list-table:: The derivative's hold buffers by endpoint class, release 1.6 (``make w32-hold-report``) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - macro inputs
+     - 1,326
+     - under 100
+   * - ``pix_data`` captures
+     - 646
+     - about 520
+   * - ``fab_in_data`` captures
+     - 353
+     - about 250
+   * - ``res_ready`` and ``pix_valid`` captures
+     - 26
+     - about 20
+   * - scan links
+     - 133
+     - about 120
+   * - register to register and the pass-through stages
+     - 42
+     - about 40
+   * - total
+     - 2,526
+     - about 1,050 (goals at most 1,263, and 300 at macro inputs)
+
+.. list-table:: The derivative's workload power at TT by class (mW), release 1.6 (``make power-breakdown``, run record w32-2) and expected
+   :header-rows: 1
+
+   * - Class
+     - Release 1.6
+     - Expected
+   * - macros (specification, clock pin, other pins, leakage)
+     - 78.903
+     - 78.90
+   * - clock buffers and inverters
+     - 1.912
+     - about 1.97
+   * - clock gates and register clock pins
+     - 2.736
+     - 2.74
+   * - registers, the rest
+     - 1.550
+     - 1.55
+   * - combinational logic
+     - 4.356
+     - about 4.31
+   * - hold buffers
+     - 0.173
+     - about 0.13
+   * - port and other repair buffers
+     - 3.031
+     - about 2.84
+   * - total
+     - 92.661
+     - about 92.44 (goal at most 92.7)
+
+The released tree had 430 buffers with the gates on its leaves, and the nineteen BUFx12f now toggle in every cycle on 33 to 164 um of wire each, so the clock's share is expected to rise slightly, and the total falls only by the recovery and the hold buffers at the fabric bus.
+The cell area goal has the least room here, about 50 um2, since the recovery is bounded by the released setup of +34.3 ps.
+Setup at SS is expected above the margin of 20 ps and hold at FF at about +11 ps.

@@ -2,8 +2,23 @@ source [file join [file dirname [info script]] .. cts_prepare.tcl]
 
 # the macros' clock pins leave the net before the tree is built, so that the
 # tree builder balances the registers alone; cts_repair.tcl gives the macros a
-# branch of their own, ahead of the registers that launch into them
+# branch of their own, ahead of the registers that launch into them. where a
+# macro has a clock gate of its own, the gate's clock input leaves the tree
+# instead, and the branch feeds the gate
+proc macro_gate { net } {
+  if { [llength [$net getITerms]] != 2 } {
+    return NULL
+  }
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]] } {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
 set ::macro_clock_pins {}
+set gated 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -13,8 +28,17 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     set term [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    set gate [macro_gate [$term getNet]]
+    if { $gate != "NULL" } {
+      set gate_clock [$gate findITerm CLK]
+      lappend ::macro_clock_pins [list [$inst getName] [[$term getMTerm] getName] [[$gate_clock getNet] getName] \
+        [$gate getName]]
+      $gate_clock disconnect
+      incr gated
+      continue
+    }
     lappend ::macro_clock_pins [list [$inst getName] [[$term getMTerm] getName] [[$term getNet] getName]]
     $term disconnect
   }
 }
-utl::info FLW 880 "clock tree: [llength $::macro_clock_pins] macro clock pins set aside"
+utl::info FLW 880 "clock tree: [llength $::macro_clock_pins] macro clock pins set aside, $gated of them behind a gate"

@@ -62,7 +62,7 @@ utl::info FLW 881 "macro branch: [llength $taps] ungated tree nets to tap"
 set macros {}
 set index 0
 foreach entry $::macro_clock_pins {
-  lassign $entry name pin old_net
+  lassign $entry name pin old_net gate
   set launch {}
   set inputs {}
   foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
@@ -84,11 +84,21 @@ foreach entry $::macro_clock_pins {
   $wire setSigType CLOCK
   [$buffer findITerm Y] connect $wire
   set pin_buffer [odb::dbInst_create $block $pin_master macro_clock_pin_buffer_$index]
-  [$pin_buffer findITerm A] connect $wire
+  set macro_term [[$block findInst $name] findITerm $pin]
+  if { $gate == "" } {
+    [$pin_buffer findITerm A] connect $wire
+  } else {
+    # the wire feeds the gate beside the pin, and the pin buffer sits between
+    # the gate and the pin
+    [[$block findInst $gate] findITerm CLK] connect $wire
+    set gated [$macro_term getNet]
+    $macro_term disconnect
+    [$pin_buffer findITerm A] connect $gated
+  }
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
   [$pin_buffer findITerm Y] connect $net
-  [[$block findInst $name] findITerm $pin] connect $net
+  $macro_term connect $net
   set pin_box [[[$block findInst $name] findITerm $pin] getBBox]
   set pin_place [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
   $pin_buffer setLocation [expr { [lindex $pin_place 0] - 2000 }] [lindex $pin_place 1]

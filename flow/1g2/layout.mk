@@ -1,0 +1,7 @@
+# the 1.2 GHz grade from release 1.7: its released floorplan and placement, with the base's tree, clock branch,
+# repair rule and recovery
+include $(dir $(lastword $(MAKEFILE_LIST)))../config_1g2.mk
+include $(TME_FLOW)/recovery.mk
+
+export HOLD_SLACK_MARGIN = 10
+export TME_MACRO_EARLY   = 44
