@@ -581,3 +581,67 @@ Port registers lie within 15.5 ps of the mean arrival at SS against sign-off's 5
 Not checked: sign-off of the new base, the ECO or the metal revision, workload power and its goal of 101.9 mW, and sign-off's own drop.
 Hold through the A inputs of the RVT XOR2 and XNOR2 cells at FF was not timed in either layout, because the timer finds no arc from A to Y for them in the fast RVT library.
 The recovery was not run at other margins or slew bounds, and the other revisions were not laid out.
+
+Area recovery of the other revisions
+------------------------------------
+
+The plan's subsections on the grade and the three derivatives were worked through against their released layouts (hold and clock reports, sign-off figures of release 1.6, run records grade-2 and recovery-2), the macro and SRAM models and both sets of constraints.
+The placed databases of the four revisions were read for each macro's clock net, its gate and their places.
+The low-power revision's tree stage was run once with ``flow/lp/layout.mk`` on a copy of its released placed database, at 4 threads, and timed on placed wires at SS and FF.
+The other three revisions' tree stages, the recovery stage, global route, routing, sign-off, workload power and the static drop were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Covered by
+   * - 1
+     - The grade's recovery leaves no room for its routing loss. The stage sizes every candidate down to 20 ps of setup at SS on placed wires, and the plan expects a final setup a few picoseconds above that, as in the base, where global route and the routed repair raised the worst path from +21.0 to +37.1 ps. The grade moves the other way. In run record grade-2 detailed routing took the worst pixel path from +16.6 to -0.2 ps, a 30 ps margin still ended at +7.5 ps, and the routed repair stopped at +18.6 ps (``route repair: after, worst setup 18.6 ps``), not at its margin of 20 ps. The goal is +18.5 ps. With the recovery, many more port and lane paths enter routing at 20 ps, so a loss of about 20 ps on them leaves the routed repair more endpoints than it closed in release 1.6.
+     - major
+     - In the grade the recovery leaves out the cells on paths from ``pix_*`` and ``res_ready`` and on paths into ``res_*``, or it keeps a margin of 40 ps (20 ps and the grade's measured routing loss). The plan derives the grade's final setup from grade-2's figures, not from the base's.
+     - The trial's run record: setup at SS by class after the recovery, at global route and before and after the routed repair (``FLW-0870`` lines); sign-off's ``goals`` check
+   * - 2
+     - The hold margin equals the hold goal. The four revisions repair hold to 10 ps, and the goal is at least +10 ps at FF. In release 1.6 the 256x32 window derivative was repaired to the same 10 ps and its hold report gives ``worst min fast 9.4 ps`` (``fab_in_data`` into the first pass-through stage, +9.4 ps) against sign-off's +10.7 ps. Any drift below the margin misses the goal, and the plan gives no figure for it. The base kept 0.7 ps between its margin of 8 ps and its goal of 7.3 ps.
+     - moderate
+     - A hold margin of 12 ps in the four ``layout.mk`` files, and the plan states which measure the goal takes (sign-off's or the hold report's) and the drift between them in release 1.6.
+     - The hold report's ``worst min fast`` line and sign-off's ``goals`` check
+   * - 3
+     - The grade's power expectation is within its own error of the goal. The plan expects 122.65 mW against a goal of 122.7 mW. The base was expected at about 101.4 mW and measured 101.581 mW (run record recovery-2), 0.18 mW higher. The same error in the grade gives about 122.87 mW, over the goal, and the 0.12 mW that the plan adds for the SLVT tree and the branch at 1.2 GHz is itself an estimate scaled from the base.
+     - moderate
+     - The plan gives the grade's power with the base's error and names the measure to take if it misses, for example BUFx8 in place of BUFx12f at the taps whose branch wire is short, and the recovery over the clock gates' enable logic.
+     - Sign-off's ``power`` and ``goals`` checks on the grade; the power breakdown by class in its run record
+   * - 4
+     - Every trial re-places. ``flow/flow.mk`` stamps the floorplan with ``FLOW_CONFIG``, which for these revisions is ``layout.mk``, so a change to any tree or routing setting in it reruns floorplan and placement. The four trial folders were stamped with earlier ``layout.mk`` files (for example ``08569624...`` in ``build/next/lp/flow/floorplan.inputs`` against ``62e14fd4...`` committed), and ``make lp-cts LP_WORK=... LP_CONFIG=flow/lp/layout.mk`` replaces the placement before the tree. Each attempt then starts from a new placement, at the pinned trial thread count rather than the release's 8 threads, and the placed DEF must be shown again to be byte for byte the released one.
+     - moderate
+     - The floorplan and placement stamps of a revision laid out again take its released configuration (the second argument of ``layout_inputs``), and ``layout.mk`` and ``flow/recovery.mk`` join the tree stage's inputs. The trial compares ``3_place.def`` with the released one and fails on a difference.
+     - The trial's run record (the ``cmp`` of each placed DEF against the released one, and the stage log showing that placement did not run)
+   * - 5
+     - The far gated macros land later of their aim than the plan allows, and the lead at SS is smaller than derived. In the low-power revision's tree stage every branch hangs from ``clkbuf_0_core_clk/Y``, and ``u_nl`` arrives at 105.6 ps at FF against its aim of 92.7 ps (+12.9 ps, the plan says up to about 10 ps), 31.1 ps ahead of its earliest launching register, and its input from ``u_nl.write_data[8]`` keeps +16.4 ps only after the tree's hold repair. Five macros land 9 to 17 ps early (``u_cb1`` 74.9 ps, 16.5 ps early). The gate is RVT and its delay grows more with the corner than the SLVT tree's: ``u_dw3`` is at 87.7 ps at FF and 159.0 ps at SS, against its earliest launching register's 134.2 ps at FF and the registers' 206.3 to 220.5 ps at SS (tree builder), so the lead at SS is about 1.2 times the lead at FF, not the base's 1.54. The read path ``u_dw3`` into ``u_array.cycle2_span[59]`` has +509.7 ps at SS, against the plan's +545 to +575 ps.
+     - minor
+     - The plan takes the gated revisions' lead at SS and their read-path gain from the gate's own scaling, and puts ``u_nl`` (and in the 256x32 window derivative ``u_tw0``, ``u_tw1``, ``u_dw7``) at up to 15 ps late, with their hold buffers in the expected macro-input class.
+     - The hold report's macro lines (macro minus launch, worst hold) and the macro-input class; the clock report's macro arrival at SS
+   * - 6
+     - The script silently removes a gate from a macro whose clock net it does not expect. ``macro_gate`` in ``flow/base/cts_prepare.tcl`` takes a gate only where the net has exactly two terms. A gate that drives two macros, or a macro and a register, or a macro clock net that a buffer drives, falls through to the ungated case, where the macro pin is taken off the gated net and fed from an ungated tap, so the macro is clocked in every cycle. The four placed databases do not show the case (each of the 11 and 19 gates drives one macro, and the grade's and the compact derivative's macros sit on ``core_clk``), but nothing stops a later netlist.
+     - minor
+     - The script stops with an error where a macro's clock net is neither the clock port's net nor the output of a gate with one load.
+     - The ``FLW-0880`` line (11 and 19 pins, all behind a gate); the clock-activity check on the routed netlist
+
+These cases were worked without a failure.
+In the low-power revision's tree stage the tree builder gave ``core_clk`` 206.3 to 220.5 ps at SS (14.3 ps of skew) and ``fab_clk`` 137.4 to 142.4 ps, within the plan's ranges, and the worst setup and hold on placed wires were +39.3 and +10.0 ps.
+All 11 gate inputs left the tree (``11 macro clock pins set aside, 11 of them behind a gate``), each gate now drives only its BUFx4f and each BUFx4f only its macro pin, and the leaf-buffer rule of ``flow/cts_repair.tcl`` added no buffer behind a macro gate, because the BUFx4f counts as its buffer.
+The pin buffers, put 2 um west of the pin and so inside the five mirrored macros or on the fixed gate, were legalized within about 4 um of their pins, beside the gate in the channel or in the rows just above the macro (``macro_clock_pin_buffer_2`` at (109.3, 92.9) um for the pin of ``u_dw0`` at (111.3, 91.4) um), and none stands inside a macro.
+The gate's clock reaches ``u_tw2.u_macro_gate.u_icg/CLK`` at 60.5 ps at SS against 236.2 ps at its chip-enable register, so the enables keep +516.3 ps of setup at SS (``u_tw2.chip_enable``, the plan expects about +430 ps) and +112.0 ps of hold at FF (``u_nl.chip_enable``, expected +100 to +120 ps).
+Register-to-macro setup at SS is +473.5 ps (``u_tw1.write_data[34]``, clocked at 238.3 ps behind its data gate against the macro's 136.7 ps), and macro-to-register hold is +106.5 ps at FF and +65.2 ps at SS (``u_cb0`` into the array), near the plan's +95 and +45 ps.
+Register-to-macro hold at FF keeps at least +16.4 ps at ``u_nl`` and above +40 ps at ``u_tw0`` and ``u_cb1``.
+The three macro models have the same flat 50 ps setup and hold times, 218 ps access and 25 fF clock pin, and both sets of constraints derate every macro by 10% each way, so the condition with m = 10 ps (33 + 0.10 L\ :sub:`r` - d, S = 44 ps at 135 ps) holds for all four.
+The plan's classes agree with the released hold reports (the grade's 1,573 macro-input buffers by ``hold_class`` and 897 by ``hold_buffers``, the compact derivative's 1,747, the low-power revision's 1,422 and the window derivative's 1,326).
+The recovery's candidates leave out the new cells, since the gates are ICG cells, the branch buffers are named ``macro_clock_*`` and marked to be left alone, and the spares keep their ``spare_`` names in both spare scripts.
+``flow/recovery.mk`` is included after the released settings, and the hold margin that each ``layout.mk`` sets after it still reaches the routed repair, because make expands the reference when the stage runs.
+In shift ``scan_en`` holds every macro gate open and no chain link ends at a macro, so the branch changes no shift path, and the chain order left 496 links between leaves in the low-power revision (the base: 498).
+
+Not checked: the tree stage of the grade, the compact derivative and the 256x32 window derivative, and with them the compact derivative's branches into its side banks and the placement of its lower pin buffers in the gap between the banks, where its first global routes overflowed, and the 256x32 window derivative's 19 taps on the root net and its pin buffers in its 5.3 um channels.
+The recovery stage, global route, routing, the pass-through stages' routed hold, the port paths at 0.833 ns, workload power, the clock-activity check and the static drop were not run for any of the four, and the lead at SS was read only from the tree stage's placed wires.

@@ -1655,7 +1655,7 @@ The hold check takes each launching register's own arrival, so the branch aims a
 
 Each macro's clock pin is taken off the clock net before the tree is built (``flow/base/cts_prepare.tcl``), so that the tree builder balances the registers alone.
 After the tree, each pin gets two buffers of its own in SLVT, fed from the ungated tree net whose arrival puts the pin nearest the aim (``flow/base/macro_branch.tcl``).
-A BUFx12f stands at the tap and drives the wire, up to about 120 um, so that the tap net gains one input pin and no wire, and the registers' arrivals stay as the tree builder balanced them.
+A BUFx12f stands at the tap and drives the wire, up to about 120 um, so that the tap net gains one input pin and no wire, and the registers keep the skew that the tree builder balanced, though the eleven input pins on the die-middle and root nets delay every register by 10 to 12 ps (section Register skew of the shorter tree).
 A BUFx4f beside the pin drives its 25 fF, since with that load at the far end of the wire even the tree's root left macros up to 43 ps late of their aim.
 The script finds the macros, their clock pins and their launching registers by query: the registers are the start points of the fan-in of the macro's other inputs, and the taps are the nets of the tree's buffers that no clock gate drives.
 It tries the net of the nearest arrival, the nearer of two alike, measures the pin's arrival at FF with the placed wires, and moves to an earlier or later net by the error, in up to eight steps, taking a net that lands late of the aim only where none lands within 4 ps early.
@@ -1878,6 +1878,49 @@ The trial (run record recovery-1) took four attempts, the fourth with the review
 
 The recovery sized 3,216 cells down and saved 69.7 um2 at the tree stage, with nothing added back, and the final layout keeps more setup than its margin because global route and the routed repair raised the worst path from the stage's +21.0 ps.
 
+Register skew of the shorter tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock report gives the base's ``core_clk`` registers 195.4 to 220.8 ps at SS, a skew of 25.5 ps, where the tree builder reported 19.9 ps (18.8 ps in release 1.5).
+The early end is the result store at the south edge, ``u_result.g_entry[0].stored[18]`` at (122.8, 5.9) um on leaf ``clkbuf_leaf_0__06842_``, behind its entry's ICGx1 gate, which the die-middle net ``clknet_1_0__f_core_clk`` reaches through a trunk of about 100 um to ``clkbuf_2_0__f_core_clk`` in the south-east.
+The late end is ``u_array.g_block_row[2].pixels[55]`` at (65.9, 101.3) um on leaf ``clkbuf_leaf_3__06861_``, a BUFx4 at the north-west end of ``clknet_0__06861_``, the 265 um trunk that the BUFx24 behind the row 2 gate drives.
+At FF the same array register meets ``u_result.g_entry[3].stored[20]`` (120.7 to 139.9 ps, 19.2 ps).
+With placed-wire estimates the tree keeps 19.4 ps on every database from the tree builder's output to the final layout, with the same two array registers at its ends, and no register moves to another leaf, so the difference comes from extraction alone.
+Extraction prices the south-east trunk and the short upper-layer output nets of the result store's ICGx1 gates lower than the estimate.
+The result store therefore arrives 7.9 ps earlier, 2.6 ps of it on the trunk and 3.0 ps in the gate, whose load falls from 4.25 to 3.81 fF.
+The row gates' trunks carry 3 to 5% more wire capacitance than estimated, and the late register arrives 1.6 ps later, 3.5 ps of it on its trunk and leaf.
+
+.. list-table:: ``core_clk`` register arrival (ps), lowest to highest and skew
+   :header-rows: 1
+
+   * - Database and wires
+     - SS
+     - FF
+   * - tree builder's report
+     - 196.4 to 216.3, 19.9
+     - not reported
+   * - tree as built, placed wires
+     - 189.2 to 208.6, 19.4
+     - 117.6 to 134.1, 16.5
+   * - after the branch, repair and recovery, placed wires
+     - 200.7 to 220.1, 19.4
+     - 125.5 to 141.7, 16.2
+   * - final layout, placed wires
+     - 200.7 to 220.1, 19.4
+     - 125.5 to 141.7, 16.2
+   * - final layout, extracted wires (clock report)
+     - 195.4 to 220.8, 25.5
+     - 120.7 to 139.9, 19.2
+
+The other stages were measured and move the skew by at most 0.3 ps.
+The macro branch's eleven tap buffers load the die-middle net and the root net, which delays every register by 10.0 to 12.2 ps but leaves the skew at 19.4 ps with placed wires and 25.5 ps (25.7 ps without the branch) with extracted ones.
+The chain order, the slew and hold repair and detailed placement of the tree stage, the recovery and the routed repair change no extreme, and the routed layout before its repair also gives 25.5 ps.
+The derates are symmetric and give 25.5 ps when removed, and the nets that the tree builder made are routed in 16,613 um against the 16,703 um of its reports.
+Release 1.5 gained the same 5.6 ps over its tree builder's 13.2 ps, so the base's larger figure comes from the shorter tree as built, not from the new stages.
+The tree builder holds its bound of 30 ps on its own estimate, and each of the four revisions built with this tree should be expected about 5 to 6 ps above the skew in its tree log.
+A tree reported above about 24 ps would pass the bound at build and exceed it once routed.
+Sign-off sets no limit on this skew, and the routed hold repair times extracted wires, so its cost appears in the hold buffers of each revision rather than as a failure.
+
 The late changes on the new base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1894,16 +1937,18 @@ The other revisions
 
 From release 1.7 the grade and the three derivatives are laid out again by the base's method, each from its released placed database, with its netlist, outline, pins and macro places unchanged.
 Each takes the SLVT trees (BUFx4 to BUFx24, a BUFx24 root, skew bound 30 ps), the macros' branch, the repair of slew and load in the tree stage ahead of its hold repair, hold repair after the tree and on the routed design only, and the recovery stage with its setup margin of 20 ps, slew bound of 90 ps and ``scan_en`` left free.
-The repairs keep the hold margin of 10 ps that these revisions already have, with a setup margin of 20 ps.
+The repairs keep a setup margin of 20 ps and a hold margin of 12 ps, 2 ps above the 10 ps that these revisions had.
+The goal of +10 ps at FF is judged by sign-off's timing, and in release 1.6 the 256x32 window derivative, repaired to 10 ps, ended at +9.4 ps in its own hold report and +10.7 ps in sign-off, so a repair to the goal itself leaves nothing for the drift.
 
-With m = 10 ps the condition of section The macros' clock branch becomes
+With m = 12 ps the condition of section The macros' clock branch becomes
 
-   1.05 S  >=  t\ :sub:`h` + u + m - 0.95 t\ :sub:`cq` + 0.10 L\ :sub:`r` - d  =  33 + 0.10 L\ :sub:`r` - d
+   1.05 S  >=  t\ :sub:`h` + u + m - 0.95 t\ :sub:`cq` + 0.10 L\ :sub:`r` - d  =  35 + 0.10 L\ :sub:`r` - d
 
 The three macro models of the four revisions (fakeram_256x64, fakeram7_128x64 and fakeram7_256x32) have the same flat 50 ps hold and setup times and 218 ps access, every register that launches into a macro or a macro gate is an SDFHx1 RVT scan flop in all four final netlists, and both sets of constraints give the same 10 ps hold uncertainty and 5% derates.
 The period does not enter the condition, so the revisions differ in their lead only by their registers' arrival at FF, and the period counts only in the setup that the lead costs.
 Each revision's settings give the lead at FF in ``TME_MACRO_EARLY``.
 The base's macros led their registers 1.54 times as far at SS as at FF (65.1 and 42.3 ps between the means, from its clock report of release 1.6), so each lead below is given at FF, where it is aimed, and at SS, where it costs setup.
+Behind a gate the ratio is smaller, about 1.2, since the gate's delay grows less from FF to SS than the buffers' (section The low-power revision below).
 
 The released figures below are release 1.6's (run record release-7), whose four layouts are byte for byte release 1.5's.
 Cell area by class comes from ``scripts/area_classes.py`` on the final DEF, hold buffers and clock arrival from the hold and clock reports of the final database, slacks from the sign-off's timing at SS and FF, and workload power by class from the power breakdown of the sign-off run.
@@ -1919,8 +1964,8 @@ The 1.2 GHz grade
 
 The grade takes the base's branch unchanged, a BUFx12f at the tap and a BUFx4f beside the pin, since its floorplan and macros are the base's.
 Its released RVT tree placed the registers within a few picoseconds of the base's release 1.5 tree (146.7 to 162.1 ps at FF against 146.6 to 164.8 ps, from the two clock reports), so the SLVT tree is expected to place them as in the base, at 121 to 140 ps at FF and about 195 to 220 ps at SS.
-With L\ :sub:`r` = 135 ps, a register at the pin needs S = 44 ps, and the channel registers with 10 to 25 ps of wire and buffering need 20 to 35 ps.
-The branch aims at 44 ps, and with the tree's levels 20 to 30 ps apart the macros are expected 40 to 60 ps ahead of their launching registers at FF and 60 to 95 ps at SS.
+With L\ :sub:`r` = 135 ps, a register at the pin needs S = 46 ps, and the channel registers with 10 to 25 ps of wire and buffering need 20 to 35 ps.
+The branch aims at 46 ps, and with the tree's levels 20 to 30 ps apart the macros are expected 40 to 60 ps ahead of their launching registers at FF and 60 to 95 ps at SS.
 
 At 0.833 ns the tightest register-to-macro path in release 1.6's sign-off is ``u_dw3.write_data[58]`` into ``u_dw3`` ``wd_in[58]``, with +336.1 ps at SS.
 The macros stood 9 ps behind their registers at SS, so the lead takes up to about 105 ps of it and the class keeps at least about 230 ps.
@@ -1934,7 +1979,10 @@ The shorter tree lowers the derate gap of about 0.1 L between the reference and 
 At SS it falls from about 28 to 21 ps, which the port paths gain in setup, the worst of them being ``pix_data[40]`` into ``u_dw2.write_data[40]`` at +18.5 ps in sign-off.
 At FF it falls from 25.8 to about 21 ps (hold report), and with no hold repair at global route, where 585 of the grade's hold buffers were added (section The compact derivative, Hold repair), the ``pix_data`` class falls from 1,022 buffers to about 500.
 
-The grade's paths stand closer to the margin than the base's, with the lanes at +31.4, the control at +49.9 and the array to the cost unit at +59.4 ps in its final layout (section The 1.2 GHz grade, Budgets at 0.833 ns), so the recovery is expected to find about half of the base's 77 um2.
+The grade's paths stand closer to the margin than the base's, with the lanes at +31.4, the control at +49.9 and the array to the cost unit at +59.4 ps in its final layout (section The 1.2 GHz grade, Budgets at 0.833 ns).
+Routing also moves the grade the other way from the base.
+In run record grade-2 detailed routing took the worst pixel path from +16.6 to -0.2 ps, where the base's routing raised its worst path from +21.0 to +37.1 ps, so the grade's recovery keeps 40 ps of setup, the repair's 20 ps and about that loss, and the routed repair brings the ports back to 20 ps.
+The recovery is then expected to find about a quarter of the base's 77 um2.
 
 .. list-table:: The grade's cell area by class (um2), release 1.6 (``scripts/area_classes.py``) and expected
    :header-rows: 1
@@ -1953,7 +2001,7 @@ The grade's paths stand closer to the margin than the base's, with the lanes at 
      - about 2,085
    * - repair buffers and inverters
      - 456.1
-     - about 425
+     - about 440
    * - port buffers
      - 65.8
      - about 65
@@ -1968,7 +2016,7 @@ The grade's paths stand closer to the margin than the base's, with the lanes at 
      - 99.7
    * - total, sign-off's ``cell_area_um2``
      - 5,291.0
-     - about 5,065 (goal at most 5,185)
+     - about 5,080 (goal at most 5,185)
 
 .. list-table:: The grade's hold buffers by endpoint class, release 1.6 (``make 1g2-hold-report``) and expected
    :header-rows: 1
@@ -2032,6 +2080,8 @@ The grade's paths stand closer to the margin than the base's, with the lanes at 
 The grade's released tree has 387 buffers and draws 2.192 mW, 1.83 mW scaled to 1.0 GHz, where the base's SLVT tree and branch draw 1.929 mW, so at the grade's clock its tree is expected about 0.12 mW above the released one.
 The branch drives eleven wires of up to 120 um in every cycle, where the released macro pins hung on leaves.
 The total then falls only by the recovery's and the hold buffers' share, about 0.07 mW, and the power goal has the least room of the grade's goals.
+The base came out 0.18 mW above its own expectation (101.581 against about 101.4 mW, run record recovery-2), and the same error puts the grade at about 122.85 mW, over its goal.
+If the trial confirms that, the branch's first buffer is the first lever: a BUFx8 in place of the BUFx12f where the branch wire is short, then the tree's root and trunk sizes, since the clock's share is the only class that rises.
 Setup at SS is expected a few picoseconds above the margin, against the released +18.5 ps, and hold at FF at about +11 ps.
 
 The compact derivative
@@ -2084,7 +2134,7 @@ The tree is expected to build the same 5,559 registers into seven levels, with t
 Release 1.6's RVT tree of the derivative stood 10 ps above the base's (299.4 against 289.5 ps mean at SS, nine levels of 594 buffers), so the outline alone does not set the insertion, and the estimate is uncertain by about that much.
 The ``fab_clk`` tree is expected at about 130 ps at SS, against 196.1 ps.
 
-With L\ :sub:`r` = 130 ps the condition gives 1.05 S >= 46 - d, and the branch aims at S = 44 ps, which it is expected to reach at 40 to 60 ps at FF and 60 to 95 ps at SS.
+With L\ :sub:`r` = 130 ps the condition gives 1.05 S >= 48 - d, and the branch aims at S = 46 ps, which it is expected to reach at 40 to 60 ps at FF and 60 to 95 ps at SS.
 The tightest register-to-macro path in release 1.6's sign-off is the bank row ``u_tbank.row[3]`` into ``u_tw0`` and ``u_tw1`` ``addr_in[5]``, with +503.1 ps at SS, so the class keeps at least about 410 ps.
 The read paths gain the lead, the worst (``u_dw1`` ``rd_out[40]`` into ``u_array.cycle2_span[40]``, +377.6 ps) to about +440 to +470 ps.
 Macro-to-register hold had +166.7 ps at FF and +144.8 ps at SS, and is expected at about +105 and +50 ps.
@@ -2195,16 +2245,17 @@ The BUFx12f at the tap drives the wire to the gate's CLK input, and the BUFx4f s
 The aim is measured at the macro pin, so the gate's delay counts in the lead.
 
 With the gates off the tree, the revision's tree is expected as the base's on the same floorplan, registers at about 121 to 140 ps at FF and 195 to 220 ps at SS, against 167.0 to 185.5 and 323.3 to 345.0 ps in release 1.6, whose tree balanced the gated branches (section The low-power revision, Macro clock arrival and hold).
-With L\ :sub:`r` = 135 ps the lead is S = 44 ps, as in the grade.
+With L\ :sub:`r` = 135 ps the lead is S = 46 ps, as in the grade.
 
 The gate adds about 14 ps at FF and 35 ps at SS to each branch.
 From the root's net, whose driver's output arrives at about 20 ps at FF (the base's hold report), a window macro's pin is expected at about 75 to 85 ps at FF.
 That is about 20 to 30 ps for the BUFx12f and 25 to 105 um of wire to the gate, 14 ps for the gate and 21 ps for the BUFx4f into the pin's 25 fF.
-The aim lies at 81 to 90 ps, the earliest launching registers (125 to 134 ps in the base) less 44 ps.
+The aim lies at 79 to 88 ps, the earliest launching registers (125 to 134 ps in the base) less 46 ps.
 The middle buffer's net arrives about 21 ps after the root's and would leave the gated pins 15 to 25 ps late, so the branches hang from the root's net.
-The nearer macros then reach the aim, and the farthest, ``u_tw0`` at 103 um and ``u_nl`` at 164 um from the root, can land up to about 10 ps late.
+The nearer macros then reach the aim, and the farthest, ``u_tw0`` at 103 um and ``u_nl`` at 164 um from the root, can land up to about 13 ps late (``u_nl`` 12.9 ps late, a lead of 31.1 ps, in the tree stage run for the design review).
 Where they do, their inputs from registers at the pin keep a hold buffer each, so the macro-input class is expected under 100 buffers, not under 50.
-The lead is expected at 35 to 55 ps at FF and 55 to 85 ps at SS.
+The lead is expected at 30 to 55 ps at FF.
+At SS it is only about 1.2 times that, 40 to 65 ps, not the base's 1.54, because the gate is a slower cell than the tree's buffers and a larger share of the branch's delay than of the registers' path.
 
 The gate's latch closes at the rising edge of its CLK, so the enable, launched by the wrapper's chip-enable register on the tree, is checked for setup and hold against the gate's clock.
 That clock precedes the macro pin by the gate and the BUFx4f, about 35 and 38 ps at SS and 14 and 21 ps at FF.
@@ -2230,7 +2281,8 @@ Each window macro is clocked in its 265,344 to 265,472 access cycles, the curren
 In shift ``scan_en`` holds every macro gate open, and the macros take no part in the chains, so the branch changes no shift path.
 
 The tightest register-to-macro path in release 1.6's sign-off is ``u_tw0.write_data[14]`` into ``u_tw0`` ``wd_in[14]``, with +479.5 ps at SS, so the class keeps at least about 400 ps.
-The read paths gain the lead, the worst (``u_dw3`` ``rd_out[1]`` into ``u_array.cycle2_span[129]``, +491.4 ps) to about +545 to +575 ps.
+The read paths gain the smaller lead at SS, and the worst (``u_dw3`` ``rd_out[1]`` into ``u_array.cycle2_span[129]``, +491.4 ps) was +509.7 ps in the review's tree stage run, on placed wires.
+That run gave the enables +516.3 ps of setup at SS and +112.0 ps of hold at FF, and register-to-macro setup +473.5 ps at SS.
 Macro-to-register hold had +145.7 ps at FF and +125.4 ps at SS, with the macros already about 4 ps ahead of their registers, and is expected at about +95 and +45 ps.
 
 .. list-table:: The revision's cell area by class (um2), release 1.6 (``scripts/area_classes.py``) and expected
@@ -2338,9 +2390,9 @@ The fakeram7_256x32 model has the 256x64's timing tables and clock pin of 25 fF,
 
 The window macros' clock pins stand 41.4 um up their pin edges, at y = 91.1 um, from x = 9.4 um (``u_tw0``) to 169.1 um (``u_dw7``), 33 to 112 um from the root at the ``core_clk`` pin, and the current-block macros' within 32 um of it.
 The row has no gap between the banks, so the trunk is expected to drop through the channel between ``u_dw0`` and ``u_dw1`` as in release 1.6 (run record w32-2), and the registers are expected at about 121 to 142 ps at FF and 195 to 225 ps at SS, against 158.0 to 174.6 and 311.4 to 333.9 ps in release 1.6.
-With L\ :sub:`r` = 135 ps the lead is S = 44 ps.
+With L\ :sub:`r` = 135 ps the lead is S = 46 ps.
 As in the low-power revision only the root's net is early enough once the gate's delay counts, so the branches hang from it, and its net gains nineteen input pins and no wire, with the nineteen BUFx12f (5.0 um2) beside the root in the north band.
-The farthest, ``u_tw0``, ``u_tw1`` and ``u_dw7`` at 105 to 112 um and ``u_nl`` at 164 um, can land up to about 10 ps late of the aim, and the lead is expected at 35 to 55 ps at FF and 55 to 85 ps at SS.
+The farthest, ``u_tw0``, ``u_tw1`` and ``u_dw7`` at 105 to 112 um and ``u_nl`` at 164 um, can land up to about 13 ps late of the aim, as ``u_nl`` did in the low-power revision's tree stage, and the lead is expected at 30 to 55 ps at FF and, with the gate's share, about 1.2 times that at SS.
 The channels' registers sit within 5.3 um of their pins, so a late macro keeps a hold buffer on each input whose register is at the pin, and the macro-input class is expected under 100.
 
 The gate's clock leads the chip-enable registers as in the low-power revision, by about 130 to 160 ps at SS and 70 to 90 ps at FF.
@@ -2362,7 +2414,7 @@ The gates, the skip mask and the enables are unchanged, so the clock-activity ch
 In shift the gates are held open by ``scan_en`` and the macros take no part in the chains, as in the low-power revision.
 
 The tightest register-to-macro path in release 1.6's sign-off is ``u_tw2.write_data[0]`` into ``u_tw2`` ``wd_in[0]``, with +413.7 ps at SS, so the class keeps at least about 330 ps.
-The read paths gain the lead, the worst (``u_dw7`` ``rd_out[22]`` into ``u_array.cycle2_span[118]``, +469.1 ps) to about +525 to +555 ps.
+The read paths gain the smaller lead at SS, the worst (``u_dw7`` ``rd_out[22]`` into ``u_array.cycle2_span[118]``, +469.1 ps) to about +485 ps, as the low-power revision's gained 18 ps in the review's tree stage run.
 Macro-to-register hold had +156.2 ps at FF and +135.2 ps at SS, and is expected at about +100 and +50 ps.
 
 .. list-table:: The derivative's cell area by class (um2), release 1.6 (``scripts/area_classes.py``) and expected

@@ -3,5 +3,9 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../config_1g2.mk
 include $(TME_FLOW)/recovery.mk
 
-export HOLD_SLACK_MARGIN = 10
-export TME_MACRO_EARLY   = 44
+export HOLD_SLACK_MARGIN = 12
+export TME_MACRO_EARLY   = 46
+
+# detailed routing lowers the grade's port paths by up to 17 ps, where the base's routing raised its worst path, so
+# the recovery keeps 40 ps of setup
+export TME_RECOVER_MARGIN = 40

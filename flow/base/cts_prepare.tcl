@@ -37,6 +37,11 @@ foreach inst [[ord::get_db_block] getInsts] {
       incr gated
       continue
     }
+    # any other clock net ahead of a macro would leave the macro off the branch
+    if { [llength [[$term getNet] getBTerms]] == 0 } {
+      utl::error FLW 884 "clock tree: [$inst getName] is clocked by [[$term getNet] getName], neither a clock port's net\
+        nor a gate of its own"
+    }
     lappend ::macro_clock_pins [list [$inst getName] [[$term getMTerm] getName] [[$term getNet] getName]]
     $term disconnect
   }

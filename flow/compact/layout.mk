@@ -3,5 +3,5 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 include $(TME_FLOW)/recovery.mk
 
-export HOLD_SLACK_MARGIN = 10
-export TME_MACRO_EARLY   = 44
+export HOLD_SLACK_MARGIN = 12
+export TME_MACRO_EARLY   = 46
