@@ -44,7 +44,8 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off of the final layout, then the project's own checks of what it does not measure
-signoff: final base-frame eco eco-synth metal metal-synth 1g2-final compact-final lp-final w32-final
+signoff: final base-frame eco eco-synth metal metal-synth 1g2-final compact-final lp-final w32-final 1g2-frame compact-frame \
+  lp-frame w32-frame
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report power-breakdown area-classes || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
@@ -148,7 +149,8 @@ clock-report: final
 	grep -E '^(clock|slew) ' build/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
 
 # hold buffers by the pins they serve, the channel mouths and the macros' clock arrival
-# and the area recovery's bounds: at most 1,200 hold buffers, at most 300 of them at macro inputs
+# and the area recovery's bounds: at most 1,200 hold buffers in the base, at most 300 of them at macro inputs in
+# every revision
 HOLD_REPORT ?= build/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
 HOLD_BUFFERS_MAX ?= 1200
 HOLD_MACRO_MAX ?= 300
@@ -242,7 +244,7 @@ G2_SIGNOFF_CONFIG := signoff/triangle_me_1g2.toml
 G2_DESIGN := design_1g2.json
 G2_DEFINES := $(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("$(G2_DESIGN)")).get("defines") or []))')
 G2_WORK ?= $(CURDIR)/build/1g2/flow
-G2_CONFIG ?= $(CURDIR)/flow/config_1g2.mk
+G2_CONFIG ?= $(CURDIR)/flow/1g2/layout.mk
 G2_VIEWS ?= $(CURDIR)/build/1g2/views
 G2_FLOW = FLOW_WORK=$(G2_WORK) FLOW_CONFIG=$(G2_CONFIG) FLOW_VIEWS=$(G2_VIEWS) \
 	FLOW_EXTRA_INPUTS="$(CURDIR)/flow/pins_released.tsv $(CURDIR)/flow/pins_copy.tcl \
@@ -292,9 +294,10 @@ pin-table: final
 	grep -E '^(clock|slew) ' build/1g2/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
 
 1g2-hold-report: 1g2-final
-	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/1g2/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+	$(MAKE) --no-print-directory hold-report -o final HOLD_REPORT=$(G2_WORK)/logs/asap7/triangle_me/base/6_5_hold_report.log \
+	  HOLD_BUFFERS_MAX=1512
 
-1g2-signoff: 1g2-final
+1g2-signoff: 1g2-final 1g2-frame
 	$(SIGNOFF) run $(G2_SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory 1g2-own-checks 1g2-check-floorplan 1g2-clock-report 1g2-hold-report || status=1; \
 	  exit $$status
@@ -302,7 +305,7 @@ pin-table: final
 # the compact derivative: the base's netlist and constraints in its own outline, flow settings and build folder
 CP_SIGNOFF_CONFIG := signoff/triangle_me_compact.toml
 CP_WORK ?= $(CURDIR)/build/compact/flow
-CP_CONFIG ?= $(CURDIR)/flow/compact/config.mk
+CP_CONFIG ?= $(CURDIR)/flow/compact/layout.mk
 CP_VIEWS ?= $(CURDIR)/build/compact/views
 CP_FLOW = FLOW_WORK=$(CP_WORK) FLOW_CONFIG=$(CP_CONFIG) FLOW_VIEWS=$(CP_VIEWS) \
 	FLOW_OUTLINE=$(CURDIR)/flow/compact/outline.tcl \
@@ -351,9 +354,10 @@ compact-clock-report: compact-final
 	grep -E '^(clock|slew) ' build/compact/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
 
 compact-hold-report: compact-final
-	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/compact/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+	$(MAKE) --no-print-directory hold-report -o final HOLD_REPORT=$(CP_WORK)/logs/asap7/triangle_me/base/6_5_hold_report.log \
+	  HOLD_BUFFERS_MAX=1382
 
-compact-signoff: compact-final
+compact-signoff: compact-final compact-frame
 	$(SIGNOFF) run $(CP_SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory compact-own-checks compact-check-floorplan compact-clock-report compact-hold-report \
 	    || status=1; \
@@ -369,7 +373,7 @@ LP_SIGNOFF_CONFIG := signoff/triangle_me_lp.toml
 LP_DESIGN := design_lp.json
 LP_DEFINES := $(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("$(LP_DESIGN)")).get("defines") or []))')
 LP_WORK ?= $(CURDIR)/build/lp/flow
-LP_CONFIG ?= $(CURDIR)/flow/lp/config.mk
+LP_CONFIG ?= $(CURDIR)/flow/lp/layout.mk
 LP_VIEWS ?= $(CURDIR)/build/lp/views
 LP_FLOW = FLOW_WORK=$(LP_WORK) FLOW_CONFIG=$(LP_CONFIG) FLOW_VIEWS=$(LP_VIEWS) \
 	FLOW_NETLIST=$(CURDIR)/$(LP_SYNTH_NETLIST) \
@@ -421,9 +425,10 @@ lp-clock-report: lp-final
 	grep -E '^(clock|slew) ' build/lp/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
 
 lp-hold-report: lp-final
-	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/lp/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+	$(MAKE) --no-print-directory hold-report -o final HOLD_REPORT=$(LP_WORK)/logs/asap7/triangle_me/base/6_5_hold_report.log \
+	  HOLD_BUFFERS_MAX=1223
 
-lp-signoff: lp-final
+lp-signoff: lp-final lp-frame
 	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory lp-own-checks lp-check-floorplan lp-clock-report lp-hold-report lp-clock-activity \
 	    lp-clock-activity-netlist lp-port-trace lp-review-tests || status=1; \
@@ -462,7 +467,7 @@ W32_SIGNOFF_CONFIG := signoff/triangle_me_w32.toml
 W32_DESIGN := design_w32.json
 W32_DEFINES := $(shell $(PYTHON) -c 'import json; print(",".join(json.load(open("$(W32_DESIGN)")).get("defines") or []))')
 W32_WORK ?= $(CURDIR)/build/w32/flow
-W32_CONFIG ?= $(CURDIR)/flow/w32/config.mk
+W32_CONFIG ?= $(CURDIR)/flow/w32/layout.mk
 W32_VIEWS ?= $(CURDIR)/build/w32/views
 W32_FLOW = FLOW_WORK=$(W32_WORK) FLOW_CONFIG=$(W32_CONFIG) FLOW_VIEWS=$(W32_VIEWS) \
 	FLOW_NETLIST=$(CURDIR)/$(W32_SYNTH_NETLIST) \
@@ -520,7 +525,8 @@ w32-clock-report: w32-final
 	grep -E '^(clock|slew) ' build/w32/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
 
 w32-hold-report: w32-final
-	grep -E '^(hold_buffers|hold_class|hold_port|channel_mouths|macro|worst) ' build/w32/flow/logs/asap7/triangle_me/base/6_5_hold_report.log
+	$(MAKE) --no-print-directory hold-report -o final HOLD_REPORT=$(W32_WORK)/logs/asap7/triangle_me/base/6_5_hold_report.log \
+	  HOLD_BUFFERS_MAX=1263
 
 w32-signoff: w32-final w32-frame
 	$(SIGNOFF) run $(W32_SIGNOFF_CONFIG) -j 12; status=$$?; \

@@ -645,3 +645,12 @@ In shift ``scan_en`` holds every macro gate open and no chain link ends at a mac
 
 Not checked: the tree stage of the grade, the compact derivative and the 256x32 window derivative, and with them the compact derivative's branches into its side banks and the placement of its lower pin buffers in the gap between the banks, where its first global routes overflowed, and the 256x32 window derivative's 19 taps on the root net and its pin buffers in its 5.3 um channels.
 The recovery stage, global route, routing, the pass-through stages' routed hold, the port paths at 0.833 ns, workload power, the clock-activity check and the static drop were not run for any of the four, and the lead at SS was read only from the tree stage's placed wires.
+
+Findings 1, 2, 3, 5 and 6 were fixed in the plan or the scripts before the trials (run record recovery-3), and finding 4 was not taken.
+
+- Finding 1: the grade's recovery kept 40 ps in its first attempt, and its routed layout ended at +32.0 ps against the stage's +27.1 ps, so routing raised the worst path here as in the base, and the second and third attempts kept 30 ps.
+- Finding 2: every ``layout.mk`` repairs hold to 12 ps, and the goal is judged by sign-off's timing. The routed trials ended at +13.9 to +14.8 ps at FF in the flow's timing.
+- Finding 3: the first attempt drew 122.79 mW in sign-off's power check. The second attempt put a BUFx6f at each branch tap (122.75 mW), and the third built the trees from BUFx4 to BUFx12f with a BUFx24 only at the roots, since the fabric tree had taken BUFx24 leaves (122.50 mW).
+- Finding 4: a change of a revision's settings reruns its floorplan and placement, which take about a minute at the same 8 threads, and each trial compared its placed DEF with the released one (all four byte for byte). The stamp keeps the whole settings file, because a ``layout.mk`` can also hold settings of the stages before the tree.
+- Finding 5: the plan's figures for the gated revisions were corrected. In the trials ``u_nl`` landed 14.9 ps late of its aim in the low-power revision and 18.5 ps in the 256x32 window derivative, and 45 and 36 hold buffers stayed at macro inputs.
+- Finding 6: ``flow/base/cts_prepare.tcl`` stops with ``FLW-0884`` when a macro's clock net is neither a clock port's net nor a gate's own output. With a buffer put between ``u_dw2``'s gate and its pin on the low-power revision's placed database, the tree stage stopped with that error.

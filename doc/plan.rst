@@ -2513,3 +2513,42 @@ Macro-to-register hold had +156.2 ps at FF and +135.2 ps at SS, and is expected 
 The released tree had 430 buffers with the gates on its leaves, and the nineteen BUFx12f now toggle in every cycle on 33 to 164 um of wire each, so the clock's share is expected to rise slightly, and the total falls only by the recovery and the hold buffers at the fabric bus.
 The cell area goal has the least room here, about 50 um2, since the recovery is bounded by the released setup of +34.3 ps.
 Setup at SS is expected above the margin of 20 ps and hold at FF at about +11 ps.
+
+Measured on the four revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trials (run record recovery-3) took one attempt for the compact derivative, the low-power revision and the 256x32 window derivative and three for the grade, whose first two drew more than its power goal, and the four layouts were signed off (run record recovery-4).
+
+.. list-table:: Expected and measured, each revision's sign-off and reports
+   :header-rows: 1
+
+   * - Revision
+     - Cell area, expected and measured
+     - Hold buffers, expected and measured
+     - Power, expected and measured
+     - Setup at SS and hold at FF
+   * - 1.2 GHz grade
+     - about 5,080 um2, 5,038.4 um2
+     - about 880, 852
+     - about 122.65 mW, 122.504 mW
+     - +36.4 ps at 0.833 ns, +14.5 ps
+   * - compact derivative
+     - about 4,670 um2, 4,691.6 um2
+     - about 900, 642
+     - about 101.2 mW, 101.266 mW
+     - +41.4 ps, +14.1 ps
+   * - low-power revision
+     - about 4,780 um2, 4,827.4 um2
+     - about 940, 1,026
+     - about 83.2 mW, 83.196 mW
+     - +40.9 ps, +12.9 ps
+   * - 256x32 window derivative
+     - about 4,820 um2, 4,827.7 um2
+     - about 1,050, 1,055
+     - about 92.44 mW, 92.542 mW
+     - +38.3 ps, +13.2 ps
+
+The grade's power came out as the design review had feared, 122.79 mW with the base's tree and branch as they stand.
+Its fabric tree, built from the SLVT list, took BUFx24 leaves, and the branch's BUFx12f at the taps drew about 9 uW each at 1.2 GHz, so its layout takes a BUFx6f at each tap and trees that stop at BUFx12f but at their roots (run record recovery-3).
+The other revisions keep the base's list, and their fabric trees draw less at 800 MHz than their power goals leave room for.
+The compact derivative's hold buffers came out well under the expectation, because its tree is the shortest of all (193.6 ps at SS) and its ``fab_in_data`` class fell from 125 to 23, and the gated revisions kept 45 and 36 hold buffers at the macro inputs of their farthest macros.

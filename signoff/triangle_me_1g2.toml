@@ -6,16 +6,32 @@ patience = 3
 [vars]
 synth = "build/1g2/synth/triangle_me.v"
 layout = "build/1g2/flow"
-base = "build/flow"
 
 [files]
 synth = "$synth"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# a drop-in replacement for the released 1.0 GHz block: the same ports, pin shapes and places, pin order and outline
-# as the base's final layout, so that the chip takes either grade in the same place with the same wiring
+# the layout of release 1.7 keeps the released outline, pins, pin order, macro places and taps
 [frozen]
-start = "$base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a drop-in replacement for the released 1.0 GHz block in the same outline and pin positions"
+start = "build/1g2/frame.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the area recovery lays out the released revision again in its frame, from its released placement"
+
+# goals of the area recovery: 2% less cell area than release 1.6, hold at FF of at least +10 ps,
+# setup at SS no worse than the released +18.5 ps and power no higher than release 1.6's
+[[goal]]
+figure = "cell_area_um2"
+max = 5185
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0185
+
+[[goal]]
+figure = "power_mw"
+max = 122.7

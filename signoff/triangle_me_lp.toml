@@ -7,14 +7,32 @@ patience = 3
 [vars]
 synth = "build/lp/synth/triangle_me.v"
 layout = "build/lp/flow"
-base = "build/flow"
 
 [files]
 synth = "$synth"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# the layout of release 1.7 keeps the released outline, pins, pin order, macro places and taps
 [frozen]
-start = "$base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a drop-in replacement for the released 1.0 GHz block in the same outline and pin positions"
+start = "build/lp/frame.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the area recovery lays out the released revision again in its frame, from its released placement"
+
+# goals of the area recovery: 3% less cell area than release 1.6, hold at FF of at least +10 ps,
+# setup at SS at the repair's margin of 20 ps and power no higher than release 1.6's
+[[goal]]
+figure = "cell_area_um2"
+max = 4863
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.02
+
+[[goal]]
+figure = "power_mw"
+max = 83.5
