@@ -239,6 +239,40 @@ Release 1.6 laid the base out again in the same outline, with the same pins, pin
 The Liberty views carry the new insertion delays, so a chip tree that was balanced to release 1.5's views must be balanced again, and the ECO and metal revisions of release 1.6 are made on this layout, not on release 1.5's.
 The port budgets count from the registers' mean arrival and are unchanged.
 
+Release 1.7 lays the grade and the three derivatives out again in the same way, each in its released outline, with its released pins, pin order, macro places and function (run record recovery-4).
+Each revision's Liberty views carry its new insertion delays, against which the chip's tree must be balanced again.
+
+.. list-table:: Insertion delay of the later revisions, the mean clock arrival at the registers (ps) at SS, TT and FF, release 1.6 and release 1.7, from the clock reports of the signed-off layouts
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk``, release 1.6
+     - ``core_clk``, release 1.7
+     - ``fab_clk``, release 1.6
+     - ``fab_clk``, release 1.7
+   * - 1.2 GHz grade
+     - 283.1, 201.3, 155.0
+     - 212.3, 160.2, 132.2
+     - 232.2, 165.1, 127.3
+     - 136.9, 106.8, 91.2
+   * - compact derivative
+     - 299.4, 210.8, 160.7
+     - 193.6, 146.5, 121.4
+     - 196.1, 141.9, 111.1
+     - 122.2, 95.9, 82.7
+   * - low-power revision
+     - 332.5, 232.2, 175.2
+     - 212.2, 162.0, 135.6
+     - 221.7, 163.5, 130.0
+     - 141.9, 115.2, 101.2
+   * - 256x32 window derivative
+     - 321.4, 222.5, 166.4
+     - 216.4, 165.7, 139.1
+     - 230.4, 165.8, 129.2
+     - 140.5, 113.5, 99.5
+
+In each of them the macros' clock pins, or the gates that clock the macros in the low-power revision and the 256x32 window derivative, take a branch of their own ahead of the registers.
+
 There are nine scan chains.
 ``scan_in[7:0]`` and ``scan_out[7:0]`` belong to the eight chains on ``core_clk``, and bit 8 to the chain on ``fab_clk``, which holds the 576 pass-through flops.
 The core chains hold 694 or 695 flops each in the base revision, chain 5 holds 697 in the ECO revision, and chain 6 holds 698 in the metal revision.
@@ -318,14 +352,14 @@ The 1.2 GHz grade
 
 ``triangle_me_1g2`` is a drop-in replacement for the base revision that runs ``core_clk`` at 1.2 GHz (833 ps).
 It has the same function cycle for cycle, the same cell name, outline, ports, pin shapes and places, macros, scan chains and supply pins, so the chip takes either grade in the same place with the same wiring.
-Its sign-off compares its ports, pins, pin order and outline with the base's final layout and finds no change.
-The figures in this section come from the grade's signed-off run (``runs/grade-2.rst``).
+Its sign-off compares its ports, pins, pin order, outline and fixed cells with the frame of its released floorplan, whose pins are the base's, and finds no change.
+Release 1.7 laid it out again from its released placement, and the figures in this section come from that sign-off run (run record recovery-4).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - 1.0 GHz grade
+     - 1.0 GHz grade, release 1.5
      - 1.2 GHz grade
    * - ``core_clk``
      - 1.000 ns, 30 ps setup and 10 ps hold uncertainty
@@ -347,18 +381,19 @@ The figures in this section come from the grade's signed-off run (``runs/grade-2
      - 4.0 ns
    * - workload power at TT, of it macros
      - 101.9 mW, 88.3 mW
-     - 122.7 mW, 105.6 mW
+     - 122.5 mW, 105.6 mW
    * - leakage at TT
      - 1.44 mW
-     - 1.46 mW
+     - 1.48 mW
    * - static drop, worst rail
      - 0.95%
      - 1.14%
    * - clock insertion delay at SS, TT and FF (register mean)
      - 288.7, 203.5 and 155.4 ps
-     - 283.1, 201.3 and 155.0 ps
+     - 212.3, 160.2 and 132.2 ps
 
 The macros' power is the specification's figure scaled to 1.2 GHz (7.2 and 3.6 mW per macro) with what their Liberty adds, so the power and the drop are estimates.
+The insertion delay at SS is 76.4 ps shorter than that of release 1.5's base and 5.2 ps longer than that of release 1.6's (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
 
 .. list-table:: Port timing inside the 1.2 GHz grade with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
    :header-rows: 1
@@ -369,18 +404,18 @@ The macros' power is the specification's figure scaled to 1.2 GHz (7.2 and 3.6 m
      - FF setup
      - FF hold
    * - from inputs
-     - +19.4
-     - +45.9
-     - +211.7
-     - +13.2
+     - +43.9
+     - +56.4
+     - +220.4
+     - +17.2
    * - to outputs
-     - +79.9
-     - +124.0
-     - +226.1
-     - +50.6
+     - +70.1
+     - +116.9
+     - +220.2
+     - +50.3
 
-The worst input paths end on a channel's write data (from ``pix_data``) at SS setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
-The port registers lie within 12.2 ps of the clock's mean arrival.
+The worst input paths end on the loader's column register (from ``pix_data``) at setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``scan_out[6]`` at hold.
+The port registers lie within 11.8 ps of the clock's mean arrival.
 
 The grade's views are in ``build/1g2/views`` (``make 1g2-views``), with the same files as the base's: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
 Its LEF equals the base's in outline, pins and supply pins.
@@ -391,13 +426,13 @@ The compact derivative
 
 ``triangle_me_compact`` is the 1.0 GHz block in a smaller outline for a slot of at most 17,100 um2.
 It has the base's function cycle for cycle, the same cell name, ports, clocks, constraints, scan chains and spare pool, and neither late change.
-The figures in this section come from its sign-off run (``runs/compact-2.rst``).
+Release 1.7 laid it out again in its released outline with its released pins and macro places, and the figures in this section come from that sign-off run (run record recovery-4).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
 The die is 159.948 x 106.650 um (17,058 um2, 1.50 : 1), with the core 1.08 um inside it on every side.
-Every port keeps its edge, layer and order along the edge from the released block, and its sign-off compares the ports and the pin order of every edge with the base's final layout.
+Every port keeps its edge, layer and order along the edge from the released block, and its sign-off compares the ports, pins, pin order, outline and fixed cells with the frame of the derivative's released floorplan and finds no change.
 The pin places change with the outline:
 
 .. list-table:: Pin places of the compact derivative, die coordinates in um
@@ -443,7 +478,7 @@ The derivative draws the base's power in 80% of the area, so its supply current 
      - Derivative
    * - workload power at TT, of it macros
      - 101.9 mW, 88.3 mW
-     - 101.7 mW, 88.3 mW
+     - 101.3 mW, 88.3 mW
    * - leakage at TT
      - 1.44 mW
      - 1.45 mW
@@ -452,12 +487,13 @@ The derivative draws the base's power in 80% of the area, so its supply current 
      - 0.93%
    * - clock insertion delay at SS, TT and FF (register mean)
      - 288.7, 203.5 and 155.4 ps
-     - 297.1, 209.3 and 159.7 ps
+     - 193.6, 146.5 and 121.4 ps
    * - port registers from the clock's mean arrival
      - within 9.7 ps
-     - within 7.9 ps
+     - within 10.0 ps
 
 The macros' power is the specification's figure with what their Liberty adds, so the power and the drop are estimates.
+The insertion delay at SS is 95.1 ps shorter than that of release 1.5's base and 13.5 ps shorter than that of release 1.6's (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
 
 .. list-table:: Port timing inside the derivative with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
    :header-rows: 1
@@ -468,17 +504,17 @@ The macros' power is the specification's figure with what their Liberty adds, so
      - FF setup
      - FF hold
    * - from inputs
-     - +40.1
-     - +50.0
-     - +273.9
-     - +17.5
+     - +50.7
+     - +52.2
+     - +272.8
+     - +17.9
    * - to outputs
-     - +107.3
-     - +117.7
-     - +286.1
-     - +51.4
+     - +88.3
+     - +118.0
+     - +290.1
+     - +49.0
 
-The worst input paths end on a channel's write data (from ``pix_data``) at SS setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
+The worst input paths end on the loader's disparity window count (from ``pix_valid``) at SS setup and on a temporal window's write data (from ``pix_data``) at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
 
 The derivative's views are in ``build/compact/views`` (``make compact-views``), with the same files as the other revisions': GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
 ``make handoff-check`` reads each of its SDCs in a fresh session and requires the same worst slacks as ``constraints/`` within 1 ps.
@@ -486,10 +522,10 @@ The derivative's views are in ``build/compact/views`` (``make compact-views``), 
 The low-power revision
 ----------------------
 
-``triangle_me_lp`` is a drop-in replacement for the base revision that draws 83.5 mW on the testbench's workload at TT, against the base's 101.9 mW.
-It has the same cell name, outline, ports, pin shapes and places, macros and their places, scan chains, supply pins and constraints, and its sign-off compares its ports, pins, pin order and outline with the base's final layout and finds no change.
+``triangle_me_lp`` is a drop-in replacement for the base revision that draws 83.2 mW on the testbench's workload at TT, against the base's 101.9 mW.
+It has the same cell name, outline, ports, pin shapes and places, macros and their places, scan chains, supply pins and constraints, and its sign-off compares its ports, pins, pin order, outline and fixed cells with the frame of its released floorplan, whose pins are the base's, and finds no change.
 Its outputs match the base's in every cycle of the bench's twelve tests.
-The figures in this section come from its sign-off run (``runs/lp-2.rst``).
+Release 1.7 laid it out again from its released placement, and the figures in this section come from that sign-off run (run record recovery-4).
 
 Each macro's clock is gated by the registered chip enable that drives the macro's ``ce_in``, so a macro is clocked only in the cycles that read or write it, and its read data holds its last word between accesses.
 The chip must not read a macro's data outside the cycle after a read, which the block never does.
@@ -504,22 +540,22 @@ The kit's macro model charges its clock pin on every edge, chip enable or not, s
      - Low-power revision
    * - workload power at TT, of it macros
      - 101.9 mW, 88.3 mW
-     - 83.5 mW, 69.7 mW
+     - 83.2 mW, 69.7 mW
    * - leakage at TT
      - 1.44 mW
-     - 1.44 mW
+     - 1.45 mW
    * - static drop, worst rail, at the workload's average activity
      - 0.95%
      - 0.63%
-   * - clock insertion delay at SS (register mean)
-     - 288.7 ps
-     - 332.0 ps
+   * - clock insertion delay at SS, TT and FF (register mean)
+     - 288.7, 203.5 and 155.4 ps
+     - 212.2, 162.0 and 135.6 ps
    * - port registers from the clock's mean arrival
      - within 9.7 ps
-     - within 8.7 ps
+     - within 10.8 ps
 
 The revision's drop is an average over the workload, and in a phase that accesses every window macro the block draws about the base's current, which the base's 0.95% bounds.
-Its insertion delay is 43 ps longer at SS than that of release 1.5's base, and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
+Its insertion delay at SS is 76.5 ps shorter than that of release 1.5's base and 5.1 ps longer than that of release 1.6's (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
 
 .. list-table:: Port timing inside the low-power revision with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
    :header-rows: 1
@@ -530,17 +566,17 @@ Its insertion delay is 43 ps longer at SS than that of release 1.5's base, and p
      - FF setup
      - FF hold
    * - from inputs
-     - +41.8
-     - +47.4
-     - +266.6
-     - +13.3
+     - +36.2
+     - +54.5
+     - +259.6
+     - +14.8
    * - to outputs
-     - +75.7
-     - +116.7
-     - +287.0
-     - +50.3
+     - +75.4
+     - +119.0
+     - +279.5
+     - +48.2
 
-The worst input paths end on the loader's state (from ``pix_valid``) at SS setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
+The worst input paths end on the enable of the loader's configuration clock gate (from ``pix_valid``) at setup and on the scan input of a first pass-through stage (from ``scan_in[8]``) at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
 
 The revision's views are in ``build/lp/views`` (``make lp-views``), with the same files as the other revisions': GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
 ``make handoff-check`` reads each of its SDCs in a fresh session and requires the same worst slacks as ``constraints/`` within 1 ps.
@@ -549,10 +585,10 @@ The 256x32 window derivative
 ----------------------------
 
 ``triangle_me_w32`` is a drop-in replacement for the 1.0 GHz block on a chip whose memory set has no 256x64 instance.
-It has the base's function cycle for cycle, the same cell name, outline, ports, pin shapes and places, scan chains, supply pins and constraints, and its sign-off compares its ports, pins, pin order and outline with the released block's final layout and finds no change.
+It has the base's function cycle for cycle, the same cell name, outline, ports, pin shapes and places, scan chains, supply pins and constraints, and its sign-off compares its ports, pins, pin order, outline and fixed cells with the frame of its released floorplan, whose pins are the released block's, and finds no change.
 Its outputs match the base's in every cycle of the bench's twelve tests, also with random words in place of the macro models' unknown read data.
 It carries the low-power revision's macro clock gates.
-The figures in this section come from its sign-off run (``runs/w32-2.rst``).
+Release 1.7 laid it out again from its released placement, and the figures in this section come from that sign-off run (run record recovery-4).
 
 .. list-table:: Macros of the derivative
    :header-rows: 1
@@ -583,24 +619,24 @@ The block's GDS holds each macro as an empty cell, as for the other revisions (s
      - Derivative
    * - workload power at TT, of it macros
      - 101.9 mW, 88.3 mW
-     - 92.7 mW, 78.9 mW
+     - 92.5 mW, 78.9 mW
    * - leakage at TT
      - 1.44 mW
-     - 2.47 mW
+     - 2.48 mW
    * - static drop, worst rail
      - 0.95%
      - 0.60%
    * - clock insertion delay at SS, TT and FF (register mean)
      - 288.7, 203.5 and 155.4 ps
-     - 321.4, 222.5 and 166.4 ps
+     - 216.4, 165.7 and 139.1 ps
    * - port registers from the clock's mean arrival
      - within 9.7 ps
-     - within 10.6 ps
+     - within 15.6 ps
 
 The specification gives figures for the 256x64 and 128x64 macros only, so the derivative charges 3 mW for each 256x32 macro, the 256x64's 6 mW by bits, and the macro figure stays 57 mW in all.
 Each window macro is clocked only in the cycles that read or write it, and a read leaves one of the window's eight macros without chip enable, because the word it holds is not used.
 The macros' power is the specification's figure with what their Liberty adds, so the power and the drop are estimates.
-The insertion delay is 33 ps longer at SS than that of release 1.5's base, and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
+The insertion delay at SS is 72.3 ps shorter than that of release 1.5's base and 9.3 ps longer than that of release 1.6's (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
 
 .. list-table:: Port timing inside the derivative with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
    :header-rows: 1
@@ -611,17 +647,17 @@ The insertion delay is 33 ps longer at SS than that of release 1.5's base, and p
      - FF setup
      - FF hold
    * - from inputs
-     - +35.1
-     - +45.2
-     - +266.7
-     - +10.6
+     - +41.3
+     - +57.1
+     - +262.3
+     - +14.0
    * - to outputs
-     - +90.3
-     - +117.3
-     - +288.4
-     - +49.9
+     - +81.5
+     - +112.6
+     - +287.1
+     - +42.0
 
-The worst input paths end on the loader's column register (from ``pix_valid``) at SS setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at FF hold.
+The worst input paths end on the loader's state (from ``pix_valid``) at setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
 
 The derivative's views are in ``build/w32/views`` (``make w32-views``), with the same files as the other revisions': GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
 ``make handoff-check`` reads each of its SDCs in a fresh session and requires the same worst slacks as ``constraints/`` within 1 ps.

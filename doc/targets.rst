@@ -27,7 +27,7 @@ Figures
 -------
 
 The table below gives each target with the figure that each revision reached.
-The first row names the run record of each column: the base, ECO and metal revisions' figures come from the sign-off runs of ``runs/recovery-2.rst`` (flow of commit ``3422860`` with the base's flow made the default), the grade's from ``runs/grade-2.rst`` (flow of commit ``a425bc5``), the compact derivative's from ``runs/compact-2.rst`` (flow of commit ``65fe59e``), the low-power revision's from ``runs/lp-2.rst`` (flow of commit ``d5105c1``) and the 256x32 window derivative's from ``runs/w32-2.rst`` (flow of commit ``2ee5b35``), all kept in ``runs/signoff.csv``.
+The first row names the run record of each column: the base, ECO and metal revisions' figures come from the sign-off runs of ``runs/recovery-2.rst`` (release 1.6, flow of commit ``3422860`` with the base's flow made the default), and those of the grade, the compact derivative, the low-power revision and the 256x32 window derivative from the sign-off runs of ``runs/recovery-4.rst`` (release 1.7, flow of commit ``9728367`` with each revision's layout settings made the default), all kept in ``runs/signoff.csv``.
 A figure that another run made names that run in its cell, and the last column gives the check or script that measures it.
 Where the ECO or metal revision reads "the same" or "unchanged", its figure is the base revision's.
 Paths through the SRAMs, the macros' power and the static drop rest on the kit's typical-only SRAM views and the specification's macro power, so they are estimates.
@@ -50,60 +50,60 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - ``runs/recovery-2.rst``
      - ``runs/recovery-2.rst``
      - ``runs/recovery-2.rst``
-     - ``runs/grade-2.rst``
-     - ``runs/compact-2.rst``
-     - ``runs/lp-2.rst``
-     - ``runs/w32-2.rst``
+     - ``runs/recovery-4.rst``
+     - ``runs/recovery-4.rst``
+     - ``runs/recovery-4.rst``
+     - ``runs/recovery-4.rst``
      - each column's figures, unless its cell names another run
    * - ``core_clk`` setup at SS
      - 1.0 GHz (grade: 1.2 GHz), 30 ps uncertainty, 5% OCV
      - +37.1 ps worst, 0 total
      - +37.1 ps
      - +37.1 ps
-     - +18.5 ps at 833 ps, 0 total
-     - +45.6 ps, 0 total
-     - +42.6 ps, 0 total
-     - +34.3 ps, 0 total
+     - +36.4 ps at 833 ps, 0 total
+     - +41.4 ps, 0 total
+     - +40.9 ps, 0 total
+     - +38.3 ps, 0 total
      - sign-off
    * - ``fab_clk`` setup at SS
      - 800 MHz, 25 ps uncertainty
      - +345.2 ps
      - +345.2 ps
      - +345.2 ps
-     - +367.8 ps
-     - +340.8 ps
-     - +351.5 ps (the flow's final timing report)
-     - +368.0 ps (the flow's final timing report)
+     - +356.3 ps
+     - +319.5 ps
+     - +365.6 ps
+     - +352.2 ps
      - sign-off
    * - hold at SS and FF
      - 10 ps uncertainty
      - +28.0 ps at SS, +10.6 ps at FF
      - the same
      - the same
-     - +32.7 ps at SS, +12.2 ps at FF
-     - +30.8 ps at SS, +11.9 ps at FF
-     - +30.2 ps at SS, +11.5 ps at FF
-     - +30.9 ps at SS, +10.7 ps at FF
+     - +36.5 ps at SS, +14.5 ps at FF
+     - +32.0 ps at SS, +14.1 ps at FF
+     - +36.6 ps at SS, +12.9 ps at FF
+     - +31.8 ps at SS, +13.2 ps at FF
      - sign-off
    * - shift mode at 100 MHz
      - setup and hold
      - +935.4 ps setup, +10.6 ps hold
      - the same
      - the same
-     - +933.1 ps setup, +12.2 ps hold
-     - +946.0 ps setup, +11.9 ps hold
-     - +932.9 ps setup, +11.5 ps hold
-     - +949.5 ps setup, +10.7 ps hold
+     - +936.9 ps setup, +14.5 ps hold
+     - +947.0 ps setup, +14.1 ps hold
+     - +936.8 ps setup, +12.9 ps hold
+     - +950.1 ps setup, +13.2 ps hold
      - sign-off
    * - port budgets
      - pixel 450 ps, result 400 ps (grade: 375 and 333 ps), fabric 600 ps, scan 4 ns
      - met; port-register skew 11.5 ps
      - met; 11.5 ps
      - met; 11.5 ps
-     - pixel 375 ps, result 333 ps: met; 12.2 ps
-     - met; 7.9 ps
-     - met; 8.7 ps
-     - met; 10.6 ps
+     - pixel 375 ps, result 333 ps: met; 11.8 ps
+     - met; 10.0 ps
+     - met; 10.8 ps
+     - met; 15.6 ps
      - sign-off
    * - throughput
      - at most 4,085 cycles a block (grade: 2,451)
@@ -120,30 +120,30 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 21,945 synthesized, 30,253 placed (700 spares)
      - 22,455 synthesized, 30,289 placed
      - 22,572 synthesized (reference), 30,253 placed
-     - 24,748 synthesized, 36,004 placed (742 spares)
-     - 21,945 synthesized (the base's netlist), 31,907 placed (700 spares)
-     - 22,449 synthesized, 32,847 placed (742 spares)
-     - 22,217 synthesized, 33,599 placed (728 spares)
+     - 24,748 synthesized, 33,749 placed (742 spares)
+     - 21,945 synthesized (the base's netlist), 29,948 placed (700 spares)
+     - 22,449 synthesized, 31,886 placed (742 spares)
+     - 22,217 synthesized, 31,876 placed (728 spares)
      - sign-off, ``scripts/count_cells.py``, ``doc/plan.rst`` (Size)
    * - cell area
-     - base from release 1.6: at most 4,750 um2 (release 1.5: 4,980.2 um2), none of it from the spare pool, taps, decaps or fill
+     - base from release 1.6: at most 4,750 um2 (release 1.5: 4,980.2 um2), the other four from release 1.7: 2% (grade) or 3% under release 1.6, with no saving from the spare pool, taps, decaps or fill
      - 4,717.7 um2
      - 4,722.7 um2
      - 4,717.7 um2
-     - 5,291.0 um2
-     - 4,923.8 um2
-     - 5,014.0 um2
-     - 5,024.4 um2
+     - 5,038.4 um2, goal at most 5,185 (release 1.6: 5,291.0 um2)
+     - 4,691.6 um2, goal at most 4,776 (release 1.6: 4,923.8 um2)
+     - 4,827.4 um2, goal at most 4,863 (release 1.6: 5,014.0 um2)
+     - 4,827.7 um2, goal at most 4,873 (release 1.6: 5,024.4 um2)
      - sign-off goal ``cell_area_um2``, ``make area-classes``
    * - starting utilization
      - 52% (compact: at least 65%)
      - 52.05% at the frozen outline (``runs/route-2.rst``), 55.6% final
      - 55.6% final
      - 55.6% final
-     - 53.2% in the released outline, 58.4% final
-     - 65.2% in its own outline, 71.0% final
-     - 52.1% in the released outline, 57.0% final
-     - 52.1% in the released outline, 57.2% final
+     - 53.2% in the released outline, 57.1% final
+     - 65.2% in its own outline, 69.6% final
+     - 52.1% in the released outline, 56.1% final
+     - 52.1% in the released outline, 56.3% final
      - sign-off
    * - outline
      - about 1.5 : 1 (compact: at most 17,100 um2)
@@ -151,7 +151,7 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - unchanged
      - unchanged
      - the released outline, die 21,353 um2, pins unchanged
-     - 1.50 : 1, die 17,058 um2 (goal at most 17,100), pin order unchanged
+     - 1.50 : 1, die 17,058 um2 (goal at most 17,100), its released pins unchanged
      - the released outline, die 21,353 um2, pins unchanged
      - the released outline, die 21,353 um2, pins unchanged
      - sign-off goal ``die_area_um2``
@@ -160,10 +160,10 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 5.5% of the final netlist's cells
      - 5.5%
      - 5.5%
-     - 20.9% synthesized, 10.3% final
-     - 8.5%
-     - 11.4% synthesized, 4.6% final
-     - 9.6% synthesized, 6.8% final
+     - 20.9% synthesized, 13.8% final
+     - 6.4%
+     - 11.4% synthesized, 6.5% final
+     - 9.6% synthesized, 5.9% final
      - ``scripts/count_cells.py``
    * - signal layers
      - M1 to M7, M8 and M9 for power
@@ -181,9 +181,9 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - incremental, none new
      - incremental, none new
      - none
-     - 1 edge at the first pass, cleared in detailed routing
-     - none
-     - none
+     - none at the first pass, 4 edges one track over after the repairs, cleared in detailed routing (``runs/recovery-3.rst``)
+     - none at the first pass, 1 edge one track over after the repairs, cleared in detailed routing (``runs/recovery-3.rst``)
+     - 1 M4 edge at the first pass, 1 edge one track over after the repairs, cleared in detailed routing (``runs/recovery-3.rst``)
      - flow
    * - static IR drop
      - at most 3% per rail
@@ -200,20 +200,20 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - skew 25.5 ps, latency 207 ps at SS, slew 33.6 ps at TT; macros on their own branch, 37.5 to 55.1 ps ahead of their registers at FF
      - frozen
      - frozen but three new sinks
-     - skew 20.1 ps, latency 283 ps at SS, slew 35.3 ps at TT
-     - skew 12.7 ps, latency 299 ps at SS, slew 28.4 ps at TT
-     - skew 21.5 ps, latency 332 ps at SS, slew 27.7 ps at TT
-     - skew 21.3 ps, latency 323 ps at SS, slew 32.6 ps at TT
+     - skew 23.6 ps, latency 212 ps at SS, slew 34.9 ps at TT; macros on their own branch, 38.8 to 60.3 ps ahead of their earliest launching registers at FF
+     - skew 18.1 ps, latency 194 ps at SS, slew 32.5 ps at TT; macros on their own branch, 42.0 to 55.2 ps ahead of their earliest launching registers at FF
+     - skew 19.5 ps, latency 212 ps at SS, slew 34.7 ps at TT; macro gates on their own branch, macros 33.2 to 61.2 ps ahead of their earliest launching registers at FF
+     - skew 31.9 ps, latency 216 ps at SS, slew 36.1 ps at TT; macro gates on their own branch, macros 33.6 to 58.2 ps ahead of their earliest launching registers at FF
      - sign-off, ``make clock-report``
    * - hold repair
      -
      - 720 hold buffers, none at macro inputs, 66 on scan links (release 1.5: 2,386)
      - frozen, none added
      - frozen, none added
-     - 3,025 hold buffers, 119 on scan links
-     - 2,764 hold buffers, 149 on scan links
-     - 2,446 hold buffers, 132 on scan links
-     - 2,526 hold buffers, 133 on scan links
+     - 852 hold buffers, none at macro inputs, 125 on scan links (release 1.6: 3,025)
+     - 642 hold buffers, none at macro inputs, 140 on scan links (release 1.6: 2,764)
+     - 1,026 hold buffers, 45 at macro inputs, 138 on scan links (release 1.6: 2,446)
+     - 1,055 hold buffers, 36 at macro inputs, 150 on scan links (release 1.6: 2,526)
      - ``make hold-report``
    * - scan
      - nine chains, eight on ``core_clk``
@@ -240,10 +240,10 @@ Paths through the SRAMs, the macros' power and the static drop rest on the kit's
      - 101.6 mW on the workload at TT
      - 101.6 mW
      - 101.6 mW
-     - 122.7 mW on the workload at TT (macros 105.6 mW)
-     - 101.7 mW on the workload at TT
-     - 83.5 mW on the workload at TT (macros 69.7 mW)
-     - 92.7 mW on the workload at TT (macros 78.9 mW), goal at most 101.9 mW
+     - 122.5 mW on the workload at TT (macros 105.6 mW), goal at most 122.7 mW
+     - 101.3 mW on the workload at TT (macros 88.3 mW)
+     - 83.2 mW on the workload at TT (macros 69.7 mW)
+     - 92.5 mW on the workload at TT (macros 78.9 mW), goal at most 101.9 mW
      - sign-off
    * - spare pool
      -
@@ -292,25 +292,31 @@ The project's own simulations therefore start registers at 0, and sign-off's tes
 
 Release 1.6 laid the base out again with a shorter tree, a clock branch of the macros' own, the grade's repair and a recovery stage (``runs/recovery-2.rst``): its hold at FF is +10.6 ps, against release 1.5's +7.3 ps, and ``pix_data[2]`` into ``u_loader.state[2]`` carries no hold buffer.
 Its port captures keep 617 hold buffers (425 on ``pix_data``, 186 on ``fab_in_data``, 6 on the other inputs), because the ports' minimum delay of 0 counts from the reference register's early clock arrival and the derates leave each capture a gap of about 21 ps at FF, which the shorter tree reduced by under 1 ps.
-The other revisions keep release 1.5's tree and hold repair until their next rebuild (the plan, section Area recovery, The other revisions).
+Release 1.7 laid the grade, the compact derivative, the low-power revision and the 256x32 window derivative out again in the same way, each from its released placement (``runs/recovery-4.rst``).
+All four now have the branch of the macros' own, which feeds the macros' clock gates in the low-power revision and the 256x32 window derivative, and they carry 642 to 1,055 hold buffers, against 2,446 to 3,025 in release 1.6.
 
-The grade's tightest paths are pixel inputs with +18.5 ps at SS, and its macro-pin hold figures rest on typical-only SRAM views.
+The 256x32 window derivative's ``core_clk`` register skew at SS is 31.9 ps on the routed layout, against 20.4 ps in the tree builder's report.
+Its hold is met with the repair's margin and sign-off sets no limit on the skew, so it is left for the next rebuild.
+
+The grade's trees are built from BUFx4 to BUFx12f, with a BUFx24 only at each root, to meet its power goal of at most 122.7 mW, and it draws 122.5 mW at sign-off.
+Its ``core_clk`` register skew at SS is 23.6 ps on the routed layout, against 17.5 ps in the tree builder's report.
+
+In the low-power revision and the 256x32 window derivative every branch hangs from the root's net, and the farthest macros land late of the branch's aim (``u_nl`` by 14.9 ps in the low-power revision, ``u_nl`` by 18.5 ps and ``u_tw0`` by 11.2 ps in the 256x32 window derivative).
+Their macro inputs therefore keep 45 and 36 hold buffers, against 1,422 and 1,326 in release 1.6.
+
+After its repairs, global route of the compact, low-power and 256x32 window layouts listed 4, 1 and 1 gcell edges one track over capacity, on signal nets near the banks' pin fronts, and detailed routing resolved them with no violation (``runs/recovery-3.rst``).
+
+The grade's tightest path at SS lies in the lane arithmetic, +36.4 ps at sign-off (``u_array.cycle3_current[24]`` into a lane's quarter sum), and its tightest pixel input has +43.9 ps in its hand-off views (``pix_data[3]`` into ``u_loader.column[4]``).
+Its macro-pin hold figures rest on typical-only SRAM views.
 Chip-level flat timing of either grade was not run.
 
-The compact derivative's global route ends with 1 M4 edge over capacity at a channel's pin front, which detailed routing clears.
-It has 2,764 hold buffers, most at the macros' inputs, whose model has a flat 50 ps hold time.
-Clocking the macros early by hanging them on the register tree raised the count; the base's clock branch of the macros' own (release 1.6) took its macro-input class from 1,573 to 0 and is left for the derivative's next rebuild.
-
-The low-power revision saves 18.6 mW of the kit macro model's clock-pin charge, which stands for a compiled SRAM's enable gating, and ends 1.5 mW under its goal.
+The low-power revision saves 18.6 mW of the kit macro model's clock-pin charge, which stands for a compiled SRAM's enable gating, and ends 1.8 mW under its goal of 85 mW.
 Its identity with the base at the ports is shown over the testbench's twelve tests, also with random words in place of unknown read data, and is not proved (the plan, section The low-power revision).
-
-The low-power revision's clock tree is 43 ps longer at SS than the base's, because the tree builder balances the gated macro branches against the registers.
-Its macro-input hold buffers fell from 1,573 to 1,422, while the total rose from 2,386 to 2,446 with the ``pix_data`` class.
-``runs/lp-1.rst`` gives the other trees that were tried.
+``runs/lp-1.rst`` gives the other trees that were tried for it.
 
 The 256x32 window derivative's macro power and drop rest on 3 mW for each 256x32 macro, the specification's 256x64 figure scaled by bits, which its limits set, and on the kit's typical-only model.
 Its identity with the base at the ports is shown over the testbench's twelve tests with and without random read data, and is not proved.
 One of its 33 own mutants is equivalent (the plan, section The 256x32 window derivative).
 
 The 256x32 window derivative has its own figures for the base's open items.
-Its tightest ``pix_data`` path has +127.5 ps at SS in the flow's extracted timing (``pix_data[2]`` +130.9 ps, through one hold buffer), its worst hold at FF is +10.7 ps at sign-off, and its macro-input hold class is 1,326 buffers of 2,526 (``runs/w32-2.rst``).
+Its tightest port path has +30.8 ps at SS in the flow's final timing by class (``pix_valid`` into ``u_loader.state[2]``), its worst hold at FF is +13.2 ps at sign-off, and its port captures keep 857 hold buffers (515 on ``pix_data``, 332 on ``fab_in_data``, 10 on the other inputs).

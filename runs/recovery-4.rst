@@ -2,7 +2,7 @@ Recovery-4: sign-off of the grade and the three derivatives on their new layouts
 ================================================================================
 
 Each revision was built from the committed flow with its ``flow/<revision>/layout.mk`` made the default, in its own build folder: the compact derivative, the low-power revision and the 256x32 window derivative from their first trials (run record recovery-3), whose folders became the build folders, and the grade again from an empty folder with its third attempt's settings, byte for byte that attempt's final DEF and netlist.
-The four were signed off whole with ``--record`` at twelve cores, one after the other, from the files of commit ``COMMIT``:
+The four were signed off whole with ``--record`` at twelve cores, one after the other, from the files of commit ``9728367``:
 
 .. code-block:: text
 

@@ -394,6 +394,26 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 4,718 (base), 5,291 (grade), 4,924 (compact), 5,014 (low-power), 5,024 (256x32)
      - release-7
+   * - area recovery of the grade and the three derivatives, trials
+     - the released netlists and placements, commit 0fa0958, one attempt each and three for the grade
+     - GDS
+     - +32.0, +32.5, +31.2 (grade), +35.3 (compact), +27.2 (low-power), +30.8 (256x32) (flow, routed)
+     - 0
+     - +14.5 to +14.8 ps (FF, flow), +13.9 ps (256x32)
+     - 1 to 4 edges one track over after the repairs at global route (compact, low-power, 256x32)
+     - 0 (detailed routing)
+     - 5,062, 5,074, 5,038 (grade), 4,692 (compact), 4,827 (low-power), 4,828 (256x32)
+     - recovery-3
+   * - area recovery of the grade and the three derivatives, sign-off
+     - commit 9728367, each revision's layout.mk made its default
+     - sign-off, PASS, four revisions
+     - +36.4 (grade, 0.833 ns), +41.4 (compact), +40.9 (low-power), +38.3 (256x32)
+     - 0
+     - +14.5 ps (grade), +14.1 ps (compact), +12.9 ps (low-power), +13.2 ps (256x32)
+     - as the trials
+     - 0 (routing), none beyond stock rules (drc)
+     - 5,038 (grade), 4,692 (compact), 4,827 (low-power), 4,828 (256x32)
+     - recovery-4
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision are kept in ``signoff.csv`` for the sign-off's record check.

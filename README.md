@@ -14,10 +14,10 @@ Its seven revisions are described in [doc/targets.rst](doc/targets.rst).
 | base | +37.1 ps | +10.6 ps | 101.6 mW | 21,353 um2 | 30,253 | 2,196 | SIGNOFF PASS, [runs/recovery-2.rst](runs/recovery-2.rst) |
 | ECO | +37.1 ps | +10.6 ps | 101.6 mW | 21,353 um2 | 30,289 | 2,196 | SIGNOFF PASS, [runs/recovery-2.rst](runs/recovery-2.rst) |
 | metal | +37.1 ps | +10.6 ps | 101.6 mW | 21,353 um2 | 30,253 | 2,196 | SIGNOFF PASS, [runs/recovery-2.rst](runs/recovery-2.rst) |
-| 1.2 GHz grade | +18.5 ps at 833 ps | +12.2 ps | 122.7 mW | 21,353 um2 | 36,004 | 2,196 | SIGNOFF PASS, [runs/grade-2.rst](runs/grade-2.rst) |
-| compact derivative | +45.6 ps | +11.9 ps | 101.7 mW | 17,058 um2 | 31,907 | 2,196 | SIGNOFF PASS, [runs/compact-2.rst](runs/compact-2.rst) |
-| low-power revision | +42.6 ps | +11.5 ps | 83.5 mW (goal at most 85) | 21,353 um2 | 32,847 | 2,196 | SIGNOFF PASS, [runs/lp-2.rst](runs/lp-2.rst) |
-| 256x32 window derivative | +34.3 ps | +10.7 ps | 92.7 mW (goal at most 101.9) | 21,353 um2 | 33,599 | 2,196 | SIGNOFF PASS, [runs/w32-2.rst](runs/w32-2.rst) |
+| 1.2 GHz grade | +36.4 ps at 833 ps | +14.5 ps | 122.5 mW | 21,353 um2 | 33,749 | 2,196 | SIGNOFF PASS, [runs/recovery-4.rst](runs/recovery-4.rst) |
+| compact derivative | +41.4 ps | +14.1 ps | 101.3 mW | 17,058 um2 | 29,948 | 2,196 | SIGNOFF PASS, [runs/recovery-4.rst](runs/recovery-4.rst) |
+| low-power revision | +40.9 ps | +12.9 ps | 83.2 mW (goal at most 85) | 21,353 um2 | 31,886 | 2,196 | SIGNOFF PASS, [runs/recovery-4.rst](runs/recovery-4.rst) |
+| 256x32 window derivative | +38.3 ps | +13.2 ps | 92.5 mW (goal at most 101.9) | 21,353 um2 | 31,876 | 2,196 | SIGNOFF PASS, [runs/recovery-4.rst](runs/recovery-4.rst) |
 
 Paths through the SRAMs, macro power and IR drop rest on typical-only SRAM views, so they are estimates.
 
@@ -25,7 +25,11 @@ Paths through the SRAMs, macro power and IR drop rest on typical-only SRAM views
 
 Release 1.6 is commit `f17adce` ([runs/release-7.rst](runs/release-7.rst)).
 Its release run rebuilt all seven revisions from a clean checkout, each passed sign-off, and nothing is open in `signoff/pending`.
-It lays the base out again with 5.3% less cell area (4,717.7 against release 1.5's 4,980.2 um2) and 720 hold buffers against 2,386, makes both late changes again on it ([runs/recovery-2.rst](runs/recovery-2.rst)), and keeps the other four revisions byte for byte.
+It laid the base out again with 5.3% less cell area and 720 hold buffers against 2,386, and made both late changes again on it ([runs/recovery-2.rst](runs/recovery-2.rst)).
+
+Since commit `9728367` the grade and the three derivatives are laid out again by the same method, each signed off with its goals ([runs/recovery-3.rst](runs/recovery-3.rst), [runs/recovery-4.rst](runs/recovery-4.rst)): 3.7 to 4.8% less cell area and 642 to 1,055 hold buffers against 2,446 to 3,025, with no more power.
+The base, ECO and metal revisions are release 1.6's.
+Release 1.7, one clean `make signoff` of all seven from that commit, has not yet ended (see Open items).
 [runs/runs.rst](runs/runs.rst) holds the table of all runs.
 
 ## Building and testing
@@ -45,8 +49,10 @@ Details are in [doc/targets.rst](doc/targets.rst), section Open items.
 - The GDS holds the SRAM macros as empty cells.
 - Four-state simulation trips the memory wrappers' assertion before reset.
 - Neither grade has had chip-level flat timing.
-- The other revisions keep release 1.5's tree and hold repair until their next rebuild (the compact derivative has 2,764 hold buffers, the base now 720).
+- Release 1.7's clean `make signoff` of all seven revisions has not ended yet.
+- The 256x32 window derivative's register skew at SS is 31.9 ps routed, against 20.4 ps at its tree's build.
+- The grade's trees stop at BUFx12f to meet its power goal, unlike the other revisions' trees.
 - The base's port captures keep 617 hold buffers, set by the ports' minimum delay of 0.
-- The low-power saving rests on the kit's macro model, and its clock tree is 43 ps longer.
+- The low-power saving rests on the kit's macro model.
 - The 256x32 macros' power is scaled from the 256x64 figure.
 - The low-power and 256x32 revisions are simulated, not proved, equal to the base.
