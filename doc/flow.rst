@@ -33,6 +33,8 @@ Build targets
      - clock trees, recovery, routing with the routed repair, fill and GDS in ``build/flow``
    * - ``make base-frame``
      - the released base's frame for the base's frozen check: its floorplan with the released pin table, fixed cells only, in ``build/frame/frame.def``
+   * - ``make 1g2-frame``, ``compact-frame``, ``lp-frame``, ``w32-frame``
+     - each later revision's frame for its frozen check: the floorplan of its released settings, fixed cells only, in ``build/<revision>/frame.def``
    * - ``make area-classes``
      - cell area of a layout by class (``AREA_DEF``, the base's final DEF by default), which fails on a cell that it cannot classify
    * - ``make views``
@@ -40,7 +42,7 @@ Build targets
    * - ``make handoff-check``
      - each hand-off SDC against its mode's constraints in fresh timing sessions, within 1 ps
    * - ``make signoff``
-     - the whole sign-off of all seven revisions, each followed by the project's own checks (the base's with its floorplan check, clock and hold reports, power breakdown and cell area by class), then the views of all seven and the hand-off check
+     - the whole sign-off of all seven revisions, each followed by the project's own checks (the base's with its floorplan check, clock and hold reports, power breakdown and cell area by class), then the views of all seven and the hand-off check's 43 comparisons, six at a time (``VIEW_JOBS``), ending with make's own exit status
    * - ``make eco-src``
      - ``eco/voffset.patch`` applied to a copy of the sources in ``build/eco/src``
    * - ``make eco-synth``
@@ -74,7 +76,7 @@ Build targets
    * - ``make 1g2-synth``
      - synthesis of the 1.2 GHz grade against ``constraints/1g2/func.sdc``, in ``build/1g2/synth``
    * - ``make 1g2-place``, ``make 1g2-final``
-     - the grade's layout through placement or to GDS, in ``build/1g2/flow``
+     - the grade's layout through placement or to GDS, in ``build/1g2/flow``, with the settings of ``flow/1g2/layout.mk`` (``G2_WORK`` and ``G2_CONFIG`` name another folder and settings for a trial)
    * - ``make 1g2-equiv``, ``make 1g2-check-floorplan``, ``make 1g2-early``
      - the grade's placed netlist against the RTL, its floorplan and scan targets, and its early sign-off
    * - ``make 1g2-signoff``
@@ -90,7 +92,7 @@ Build targets
    * - ``make pin-table``
      - the released block's pin table ``flow/pins_released.tsv``, which the grade copies, from the base's final DEF
    * - ``make compact-place``, ``make compact-final``
-     - the compact derivative's layout through placement or to GDS, in ``build/compact/flow``, from the base's netlist
+     - the compact derivative's layout through placement or to GDS, in ``build/compact/flow``, from the base's netlist, with ``flow/compact/layout.mk`` (``CP_WORK``, ``CP_CONFIG``)
    * - ``make compact-equiv``, ``make compact-check-floorplan``, ``make compact-early``
      - the derivative's placed netlist against the RTL, its floorplan and scan targets with its bad input, and its early sign-off
    * - ``make compact-signoff``
@@ -104,7 +106,7 @@ Build targets
    * - ``make compact-picture``, ``make compact-congestion-picture``
      - the derivative's layout picture and congestion map in ``runs/images``
    * - ``make lp-synth``, ``make lp-place``, ``make lp-final``
-     - the low-power revision's synthesis with the defines of ``design_lp.json``, and its layout through placement or to GDS in ``build/lp/flow``
+     - the low-power revision's synthesis with the defines of ``design_lp.json``, and its layout through placement or to GDS in ``build/lp/flow``, with ``flow/lp/layout.mk`` (``LP_WORK``, ``LP_CONFIG``)
    * - ``make lp-function``
      - the revision's testbench, coverage and mutants on its RTL, as sign-off runs them
    * - ``make lp-equiv``, ``make lp-check-floorplan``, ``make lp-early``
@@ -118,7 +120,7 @@ Build targets
    * - ``make lp-views``, ``make lp-classes CLASS_STAGE=grt``, ``make lp-picture``
      - the revision's hand-off views in ``build/lp/views``, its setup by class of path at a stage, and its layout picture
    * - ``make w32-synth``, ``make w32-place``, ``make w32-final``
-     - the 256x32 window derivative's synthesis with the defines of ``design_w32.json``, and its layout through placement or to GDS in ``build/w32/flow``
+     - the 256x32 window derivative's synthesis with the defines of ``design_w32.json``, and its layout through placement or to GDS in ``build/w32/flow``, with ``flow/w32/layout.mk`` (``W32_WORK``, ``W32_CONFIG``)
    * - ``make w32-function``
      - the derivative's testbench, coverage and mutants on its RTL, as sign-off runs them
    * - ``make w32-equiv``, ``make w32-check-floorplan``, ``make w32-early``
@@ -130,7 +132,7 @@ Build targets
    * - ``make w32-review-tests``, ``make w32-mutants``
      - the wrapper tests against the 256x32 model, the window writes at the macro pins, the review's directed tests, and mutants of the derivative's own lines, each run through the cheapest check that kills it
    * - ``make w32-signoff``
-     - the derivative's whole sign-off against the released block's frame (``make w32-frame``), then its own checks, floorplan check, clock and hold reports, the checks above and its power breakdown
+     - the derivative's whole sign-off against the frame of its released floorplan (``make w32-frame``), then its own checks, floorplan check, clock and hold reports, the checks above and its power breakdown
    * - ``make w32-views``, ``make w32-classes CLASS_STAGE=grt``, ``make w32-picture``
      - the derivative's hand-off views in ``build/w32/views``, its setup by class of path at a stage (with ``TME_CLASS_PATHS=FILE``, the worst path of each class in full), and its layout picture
    * - ``make power-breakdown BREAKDOWN_NAME=triangle_me_lp``
@@ -198,6 +200,7 @@ A release build ran beside it, with sign-off runs of up to 12 threads, so the st
 A second run, on a fresh clone of commit c09745c with about 3 runnable threads of the release build beside it, ended ``34 passed, 0 failed`` after 8.2 minutes.
 A third run, on a fresh clone of commit 97c58f3 with nothing else running, ended ``34 passed, 0 failed`` after 10.7 minutes (639 s).
 A fourth run, on a fresh clone of commit 71022e2 (the base's release 1.6 layout made the default) at a lower priority beside a release build, ended ``34 passed, 0 failed`` after 12.7 minutes (760 s).
+A fifth run, on a fresh clone of commit 5c2e798 (the four later revisions' release 1.7 layouts made their defaults) at the lowest priority beside the release 1.7 build, ended ``34 passed, 0 failed`` after 13.5 minutes (812 s).
 At commit 238b541 the 25 steps of that time took 20.7 minutes one after another.
 No step is left out for time.
 
