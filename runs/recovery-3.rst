@@ -310,4 +310,86 @@ Cell area and the recovery
      - 4,827.7
      - 2,961 cells, 57.5 um2
 
+.. list-table:: Cell area by class (um2) after the tree, after the recovery and routed, ``scripts/area_classes.py``; the registers, clock gates and spare pool keep their area at every stage
+   :header-rows: 1
+
+   * - Revision and stage
+     - logic
+     - repair buffers and inverters
+     - port buffers
+     - hold buffers
+     - clock tree buffers
+   * - grade, third attempt, after the tree
+     - 2,095.3
+     - 451.7
+     - 66.7
+     - 27.4
+     - 69.5
+   * - grade, third attempt, after the recovery
+     - 2,069.5
+     - 397.9
+     - 66.7
+     - 27.4
+     - 69.5
+   * - grade, third attempt, routed
+     - 2,072.5
+     - 411.4
+     - 68.5
+     - 66.7
+     - 69.5
+   * - compact, after the tree
+     - 1,829.0
+     - 396.3
+     - 61.8
+     - 23.5
+     - 65.9
+   * - compact, after the recovery
+     - 1,807.1
+     - 350.7
+     - 61.8
+     - 23.5
+     - 65.9
+   * - compact, routed
+     - 1,808.9
+     - 360.1
+     - 62.6
+     - 50.3
+     - 65.9
+   * - low-power, after the tree
+     - 1,856.2
+     - 441.8
+     - 68.5
+     - 36.4
+     - 67.5
+   * - low-power, after the recovery
+     - 1,842.6
+     - 395.8
+     - 68.5
+     - 36.4
+     - 67.5
+   * - low-power, routed
+     - 1,842.0
+     - 414.2
+     - 70.1
+     - 81.4
+     - 67.5
+   * - 256x32 window, after the tree
+     - 1,822.2
+     - 469.7
+     - 52.5
+     - 41.2
+     - 71.5
+   * - 256x32 window, after the recovery
+     - 1,810.5
+     - 424.0
+     - 52.5
+     - 41.2
+     - 71.5
+   * - 256x32 window, routed
+     - 1,811.1
+     - 437.0
+     - 54.2
+     - 83.3
+     - 71.5
+
 The repair of the limits added nothing back after any recovery, and the routed area adds the routed repair's hold buffers, 352 (compact) to 679 (the grade's first attempt).
