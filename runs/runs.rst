@@ -414,12 +414,30 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 5,038 (grade), 4,692 (compact), 4,827 (low-power), 4,828 (256x32)
      - recovery-4
+   * - release run 1.7
+     - clean checkout of commit 9728367
+     - sign-off, PASS, seven revisions, make exit 0
+     - +37.1 (base, ECO, metal), +36.4 (grade, 0.833 ns), +41.4 (compact), +40.9 (low-power), +38.3 (256x32)
+     - 0
+     - +10.6 ps (FF), +14.5 ps (grade), +14.1 ps (compact), +12.9 ps (low-power), +13.2 ps (256x32)
+     - as recovery-3
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,718 (base), 5,038 (grade), 4,692 (compact), 4,827 (low-power), 4,828 (256x32)
+     - release-8
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision are kept in ``signoff.csv`` for the sign-off's record check.
 
 Releases
 --------
+
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 is commit 9728367, recorded in ``release-8.rst``.
+It lays the 1.2 GHz grade, the compact derivative, the low-power revision and the 256x32 window derivative out again from their released netlists and placements with the base's tree, clock branch, repair rule and recovery (the plan, section Area recovery; ``recovery-3.rst``, ``recovery-4.rst``), and keeps the base, ECO and metal revisions byte for byte.
+The four have 3.7 to 4.8% less cell area, 642 to 1,055 hold buffers against 2,446 to 3,025, and no more power than in release 1.6.
+Its release run was one ``make signoff`` from a clean checkout, which passed every sign-off, own check and the whole hand-off check and exited 0 after 3 hours 12 minutes.
 
 Release 1.6
 ~~~~~~~~~~~

@@ -23,13 +23,10 @@ Paths through the SRAMs, macro power and IR drop rest on typical-only SRAM views
 
 ## Release
 
-Release 1.6 is commit `f17adce` ([runs/release-7.rst](runs/release-7.rst)).
-Its release run rebuilt all seven revisions from a clean checkout, each passed sign-off, and nothing is open in `signoff/pending`.
-It laid the base out again with 5.3% less cell area and 720 hold buffers against 2,386, and made both late changes again on it ([runs/recovery-2.rst](runs/recovery-2.rst)).
-
-Since commit `9728367` the grade and the three derivatives are laid out again by the same method, each signed off with its goals ([runs/recovery-3.rst](runs/recovery-3.rst), [runs/recovery-4.rst](runs/recovery-4.rst)): 3.7 to 4.8% less cell area and 642 to 1,055 hold buffers against 2,446 to 3,025, with no more power.
-The base, ECO and metal revisions are release 1.6's.
-Release 1.7, one clean `make signoff` of all seven from that commit, has not yet ended (see Open items).
+Release 1.7 is commit `9728367` ([runs/release-8.rst](runs/release-8.rst)).
+Its release run, one `make signoff` in a clean checkout with an empty `build/`, rebuilt all seven revisions, each passed sign-off with `record` and `lock`, every own check and the whole hand-off check passed, and make exited 0.
+It lays the grade and the three derivatives out again with the base's method, each with 3.7 to 4.8% less cell area, 642 to 1,055 hold buffers against 2,446 to 3,025, and no more power ([runs/recovery-3.rst](runs/recovery-3.rst), [runs/recovery-4.rst](runs/recovery-4.rst)).
+The base, ECO and metal revisions are byte for byte release 1.6's ([runs/recovery-2.rst](runs/recovery-2.rst)), and nothing is open in `signoff/pending`.
 [runs/runs.rst](runs/runs.rst) holds the table of all runs.
 
 ## Building and testing
@@ -49,7 +46,6 @@ Details are in [doc/targets.rst](doc/targets.rst), section Open items.
 - The GDS holds the SRAM macros as empty cells.
 - Four-state simulation trips the memory wrappers' assertion before reset.
 - Neither grade has had chip-level flat timing.
-- Release 1.7's clean `make signoff` of all seven revisions has not ended yet.
 - The 256x32 window derivative's register skew at SS is 31.9 ps routed, against 20.4 ps at its tree's build.
 - The grade's trees stop at BUFx12f to meet its power goal, unlike the other revisions' trees.
 - The base's port captures keep 617 hold buffers, set by the ports' minimum delay of 0.
