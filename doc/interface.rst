@@ -104,7 +104,8 @@ Ports
      - Scan chain outputs, same assignment as ``scan_in``
 
 Both handshake ports follow the usual valid/ready rule: a beat moves on a rising edge of ``core_clk`` at which valid and ready are both high.
-The sender holds a beat stable while valid is high and ready is low.
+The sender keeps valid high and the beat unchanged until the beat moves.
+A core reset ends the host's offer, and a beat that has not moved by A2 is dropped.
 ``pix_ready`` can fall without a transfer, for example when a reset starts.
 Every output changes only right after a rising edge of its own clock, also when a reset starts.
 In the RTL the scan outputs are tied low and ``scan_in`` is unused; the chains are stitched in the layout.
@@ -113,6 +114,7 @@ Geometry
 --------
 
 A picture is ``width`` by ``height`` blocks of 16x16 pixels, with at most 128 block columns and 255 block rows.
+A block may lie outside the configured picture. It is searched like any other block and never gives ``res_last``.
 A block at block column ``bx`` and block row ``by`` covers picture pixels ``x`` in [16bx, 16bx+15] and ``y`` in [16by, 16by+15].
 A vector (``vx``, ``vy``) points from the current block to the reference block whose top left pixel is at (16bx+vx, 16by+vy).
 Positive ``vx`` points right and positive ``vy`` points down.
@@ -320,7 +322,7 @@ The conditions are:
      - nothing
 
 Apart from these waits and the reset rules below, the timing of ``pix_ready`` is free.
-With a host that never stalls, a block takes the number of core cycles given in the plan (2,418 at eight candidates and 2,178 at ten), and the pixel port is never the limit.
+With a host that never stalls, a block takes the number of core cycles given in the plan (2,418 at eight candidates and 2,178 at ten), not counting the wait of a CONFIG, and the pixel port is never the limit.
 
 Engine
 ------
@@ -493,6 +495,7 @@ A pin change closer to an edge than the synchronizer's setup time can count at t
      - ``fab_out_data`` shows the value sampled at R3
 
 A fabric reset leaves the core domain running, and a core reset leaves the bus running.
+Either domain works while the other's clock is stopped or not yet started.
 
 Shared resources
 ----------------

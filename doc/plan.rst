@@ -155,11 +155,11 @@ Layout adds hold buffers, clock trees, repair and 700 spare cells, and the final
 The sign-off's size check holds the synthesized logic cells, 21,935 without ties, to the ceiling.
 
 At the start of a block row the host loads each window whole (512 beats) instead of its 16 new columns.
-The pixel port takes one beat a cycle.
+The pixel port takes up to one beat a cycle.
 During a block's temporal phase it takes that block's DWIN and the next block's BLOCK packet, at most 513 + 17 = 530 beats, and during the disparity phase it takes the next block's TWIN, at most 513 beats.
 The shortest phase is the temporal phase at N = 8 or 10, which lasts 1 + 48 + 8 + 1,024 = 1,081 cycles, so whole-window loads never stall the array.
 
-The testbench measures throughput over one block row of 120 blocks (1,920 pixels) with a host and a result sink that never stall, and prints the cycles per block as the figure ``block_cycles``.
+The testbench measures throughput over the second of two block rows of 120 blocks (1,920 pixels), from the row's first pixel beat to its last result beat, with a host and a result sink that never stall, and prints the cycles per block as the figure ``block_cycles``.
 Because the row includes its first block's window loads, the figure lies a few cycles above the table, and the workload run measures 2,196 at N = 10.
 
 Units
