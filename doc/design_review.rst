@@ -80,7 +80,7 @@ Writing the interface specification brought out three more cases in which reques
      - The reference model's packet-order check, and ``+test=config_order`` (second review below)
    * - A restart after a core reset in a later block row would take its upper seeds from a neighbor store that the reset left undefined.
      - At first, blocks had to restart at the first block row of a picture. The second review below replaced this rule.
-     - ``+test=core_reset`` and ``+test=restart_row``
+     - ``+test=core_reset``, with its restarted rows
 
 Changes after the first review
 ------------------------------
@@ -149,10 +149,10 @@ Each was then tested on the design as it stood, with the result in the last colu
      - Severity
      - Fix
      - Covered by
-   * - A core reset falls at block 5 of block row 2, and the host restarts that row from its first block, as the plan allows. No packet reloads the neighbor store, so the restarted row takes its upper seeds from words written before the reset, or from unknown words after power-up. Seeds, predictor and center then depend on when the reset fell. The specification had instead required a restart at the first block row, which narrowed the plan.
+   * - A core reset falls at block 5 of block row 2, and the host restarts that row from its first block, as the plan allows. No packet reloads the neighbor store, so the restarted row takes its upper seeds from words written before the reset, or from unknown words after power-up. Seeds, predictor and center then depend on when the reset fell. The same holds for a later row at a column that no block has reached since the reset, as when the restarted row ends part way along. The specification had instead required a restart at the first block row, which narrowed the plan.
      - serious
-     - A flag cleared by reset makes every upper seed zero until a block of another block row has started. The host may restart at the first block of any block row, and the interface specification and the reference model give the upper seeds of the first row after a reset.
-     - ``+test=restart_row``, which failed on the earlier design and passes now
+     - No upper seed comes from a block processed before the reset. A flag cleared by reset makes every upper seed zero until a block of a row other than the block's own has started, and the controller writes zero vectors into every word of the neighbor store in the 128 cycles after the reset, so a column at which no block has been processed since the reset gives a zero upper seed. The host may restart at the first block of any block row, and the interface specification and the reference model give the upper seeds after a reset.
+     - ``+test=core_reset``: its restarted row 2, and a second reset after which row 2 is resent for three blocks and row 3 follows; each failed on the design before its fix and passes now
    * - The reset synchronizer asserted at once, and its output gated ``pix_ready`` and ``res_valid`` directly. A reset pin falling 500 ps before an edge dropped ``res_valid`` about 350 ps before that edge, while the receiver, which is not in reset, still had logic behind the port. Timing sign-off stopped at the synchronizer, and the simulation without delays showed nothing unless a check looked between edges.
      - serious
      - The synchronizer samples the pin in both directions, and the logic and both port gates take the same clocked reset. The ports stop right after the second edge after the pin falls, every output changes only after a clock edge, and a reset pulse lasts at least two periods.

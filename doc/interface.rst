@@ -336,8 +336,8 @@ Seeds
 Each search has three seeds, taken in this order:
 
 1. left: the vector of the same search found for the block processed just before this one, if ``bx`` > 0; a zero vector if ``bx`` = 0 or no block was processed since reset.
-2. upper: the vector of the same search found for the last block processed at column ``bx``, if ``by`` > 0 and a block of another block row has been processed since the reset; a zero vector otherwise.
-   After a reset the first block row processed therefore has zero upper seeds, as the first row of a picture has, because the reset leaves the neighbor store undefined.
+2. upper: the vector of the same search found for the last block processed at column ``bx`` since the reset, if ``by`` > 0 and a block of a row other than ``by`` has been processed since the reset; a zero vector otherwise.
+   The reset leaves the neighbor store undefined, so no upper seed comes from a block processed before it.
 3. co-located: the vector from the BLOCK header.
 
 Each seed is clamped, component by component, to the search's vector range.
@@ -517,7 +517,7 @@ Shared resources
      - writes wait; a block's rows are read after all of them are written
    * - neighbor store
      - the upper-seed read of a block, the result write of the block above it
-     - the upper seed is always the result of the last block processed at column ``bx``, also for a one-block-wide picture, where that block is the one just processed; in the first block row after a reset the store is not read
+     - the upper seed is always the result of the last block processed at column ``bx``, also for a one-block-wide picture, where that block is the one just processed; in the first block row after a reset the store is not read, and a column at which no block has been processed since the reset holds the zero vectors written into every word of the store in the first 128 cycles after the reset
    * - result queue
      - results of consecutive blocks
      - block order, temporal beat first

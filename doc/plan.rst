@@ -97,33 +97,33 @@ The block is neither padded nor cut to meet the earlier estimate.
    * - SAD array
      - 3,415
      - 18
-     - 9,975
-     - 13,408
+     - 10,146
+     - 13,579
    * - search controller
-     - 426
+     - 434
      - 2
-     - 1,578
-     - 2,006
+     - 1,597
+     - 2,033
    * - window memories, 8 macro wrappers and 2 banks
      - 559
      - 8
-     - 1,293
-     - 1,860
+     - 1,290
+     - 1,857
    * - cost unit
      - 252
      - 0
-     - 980
-     - 1,232
+     - 1,010
+     - 1,262
    * - pass-through bus
      - 578
      - 0
-     - 586
-     - 1,164
+     - 585
+     - 1,163
    * - result port
      - 264
      - 4
-     - 475
-     - 743
+     - 476
+     - 744
    * - window loader
      - 454
      - 9
@@ -132,8 +132,8 @@ The block is neither padded nor cut to meet the earlier estimate.
    * - block memories, 3 macro wrappers
      - 187
      - 3
-     - 252
-     - 442
+     - 292
+     - 482
    * - output inverters (the scan flops have only QN)
      - 0
      - 0
@@ -142,17 +142,17 @@ The block is neither padded nor cut to meet the earlier estimate.
    * - shared by two units, and the core reset synchronizer
      - 2
      - 0
-     - 78
-     - 80
+     - 70
+     - 72
    * - total
-     - 6,137
+     - 6,145
      - 44
-     - 15,764
-     - 21,945
+     - 16,013
+     - 22,202
 
 A cell other than a flop, clock gate or macro counts with the unit whose registers or macro pins its output reaches first.
 Layout adds hold buffers, clock trees, repair and 700 spare cells, and the final base with its spare pool holds 32,740 cells, 65% of the specification's 50,000.
-The sign-off's size check holds the synthesized logic cells, 21,935 without ties, to the ceiling.
+The sign-off's size check holds the synthesized logic cells, 22,192 without ties, to the ceiling.
 
 At the start of a block row the host loads each window whole (512 beats) instead of its 16 new columns.
 The pixel port takes up to one beat a cycle.
@@ -318,6 +318,9 @@ Both ports therefore stop on the edge on which the logic enters reset, and every
 An asynchronous assertion would let these gates fall between edges, where a receiver that is not in reset can sample a half-changed handshake.
 The synchronizer flops are on no scan chain.
 A core reset returns every core register to idle and leaves the macro contents undefined, and a fabric reset clears both pass-through stages.
+In the 128 cycles after a core reset the controller writes zero vectors into every word of the neighbor store, so that a column at which no block has been processed since the reset gives a zero upper seed.
+Its writes hold off the store's first read, and they end long before the first block writes its vectors, which follow that block's temporal phase of at least 1,081 cycles and its disparity phase.
+A simulation assertion in the controller fails if a block's write ever meets one of them.
 Neither reset touches the other domain.
 The edges at which each port stops and starts again are given in the interface specification, section Resets.
 

@@ -74,7 +74,7 @@ applies it to a copy in build/metal/src.
  
 --- a/rtl/tme_ctrl.sv
 +++ b/rtl/tme_ctrl.sv
-@@ -57,6 +57,7 @@
+@@ -60,6 +60,7 @@
    input  logic signed [7:0] win_vx,
    input  logic signed [7:0] win_vy,
    input  logic [16:0]       win_cost,
@@ -82,7 +82,7 @@ applies it to a copy in build/metal/src.
    output logic              result_push,
    output logic [63:0]       result_data,
    output logic              result_last,
-@@ -678,7 +679,7 @@
+@@ -696,7 +697,7 @@
    assign beat_bx = win_bank ? result_bx : block_bx;
    assign beat_by = win_bank ? result_by : block_by;
    assign result_push = win_valid;
@@ -90,10 +90,10 @@ applies it to a copy in build/metal/src.
 +  assign result_data = {7'd0, win_bank, beat_by, 1'b0, beat_bx, 6'd0, win_seed, win_cost, win_vy, win_vx};
    assign result_last = win_bank & ({1'b0, result_bx} == width - 8'd1) & (result_by == height - 8'd1);
  
-   assign nl_write = disparity_win;
+   // the neighbor store is undefined after a reset: its 128 words take zero vectors in the first 128 cycles, while
 --- a/rtl/triangle_me.sv
 +++ b/rtl/triangle_me.sv
-@@ -115,6 +115,7 @@
+@@ -118,6 +118,7 @@
    logic signed [7:0]   win_vx;
    logic signed [7:0]   win_vy;
    logic [16:0]         win_cost;
@@ -101,7 +101,7 @@ applies it to a copy in build/metal/src.
    logic                result_push;
    logic [63:0]         result_data;
    logic                result_last;
-@@ -230,6 +231,7 @@
+@@ -236,6 +237,7 @@
      .win_vx          (win_vx),
      .win_vy          (win_vy),
      .win_cost        (win_cost),
@@ -109,7 +109,7 @@ applies it to a copy in build/metal/src.
      .result_push     (result_push),
      .result_data     (result_data),
      .result_last     (result_last),
-@@ -295,7 +297,8 @@
+@@ -301,7 +303,8 @@
      .win_bank        (win_bank),
      .win_vx          (win_vx),
      .win_vy          (win_vy),
@@ -154,7 +154,7 @@ applies it to a copy in build/metal/src.
      int bx;
      int by;
      tme_search_trace_t search[2];
-@@ -413,6 +419,11 @@
+@@ -412,6 +418,11 @@
        trace.winner_vx = trace.seed_vx[trace.best_seed];
        trace.winner_vy = trace.seed_vy[trace.best_seed];
        trace.winner_cost = trace.seed_cost[trace.best_seed];
@@ -166,7 +166,7 @@ applies it to a copy in build/metal/src.
  
        // center clamp
        trace.center_vx = clamp(trace.winner_vx, center_low_x(search), center_high_x(search));
-@@ -426,17 +437,43 @@
+@@ -425,17 +436,43 @@
              trace.winner_vx = vx;
              trace.winner_vy = vy;
              trace.winner_cost = cost;
@@ -211,7 +211,7 @@ applies it to a copy in build/metal/src.
        beat[47:40] = block_bx[7:0];
        beat[55:48] = block_by[7:0];
        beat[56] = (search == 1);
-@@ -453,8 +490,9 @@
+@@ -452,8 +489,9 @@
        block_trace.by = block_by;
        run_search(search, block_trace.search[search]);
        result.data = result_beat(search, block_trace.search[search].winner_vx, block_trace.search[search].winner_vy,
@@ -283,7 +283,7 @@ applies it to a copy in build/metal/src.
    endfunction
  
    // settings, clocks and the selected run
-@@ -230,8 +270,11 @@
+@@ -232,8 +272,11 @@
          if (res_data_sampled !== expected_beat.data || res_last_sampled !== expected_beat.last) begin
            $display("expected %s", describe(expected_beat.data, expected_beat.last));
            $display("got      %s", describe(res_data_sampled, res_last_sampled));
@@ -296,7 +296,7 @@ applies it to a copy in build/metal/src.
          results_taken++;
          last_result_cycle = core_cycle;
          progress_cycle = core_cycle;
-@@ -541,13 +584,40 @@
+@@ -543,13 +586,40 @@
    endtask
  
    task automatic finish_run();
@@ -337,7 +337,7 @@ applies it to a copy in build/metal/src.
    // model self-check
    function void check_model_basics();
      if (code_length(0) != 1 || code_length(1) != 3 || code_length(-1) != 3) fail("model: code length of 0 or 1");
-@@ -641,6 +711,7 @@
+@@ -643,6 +713,7 @@
    task automatic run_workload();
      longint block_cycles;
      cycle_limit = 2000000;
@@ -345,7 +345,7 @@ applies it to a copy in build/metal/src.
      startup(4, 6, 120, 2);
      scene.new_picture(TEXTURE_NATURAL);
      for (int by = 0; by < 2; by++) begin
-@@ -953,6 +1024,18 @@
+@@ -955,6 +1026,18 @@
  
    task automatic run_ties();
      tme_block_t block;
@@ -364,7 +364,7 @@ applies it to a copy in build/metal/src.
      startup(0, 2, 4, 1);
  
      // periodic picture with many exact matches in one group
-@@ -982,6 +1065,58 @@
+@@ -984,6 +1067,58 @@
        draw_vectors(-128, 127, -128, 127);
        send_block(bx, 0, bx == 0, block, drawn[0], drawn[1], drawn[2], drawn[3], 1'b0);
      end
@@ -425,7 +425,7 @@ applies it to a copy in build/metal/src.
    task automatic run_random();
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -362,6 +362,8 @@
+@@ -364,6 +364,8 @@
  The candidates of the search area are then evaluated in raster order: ``y`` ascending, and ``x`` ascending within a row.
  The winner is the vector of lowest cost among the three seeds and all search candidates, and on equal costs the one evaluated first (seeds before candidates).
  The best seed always lies inside its own search area, so the search candidate at its vector has the same cost and the seed keeps the win.
@@ -434,7 +434,7 @@ applies it to a copy in build/metal/src.
  Vectors outside the search area are never evaluated, whatever the number of parallel candidates in the array.
  
  Vertical offset
-@@ -424,7 +426,10 @@
+@@ -426,7 +428,10 @@
     * - [32:16]
       - ``cost``
       - Cost of the winner

@@ -173,7 +173,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
    logic [2:0]          slot_index;
    logic [6:0]          slot_bx;
    logic [7:0]          slot_by;
-@@ -142,6 +143,7 @@
+@@ -145,6 +146,7 @@
      .lambda_d       (lambda_d),
      .width          (width),
      .height         (height),
@@ -181,7 +181,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
      .slot_index     (slot_index),
      .slot_bx        (slot_bx),
      .slot_by        (slot_by),
-@@ -320,10 +322,17 @@
+@@ -326,10 +328,17 @@
    );
  
    // bank address registers
@@ -201,7 +201,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
  
    tme_bank_row #(
      .ROW_BITS (6)
-@@ -341,7 +350,7 @@
+@@ -347,7 +356,7 @@
    ) u_dbank (
      .clk    (core_clk),
      .rd_en  (dw_read),
@@ -230,8 +230,8 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
    function void fail(string message);
      $display("BENCH FAIL %s: %s (%0.3f ns, core cycle %0d)", test_name, message, $realtime, core_cycle);
      $error("%s", message);
-@@ -164,7 +168,11 @@
-         run_restart_row();
+@@ -166,7 +170,11 @@
+         run_restart_partial_row();
        end
        "fabric_reset": run_fabric_reset();
 -      "config_hold": run_config_hold();
@@ -243,7 +243,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
        "edge_clamp": run_edge_clamp();
        "picture_edges": run_picture_edges();
        "packets": begin
-@@ -213,6 +221,7 @@
+@@ -215,6 +223,7 @@
        model.put_beat(pixel_current.data, pixel_current.last);
        if (model.errors.size() > 0) fail({"bench stimulus breaks the packet rules: ", model.errors[0]});
        if (stale_model != null) stale_model.put_beat(pixel_current.data, pixel_current.last);
@@ -251,7 +251,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
        beats_accepted++;
        last_accept_cycle = core_cycle;
        last_accepted = pixel_current;
-@@ -395,6 +404,8 @@
+@@ -397,6 +406,8 @@
      result_stalled = 1'b0;
      model.reset();
      if (stale_model != null) stale_model.reset();
@@ -260,7 +260,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
      progress_cycle = core_cycle;
      if (offer_during_reset) begin
        replace_beat = config_beat;
-@@ -448,9 +459,9 @@
+@@ -450,9 +461,9 @@
      fabric_in_reset = 1'b0;
    endtask
  
@@ -272,7 +272,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
      fork
        core_reset(6, beats[0], 1'b0);
        fabric_reset(5);
-@@ -458,8 +469,9 @@
+@@ -460,8 +471,9 @@
    endtask
  
    // stimulus
@@ -284,7 +284,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
    endfunction
  
    function void send_block(int bx, int by, bit full, tme_block_t block, int colocated_t_vx, int colocated_t_vy,
-@@ -493,7 +505,7 @@
+@@ -495,7 +507,7 @@
      end else if (kind < 85) begin
        colocated_d_vx = scene.range(-100, 100);
        colocated_d_vy = scene.range(-6, 6);
@@ -293,7 +293,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
      end else if (kind < 95) begin
        scene.random_block(block);
      end else begin
-@@ -503,7 +515,7 @@
+@@ -505,7 +517,7 @@
        colocated_t_vx = motion_x + scene.range(-3, 3);
        colocated_t_vy = motion_y + scene.range(-2, 2);
        colocated_d_vx = motion_x + BASE_SHIFT_X + scene.range(-9, 9);
@@ -302,7 +302,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
      end else begin
        colocated_t_vx = scene.range(-128, 127);
        colocated_t_vy = scene.range(-128, 127);
-@@ -987,11 +999,13 @@
+@@ -989,11 +1001,13 @@
    task automatic run_random();
      int width;
      int height;
@@ -317,7 +317,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
      gap_percent = scene.range(0, 40);
      gap_longest = scene.range(1, 20);
      long_gap_percent = scene.range(0, 2);
-@@ -1004,7 +1018,8 @@
+@@ -1006,7 +1020,8 @@
          width = drawn[0];
          height = drawn[1];
          draw_vectors(0, 255, 0, 255);
@@ -327,7 +327,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
        end
        scene.new_picture(scene.chance(70) ? TEXTURE_NATURAL : scene.range(0, 3));
        for (int by = 0; by < height; by++) begin
-@@ -1015,7 +1030,8 @@
+@@ -1017,7 +1032,8 @@
            end
            if (scene.chance(15)) begin
              draw_vectors(0, 255, 0, 255);
@@ -337,7 +337,7 @@ and the new RTL file. make eco-src applies it to a copy in build/eco/src.
            end
            send_natural_block(bx, by, bx == 0 || scene.chance(10), 1'b0);
          end
-@@ -1167,4 +1183,108 @@
+@@ -1212,4 +1228,108 @@
      send_picture(3, 1);
    endtask
  

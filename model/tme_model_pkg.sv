@@ -387,8 +387,7 @@ package tme_model_pkg;
       end
       trace.seed_vx[1] = 0;
       trace.seed_vy[1] = 0;
-      if (block_by > 0 && upper_seed_on()) begin
-        if (!neighbor_valid[search][block_bx]) complain("upper seed read from a column with no block since reset");
+      if (block_by > 0 && upper_seed_on() && neighbor_valid[search][block_bx]) begin
         trace.seed_vx[1] = neighbor_vx[search][block_bx];
         trace.seed_vy[1] = neighbor_vy[search][block_bx];
       end

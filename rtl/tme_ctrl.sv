@@ -190,7 +190,8 @@ module tme_ctrl #(
   assign start_left_on = started & (next_bx != 7'd0);
   assign start_row_change = started & (next_by != block_by);
 
-  // the neighbor store is undefined after a reset, so the first block row processed takes no upper seeds
+  // an upper seed needs a block of another row since the reset; a column without a block since the reset holds
+  // the zero vectors written after the reset
   assign start_upper_on = (next_by != 8'd0) & (upper_stored | start_row_change);
   assign start_upper_direct = started & (block_bx == next_bx);
 
@@ -698,8 +699,29 @@ module tme_ctrl #(
   assign result_data = {7'd0, win_bank, beat_by, 1'b0, beat_bx, 7'd0, win_cost, win_vy, win_vx};
   assign result_last = win_bank & ({1'b0, result_bx} == width - 8'd1) & (result_by == height - 8'd1);
 
-  assign nl_write = disparity_win;
-  assign nl_write_addr = result_bx;
-  assign nl_write_data = {win_vy, win_vx, result_t_vy, result_t_vx};
+  // the neighbor store is undefined after a reset: its 128 words take zero vectors in the first 128 cycles, while
+  // the writes hold off the first read and no block can yet have finished
+  logic [7:0] clear_count;
+  logic       clearing;
+
+  assign clearing = ~clear_count[7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_count <= 8'd0;
+    end else if (clearing) begin
+      clear_count <= clear_count + 8'd1;
+    end
+  end
+
+  assign nl_write = disparity_win | clearing;
+  assign nl_write_addr = clearing ? clear_count[6:0] : result_bx;
+  assign nl_write_data = clearing ? 32'd0 : {win_vy, win_vx, result_t_vy, result_t_vx};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(clearing && disparity_win));
+    end
+  end
 
 endmodule

@@ -162,6 +162,8 @@ module tb_triangle_me;
         run_core_reset();
         wait_done();
         run_restart_row();
+        wait_done();
+        run_restart_partial_row();
       end
       "fabric_reset": run_fabric_reset();
       "config_hold": run_config_hold();
@@ -1123,6 +1125,49 @@ module tb_triangle_me;
              differing, upper_used);
     if (differing == 0) fail("bench: no restarted block depends on its upper seed");
     if (upper_used == 0) fail("bench: row 3 after the restart has only zero upper seeds");
+  endtask
+
+  // a row restarted after a reset ends after three blocks, so the next row reaches columns with no block since the reset
+  task automatic run_restart_partial_row();
+    tme_beat_t beats[$];
+    tme_search_trace_t fresh;
+    tme_search_trace_t earlier;
+    int first_restarted;
+    int stored;
+    int upper_used;
+    model.traces.delete();
+    startup(12, 9, 8, 5);
+    scene.new_picture(TEXTURE_NATURAL);
+    for (int by = 0; by < 3; by++) begin
+      for (int bx = 0; bx < 8; bx++) send_natural_block(bx, by, bx == 0, 1'b0);
+    end
+    wait_done();
+    scene.config_packet(12, 9, 8, 5, beats);
+    core_reset(4, beats[0], 1'b0);
+    first_restarted = model.traces.size();
+    for (int bx = 0; bx < 3; bx++) send_natural_block(bx, 2, bx == 0, 1'b0);
+    for (int bx = 0; bx < 8; bx++) send_natural_block(bx, 3, bx == 0, 1'b0);
+    wait_done();
+
+    // row 3 takes row 2's vectors where row 2 was resent, and zero upper seeds beyond it
+    if (first_restarted != 24 || model.traces.size() != first_restarted + 11) fail("bench: restarted blocks incomplete");
+    stored = 0;
+    upper_used = 0;
+    for (int bx = 0; bx < 8; bx++) begin
+      for (int search = 0; search < 2; search++) begin
+        fresh = model.traces[first_restarted + 3 + bx].search[search];
+        earlier = model.traces[16 + bx].search[search];
+        if (bx < 3 && (fresh.seed_vx[1] != 0 || fresh.seed_vy[1] != 0)) upper_used++;
+        if (bx >= 3 && (fresh.seed_vx[1] != 0 || fresh.seed_vy[1] != 0)) begin
+          fail("model: upper seed not zero at a column with no block since the reset");
+        end
+        if (bx >= 3 && (earlier.winner_vx != 0 || earlier.winner_vy != 0)) stored++;
+      end
+    end
+    $display("restart_partial_row: %0d nonzero vectors left in the neighbor store beyond the resent part, %0d upper seeds taken from the resent part",
+             stored, upper_used);
+    if (stored == 0) fail("bench: the neighbor store holds only zero vectors beyond the resent part");
+    if (upper_used == 0) fail("bench: row 3 takes only zero upper seeds from the resent part");
   endtask
 
   // a CONFIG between a BLOCK and its window loads stops the pixel port until a core reset
