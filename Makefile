@@ -8,11 +8,13 @@ include flow/flow.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 4
+# options of every revision's whole sign-off, such as --record
+SIGNOFF_OPTIONS ?=
 SIGNOFF_CONFIG := signoff/triangle_me.toml
 PLACED_DEF := build/flow/3_place.def
 CHAIN_LIST := build/flow/3_place_chains.tsv
 
-.PHONY: ci bench function check-floorplan early equiv-placed signoff clock-report hold-report unit-cells handoff-check clean picture congestion-picture eco-src eco-bench eco-signoff metal-src metal-bench metal-edits metal-signoff
+.PHONY: ci bench function check-floorplan early equiv-placed signoff final-cells clock-report hold-report unit-cells handoff-check clean picture congestion-picture eco-src eco-bench eco-signoff metal-src metal-bench metal-edits metal-signoff
 
 # testbench on the RTL, its coverage and mutants, as sign-off runs them
 bench:
@@ -46,8 +48,9 @@ ci:
 # the whole sign-off of the final layout, then the project's own checks of what it does not measure
 signoff: final base-frame eco eco-synth metal metal-synth 1g2-final compact-final lp-final w32-final 1g2-frame compact-frame \
   lp-frame w32-frame
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 12; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report power-breakdown area-classes || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) -j 12; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks check-floorplan clock-report hold-report power-breakdown area-classes final-cells \
+	    || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  $(MAKE) --no-print-directory metal-signoff || status=1; \
 	  $(MAKE) --no-print-directory 1g2-signoff || status=1; \
@@ -85,9 +88,10 @@ eco-bench: eco-src
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/eco_bench
 
 eco-signoff: eco eco-synth
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/eco/flow/6_final.v \
 	    CHECK_CHAINS=build/eco/flow/scan_chains.tsv CHECK_DIR=build/own_checks_eco || status=1; \
+	  $(PYTHON) scripts/count_cells.py build/eco/flow/6_final.v || status=1; \
 	  $(MAKE) --no-print-directory eco-reports || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown BREAKDOWN_NAME=triangle_me-eco \
 	    BREAKDOWN_LIMITS=signoff/triangle_me.limits.toml || status=1; \
@@ -137,13 +141,18 @@ metal-edits: metal
 	$(PYTHON) scripts/wire_changes.py build/flow/6_final.def build/metal/flow/6_final.def | tee build/metal/wire_changes.txt
 
 metal-signoff: metal metal-synth
-	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks CHECK_NETLIST=build/metal/flow/6_final.v \
 	    CHECK_CHAINS=build/metal/flow/scan_chains.tsv CHECK_DIR=build/own_checks_metal || status=1; \
+	  $(PYTHON) scripts/count_cells.py build/metal/flow/6_final.v || status=1; \
 	  $(MAKE) --no-print-directory metal-reports || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown BREAKDOWN_NAME=triangle_me-metal \
 	    BREAKDOWN_LIMITS=signoff/triangle_me.limits.toml || status=1; \
 	  exit $$status
+
+# the final netlist against the specification's size and SLVT limits
+final-cells: final
+	$(PYTHON) scripts/count_cells.py build/flow/6_final.v
 
 clock-report: final
 	grep -E '^(clock|slew) ' build/flow/logs/asap7/triangle_me/base/6_3_clock_report.log
@@ -298,7 +307,7 @@ pin-table: final
 	  HOLD_BUFFERS_MAX=1512
 
 1g2-signoff: 1g2-final 1g2-frame
-	$(SIGNOFF) run $(G2_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	$(SIGNOFF) run $(G2_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory 1g2-own-checks 1g2-check-floorplan 1g2-clock-report 1g2-hold-report || status=1; \
 	  exit $$status
 
@@ -358,7 +367,7 @@ compact-hold-report: compact-final
 	  HOLD_BUFFERS_MAX=1382
 
 compact-signoff: compact-final compact-frame
-	$(SIGNOFF) run $(CP_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	$(SIGNOFF) run $(CP_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory compact-own-checks compact-check-floorplan compact-clock-report compact-hold-report \
 	    || status=1; \
 	  exit $$status
@@ -429,7 +438,7 @@ lp-hold-report: lp-final
 	  HOLD_BUFFERS_MAX=1223
 
 lp-signoff: lp-final lp-frame
-	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory lp-own-checks lp-check-floorplan lp-clock-report lp-hold-report lp-clock-activity \
 	    lp-clock-activity-netlist lp-port-trace lp-review-tests || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown BREAKDOWN_NAME=triangle_me_lp || status=1; \
@@ -529,7 +538,7 @@ w32-hold-report: w32-final
 	  HOLD_BUFFERS_MAX=1263
 
 w32-signoff: w32-final w32-frame
-	$(SIGNOFF) run $(W32_SIGNOFF_CONFIG) -j 12; status=$$?; \
+	$(SIGNOFF) run $(W32_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) -j 12; status=$$?; \
 	  $(MAKE) --no-print-directory w32-own-checks w32-check-floorplan w32-clock-report w32-hold-report \
 	    w32-clock-activity w32-clock-activity-netlist w32-port-trace w32-review-tests || status=1; \
 	  $(MAKE) --no-print-directory power-breakdown BREAKDOWN_NAME=triangle_me_w32 || status=1; \
