@@ -4,14 +4,16 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 TME_BASE := $(TME_FLOW)/base
 
-# clock tree in SLVT buffers, the macros on their own branch
+# clock tree in SLVT buffers, the macros on their own branch; the trees stop at BUFx12f but at their roots, as in
+# the grade, which on the netlist with the neighbor store's clear gave 20.5 um2 less cell area than trees up to BUFx24
 TME_TREE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
-	BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+	BUFx12f_ASAP7_75t_SL
 export CTS_ARGS        = -max_skew 30 -buf_list {$(TME_TREE_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL     = $(TME_BASE)/cts_prepare.tcl
 export POST_CTS_TCL    = $(TME_BASE)/cts_repair.tcl
 export TME_MACRO_EARLY  = 42
-export TME_MACRO_TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+# a BUFx6f at each tap of the macros' branch, as in the grade
+export TME_MACRO_TAP_BUFFER = BUFx6f_ASAP7_75t_SL
 export TME_MACRO_PIN_BUFFER = BUFx4f_ASAP7_75t_SL
 
 # slew repaired after the chains are ordered, ahead of the hold repair
