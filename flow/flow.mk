@@ -15,6 +15,7 @@ FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/triangle_me/base
 # the base's own tree, recovery and routed repair, which the other revisions' configurations leave out
 ifeq ($(FLOW_CONFIG),$(FLOW_ROOT)/flow/base/config.mk)
 FLOW_RECOVER_TCL ?= $(FLOW_ROOT)/flow/base/recover.tcl
+FLOW_EXTRA_INPUTS ?= $(FLOW_ROOT)/flow/pins_released.tsv $(FLOW_ROOT)/flow/pins_copy.tcl
 FLOW_CTS_EXTRA_INPUTS ?= $(addprefix $(FLOW_ROOT)/flow/base/,cts_prepare.tcl cts_repair.tcl macro_branch.tcl)
 FLOW_ROUTE_EXTRA_INPUTS ?= $(addprefix $(FLOW_ROOT)/flow/,route_repair.tcl compact/global_route.tcl compact/route_repair.tcl)
 endif

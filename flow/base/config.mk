@@ -4,6 +4,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 TME_BASE := $(TME_FLOW)/base
 
+# the released pins, from the released pin table, as the other revisions take them: the pin placer's own choice of
+# places for the clock, reset and scan enable in their region follows the netlist
+export POST_MACRO_PLACE_TCL = $(TME_FLOW)/pins_copy.tcl
+export TME_PIN_TABLE        = $(TME_FLOW)/pins_released.tsv
+
 # clock tree in SLVT buffers, the macros on their own branch; the trees stop at BUFx12f but at their roots, as in
 # the grade, which on the netlist with the neighbor store's clear gave 20.5 um2 less cell area than trees up to BUFx24
 TME_TREE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
