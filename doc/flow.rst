@@ -42,7 +42,7 @@ Build targets
    * - ``make handoff-check``
      - each hand-off SDC against its mode's constraints in fresh timing sessions, within 1 ps
    * - ``make signoff``
-     - the whole sign-off of all seven revisions, each followed by the project's own checks (the base's with its floorplan check, clock and hold reports, power breakdown and cell area by class), then the views of all seven and the hand-off check's 43 comparisons, six at a time (``VIEW_JOBS``), ending with make's own exit status
+     - the whole sign-off of all seven revisions, each followed by the project's own checks (the base's with its floorplan check, clock and hold reports, power breakdown, cell area by class and its final netlist's cell count and SLVT share, the ECO and metal revisions' with theirs), then the views of all seven and the hand-off check's 43 comparisons, six at a time (``VIEW_JOBS``), ending with make's own exit status
    * - ``make eco-src``
      - ``eco/voffset.patch`` applied to a copy of the sources in ``build/eco/src``
    * - ``make eco-synth``
@@ -69,6 +69,10 @@ Build targets
      - the base revision's layout picture ``doc/images/layout.png``, drawn by ``scripts/layout_picture.tcl`` from the final DEF with the supply mesh left out
    * - ``make congestion-picture``
      - the global-route congestion map in ``runs/images``
+   * - ``make final-cells``
+     - the base's final netlist against the specification's cell ceiling and SLVT share of at most 32%
+   * - ``make signoff SIGNOFF_OPTIONS=--record``
+     - the same, with options for every revision's whole sign-off, such as ``--record``, which writes the run's figures to ``runs/signoff.csv``
    * - ``make clock-report``, ``make hold-report``
      - clock arrival and skew per corner, and hold buffers by the pins they serve, held to at most 1,200 and at most 300 at macro inputs
    * - ``make unit-cells``
@@ -90,7 +94,7 @@ Build targets
    * - ``make 1g2-picture``
      - the grade's layout picture in ``runs/images``
    * - ``make pin-table``
-     - the released block's pin table ``flow/pins_released.tsv``, which the grade copies, from the base's final DEF
+     - the released block's pin table ``flow/pins_released.tsv``, which every revision copies, from the base's final DEF (it rewrites the table that the base copied)
    * - ``make compact-place``, ``make compact-final``
      - the compact derivative's layout through placement or to GDS, in ``build/compact/flow``, from the base's netlist, with ``flow/compact/layout.mk`` (``CP_WORK``, ``CP_CONFIG``)
    * - ``make compact-equiv``, ``make compact-check-floorplan``, ``make compact-early``

@@ -1677,7 +1677,7 @@ A shorter ``core_clk`` tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The released tree used RVT buffers, the first threshold of the flow's list, and reached the die's far corners from the north-edge pin in eight levels, 282 to 301 ps at SS and 147 to 165 ps at FF.
-The tree is built from SLVT buffers (BUFx4 to BUFx24), with a BUFx24 root, under the same skew bound of 30 ps.
+The tree is built from SLVT buffers (BUFx4 to BUFx24), with a BUFx24 root, under the same skew bound of 30 ps; since the neighbor store's clear the base's list stops at BUFx12f (section The neighbor store's clear, below).
 Built on the released placement with the macros taken off, RVT, LVT and SLVT lists gave these trees at the tree builder's estimate:
 
 .. list-table:: ``core_clk`` trees on the released placement, before repair, from the tree builder's report
@@ -2553,5 +2553,15 @@ The trials (run record recovery-3) took one attempt for the compact derivative, 
 
 The grade's power came out as the design review had feared, 122.79 mW with the base's tree and branch as they stand.
 Its fabric tree, built from the SLVT list, took BUFx24 leaves, and the branch's BUFx12f at the taps drew about 9 uW each at 1.2 GHz, so its layout takes a BUFx6f at each tap and trees that stop at BUFx12f but at their roots (run record recovery-3).
-The other revisions keep the base's list, and their fabric trees draw less at 800 MHz than their power goals leave room for.
+The compact derivative and the low-power revision keep the list up to BUFx24, and their fabric trees draw less at 800 MHz than their power goals leave room for.
 The compact derivative's hold buffers came out well under the expectation, because its tree is the shortest of all (193.6 ps at SS) and its ``fab_in_data`` class fell from 125 to 23, and the gated revisions kept 45 and 36 hold buffers at the macro inputs of their farthest macros.
+
+The neighbor store's clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clear of the neighbor store after a core reset (section Clocks, resets and modes) changed the synthesized netlist, and all five laid-out revisions were laid out again from their released frames with their released settings (run record clear-1).
+The clear's own cells are 8 registers and about 50 gates, about 8 um2, but synthesis mapped the unchanged array differently and the placement repair on the new netlist added buffers, so with their released settings the layouts came out between 4.5 um2 below and 64.2 um2 above release 1.7's cell area.
+The grade, the compact derivative and the low-power revision met their goals with their released settings.
+The base and the 256x32 window derivative take the grade's trees, which stop at BUFx12f but at their roots, and its BUFx6f at each tap of the macros' branch: on the new netlist they gave 20.5 and 19.5 um2 less cell area and 0.13 and 0.28 mW less power than the released lists.
+With them the derivative meets its goals of 4,873 um2 and 92.7 mW (4,872.4 um2 and 92.555 mW in the trial).
+The base's goal of at most 4,750 um2 of cells stays open at 4,764.7 um2, with the released pin table, which it now copies as the other revisions do: five attempts on its recovery and repair margins and slew bound and on its trees gave at best 4,758.9 um2, since the recovery is bounded by its slew bound and the smallest sizes rather than by setup, and the cells that synthesis and the placement repair add come before it.

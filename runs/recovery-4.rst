@@ -266,7 +266,7 @@ The tables come from sign-off, the clock and hold reports, ``make area-classes``
 
 Every revision keeps its released static drop to the hundredth of a percent, since the macros' current dominates it.
 The register skew at SS grew by 2.9 ps in the grade, 5.4 ps in the compact derivative and 9.4 ps in the 256x32 window derivative, and fell by 2.2 ps in the low-power revision. The plan gives the base's cause (section Register skew of the shorter tree), extraction's pricing of the trunks against the tree builder's estimate, and the 256x32 window derivative's 31.9 ps is the largest and is listed as open.
-The SLVT share, which has no limit, grew in the grade (10.3 to 13.8%) and the low-power revision (4.6 to 6.5%) and fell in the compact derivative (8.5 to 6.4%) and the 256x32 window derivative (6.8 to 5.9%).
+The SLVT share, limited to 32% of the cells by the requirements, grew in the grade (10.3 to 13.8%) and the low-power revision (4.6 to 6.5%) and fell in the compact derivative (8.5 to 6.4%) and the 256x32 window derivative (6.8 to 5.9%).
 
 The worst path of each class at SS on each final layout is in ``runs/recovery-4-1g2-paths.txt``, ``runs/recovery-4-compact-paths.txt``, ``runs/recovery-4-lp-paths.txt`` and ``runs/recovery-4-w32-paths.txt`` (``make <revision>-classes CLASS_STAGE=final``), and the routed pictures are ``runs/images/layout_1g2.png``, ``layout_compact.png``, ``layout_lp.png`` and ``layout_w32.png``.
 
