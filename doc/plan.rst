@@ -2561,7 +2561,7 @@ The neighbor store's clear
 
 The clear of the neighbor store after a core reset (section Clocks, resets and modes) changed the synthesized netlist, and all five laid-out revisions were laid out again from their released frames with their released settings (run record clear-1).
 The clear's own cells are 8 registers and about 50 gates, about 8 um2, but synthesis mapped the unchanged array differently and the placement repair on the new netlist added buffers, so with their released settings the layouts came out between 4.5 um2 below and 64.2 um2 above release 1.7's cell area.
-The grade, the compact derivative and the low-power revision met their goals with their released settings.
+The grade, the compact derivative and the low-power revision met their goals with their released settings; the low-power revision takes the spare pool's second pass for reach at 16 um, as the grade and the compact derivative do, since its first pass left one read-path register 18.4 um from a cluster.
 The base and the 256x32 window derivative take the grade's trees, which stop at BUFx12f but at their roots, and its BUFx6f at each tap of the macros' branch: on the new netlist they gave 20.5 and 19.5 um2 less cell area and 0.13 and 0.28 mW less power than the released lists.
 With them the derivative meets its goals of 4,873 um2 and 92.7 mW (4,872.4 um2 and 92.555 mW in the trial).
 The base's goal of at most 4,750 um2 of cells stays open at 4,764.7 um2, with the released pin table, which it now copies as the other revisions do: five attempts on its recovery and repair margins and slew bound and on its trees gave at best 4,758.9 um2, since the recovery is bounded by its slew bound and the smallest sizes rather than by setup, and the cells that synthesis and the placement repair add come before it.

@@ -162,3 +162,11 @@ The base now copies it too (``flow/base/config.mk``, ``flow/pins_copy.tcl``), an
 With the released pins and the settings taken above, the base came out at 4,764.7 um2 of cells (4,778.3 before the recovery, 4,713.5 after it), 666 hold buffers, hold at FF +10.7 ps and setup at SS +39.3 ps (flow), and its goal of at most 4,750 um2 stays open, listed in ``signoff/pending``.
 
 SLVT share of the final netlists (``scripts/count_cells.py``): base, ECO and metal 6.4% with the released trees, the grade 10.6%, the compact derivative 7.7%, the low-power revision 6.1%, the 256x32 window derivative 7.7% with the released trees and 5.2% with the grade's.
+
+Spare pool of the low-power revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI's floorplan check of the low-power revision's placement (``make lp-check-floorplan``) failed on the new netlist: the spare pool's one pass left ``u_dw3.write_data[17]`` 18.4 um from its nearest cluster, beyond the plan's 18 um for the control and read-path registers.
+The revision now takes the spare pool's second pass for reach at 16 um, as the grade and the compact derivative do (``flow/lp/layout.mk``), which added two clusters, 55 in all, with every control and read-path register within 14.2 um of one.
+Its layout came out at 4,818.0 um2 of cells with 1,000 hold buffers, and sign-off's slack check, run alone on it, gave setup at SS +41.2 ps and hold at FF +11.4 ps.
+The other four revisions' floorplan checks passed (control and read-path registers within 12.9 to 15.9 um of a cluster).

@@ -424,6 +424,16 @@ Runs
      - 0 (routing), none beyond stock rules (drc)
      - 4,718 (base), 5,038 (grade), 4,692 (compact), 4,827 (low-power), 4,828 (256x32)
      - release-8
+   * - neighbor store's clear, trial layouts
+     - the netlists with the clear, commit e4f0758 and after, the base's six and the 256x32 derivative's four settings
+     - GDS
+     - +24.7 (grade, 0.833 ns) to +47.3 (flow, routed)
+     - 0
+     - +8.5 to +14.7 ps (FF, flow)
+     - not judged
+     - 0 (detailed routing)
+     - 4,759 to 4,795 (base), 5,052 (grade), 4,719 (compact), 4,823 (low-power), 4,872 to 4,908 (256x32)
+     - clear-1
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision are kept in ``signoff.csv`` for the sign-off's record check.
