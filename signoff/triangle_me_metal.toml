@@ -18,7 +18,7 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "$base/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_21_03_flop0", "spare_18_02_flop0", "spare_19_03_flop1"]
+except = ["spare_19_03_flop0", "spare_18_02_flop1", "spare_18_02_flop0"]
 reason = "the seed registers candidate_seed, best_seed and win_seed are these spare registers, whose clock pins move from their tie cells to the clock leaves of candidate_restart, best_cost and win_cost"
 
 # the change's own target: spare cells only
