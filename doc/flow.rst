@@ -205,6 +205,8 @@ A second run, on a fresh clone of commit c09745c with about 3 runnable threads o
 A third run, on a fresh clone of commit 97c58f3 with nothing else running, ended ``34 passed, 0 failed`` after 10.7 minutes (639 s).
 A fourth run, on a fresh clone of commit 71022e2 (the base's release 1.6 layout made the default) at a lower priority beside a release build, ended ``34 passed, 0 failed`` after 12.7 minutes (760 s).
 A fifth run, on a fresh clone of commit 5c2e798 (the four later revisions' release 1.7 layouts made their defaults) at the lowest priority beside the release 1.7 build, ended ``34 passed, 0 failed`` after 13.5 minutes (812 s).
+A sixth run, on a fresh clone of commit a353ce9 at the lowest priority beside a release build, ended ``33 passed, 1 failed`` after 12.7 minutes (760 s): the low-power revision's floorplan check found a read-path register 18.4 um from its nearest spare cluster, against 18 um.
+A seventh, on a fresh clone of commit 607d8a7, which takes the spare pool's second pass for reach in that revision, ended ``34 passed, 0 failed`` after 9.4 minutes (564 s) beside the release 1.8 build.
 At commit 238b541 the 25 steps of that time took 20.7 minutes one after another.
 No step is left out for time.
 

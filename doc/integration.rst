@@ -6,7 +6,7 @@ It runs on ``core_clk`` at 1.0 GHz, and it carries the frame-memory controller's
 Its die is 178.524 x 119.610 um around a core of 176.364 x 117.450 um, and this outline was frozen with the RTL.
 The function and the port protocols are defined in the interface specification, and the floorplan and clocking in the plan.
 
-The measured figures in this document come from the release build of release 1.1, which ``make signoff`` made from a clean checkout (``runs/release-2.rst``), and release 1.2 rebuilt them byte for byte (``runs/release-3.rst``).
+The measured figures in this document come from the release build of release 1.8, which ``make signoff`` made from a clean checkout (``runs/release-9.rst``), unless a table names another run.
 Figures for paths through the SRAM macros, the macros' power and the static drop rest on the kit's SRAM views, which are abstract and characterized at the typical corner only, and on the specification's macro power, so they are estimates.
 
 Three revisions are handed over, all with the same outline, pins, macros and clock tree.
@@ -123,20 +123,20 @@ The chip's clock tree must therefore treat the block's insertion delay, which th
      - FF setup
      - FF hold
    * - from inputs
-     - +25.7
-     - +41.5
-     - +268.0
-     - +9.2
+     - +67.2
+     - +48.0
+     - +275.4
+     - +13.6
    * - to outputs
-     - +93.1
-     - +117.7
-     - +270.1
-     - +52.4
+     - +71.1
+     - +123.5
+     - +287.8
+     - +51.8
 
 Every port path meets its budget at every corner.
-The worst input paths end on the loader's state register (from ``pix_data``) at SS setup, on a loader clock-gate enable (from ``pix_valid``) at FF setup and on the first pass-through stage at hold, and the worst output paths leave for ``pix_ready`` at setup and for ``res_data`` at hold.
+The worst input paths end on the loader's temporal window count (from ``pix_valid``) at setup, on a current-block macro's write data (from ``pix_data``) at SS hold and on the first pass-through stage at FF hold, and the worst output paths leave for ``pix_ready`` at setup and for ``res_data`` at hold.
 Sign-off extracts its own parasitics, so its figures differ from these by a few picoseconds.
-The port registers of each clock lie within 9.7 ps of its mean arrival, well inside sign-off's bound.
+The port registers of each clock lie within 10.7 ps of its mean arrival, well inside sign-off's bound.
 
 Pin positions are given in die coordinates from the LEF's lower left corner.
 
@@ -212,7 +212,7 @@ The chip need not relate or balance them to each other.
 In the ``shift`` mode both run at 10 ns with ``scan_en`` high.
 Every clock gate in the block is open while ``scan_en`` is high.
 
-.. list-table:: Insertion delay, the mean clock arrival at the registers (ps), from the clock report of the signed-off layout (run record recovery-2)
+.. list-table:: Insertion delay, the mean clock arrival at the registers (ps), from the clock report of the signed-off layout (run record release-9)
    :header-rows: 1
 
    * - Clock
@@ -221,61 +221,60 @@ Every clock gate in the block is open while ``scan_en`` is high.
      - FF
      - Skew at SS
    * - ``core_clk``
-     - 207.1
-     - 157.2
-     - 130.8
-     - 25.5
+     - 209.8
+     - 158.4
+     - 130.9
+     - 21.2
    * - ``fab_clk``
-     - 139.4
-     - 110.3
-     - 95.4
-     - 5.0
+     - 138.5
+     - 108.3
+     - 92.6
+     - 4.0
 
-The 11 macros' clock pins arrive ahead of the registers, 142.0 ps at SS and 88.5 ps at FF on average, on a branch of their own that keeps their hold inside the block.
+The 11 macros' clock pins arrive ahead of the registers, 144.7 ps at SS and 87.2 ps at FF on average, on a branch of their own that keeps their hold inside the block.
 They are no ports, so the chip sees only the registers' insertion delay.
-The largest clock-pin slew at TT is 37.9 ps.
+The largest clock-pin slew at TT is 38.7 ps.
 
-Release 1.6 laid the base out again in the same outline, with the same pins, pin order, macro places and function, and with a shorter clock tree: the insertion delay fell by 81.6 ps at SS, 46.3 ps at TT and 24.6 ps at FF on ``core_clk``, and by 75.7, 44.5 and 25.2 ps on ``fab_clk``, against release 1.5.
-The Liberty views carry the new insertion delays, so a chip tree that was balanced to release 1.5's views must be balanced again, and the ECO and metal revisions of release 1.6 are made on this layout, not on release 1.5's.
+Release 1.6 gave the base a shorter clock tree, and release 1.7 gave the grade and the three derivatives the same method, each in its released outline, with its released pins, pin order and macro places (run records recovery-2 and recovery-4).
+Release 1.8 lays all five out again for the neighbor store's clear after a core reset, in the same outlines, with the same pins, pin order and macro places (run records clear-1 and release-9); the base and the 256x32 window derivative take the grade's trees, which stop at BUFx12f but at their roots.
+Against release 1.7 the base's insertion delay on ``core_clk`` changed by +2.7, +1.2 and +0.1 ps at SS, TT and FF, and on ``fab_clk`` by -0.9, -2.0 and -2.8 ps.
+Each revision's Liberty views carry its new insertion delays, against which the chip's tree must be balanced again, and the ECO and metal revisions are made on release 1.8's base.
 The port budgets count from the registers' mean arrival and are unchanged.
 
-Release 1.7 lays the grade and the three derivatives out again in the same way, each in its released outline, with its released pins, pin order, macro places and function (run record recovery-4).
-Each revision's Liberty views carry its new insertion delays, against which the chip's tree must be balanced again.
-
-.. list-table:: Insertion delay of the later revisions, the mean clock arrival at the registers (ps) at SS, TT and FF, release 1.6 and release 1.7, from the clock reports of the signed-off layouts
+.. list-table:: Insertion delay of the later revisions, the mean clock arrival at the registers (ps) at SS, TT and FF, release 1.7 and release 1.8, from the clock reports of the signed-off layouts
    :header-rows: 1
 
    * - Revision
-     - ``core_clk``, release 1.6
      - ``core_clk``, release 1.7
-     - ``fab_clk``, release 1.6
+     - ``core_clk``, release 1.8
      - ``fab_clk``, release 1.7
+     - ``fab_clk``, release 1.8
    * - 1.2 GHz grade
-     - 283.1, 201.3, 155.0
      - 212.3, 160.2, 132.2
-     - 232.2, 165.1, 127.3
+     - 208.4, 157.6, 130.4
      - 136.9, 106.8, 91.2
+     - 139.6, 109.6, 94.3
    * - compact derivative
-     - 299.4, 210.8, 160.7
      - 193.6, 146.5, 121.4
-     - 196.1, 141.9, 111.1
+     - 196.2, 148.8, 123.6
      - 122.2, 95.9, 82.7
+     - 123.6, 96.8, 82.7
    * - low-power revision
-     - 332.5, 232.2, 175.2
      - 212.2, 162.0, 135.6
-     - 221.7, 163.5, 130.0
+     - 209.3, 159.4, 133.0
      - 141.9, 115.2, 101.2
+     - 137.5, 108.6, 93.8
    * - 256x32 window derivative
-     - 321.4, 222.5, 166.4
      - 216.4, 165.7, 139.1
-     - 230.4, 165.8, 129.2
+     - 219.9, 166.7, 138.2
      - 140.5, 113.5, 99.5
+     - 138.4, 107.8, 92.0
 
 In each of them the macros' clock pins, or the gates that clock the macros in the low-power revision and the 256x32 window derivative, take a branch of their own ahead of the registers.
 
 There are nine scan chains.
 ``scan_in[7:0]`` and ``scan_out[7:0]`` belong to the eight chains on ``core_clk``, and bit 8 to the chain on ``fab_clk``, which holds the 576 pass-through flops.
-The core chains hold 694 or 695 flops each in the base revision, chain 5 holds 697 in the ECO revision, and chain 6 holds 698 in the metal revision.
+The core chains hold 695 or 696 flops each in the base revision, chain 5 holds 698 in the ECO revision, and in the metal revision chain 5 holds 696 and chain 6 holds 698.
 The chains are ordered by clock leaf inside the block, and the netlist gives their order.
 Each chain ends on a flop that the synchronous reset of its domain clears, so every scan output is known after a reset in the ``func`` mode.
 
@@ -292,7 +291,7 @@ Fabric bus
 ``fab_out_data`` shows ``fab_in_data`` two ``fab_clk`` edges later, uninterpreted.
 The two stages are the count fixed for this block by the neighbors' latency budget, and the chip's timing of the route counts on exactly two.
 Stage one sits near the west pins and stage two near the east pins, and the bus crosses the block between them on M6 within one fabric cycle.
-The worst ``fab_clk`` path has 359 ps of setup slack at SS.
+The worst ``fab_clk`` path has 324.7 ps of setup slack at SS, from the fabric reset's synchronizer into a pass-through stage.
 With 600 ps outside at each end, the block's side of each port has the other 650 ps of the 1.25 ns period, less the clock uncertainty.
 
 Power
@@ -322,7 +321,7 @@ These figures are estimates, since the macros' power is the specification's assu
      - 3 mW
      - 9 mW
 
-On the workload at TT the block draws 101.9 mW, of which 88.3 mW is the macros' by their Liberty models and 13.6 mW the cells', an estimate for the same reason.
+On the workload at TT the block draws 101.7 mW, of which 88.3 mW is the macros' by their Liberty models and 13.4 mW the cells', an estimate for the same reason.
 
 Spare cells
 -----------
@@ -353,7 +352,7 @@ The 1.2 GHz grade
 ``triangle_me_1g2`` is a drop-in replacement for the base revision that runs ``core_clk`` at 1.2 GHz (833 ps).
 It has the same function cycle for cycle, the same cell name, outline, ports, pin shapes and places, macros, scan chains and supply pins, so the chip takes either grade in the same place with the same wiring.
 Its sign-off compares its ports, pins, pin order, outline and fixed cells with the frame of its released floorplan, whose pins are the base's, and finds no change.
-Release 1.7 laid it out again from its released placement, and the figures in this section come from that sign-off run (run record recovery-4).
+Release 1.8 laid it out again for the neighbor store's clear, and the figures in this section come from its release run (run record release-9).
 
 .. list-table::
    :header-rows: 1
@@ -384,16 +383,16 @@ Release 1.7 laid it out again from its released placement, and the figures in th
      - 122.5 mW, 105.6 mW
    * - leakage at TT
      - 1.44 mW
-     - 1.48 mW
+     - 1.47 mW
    * - static drop, worst rail
      - 0.95%
      - 1.14%
    * - clock insertion delay at SS, TT and FF (register mean)
      - 288.7, 203.5 and 155.4 ps
-     - 212.3, 160.2 and 132.2 ps
+     - 208.4, 157.6 and 130.4 ps
 
 The macros' power is the specification's figure scaled to 1.2 GHz (7.2 and 3.6 mW per macro) with what their Liberty adds, so the power and the drop are estimates.
-The insertion delay at SS is 76.4 ps shorter than that of release 1.5's base and 5.2 ps longer than that of release 1.6's (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
+The insertion delay at SS is 80.3 ps shorter than that of release 1.5's base and 1.4 ps shorter than that of release 1.8's base (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
 
 .. list-table:: Port timing inside the 1.2 GHz grade with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
    :header-rows: 1
@@ -404,18 +403,18 @@ The insertion delay at SS is 76.4 ps shorter than that of release 1.5's base and
      - FF setup
      - FF hold
    * - from inputs
-     - +43.9
-     - +56.4
-     - +220.4
-     - +17.2
+     - +35.8
+     - +54.3
+     - +216.0
+     - +13.9
    * - to outputs
-     - +70.1
-     - +116.9
-     - +220.2
-     - +50.3
+     - +77.6
+     - +119.1
+     - +230.4
+     - +51.5
 
-The worst input paths end on the loader's column register (from ``pix_data``) at setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``scan_out[6]`` at hold.
-The port registers lie within 11.8 ps of the clock's mean arrival.
+The worst input paths end on the loader's temporal window count (from ``pix_valid``) at SS setup, on a loader clock-gate enable (from ``pix_data``) at FF setup and on the first pass-through stage at hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
+The port registers lie within 9.1 ps of the clock's mean arrival.
 
 The grade's views are in ``build/1g2/views`` (``make 1g2-views``), with the same files as the base's: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
 Its LEF equals the base's in outline, pins and supply pins.
@@ -426,7 +425,7 @@ The compact derivative
 
 ``triangle_me_compact`` is the 1.0 GHz block in a smaller outline for a slot of at most 17,100 um2.
 It has the base's function cycle for cycle, the same cell name, ports, clocks, constraints, scan chains and spare pool, and neither late change.
-Release 1.7 laid it out again in its released outline with its released pins and macro places, and the figures in this section come from that sign-off run (run record recovery-4).
+Release 1.8 laid it out again for the neighbor store's clear, in its released outline with its released pins and macro places, and the figures in this section come from its release run (run record release-9).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -487,13 +486,13 @@ The derivative draws the base's power in 80% of the area, so its supply current 
      - 0.93%
    * - clock insertion delay at SS, TT and FF (register mean)
      - 288.7, 203.5 and 155.4 ps
-     - 193.6, 146.5 and 121.4 ps
+     - 196.2, 148.8 and 123.6 ps
    * - port registers from the clock's mean arrival
      - within 9.7 ps
-     - within 10.0 ps
+     - within 7.3 ps
 
 The macros' power is the specification's figure with what their Liberty adds, so the power and the drop are estimates.
-The insertion delay at SS is 95.1 ps shorter than that of release 1.5's base and 13.5 ps shorter than that of release 1.6's (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
+The insertion delay at SS is 92.5 ps shorter than that of release 1.5's base and 13.6 ps shorter than that of release 1.8's base (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
 
 .. list-table:: Port timing inside the derivative with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
    :header-rows: 1
@@ -504,17 +503,17 @@ The insertion delay at SS is 95.1 ps shorter than that of release 1.5's base and
      - FF setup
      - FF hold
    * - from inputs
-     - +50.7
-     - +52.2
-     - +272.8
-     - +17.9
+     - +44.0
+     - +53.9
+     - +259.7
+     - +19.6
    * - to outputs
-     - +88.3
+     - +85.6
      - +118.0
-     - +290.1
-     - +49.0
+     - +289.3
+     - +51.4
 
-The worst input paths end on the loader's disparity window count (from ``pix_valid``) at SS setup and on a temporal window's write data (from ``pix_data``) at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
+The worst input paths end on the enable of a loader clock gate (from ``pix_valid``) at setup and on the first pass-through stage at hold, and the worst outputs are ``pix_ready`` at setup and ``scan_out[4]`` at hold.
 
 The derivative's views are in ``build/compact/views`` (``make compact-views``), with the same files as the other revisions': GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
 ``make handoff-check`` reads each of its SDCs in a fresh session and requires the same worst slacks as ``constraints/`` within 1 ps.
@@ -525,7 +524,7 @@ The low-power revision
 ``triangle_me_lp`` is a drop-in replacement for the base revision that draws 83.2 mW on the testbench's workload at TT, against the base's 101.9 mW.
 It has the same cell name, outline, ports, pin shapes and places, macros and their places, scan chains, supply pins and constraints, and its sign-off compares its ports, pins, pin order, outline and fixed cells with the frame of its released floorplan, whose pins are the base's, and finds no change.
 Its outputs match the base's in every cycle of the bench's twelve tests.
-Release 1.7 laid it out again from its released placement, and the figures in this section come from that sign-off run (run record recovery-4).
+Release 1.8 laid it out again for the neighbor store's clear, and the figures in this section come from its release run (run record release-9).
 
 Each macro's clock is gated by the registered chip enable that drives the macro's ``ce_in``, so a macro is clocked only in the cycles that read or write it, and its read data holds its last word between accesses.
 The chip must not read a macro's data outside the cycle after a read, which the block never does.
@@ -549,13 +548,13 @@ The kit's macro model charges its clock pin on every edge, chip enable or not, s
      - 0.63%
    * - clock insertion delay at SS, TT and FF (register mean)
      - 288.7, 203.5 and 155.4 ps
-     - 212.2, 162.0 and 135.6 ps
+     - 209.3, 159.4 and 133.0 ps
    * - port registers from the clock's mean arrival
      - within 9.7 ps
-     - within 10.8 ps
+     - within 11.9 ps
 
 The revision's drop is an average over the workload, and in a phase that accesses every window macro the block draws about the base's current, which the base's 0.95% bounds.
-Its insertion delay at SS is 76.5 ps shorter than that of release 1.5's base and 5.1 ps longer than that of release 1.6's (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
+Its insertion delay at SS is 79.4 ps shorter than that of release 1.5's base and 0.5 ps shorter than that of release 1.8's base (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
 
 .. list-table:: Port timing inside the low-power revision with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
    :header-rows: 1
@@ -566,17 +565,17 @@ Its insertion delay at SS is 76.5 ps shorter than that of release 1.5's base and
      - FF setup
      - FF hold
    * - from inputs
-     - +36.2
-     - +54.5
-     - +259.6
-     - +14.8
+     - +55.2
+     - +58.9
+     - +272.3
+     - +12.5
    * - to outputs
-     - +75.4
-     - +119.0
-     - +279.5
-     - +48.2
+     - +79.0
+     - +114.0
+     - +286.8
+     - +44.0
 
-The worst input paths end on the enable of the loader's configuration clock gate (from ``pix_valid``) at setup and on the scan input of a first pass-through stage (from ``scan_in[8]``) at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
+The worst input paths end on the enable of a loader clock gate (from ``pix_valid``) at setup and on the first pass-through stage at hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
 
 The revision's views are in ``build/lp/views`` (``make lp-views``), with the same files as the other revisions': GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
 ``make handoff-check`` reads each of its SDCs in a fresh session and requires the same worst slacks as ``constraints/`` within 1 ps.
@@ -588,7 +587,7 @@ The 256x32 window derivative
 It has the base's function cycle for cycle, the same cell name, outline, ports, pin shapes and places, scan chains, supply pins and constraints, and its sign-off compares its ports, pins, pin order, outline and fixed cells with the frame of its released floorplan, whose pins are the released block's, and finds no change.
 Its outputs match the base's in every cycle of the bench's twelve tests, also with random words in place of the macro models' unknown read data.
 It carries the low-power revision's macro clock gates.
-Release 1.7 laid it out again from its released placement, and the figures in this section come from that sign-off run (run record recovery-4).
+Release 1.8 laid it out again for the neighbor store's clear, and the figures in this section come from its release run (run record release-9).
 
 .. list-table:: Macros of the derivative
    :header-rows: 1
@@ -619,7 +618,7 @@ The block's GDS holds each macro as an empty cell, as for the other revisions (s
      - Derivative
    * - workload power at TT, of it macros
      - 101.9 mW, 88.3 mW
-     - 92.5 mW, 78.9 mW
+     - 92.6 mW, 78.9 mW
    * - leakage at TT
      - 1.44 mW
      - 2.48 mW
@@ -628,15 +627,15 @@ The block's GDS holds each macro as an empty cell, as for the other revisions (s
      - 0.60%
    * - clock insertion delay at SS, TT and FF (register mean)
      - 288.7, 203.5 and 155.4 ps
-     - 216.4, 165.7 and 139.1 ps
+     - 219.9, 166.7 and 138.2 ps
    * - port registers from the clock's mean arrival
      - within 9.7 ps
-     - within 15.6 ps
+     - within 9.0 ps
 
 The specification gives figures for the 256x64 and 128x64 macros only, so the derivative charges 3 mW for each 256x32 macro, the 256x64's 6 mW by bits, and the macro figure stays 57 mW in all.
 Each window macro is clocked only in the cycles that read or write it, and a read leaves one of the window's eight macros without chip enable, because the word it holds is not used.
 The macros' power is the specification's figure with what their Liberty adds, so the power and the drop are estimates.
-The insertion delay at SS is 72.3 ps shorter than that of release 1.5's base and 9.3 ps longer than that of release 1.6's (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
+The insertion delay at SS is 68.8 ps shorter than that of release 1.5's base and 10.1 ps longer than that of release 1.8's base (section Clocks and resets), and port budgets count from the registers' mean arrival, so the chip's budgets are unchanged.
 
 .. list-table:: Port timing inside the derivative with its budgets applied, worst slack (ps) in the ``func`` mode, from its hand-off views
    :header-rows: 1
@@ -647,17 +646,17 @@ The insertion delay at SS is 72.3 ps shorter than that of release 1.5's base and
      - FF setup
      - FF hold
    * - from inputs
-     - +41.3
-     - +57.1
-     - +262.3
-     - +14.0
+     - +40.4
+     - +50.1
+     - +269.1
+     - +11.3
    * - to outputs
-     - +81.5
-     - +112.6
-     - +287.1
-     - +42.0
+     - +65.3
+     - +120.6
+     - +272.7
+     - +49.1
 
-The worst input paths end on the loader's state (from ``pix_valid``) at setup and on the first pass-through stage at FF hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
+The worst input paths end on the loader's column register (from ``pix_data``) at SS setup, on its disparity window count (from ``pix_valid``) at FF setup and on the first pass-through stage at hold, and the worst outputs are ``pix_ready`` at setup and ``res_data`` at hold.
 
 The derivative's views are in ``build/w32/views`` (``make w32-views``), with the same files as the other revisions': GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and stand-alone SDCs of both modes at each corner, each Liberty corner written in a session of its own.
 ``make handoff-check`` reads each of its SDCs in a fresh session and requires the same worst slacks as ``constraints/`` within 1 ps.

@@ -1,5 +1,5 @@
 Clear-1: the neighbor store's clear after a core reset, its tests and the trial layouts
-=====================================================================================
+=======================================================================================
 
 A block at a column that no block had reached since a core reset took its upper seed from a neighbor-store word written before the reset, or from an unknown word after power-up.
 The controller now writes zero vectors into all 128 words of the store in the 128 cycles after a reset (interface specification, sections Seeds and Shared resources; plan, section Clocks, resets and modes).

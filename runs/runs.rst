@@ -434,12 +434,29 @@ Runs
      - 0 (detailed routing)
      - 4,759 to 4,795 (base), 5,052 (grade), 4,719 (compact), 4,823 (low-power), 4,872 to 4,908 (256x32)
      - clear-1
+   * - release run 1.8
+     - clean checkout of commit 607d8a7, the metal revision's sign-off repeated at commit 2648232
+     - sign-off with --record: PASS for six revisions (the metal revision after its repeat), OPEN for the base on its cell area goal; make exit 2 on the metal revision's first frozen check
+     - +44.0 (base, ECO, metal), +34.3 (grade, 0.833 ns), +43.4 (compact), +41.2 (low-power), +39.8 (256x32)
+     - 0
+     - +10.3 ps (FF), +12.7 ps (grade), +14.1 ps (compact), +11.4 ps (low-power), +10.6 ps (256x32)
+     - none after the repairs but the grade's 1 edge one track over
+     - 0 (routing), none beyond stock rules (drc)
+     - 4,765 (base), 5,052 (grade), 4,719 (compact), 4,818 (low-power), 4,872 (256x32)
+     - release-9
 
 Slack is at SS with OCV and uncertainty; up to placement with ideal clocks and estimated parasitics, after it with the trees and extracted parasitics.
 The figures of the last whole sign-off of each revision are kept in ``signoff.csv`` for the sign-off's record check.
 
 Releases
 --------
+
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8 is commit 607d8a7, recorded in ``release-9.rst``.
+It carries the neighbor store's clear after a core reset, so that no upper seed comes from a block processed before the reset (``clear-1.rst``), and the SLVT count of the base's, ECO's and metal revision's final netlists in their sign-off targets; all seven revisions are laid out again on the new netlists in their released outlines, with their released pins and macro places.
+Its release run was one ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout, 2 hours 3 minutes; the metal revision failed its frozen check on stale spare names and passed when repeated on the same build at commit 2648232, and the base ends SIGNOFF OPEN on its cell area goal (4,764.7 um2 against at most 4,750 um2).
 
 Release 1.7
 ~~~~~~~~~~~

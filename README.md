@@ -11,22 +11,24 @@ Its seven revisions are described in [doc/targets.rst](doc/targets.rst).
 
 | Revision | Setup at SS (`core_clk` worst) | Hold at FF (worst) | Power on the workload at TT | Die area | Placed cells | Block cycles | Verdict |
 |---|---|---|---|---|---|---|---|
-| base | +37.1 ps | +10.6 ps | 101.6 mW | 21,353 um2 | 30,253 | 2,196 | SIGNOFF PASS, [runs/recovery-2.rst](runs/recovery-2.rst) |
-| ECO | +37.1 ps | +10.6 ps | 101.6 mW | 21,353 um2 | 30,289 | 2,196 | SIGNOFF PASS, [runs/recovery-2.rst](runs/recovery-2.rst) |
-| metal | +37.1 ps | +10.6 ps | 101.6 mW | 21,353 um2 | 30,253 | 2,196 | SIGNOFF PASS, [runs/recovery-2.rst](runs/recovery-2.rst) |
-| 1.2 GHz grade | +36.4 ps at 833 ps | +14.5 ps | 122.5 mW | 21,353 um2 | 33,749 | 2,196 | SIGNOFF PASS, [runs/recovery-4.rst](runs/recovery-4.rst) |
-| compact derivative | +41.4 ps | +14.1 ps | 101.3 mW | 17,058 um2 | 29,948 | 2,196 | SIGNOFF PASS, [runs/recovery-4.rst](runs/recovery-4.rst) |
-| low-power revision | +40.9 ps | +12.9 ps | 83.2 mW (goal at most 85) | 21,353 um2 | 31,886 | 2,196 | SIGNOFF PASS, [runs/recovery-4.rst](runs/recovery-4.rst) |
-| 256x32 window derivative | +38.3 ps | +13.2 ps | 92.5 mW (goal at most 101.9) | 21,353 um2 | 31,876 | 2,196 | SIGNOFF PASS, [runs/recovery-4.rst](runs/recovery-4.rst) |
+| base | +44.0 ps | +10.3 ps | 101.7 mW | 21,353 um2 | 31,155 | 2,196 | SIGNOFF OPEN: cell area goal, in `signoff/pending`, [runs/release-9.rst](runs/release-9.rst) |
+| ECO | +44.0 ps | +10.3 ps | 101.7 mW | 21,353 um2 | 31,191 | 2,196 | SIGNOFF PASS, [runs/release-9.rst](runs/release-9.rst) |
+| metal | +44.0 ps | +10.3 ps | 101.7 mW | 21,353 um2 | 31,155 | 2,196 | SIGNOFF PASS (repeated at `2648232`), [runs/release-9.rst](runs/release-9.rst) |
+| 1.2 GHz grade | +34.3 ps at 833 ps | +12.7 ps | 122.5 mW | 21,353 um2 | 33,988 | 2,196 | SIGNOFF PASS, [runs/release-9.rst](runs/release-9.rst) |
+| compact derivative | +43.4 ps | +14.1 ps | 101.3 mW | 17,058 um2 | 30,491 | 2,196 | SIGNOFF PASS, [runs/release-9.rst](runs/release-9.rst) |
+| low-power revision | +41.2 ps | +11.4 ps | 83.2 mW (goal at most 85) | 21,353 um2 | 31,572 | 2,196 | SIGNOFF PASS, [runs/release-9.rst](runs/release-9.rst) |
+| 256x32 window derivative | +39.8 ps | +10.6 ps | 92.6 mW (goal at most 101.9) | 21,353 um2 | 32,403 | 2,196 | SIGNOFF PASS, [runs/release-9.rst](runs/release-9.rst) |
 
 Paths through the SRAMs, macro power and IR drop rest on typical-only SRAM views, so they are estimates.
 
 ## Release
 
-Release 1.7 is commit `9728367` ([runs/release-8.rst](runs/release-8.rst)).
-Its release run, one `make signoff` in a clean checkout with an empty `build/`, rebuilt all seven revisions, each passed sign-off with `record` and `lock`, every own check and the whole hand-off check passed, and make exited 0.
-It lays the grade and the three derivatives out again with the base's method, each with 3.7 to 4.8% less cell area, 642 to 1,055 hold buffers against 2,446 to 3,025, and no more power ([runs/recovery-3.rst](runs/recovery-3.rst), [runs/recovery-4.rst](runs/recovery-4.rst)).
-The base, ECO and metal revisions are byte for byte release 1.6's ([runs/recovery-2.rst](runs/recovery-2.rst)), and nothing is open in `signoff/pending`.
+Release 1.8 is commit `607d8a7` ([runs/release-9.rst](runs/release-9.rst)).
+Its release run, one `make signoff SIGNOFF_OPTIONS=--record` in a clean checkout with an empty `build/`, rebuilt all seven revisions in 2 hours 3 minutes.
+Five passed sign-off, the base ended SIGNOFF OPEN on its cell area goal alone (4,764.7 um2 against at most 4,750, listed in `signoff/pending`), and the metal revision failed its frozen check, which still named the spare registers of release 1.7's base, so make exited 2.
+With those names corrected (commit `2648232`), the metal revision's sign-off, repeated on the same build, passed. Every own check and the whole hand-off check passed.
+It carries the neighbor store's clear after a core reset, so that a block at a column that no block has reached since the reset takes the zero vector as its upper seed ([runs/clear-1.rst](runs/clear-1.rst)), and all seven revisions are laid out again on the new netlist in their released outlines, with their released pins and macro places.
+Sign-off now also counts the final netlists of the base, ECO and metal revisions against the SLVT limit of 32%.
 [runs/runs.rst](runs/runs.rst) holds the table of all runs.
 
 ## Building and testing
@@ -42,13 +44,12 @@ Synthesis, layout, simulation and equivalence run on the tools in [tools/README.
 
 Details are in [doc/targets.rst](doc/targets.rst), section Open items.
 
+- The base's cell area is 4,764.7 um2 against its goal of at most 4,750 um2, after six attempts ([runs/clear-1.rst](runs/clear-1.rst)); it is listed in `signoff/pending`.
 - About 22,000 cells are synthesized against the specification's 50,000.
 - The GDS holds the SRAM macros as empty cells.
 - Four-state simulation trips the memory wrappers' assertion before reset.
 - Neither grade has had chip-level flat timing.
-- The 256x32 window derivative's register skew at SS is 31.9 ps routed, against 20.4 ps at its tree's build.
-- The grade's trees stop at BUFx12f to meet its power goal, unlike the other revisions' trees.
-- The base's port captures keep 617 hold buffers, set by the ports' minimum delay of 0.
+- The base's port captures keep 607 hold buffers, set by the ports' minimum delay of 0.
 - The low-power saving rests on the kit's macro model.
 - The 256x32 macros' power is scaled from the 256x64 figure.
 - The low-power and 256x32 revisions are simulated, not proved, equal to the base.
